@@ -1,0 +1,176 @@
+# ------------------------------------------------------------------
+# Makefile: Tisza-RBL synthesis, layout and models
+# ------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+ifeq ($(FLOW_HOME),)
+ifneq ($(filter-out clean model,$(or $(MAKECMDGOALS),all)),)
+$(error FLOW_HOME must name the OpenROAD flow folder that holds platforms/asap7)
+endif
+endif
+export FLOW_HOME
+
+BUILD     := build
+SYNTH_DIR := $(BUILD)/synth
+SLICE_DIR := $(BUILD)/slice
+TOP_DIR   := $(BUILD)/top
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all slice-synth slice-floorplan slice-place slice-abstract slice-picture \
+        synth-top model clean FORCE
+all: slice-place
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+
+# A design's file list comes from designs/NAME.json where it exists
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+ifneq ($(wildcard designs/slice.json),)
+SLICE_RTL ?= $(call json_files,designs/slice.json)
+else
+SLICE_RTL ?= $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v)
+endif
+
+ifneq ($(wildcard designs/top.json),)
+TOP_RTL ?= $(call json_files,designs/top.json)
+else
+TOP_RTL ?= $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v)
+endif
+
+# Empty keeps the RTL's own default, which the testbench runs too
+TRACKER_ENTRIES  ?=
+SLICE_PARAMETERS := $(if $(TRACKER_ENTRIES),TRACKER_ENTRIES=$(TRACKER_ENTRIES))
+SLICE_SDC        ?= constraints/slice.sdc
+TOP_SDC          ?= constraints/top.sdc
+SLICE_LIB        ?= $(SLICE_DIR)/abstract/rbl_slice.lib
+
+# The top's layout make fragment
+-include flow/top/top.mk
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its files or its words
+# change, so a stage is redone for a real change and not for a date.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(sort $(1)) && echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+COMMON_FLOW := flow/common/platform.tcl flow/slice/settings.tcl
+
+# ------------------------------------------------------------------
+# Slice synthesis
+# ------------------------------------------------------------------
+
+$(SLICE_DIR)/synth.stamp: FORCE
+	$(call stamp,tools/synth.tcl $(SLICE_RTL) $(SLICE_SDC) $(wildcard designs/slice.json),$(SLICE_PARAMETERS))
+
+$(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.stamp
+	$(call run_synth,slice,$@,$(SLICE_SDC),$(SLICE_RTL),$(SLICE_PARAMETERS),$(SLICE_DIR)/1_synth.log)
+
+slice-synth: $(SLICE_DIR)/1_synth.v
+
+# ------------------------------------------------------------------
+# Slice floorplan and power grid
+# ------------------------------------------------------------------
+
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/1_synth.v FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/slice/floorplan.tcl flow/scan/swap.tcl)
+
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/floorplan.stamp
+	SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
+	    $(call run_layout,flow/slice/floorplan.tcl,$(SLICE_DIR)/2_floorplan.log)
+
+$(SLICE_DIR)/pdn.stamp: $(SLICE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/slice/pdn.tcl)
+
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/pdn.stamp
+	SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
+	    $(call run_layout,flow/slice/pdn.tcl,$(SLICE_DIR)/3_pdn.log)
+
+slice-floorplan: $(SLICE_DIR)/3_pdn.odb
+
+# ------------------------------------------------------------------
+# Slice placement
+# ------------------------------------------------------------------
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/slice/place.tcl flow/scan/stitch.tcl)
+
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/place.stamp
+	SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
+	    $(call run_layout,flow/slice/place.tcl,$(SLICE_DIR)/4_place.log)
+
+$(SLICE_DIR)/4_place.def: $(SLICE_DIR)/4_place.odb
+
+slice-place: $(SLICE_DIR)/4_place.odb slice-abstract slice-picture
+
+# ------------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------------
+
+# Each corner's view is written in a session of its own
+SLICE_VIEW_DB ?= $(SLICE_DIR)/4_place.odb
+
+$(SLICE_DIR)/abstract.stamp: $(SLICE_VIEW_DB) FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/slice/abstract.tcl)
+
+$(SLICE_DIR)/abstract/rbl_slice.lib: $(SLICE_DIR)/abstract.stamp
+	@mkdir -p $(dir $@)
+	for corner in SS FF TT; do \
+	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
+	        $(call run_layout,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/$$corner.log); \
+	done
+
+$(SLICE_DIR)/abstract/rbl_slice.lef: $(SLICE_DIR)/abstract/rbl_slice.lib
+
+slice-abstract: $(SLICE_DIR)/abstract/rbl_slice.lib
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+# The router draws no picture, so OpenROAD renders the placed DEF
+runs/slice_place.png: $(SLICE_DIR)/4_place.def flow/slice/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/slice/image.tcl > $(SLICE_DIR)/image.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/image.log; exit 1; }
+
+slice-picture: runs/slice_place.png
+
+# ------------------------------------------------------------------
+# Top synthesis
+# ------------------------------------------------------------------
+
+# The slice stands in the top as a black box with its placed timing view
+$(TOP_DIR)/synth.stamp: $(SLICE_LIB) FORCE
+	$(call stamp,tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(SLICE_LIB) $(wildcard designs/top.json))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
+	$(call run_synth,top,$@,$(TOP_SDC),$(TOP_RTL),,$(TOP_DIR)/1_synth.log)
+
+synth-top: $(TOP_DIR)/1_synth.v
+
+# ------------------------------------------------------------------
+# Protocol models
+# ------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model/murphi
+
+# ------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------
+
+clean::
+	rm -rf $(SYNTH_DIR) $(SLICE_DIR) $(TOP_DIR)
+
+FORCE:

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------
+# place.tcl: slice placement with scan stitch and timing report
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/slice/settings.tcl
+set build_dir  $::env(SLICE_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+read_views SS 0
+read_db $build_dir/3_pdn.odb
+bar_cells
+read_sdc $::env(SLICE_SDC)
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------
+# Scan stitch
+# ------------------------------------------------------------------
+
+set scan_chains {{0 clk} {1 ring_clk}}
+source flow/scan/stitch.tcl
+check_constrained
+global_placement -timing_driven -density $place_density -incremental
+
+# ------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------
+
+# The fan-out bound gives scan_en and the other wide nets a buffer tree
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+    -format full_clock_expanded > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $report_dir/place_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/place_drv.rpt
+
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+lassign [buffer_tree_figures scan_en] scan_buffers scan_fanout
+if {$scan_fanout > 64} {
+    error "place: scan_en drives $scan_fanout pins on one net"
+}
+set block     [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core        [$block getCoreArea]
+set used_area   0.0
+set cell_count  0
+set slvt_count  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        continue
+    }
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_count
+    }
+}
+set utilization [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]
+
+set summary [open $report_dir/place_summary.txt w]
+foreach line [list \
+    [format "wns_ns              %.3f" [expr {$wns / 1000.0}]] \
+    [format "tns_ns              %.3f" [expr {$tns / 1000.0}]] \
+    [format "cells               %d" $cell_count] \
+    [format "slvt_pct            %.1f" [expr {100.0 * $slvt_count / $cell_count}]] \
+    [format "utilization_pct     %.1f" $utilization] \
+    [format "scan_en_tree_cells  %d" $scan_buffers] \
+    [format "scan_en_max_fanout  %d" $scan_fanout]] {
+    puts $line
+    puts $summary $line
+}
+close $summary
+report_design_area
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+write_db      $build_dir/4_place.odb
+write_def     $build_dir/4_place.def
+write_verilog $build_dir/4_place.v

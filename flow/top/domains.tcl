@@ -1,0 +1,224 @@
+# ------------------------------------------------------------------
+# domains.tcl: region membership and supply connection checks
+# ------------------------------------------------------------------
+
+proc top_block {} {
+    return [ord::get_db_block]
+}
+
+proc um_to_dbu {value} {
+    return [expr {round($value * [[top_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+    return [expr {double($value) / [[top_block] getDbUnitsPerMicron]}]
+}
+
+# Flat netlists keep the hierarchy in the name, with '.' or '/'
+proc insts_under {prefix} {
+    set found {}
+    foreach inst [[top_block] getInsts] {
+        if {[string match "${prefix}.*" [$inst getName]] || [string match "${prefix}/*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc insts_matching {pattern} {
+    set found {}
+    foreach inst [[top_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc region_box {name} {
+    set region [[top_block] findRegion $name]
+    if {$region eq "NULL"} {
+        error "domains: region $name is missing"
+    }
+    return [lindex [$region getBoundaries] 0]
+}
+
+proc inside_box {inst box} {
+    set inst_box [$inst getBBox]
+    return [expr {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax]
+                  && [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]}]
+}
+
+proc is_physical_only {inst} {
+    set type [[$inst getMaster] getType]
+    return [expr {[string match "CORE_WELLTAP" $type] || [string match "ENDCAP*" $type]
+                  || [string match "CORE_SPACER" $type] || [string match "CORE_ANTENNACELL" $type]}]
+}
+
+# Region cells, and taps and fill inside its box, go on VDD_RB
+proc on_region_supply {inst group box} {
+    if {[$inst getGroup] eq $group} {
+        return 1
+    }
+    return [expr {[$inst getGroup] eq "NULL" && [is_physical_only $inst] && [inside_box $inst $box]}]
+}
+
+proc is_buffer {inst} {
+    set name [[$inst getMaster] getName]
+    return [regexp {^(BUF|INV|HB)} $name]
+}
+
+# ------------------------------------------------------------------
+# Repair buffers
+# ------------------------------------------------------------------
+
+# Buffers that repair adds join no group. One driven from the region
+# must sit on VDD_RB, since it is unpowered with the region, so it is
+# added to the region's group. The rest stay always-on.
+proc adopt_region_buffers {region_name} {
+    set group [[top_block] findGroup $region_name]
+    set adopted 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [[top_block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![is_buffer $inst] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $group} {
+                        $group addInst $inst
+                        incr adopted
+                        set changed 1
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "domains: $adopted repair buffers joined $region_name"
+    return $adopted
+}
+
+# Repair gives a new buffer its driver's group. In the always-on groups
+# that would pin a long-wire repeater to the clamp band or the west end,
+# far from the loads it serves, so cells that the group's patterns do not
+# name are let go.
+proc release_repair_buffers {group_name patterns} {
+    set group [[top_block] findGroup $group_name]
+    set released 0
+    foreach inst [$group getInsts] {
+        set named 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set named 1
+                break
+            }
+        }
+        if {!$named} {
+            $group removeInst $inst
+            incr released
+        }
+    }
+    puts "domains: $released repair buffers left $group_name"
+    return $released
+}
+
+# ------------------------------------------------------------------
+# Supply connections
+# ------------------------------------------------------------------
+
+# add_global_connection -region leaves region cells on the first rule's
+# net without an error, so the region's cells, taps and endcaps are
+# joined to VDD_RB here by group and by place.
+proc connect_supplies {region_name} {
+    set block [top_block]
+    set vdd    [$block findNet VDD]
+    set vdd_rb [$block findNet VDD_RB]
+    if {$vdd eq "NULL" || $vdd_rb eq "NULL"} {
+        error "domains: supply nets VDD and VDD_RB must exist before they are joined"
+    }
+    global_connect
+    set group [$block findGroup $region_name]
+    set box   [region_box $region_name]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm VDD]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        if {[on_region_supply $inst $group $box]} {
+            $iterm connect $vdd_rb
+        } else {
+            $iterm connect $vdd
+        }
+        $iterm setSpecial
+    }
+}
+
+# Every region cell on VDD_RB, every other cell on VDD, every cell on
+# VSS; a miss stops the flow.
+proc count_supplies {region_name region_module} {
+    set block [top_block]
+    set group [$block findGroup $region_name]
+    set box   [region_box $region_name]
+    set on_rb 0
+    set on_vdd 0
+    set wrong {}
+    set region_cells [llength [insts_under $region_module]]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            foreach pin {VDD VSS} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $pin} {
+                    lappend wrong "[$inst getName]/$pin"
+                }
+            }
+            continue
+        }
+        set power  [$inst findITerm VDD]
+        set ground [$inst findITerm VSS]
+        if {$power eq "NULL" || $ground eq "NULL"} {
+            continue
+        }
+        set power_net  [expr {[$power getNet] eq "NULL" ? "" : [[$power getNet] getName]}]
+        set ground_net [expr {[$ground getNet] eq "NULL" ? "" : [[$ground getNet] getName]}]
+        set in_region [on_region_supply $inst $group $box]
+        set name [$inst getName]
+        if {!$in_region && [$inst isPlaced] && [inside_box $inst $box]} {
+            lappend wrong "$name (always-on cell inside $region_name)"
+        }
+        set own_cell [expr {[string match "${region_module}.*" $name] || [string match "${region_module}/*" $name]}]
+        if {$own_cell && !$in_region} {
+            lappend wrong "$name (region cell outside $region_name)"
+        }
+        set expected [expr {$in_region ? "VDD_RB" : "VDD"}]
+        if {$power_net ne $expected} {
+            lappend wrong "$name/VDD on '$power_net'"
+        } elseif {$in_region} {
+            incr on_rb
+        } else {
+            incr on_vdd
+        }
+        if {$ground_net ne "VSS"} {
+            lappend wrong "$name/VSS on '$ground_net'"
+        }
+    }
+    puts "domains: $on_rb cells on VDD_RB ($region_cells from $region_module), $on_vdd cells on VDD"
+    if {[llength $wrong] > 0} {
+        puts "domains: [llength $wrong] supply faults, first: [lrange $wrong 0 9]"
+        error "domains: supply connections are wrong"
+    }
+    return [list $on_rb $on_vdd]
+}

@@ -1,0 +1,365 @@
+# ------------------------------------------------------------------
+# floorplan.tcl: top outline, slices, region, pins and M7 keep-out
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+source flow/top/domains.tcl
+set build_dir $::env(TOP_DIR)
+set_thread_count 4
+
+read_views SS
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB)
+read_verilog $build_dir/1_synth.v
+link_design $design_name
+read_sdc $::env(TOP_SDC)
+set_wire_values
+
+# ------------------------------------------------------------------
+# Outline and rows
+# ------------------------------------------------------------------
+
+set core_area [list $core_margin $core_margin \
+    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Slices
+# ------------------------------------------------------------------
+
+set slice_lef    [[ord::get_db] findMaster $slice_master]
+set slice_width  [dbu_to_um [$slice_lef getWidth]]
+set slice_height [dbu_to_um [$slice_lef getHeight]]
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# The widest channel that keeps every slice corner on the grid
+set column_pitch [expr {floor(($slice_width + $channel_max) / $macro_grid_x + 1e-6) * $macro_grid_x}]
+set channel      [expr {$column_pitch - $slice_width}]
+set row_width    [expr {4 * $slice_width + 3 * $channel}]
+set west_x       [snap [expr {($die_width - $row_width) / 2.0}] $macro_grid_x]
+
+set south_y [expr {$core_margin + [snap [expr {($die_height - 2 * $slice_height - $spine_target) / 2.0 - $core_margin}] $macro_grid_y]}]
+set north_y [expr {$south_y + $slice_height + [snap $spine_target $macro_grid_y]}]
+set spine_bottom [expr {$south_y + $slice_height}]
+set spine_top    $north_y
+
+foreach row_y [list $north_y $south_y] names [list $north_row $south_row] {
+    set column 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
+            error "floorplan: $name is not an instance of $slice_master"
+        }
+        set x [expr {$west_x + $column * $column_pitch}]
+        place_macro -macro_name $name -location [list $x $row_y] -orientation R0 -exact
+        $inst setPlacementStatus LOCKED
+        incr column
+    }
+}
+set slice_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        incr slice_count
+    }
+}
+if {$slice_count != 8} {
+    error "floorplan: $slice_count instances of $slice_master, the plan has 8"
+}
+puts [format "floorplan: slices %.3f x %.3f um, channels %.3f um, spine %.3f um, west edge %.3f um" \
+    $slice_width $slice_height $channel [expr {$spine_top - $spine_bottom}] $west_x]
+
+# ------------------------------------------------------------------
+# Scan swap
+# ------------------------------------------------------------------
+
+# The swap makes each flop anew, so it runs before cells join groups
+source flow/scan/swap.tcl
+
+# ------------------------------------------------------------------
+# Switched region
+# ------------------------------------------------------------------
+
+# Exclusive fence, centred on the spine, with its y edges on VSS rails
+set centre_x     [expr {$die_width / 2.0}]
+set centre_y     [expr {($spine_bottom + $spine_top) / 2.0}]
+set site_width   0.054
+set region_x1    [expr {$core_margin + [snap [expr {$centre_x - $region_width / 2.0 - $core_margin}] $site_width]}]
+set region_x2    [expr {$region_x1 + [snap $region_width $site_width]}]
+set region_y1    [expr {$core_margin + [snap [expr {$centre_y - $region_height / 2.0 - $core_margin}] $rail_pitch]}]
+set region_y2    [expr {$region_y1 + [snap $region_height $rail_pitch]}]
+
+# The box reaches half a row past the region's outer VSS rails, so that
+# the region's grid owns them and drops vias on them; a box ending on
+# the rails leaves them to neither grid.
+set rail_overlap [expr {$rail_pitch / 4.0}]
+set region [odb::dbRegion_create $block $region_name]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [um_to_dbu $region_x1] [um_to_dbu [expr {$region_y1 - $rail_overlap}]] \
+    [um_to_dbu $region_x2] [um_to_dbu [expr {$region_y2 + $rail_overlap}]]
+set region_group [odb::dbGroup_create $region $region_name]
+# A flat netlist names only the region's registers, and its gates would
+# then fall outside the fence onto VDD; synthesis must keep the module.
+set region_cells [insts_under $region_module]
+set region_gates 0
+foreach inst $region_cells {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        incr region_gates
+    }
+}
+if {$region_gates == 0} {
+    error "floorplan: $region_module has no named gates; its hierarchy was not kept in synthesis"
+}
+foreach inst $region_cells {
+    $region_group addInst $inst
+}
+puts [format "floorplan: %s at (%.3f %.3f) (%.3f %.3f) holds %d cells" \
+    $region_name $region_x1 $region_y1 $region_x2 $region_y2 [llength $region_cells]]
+
+# Rows are cut on both sides of the region, so the n-wells of the two
+# supplies never meet and no filler can bridge them later.
+set gap_x1 [expr {$region_x1 - $region_gap}]
+set gap_x2 [expr {$region_x2 + $region_gap}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [um_to_dbu $region_y1] || [$box yMax] > [um_to_dbu $region_y2]} {
+        continue
+    }
+    set site     [$row getSite]
+    set site_dbu [$site getWidth]
+    set name     [$row getName]
+    set orient   [$row getOrient]
+    set x_min    [$box xMin]
+    set x_max    [$box xMax]
+    set y        [$box yMin]
+    odb::dbRow_destroy $row
+    set pieces [list \
+        $x_min [um_to_dbu $gap_x1] \
+        [um_to_dbu $region_x1] [um_to_dbu $region_x2] \
+        [um_to_dbu $gap_x2] $x_max]
+    set index 0
+    foreach {x1 x2} $pieces {
+        set sites [expr {($x2 - $x1) / $site_dbu}]
+        if {$sites > 0} {
+            odb::dbRow_create $block "${name}_$index" $site $x1 $y $orient HORIZONTAL $sites $site_dbu
+        }
+        incr index
+    }
+}
+
+# Repeaters belong in the spine and the channels. The rows of the north
+# and south margins go, so no cell can crowd the slices' pin edges,
+# where every feedthrough turns.
+set margin_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [um_to_dbu $south_y] || [$box yMin] >= [um_to_dbu [expr {$north_y + $slice_height}]]} {
+        odb::dbRow_destroy $row
+        incr margin_rows
+    }
+}
+puts "floorplan: $margin_rows margin rows removed"
+
+# ------------------------------------------------------------------
+# Always-on groups in the spine
+# ------------------------------------------------------------------
+
+# Clamps sit in a band just outside the region's gap, where the region's
+# outputs leave it, and the region's clock gate beside them; all stay on
+# VDD.
+set band [odb::dbRegion_create $block CLAMP_BAND]
+$band setRegionType INCLUSIVE
+set band_x1 [expr {$gap_x1 - $clamp_band}]
+set band_x2 [expr {$gap_x2 + $clamp_band}]
+set band_y1 [expr {$region_y1 - $clamp_band}]
+set band_y2 [expr {$region_y2 + $clamp_band}]
+foreach {x1 y1 x2 y2} [list \
+        $band_x1 $band_y1 $gap_x1  $band_y2 \
+        $gap_x2  $band_y1 $band_x2 $band_y2 \
+        $gap_x1  $band_y1 $gap_x2  $region_y1 \
+        $gap_x1  $region_y2 $gap_x2 $band_y2] {
+    odb::dbBox_create $band [um_to_dbu $x1] [um_to_dbu $y1] [um_to_dbu $x2] [um_to_dbu $y2]
+}
+set band_group [odb::dbGroup_create $band CLAMP_BAND]
+set band_count 0
+foreach pattern $band_patterns {
+    set matched [insts_matching $pattern]
+    if {[llength $matched] == 0} {
+        error "floorplan: no cell matches $pattern"
+    }
+    foreach inst $matched {
+        $band_group addInst $inst
+        incr band_count
+    }
+}
+
+# Ring and power controllers at the west end of the spine, next to
+# their pins
+set west [odb::dbRegion_create $block WEST_END]
+$west setRegionType INCLUSIVE
+odb::dbBox_create $west [um_to_dbu $core_margin] [um_to_dbu $spine_bottom] \
+    [um_to_dbu [expr {$west_x + $west_length}]] [um_to_dbu $spine_top]
+set west_group [odb::dbGroup_create $west WEST_END]
+set west_count 0
+foreach pattern $west_patterns {
+    set matched [insts_matching $pattern]
+    if {[llength $matched] == 0} {
+        error "floorplan: no cell matches $pattern"
+    }
+    foreach inst $matched {
+        $west_group addInst $inst
+        incr west_count
+    }
+}
+puts "floorplan: $band_count cells in the clamp band, $west_count cells at the west end"
+
+# ------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# tapcell leaves short row pieces without a tap; each gets one at its
+# west end, so no cell there is beyond the tap distance.
+set tap_cell [[ord::get_db] findMaster $tap_master]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        lassign [$inst getLocation] x y
+        dict lappend tapped $y $x
+    }
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set has_tap 0
+    if {[dict exists $tapped [$box yMin]]} {
+        foreach x [dict get $tapped [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set has_tap 1
+                break
+            }
+        }
+    }
+    if {!$has_tap} {
+        set inst [odb::dbInst_create $block $tap_cell "TAP_ROW_[$row getName]"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus LOCKED
+        incr added
+    }
+}
+puts "floorplan: $added row pieces tapped by hand"
+
+# ------------------------------------------------------------------
+# Layers and the chip's M7 tracks
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Obstructions over the whole height keep 50 of every 150 M7 tracks
+# free for the chip; the first band starts on a track edge.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_pitch  0.064
+set m7_offset 0.016
+set m7_half   [expr {[dbu_to_um [$m7 getWidth]] / 2.0}]
+set reserved_bands 0
+for {set start 0.0} {$start + $m7_reserved_at < $die_width} {set start [expr {$start + $m7_period}]} {
+    set x1 [expr {$start + $m7_reserved_at + $m7_offset - $m7_half}]
+    set x2 [expr {min($x1 + $m7_reserved, $die_width)}]
+    odb::dbObstruction_create $block $m7 [um_to_dbu $x1] 0 [um_to_dbu $x2] [um_to_dbu $die_height]
+    incr reserved_bands
+}
+puts [format "floorplan: %d M7 bands of %.2f um kept for the chip, %.1f%% of the width" \
+    $reserved_bands $m7_reserved [expr {100.0 * $reserved_bands * $m7_reserved / $die_width}]]
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# Bit c of a port of width 8 W belongs to channel c
+proc channel_bits {port_names channel} {
+    set bits {}
+    foreach name $port_names {
+        set ports [get_ports -quiet "${name}\[*\]"]
+        if {[llength $ports] == 0} {
+            error "floorplan: port $name is missing"
+        }
+        set width [expr {[llength $ports] / 8}]
+        for {set bit [expr {$channel * $width}]} {$bit < ($channel + 1) * $width} {incr bit} {
+            lappend bits "${name}\[$bit\]"
+        }
+    }
+    return $bits
+}
+
+# Each channel's pins lie within its own slice's column. Both channels
+# of a column share its span, so the pins can line up with the slice
+# pins they serve and wires leave the edge without jogs.
+set grouped {}
+foreach name [concat $north_row $south_row] {
+    set channel [string range $name [string length u_slice] end]
+    set box  [[$block findInst $name] getBBox]
+    set span [format "%.3f-%.3f" [dbu_to_um [$box xMin]] [dbu_to_um [$box xMax]]]
+    set bits [channel_bits $south_ports $channel]
+    set_io_pin_constraint -pin_names $bits -region bottom:$span
+    set grouped [concat $grouped $bits]
+    set bits [channel_bits $north_ports $channel]
+    set_io_pin_constraint -pin_names $bits -region top:$span
+    set grouped [concat $grouped $bits]
+}
+
+# West edge pins face the controllers at the spine's west end
+set west_names {}
+foreach name $west_ports {
+    set ports [get_ports -quiet $name]
+    if {[llength $ports] == 0} {
+        error "floorplan: port $name is missing"
+    }
+    foreach port $ports {
+        lappend west_names [get_full_name $port]
+    }
+}
+set_io_pin_constraint -pin_names $west_names -region left:[format "%.2f-%.2f" $spine_bottom $spine_top]
+set grouped [concat $grouped $west_names]
+
+# Every port must fall in exactly one group
+if {[llength [lsort -unique $grouped]] != [llength $grouped]} {
+    error "floorplan: a port falls in two pin groups"
+}
+foreach port [get_ports *] {
+    if {[lsearch -exact $grouped [get_full_name $port]] < 0} {
+        error "floorplan: port [get_full_name $port] is in no pin group"
+    }
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+set dbu       [$block getDbUnitsPerMicron]
+set core_box  [$block getCoreArea]
+set core_um2  [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
+set cell_um2  0.0
+set macro_um2 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_um2 [expr {$macro_um2 + $area}]
+    } else {
+        set cell_um2 [expr {$cell_um2 + $area}]
+    }
+}
+puts [format "floorplan: core %.1f um2, slices %.1f um2, cells and taps %.1f um2, %.1f%% of the free core" \
+    $core_um2 $macro_um2 $cell_um2 [expr {100.0 * $cell_um2 / ($core_um2 - $macro_um2)}]]
+
+write_db $build_dir/2_floorplan.odb

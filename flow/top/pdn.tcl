@@ -1,0 +1,314 @@
+# ------------------------------------------------------------------
+# pdn.tcl: top power grid with VDD, VDD_RB and VSS
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+source flow/top/domains.tcl
+set build_dir $::env(TOP_DIR)
+set_thread_count 4
+
+read_views SS
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB)
+read_db $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis (PSM-0021).
+set_wire_values
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# ------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------
+
+foreach {name type} {VDD POWER VSS GROUND VDD_RB POWER} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    $net setSpecial
+    $net setSigType $type
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+connect_supplies $region_name
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name RB -region $region_name -power VDD_RB -ground VSS
+
+# ------------------------------------------------------------------
+# Always-on grid
+# ------------------------------------------------------------------
+
+# pdngen counts strap offsets from the core edge; the M7 straps are
+# placed from the die edge, clear of the chip's bands.
+set m7_pitch   [expr {2 * $m7_period}]
+set m7_spacing [expr {$m7_period - $m7_strap_width}]
+set m7_offset  [expr {$m7_strap_offset - $core_margin}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing \
+    -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ------------------------------------------------------------------
+# Region grid
+# ------------------------------------------------------------------
+
+# The region's own straps up to M9, which the VDD_RB bumps feed. pdngen
+# counts a region grid's offsets from the region's corner; these put
+# every strap on the core grid's tracks, VDD_RB where the core has VDD
+# and VSS where it has VSS.
+set region_box_dbu [region_box $region_name]
+set region_x1      [dbu_to_um [$region_box_dbu xMin]]
+set region_y1      [dbu_to_um [$region_box_dbu yMin]]
+
+proc aligned_offset {core_offset region_edge pitch} {
+    global core_margin
+    set offset [expr {fmod($core_margin + $core_offset - $region_edge, $pitch)}]
+    return [expr {$offset < 0 ? $offset + $pitch : $offset}]
+}
+
+define_pdn_grid -name region -voltage_domains RB -starts_with POWER -pins M9
+add_pdn_stripe -grid region -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid region -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid region -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset [aligned_offset $m5_strap_offset $region_x1 $m5_strap_pitch]
+add_pdn_stripe -grid region -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset [aligned_offset $m6_strap_offset $region_y1 $m6_strap_pitch]
+add_pdn_stripe -grid region -layer M7 -width $m7_strap_width -spacing $m7_spacing \
+    -pitch $m7_pitch -offset [aligned_offset $m7_offset $region_x1 $m7_pitch]
+add_pdn_stripe -grid region -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
+    -offset [aligned_offset $m8_strap_offset $region_y1 $m8_strap_pitch]
+add_pdn_stripe -grid region -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
+    -offset [aligned_offset $m9_strap_offset $region_x1 $m9_strap_pitch]
+add_pdn_connect -grid region -layers {M1 M2}
+add_pdn_connect -grid region -layers {M2 M5}
+add_pdn_connect -grid region -layers {M5 M6}
+add_pdn_connect -grid region -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid region -layers {M7 M8}
+add_pdn_connect -grid region -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ------------------------------------------------------------------
+# Slices
+# ------------------------------------------------------------------
+
+# The slices' M6 supply pins join the M7 straps that cross them
+define_pdn_grid -macro -cells $slice_master -name slices -voltage_domains CORE -halo {0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+# ------------------------------------------------------------------
+# Ground joins at the region edge
+# ------------------------------------------------------------------
+
+# pdngen trims the core's straps at the region's edge and never joins
+# the two grids, so VSS would be split. Where a core and a region VSS
+# strap end on the same M8 or M9 track across the edge, the gap between
+# them is filled.
+set vss       [$block findNet VSS]
+set edge_near [um_to_dbu 2.0]
+set bridges   0
+foreach layer_name {M8 M9} {
+    set layer    [[ord::get_db_tech] findLayer $layer_name]
+    set vertical [expr {$layer_name eq "M9"}]
+    set pieces   {}
+    foreach swire [$vss getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+                continue
+            }
+            if {$vertical} {
+                lappend pieces [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax] $swire]
+            } else {
+                lappend pieces [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax] $swire]
+            }
+        }
+    }
+    if {$vertical} {
+        set edges [list [$region_box_dbu yMin] [$region_box_dbu yMax]]
+    } else {
+        set edges [list [$region_box_dbu xMin] [$region_box_dbu xMax]]
+    }
+    set pieces [lsort -integer -index 2 $pieces]
+    set pieces [lsort -integer -index 0 $pieces]
+    for {set index 1} {$index < [llength $pieces]} {incr index} {
+        lassign [lindex $pieces [expr {$index - 1}]] low_1 high_1 start_1 end_1 swire
+        lassign [lindex $pieces $index] low_2 high_2 start_2 end_2
+        if {$low_1 != $low_2 || $high_1 != $high_2 || $start_2 <= $end_1} {
+            continue
+        }
+        set at_edge 0
+        foreach edge $edges {
+            if {abs($end_1 - $edge) <= $edge_near || abs($start_2 - $edge) <= $edge_near} {
+                set at_edge 1
+            }
+        }
+        if {!$at_edge || $start_2 - $end_1 > 2 * $edge_near} {
+            continue
+        }
+        if {$vertical} {
+            odb::dbSBox_create $swire $layer $low_1 $end_1 $high_1 $start_2 STRIPE
+        } else {
+            odb::dbSBox_create $swire $layer $end_1 $low_1 $start_2 $high_1 STRIPE
+        }
+        incr bridges
+    }
+}
+puts "pdn: $bridges VSS joins at the region's edge"
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+foreach net {VDD VSS VDD_RB} {
+    check_power_grid -net $net -floorplanning -error_file $build_dir/pdn_$net.rpt
+}
+count_supplies $region_name $region_module
+
+# No own M7 shape may enter the chip's bands
+set m7 [[ord::get_db_tech] findLayer M7]
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7} {
+        lappend bands [list [$box xMin] [$box xMax]]
+    }
+}
+set intrusions 0
+foreach name {VDD VSS VDD_RB} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $m7} {
+                continue
+            }
+            foreach band $bands {
+                lassign $band x1 x2
+                if {[$wire xMax] > $x1 && [$wire xMin] < $x2} {
+                    incr intrusions
+                }
+            }
+        }
+    }
+}
+if {$intrusions > 0} {
+    error "pdn: $intrusions M7 supply shapes enter the chip's bands"
+}
+
+# pdngen trims straps that meet the bands without a word, so the M7
+# straps must also add up to one full-height strap a period.
+set core_box   [$block getCoreArea]
+set periods    [expr {int(([dbu_to_um [$core_box xMax]] - $m7_strap_offset - $m7_strap_width) / $m7_period) + 1}]
+set expected   [expr {$periods * [dbu_to_um [$core_box dy]]}]
+set m7_length  0.0
+foreach name {VDD VSS VDD_RB} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m7} {
+                set m7_length [expr {$m7_length + [dbu_to_um [expr {[$wire yMax] - [$wire yMin]}]]}]
+            }
+        }
+    }
+}
+puts [format "pdn: M7 straps %.0f um against %.0f um planned" $m7_length $expected]
+if {$m7_length < 0.95 * $expected} {
+    error "pdn: M7 straps are missing, so some lie in the chip's bands"
+}
+
+# ------------------------------------------------------------------
+# Bumps and feed points
+# ------------------------------------------------------------------
+
+# The bump array is centred on the die in x and has its middle row on
+# the spine's centre line. VDD and VSS alternate; the two VDD bumps of
+# the middle row nearest the die's centre feed VDD_RB instead.
+set die_box  [$block getDieArea]
+set centre_x [expr {[dbu_to_um [$die_box xMax]] / 2.0}]
+set centre_y [expr {([dbu_to_um [$region_box_dbu yMin]] + [dbu_to_um [$region_box_dbu yMax]]) / 2.0}]
+set middle_row    [expr {$bump_rows / 2}]
+set middle_column [expr {$bump_columns / 2}]
+set bumps {}
+for {set row 0} {$row < $bump_rows} {incr row} {
+    for {set column 0} {$column < $bump_columns} {incr column} {
+        set x [expr {$centre_x + ($column - $middle_column) * $bump_pitch}]
+        set y [expr {$centre_y + ($row - $middle_row) * $bump_pitch}]
+        set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        if {$row == $middle_row && abs($column - $middle_column) == 1} {
+            set net [expr {$net eq "VDD" ? "VDD_RB" : $net}]
+        }
+        lappend bumps [list $net $x $y]
+    }
+}
+
+# A bump feeds every M9 strap of its net under its pad, at the bump's y
+set m9 [[ord::get_db_tech] findLayer M9]
+array set points {VDD {} VSS {} VDD_RB {}}
+foreach bump $bumps {
+    lassign $bump net x y
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $m9} {
+                continue
+            }
+            set strap_x [dbu_to_um [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            if {abs($strap_x - $x) <= $bump_pad / 2.0
+                && [dbu_to_um [$wire yMin]] <= $y && [dbu_to_um [$wire yMax]] >= $y} {
+                lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $y]
+                incr found
+            }
+        }
+    }
+    if {$found == 0} {
+        error [format "pdn: the %s bump at (%.1f %.1f) lands on no M9 strap of its net" $net $x $y]
+    }
+}
+if {[llength $points(VDD_RB)] < 2} {
+    error "pdn: VDD_RB has [llength $points(VDD_RB)] feed points, at least two are needed"
+}
+
+set handle [open $build_dir/bumps.toml w]
+puts $handle "# Feed points of the top's bumps: layer, x and y in um"
+puts $handle "\[power\]"
+foreach net {VDD VSS VDD_RB} {
+    puts $handle "sources.$net = \["
+    puts $handle "    [join [lsort -unique $points($net)] ",\n    "],"
+    puts $handle "\]"
+}
+close $handle
+puts "pdn: feed points VDD [llength $points(VDD)], VSS [llength $points(VSS)], VDD_RB [llength $points(VDD_RB)]"
+
+# The committed list must match the grid as built
+set committed flow/top/bumps.toml
+if {![file exists $committed]} {
+    error "pdn: $committed is missing; $build_dir/bumps.toml holds the list"
+}
+set handle [open $committed]
+set committed_text [read $handle]
+close $handle
+set handle [open $build_dir/bumps.toml]
+set built_text [read $handle]
+close $handle
+if {$committed_text ne $built_text} {
+    error "pdn: $committed differs from the grid's feed points in $build_dir/bumps.toml"
+}
+
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,125 @@
+# ------------------------------------------------------------------
+# settings.tcl: top layout settings by stage
+# ------------------------------------------------------------------
+
+set design_name  tisza_rbl
+set slice_master rbl_slice
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# Four slices and three channels across, two slice rows and the spine
+# up the middle. The slice size is read from its LEF; these are the
+# outline and the limits that the slice positions are derived from.
+set die_width     752.0
+set die_height    302.0
+set core_margin   1.08
+set channel_max   12.0
+set spine_target  50.0
+
+# Slice corners stand on 0.432 um in x (sites and M5 tracks, so the
+# slice's M5 pins meet the top's tracks) and on row pairs in y.
+set macro_grid_x  0.432
+set macro_grid_y  0.54
+set macro_halo    1.08
+
+# Ring order runs east along the north row and back west along the
+# south row, so the ring closes at the controllers at the west end.
+set north_row     {u_slice0 u_slice1 u_slice2 u_slice3}
+set south_row     {u_slice7 u_slice6 u_slice5 u_slice4}
+
+# Switched region at the centre of the spine. Its y edges lie on VSS
+# rails, so no VDD rail is shared with an always-on row.
+set region_name   PD_RB
+set region_module u_region
+set region_width  140.4
+set region_height 39.96
+set region_gap    1.08
+
+# Always-on cells with a place of their own: the clamps and the
+# region's clock gate in a band around the region, the ring and power
+# controllers at the west end
+set band_patterns {u_clamp* u_region_clock_gate*}
+set clamp_band    4.32
+set west_patterns {u_ring_ctrl* u_power_ctrl* u_top_regs* u_core_reset_sync*
+                   u_ring_reset_sync*}
+set west_length   86.4
+
+set tap_distance  25
+
+# ------------------------------------------------------------------
+# Layers and the chip's M7 tracks
+# ------------------------------------------------------------------
+
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+# A third of M7 is kept for the chip: 50 of every 150 tracks, over the
+# whole outline. Own M7 straps stand in the other 100.
+set m7_period      9.6
+set m7_reserved    3.2
+set m7_reserved_at 6.4
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+set north_ports {host_req_valid host_req_ready host_req_data}
+set south_ports {chan_req_valid chan_req_ready chan_req_data chan_req_side
+                 chan_cpl_valid chan_cpl_data copy_rd_valid copy_rd_data
+                 copy_wr_valid copy_wr_ready copy_wr_data}
+set west_ports  {clk ring_clk rst_n ring_rst_n pwr_good test_mode scan_en
+                 scan_in scan_out ring_in_valid ring_in_data
+                 ring_out_valid ring_out_data}
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_strap_width    0.12
+set m5_strap_spacing  0.072
+set m5_strap_pitch    2.16
+set m5_strap_offset   1.5
+set m6_strap_width    0.288
+set m6_strap_spacing  0.096
+set m6_strap_pitch    8.64
+set m6_strap_offset   1.5
+
+# One M7 strap in the free part of every period, VDD and VSS in turn
+set m7_strap_width    0.544
+set m7_strap_offset   2.928
+set m8_strap_width    1.6
+set m8_strap_pitch    10.0
+set m8_strap_offset   2.2
+set m9_strap_width    1.6
+set m9_strap_pitch    10.0
+set m9_strap_offset   2.2
+
+# Cut pitches that keep the stacked vias to the deck's spacing
+set m6_m7_cut_pitch   {0.34 0.08}
+set m8_m9_cut_pitch   {0.114 0.114}
+
+# M8 and M9 take the extraction rules' values, which the platform lacks
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# Bumps at 50 um pitch, centred in x, with the middle row on the
+# region's centre line
+set bump_pitch        50.0
+set bump_pad          16.0
+set bump_columns      15
+set bump_rows         5
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density   0.45
+set max_wire_length 300
+set wns_target      -0.056
