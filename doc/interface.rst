@@ -240,7 +240,10 @@ when the channel port is ready and nothing stalls it, and one request is
 accepted in every cycle. Requests leave in the order of acceptance.
 
 With no move active, or for an address outside the move's source extent,
-the request leaves unchanged with target channel ``slice_id``. For the
+the request leaves unchanged with target channel ``slice_id``. An address
+whose stripe address has a bit set above bit L+9 lies in no extent of a
+move and is never redirected, although its low ten extent bits are still
+counted. For the
 source slice of an active move, with P the slice's copy of the pointer and
 H its copy head (one above the highest stripe it has locked):
 
@@ -273,9 +276,13 @@ On the channel port, stripe commands take priority over host requests.
 Every accepted host request counts once, at its host and extent index.
 Counters are 16 bits and saturate at 65535. A halving sweep, every
 HALVE_INTERVAL cycles, halves every counter (rounding down) and the hottest
-count. The running total is the sum of all counters. The hottest extent is
+count (the hottest count becomes half the count held before the sweep).
+The running total is the sum of all counters. The hottest extent is
 the extent whose last update gave the largest sum of its eight host
-counters. After a reset the banks clear every word before the slice is
+counters. When the move's source extent is cleared and it is the hottest,
+the hottest count becomes 0 and the name is kept. Increments still waiting
+in the merge table are left out of a counter read and of a sweep that
+passes their word, and are added afterwards. After a reset the banks clear every word before the slice is
 ready, and ``host_req_ready`` stays low until then.
 
 Merged accesses lose no count. Ingress stalls only when the merge table is
@@ -309,9 +316,13 @@ Code   Event     Meaning
 
 The sequencer sends READ k while fewer than two stripes are read and not
 yet streamed, STREAM k after FILLED k while the destination holds a
-credit (two at the start), advances and broadcasts the pointer on DONE k,
+credit (two at the start), advances and broadcasts the pointer once
+stripe P is done (DONE events may come out of stripe order, and the
+pointer moves over each done stripe in order with one strobe a stripe),
 sends COMPLETE once the pointer reaches 2^L, and END when the ring writes
-MOVE_ACK. A stripe is read, streamed and written in order.
+MOVE_ACK. A stripe is read, streamed and written in order. The source
+slice steers by the new pointer no more than 64 cycles after the
+completion of the stripe's write reaches the destination.
 
 A stripe's lock is set at the end of the cycle in which READ is taken, and
 the steer stage sees it from the next cycle. The first tracker check of
@@ -321,7 +332,9 @@ remaining beats are no more than RD_LAT_MIN. Beats on ``copy_rd_`` with no
 read outstanding are dropped and counted in DISCARDS.
 
 The destination issues one stripe write command with 128 beats on
-``copy_wr_``, no earlier than the cycle after the command's transfer.
+``copy_wr_``, no earlier than the cycle after the command's transfer. A
+buffer's next stripe write waits for the completion of its previous one,
+so at most two stripe writes of a slice are outstanding.
 
 6 Registers
 ===========
@@ -335,19 +348,21 @@ are reset by ``rst_n``. The table gives each register.
 =======  ================  ====  ===========  =================================
 Address  Name              Type  Reset        Fields
 =======  ================  ====  ===========  =================================
-0x00     ID                RO    0x5242000c   [2:0] slice_id
+0x00     ID                RO    0x52420000   [2:0] slice_id, added to the reset value
 0x01     CONTROL           RW    0            [0] ingress hold
 0x02     STATUS            RO    --           [0] slice_ready, [1] move active,
                                               [2] source, [3] destination,
                                               [4] tracker empty, [5] clearing,
                                               [6] BIST busy, [15:8] entries in use
-0x03     EXTENT_LOG2       RW    24           [4:0] L, 0 to 24
+0x03     EXTENT_LOG2       RW    24           [4:0] L, 0 to 24; a larger value is refused
 0x04     RD_LAT_MIN        RW    32           [7:0] cycles
 0x05     HALVE_INTERVAL    RW    0            [31:0] cycles, 0 for none
 0x06     SPARE             RW    0            [9:0] extent, [16] valid
 0x07     BIST              RW    0            write: start; read: [0] busy,
-                                              [1] done, [2] refused, [3] pass,
-                                              [15:8] failing macros
+                                              [1] done, [2] refused (held until
+                                              the next start is taken), [3] pass,
+                                              [15:8] failing macros (bits 0 to 3
+                                              counter SRAMs, 4 to 7 stripe SRAMs)
 0x08     DISCARDS          RW    0            [15:0], saturating; write clears
 0x09     TOTAL             RO    0            running total
 0x0A     HOT               RO    0            [9:0] extent, [28:10] count
@@ -393,6 +408,19 @@ Address  Name              Type  Reset        Fields
 Writes to 0x02, 0x03, 0x04 and 0x0A go to the always-on shadow registers,
 which the region copies in every cycle in which it is ready. A write during
 a reload therefore reaches the region after the reload.
+
+The power state in STATUS [6:4] is 0 off, 1 region reset, 2 reload, 3
+ready, 4 freezing and 5 shutdown. STATUS bit 1 is set in the off state.
+A read of MOVE_REQUEST or MOVE_ACK returns 0 with status 0. MOVE_ACK with
+no complete move does nothing. MOVE_REQUEST is refused while a move is
+active or an earlier request is still waiting, and a request or an
+acknowledge written while the region is off is held in always-on flags
+and acted on after power-up. A request from the ring takes priority over
+a proposal of the detector, and ties between channels in the detector go
+to the lower channel. The sequencer treats an EXTENT_LOG2 above 24 as 24.
+Nodes 9 to 15, and top addresses above 0x0B, answer status 2 with read
+data 0. A packet from management
+with the response bit set is dropped.
 
 7 Where requests meet
 =====================
@@ -451,7 +479,13 @@ region reset  16 clk        Set by the power controller. Clears the detector,
 ============  ============  ==================================================
 
 The minimum of five ``ring_clk`` cycles covers the two-flop synchronizer of
-the other clock, one cycle to abandon a handshake, and one of margin.
+the other clock, one cycle to abandon a handshake, and one of margin. A
+ring request to a ``clk`` register that arrives within three ``ring_clk``
+cycles after ``rst_n`` is released can still be answered with status 3,
+because the ring side sees the release through its synchronizer. A
+request that reaches the ring controller in the two or three ``ring_clk``
+cycles in which its reset synchronizer still holds it after
+``ring_rst_n`` rises is kept and served.
 
 9 Power region
 ==============
@@ -462,7 +496,10 @@ region output passes a clamp that forces 0 unless the region is ready or
 ``pwr_good`` is high and synchronized, the region has been held 16 cycles in
 reset, and the configuration and last move state have been reloaded. A
 move starts, or resumes from the held pointer, only when the region is
-ready and every slice reports ``slice_ready``.
+ready and every slice reports ``slice_ready``. On resume an active move that is not
+complete is broadcast again with the held pointer. A move that was
+complete only waits for MOVE_ACK. A stripe whose write finished while the
+region was off is copied again, because the pointer moves only on DONE.
 
 A freeze (CONTROL bit 1) lets the stripes in flight finish, then sets the
 clamps, resets the region and sets STATUS bit 1. If ``pwr_good`` falls

@@ -119,11 +119,39 @@ module rbl_sequencer (
                       & (source_evt_stripe == filled_next[23:0])
                       & (filled_next != read_next);
     wire drained_seen = running & drained_now;
-    wire done_seen    = running
-                      & destination_evt_valid
-                      & (destination_evt_code == EVT_DONE)
-                      & (destination_evt_stripe == move_ptr[23:0])
-                      & (move_ptr != stream_next);
+
+    // DONE in completion order
+    // The channel may complete the two stripe writes of the destination
+    // out of order. A DONE for the stripe after the pointer is held, and
+    // the pointer moves over it, one strobe a stripe, once its own
+    // stripe is done.
+    wire [24:0] ptr_next   = move_ptr + 25'd1;
+    wire        done_event = running
+                           & destination_evt_valid
+                           & (destination_evt_code == EVT_DONE);
+    wire        done_here  = done_event
+                           & (destination_evt_stripe == move_ptr[23:0])
+                           & (move_ptr != stream_next);
+    wire        done_after = done_event
+                           & (destination_evt_stripe == ptr_next[23:0])
+                           & (ptr_next != stream_next)
+                           & (move_ptr != stream_next);
+
+    reg  done_current;
+    reg  done_following;
+    wire done_seen = running & (done_here | done_current);
+
+    always @(posedge clk) begin
+        if (reset | reload | start_any) begin
+            done_current   <= 1'b0;
+            done_following <= 1'b0;
+        end else if (done_seen) begin
+            done_current   <= done_following | done_after;
+            done_following <= 1'b0;
+        end else if (done_after) begin
+            done_following <= 1'b1;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Start and resume
