@@ -96,6 +96,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The top keeps the switched region as a module of its own, so that its
+# cells can be fenced on VDD_RB and no logic is merged across the supply
+# edge. The clamp enable keeps its name, which the UPF gives.
+if {$level eq "top"} {
+    set_keep_hierarchy rbl_region
+    set_dont_touch [get_nets region_pass]
+}
+
 # ------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------
