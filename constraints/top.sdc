@@ -40,6 +40,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {
 
 set_load 3 [all_outputs]
 
+# The outputs get the library's own slew limit, so that repair drives
+# the long wires to the edge pins and no port sees a slower edge than a
+# cell pin may
+set_max_transition 320 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------

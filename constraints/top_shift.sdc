@@ -14,6 +14,12 @@
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets inactive while the chains shift. With the
+# synchronizers bypassed, a reset edge would reach every register's reset
+# logic, so one that moved in shift would corrupt the chains.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
@@ -41,7 +47,7 @@ set_timing_derate -late  -net_delay  1.05
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {
-    rst_n ring_rst_n pwr_good scan_in
+    pwr_good scan_in
     host_req_valid host_req_data
     chan_req_ready chan_cpl_valid chan_cpl_data
     copy_rd_valid copy_rd_data copy_wr_ready
@@ -49,6 +55,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {
 }]
 
 set_load 3 [all_outputs]
+
+# The outputs get the library's own slew limit, so that repair drives
+# the long wires to the edge pins and no port sees a slower edge than a
+# cell pin may
+set_max_transition 320 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
@@ -106,12 +117,11 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data}]
 # Asynchronous inputs
 # ------------------------------------------------------------------
 
-# In test mode the tester drives both resets straight to the registers'
-# reset logic, and pwr_good still enters through its synchronizer. They
-# stay asynchronous to the shift clocks, so each gets a bound of one core
-# period and no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n pwr_good}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n pwr_good}]
+# pwr_good still enters through its synchronizer and stays asynchronous
+# to the shift clocks, so it gets a bound of one core period and no hold
+# check
+set_max_delay 1111 -ignore_clock_latency -from [get_ports pwr_good]
+set_false_path -hold -from [get_ports pwr_good]
 
 # ------------------------------------------------------------------
 # Clock crossings

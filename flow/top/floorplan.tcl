@@ -165,6 +165,43 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $margin_rows margin rows removed"
 
+# Nor do the west and east margins beside the slice rows keep rows. The
+# west one carries the wires between the edge pins and the south row's
+# far edge, and repeaters there block them.
+set row_width [expr {4 * $slice_width + 3 * $channel}]
+set trimmed_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [um_to_dbu $spine_bottom] && [$box yMax] <= [um_to_dbu $spine_top]} {
+        continue
+    }
+    set site     [$row getSite]
+    set site_dbu [$site getWidth]
+    set name     [$row getName]
+    set orient   [$row getOrient]
+    set y        [$box yMin]
+    set x1       [expr {[$box xMin] + (([um_to_dbu $west_x] - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set sites    [expr {([um_to_dbu [expr {$west_x + $row_width}]] - $x1) / $site_dbu}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x1 $y $orient HORIZONTAL $sites $site_dbu
+    incr trimmed_rows
+}
+puts "floorplan: $trimmed_rows rows beside the slices trimmed to the slice rows"
+
+set channel_end_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [um_to_dbu $spine_bottom] && [$box yMax] <= [um_to_dbu $spine_top]} {
+        continue
+    }
+    if {[$box yMin] >= [um_to_dbu [expr {$spine_bottom - $channel_clearance}]]
+        && [$box yMax] <= [um_to_dbu [expr {$spine_top + $channel_clearance}]]} {
+        odb::dbRow_destroy $row
+        incr channel_end_rows
+    }
+}
+puts "floorplan: $channel_end_rows channel rows near the spine removed"
+
 # ------------------------------------------------------------------
 # Always-on groups in the spine
 # ------------------------------------------------------------------
@@ -264,20 +301,38 @@ puts "floorplan: $added row pieces tapped by hand"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Obstructions over the whole height keep 50 of every 150 M7 tracks
-# free for the chip; the first band starts on a track edge.
+# free for the chip. The bands start at the die's west edge, so that
+# the last, partial period still holds a whole band.
 set m7 [[ord::get_db_tech] findLayer M7]
-set m7_pitch  0.064
 set m7_offset 0.016
 set m7_half   [expr {[dbu_to_um [$m7 getWidth]] / 2.0}]
-set reserved_bands 0
+set bands {}
 for {set start 0.0} {$start + $m7_reserved_at < $die_width} {set start [expr {$start + $m7_period}]} {
-    set x1 [expr {$start + $m7_reserved_at + $m7_offset - $m7_half}]
+    set x1 [expr {max($start + $m7_reserved_at + $m7_offset - $m7_half, 0.0)}]
     set x2 [expr {min($x1 + $m7_reserved, $die_width)}]
     odb::dbObstruction_create $block $m7 [um_to_dbu $x1] 0 [um_to_dbu $x2] [um_to_dbu $die_height]
-    incr reserved_bands
+    lappend bands [list [um_to_dbu $x1] [um_to_dbu $x2]]
 }
-puts [format "floorplan: %d M7 bands of %.2f um kept for the chip, %.1f%% of the width" \
-    $reserved_bands $m7_reserved [expr {100.0 * $reserved_bands * $m7_reserved / $die_width}]]
+
+# A track is kept when its whole wire lies in a band
+set track_grid [$block findTrackGrid $m7]
+set tracks [$track_grid getGridX]
+set kept_tracks 0
+set half_dbu [um_to_dbu $m7_half]
+foreach x $tracks {
+    foreach band $bands {
+        lassign $band x1 x2
+        if {$x - $half_dbu >= $x1 && $x + $half_dbu <= $x2} {
+            incr kept_tracks
+            break
+        }
+    }
+}
+puts [format "floorplan: %d M7 bands keep %d of %d tracks for the chip (%.2f%%)" \
+    [llength $bands] $kept_tracks [llength $tracks] [expr {100.0 * $kept_tracks / [llength $tracks]}]]
+if {3 * $kept_tracks < [llength $tracks]} {
+    error "floorplan: the chip's M7 bands keep fewer than a third of the tracks"
+}
 
 # ------------------------------------------------------------------
 # Pins

@@ -16,11 +16,13 @@ read_liberty $::env(SLICE_LIB)
 read_db $build_dir/3_pdn.odb
 read_sdc $::env(TOP_SDC)
 set_wire_values
+source $::env(TOP_PLACE_HOOK)
 
-# Most top nets are long feedthroughs on M4 to M7, far from the mean of
-# the platform's block-level signal value, so they are estimated on M4
-# and M5.
-set_wire_rc -signal -layers {M4 M5}
+# The top's long nets run on M7 over the slices and on M4 and M6 along
+# the spine, far from the platform's block-level mean. Estimated on M4
+# and M5, a feedthrough read twice its delay, and repair strung small
+# repeaters every few tens of um along it.
+set_wire_rc -signal -layers {M6 M7}
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set block [ord::get_db_block]
@@ -43,16 +45,176 @@ source flow/scan/stitch.tcl
 global_placement -incremental -timing_driven -density $place_density -skip_io
 
 # ------------------------------------------------------------------
+# Feedthroughs over the slices
+# ------------------------------------------------------------------
+
+# Over a slice the top has only M7 and no row. Repair puts a repeater
+# part way along a wire that crosses a slice, and legal placement then
+# moves it into a channel, whose vertical tracks overflow. So each
+# crossing is made one wire without repeaters: a strong buffer stands at
+# the spine's edge, and the crossing is kept as it is where its slew is
+# within the limit. These are the outputs of the slices whose loads lie
+# across the other row or along the spine, and the input ports that feed
+# the far row, whose crossing needs no buffer.
+set slice_ys {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_ys [lindex [$inst getLocation] 1]
+    }
+}
+set south_y      [tcl::mathfunc::min {*}$slice_ys]
+set north_y      [tcl::mathfunc::max {*}$slice_ys]
+set spine_bottom [expr {$south_y + [[[ord::get_db] findMaster $slice_master] getHeight]}]
+set spine_top    $north_y
+
+proc is_far {iterm spine_bottom} {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) > [um_to_dbu 20.0] || ($y <= $spine_bottom) != ($load_y <= $spine_bottom)} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found port_x port_y
+        if {($y <= $spine_bottom) != ($port_y <= $spine_bottom)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+estimate_parasitics -placement
+set spine_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || ![is_far $iterm $spine_bottom]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set edge_y [expr {$y <= $spine_bottom ? $spine_bottom + $spine_edge_gap : $spine_top - $spine_edge_gap}]
+        set buffer [insert_buffer -buffer_cell $spine_buffer_cell -net [$net getName] \
+            -location [list [dbu_to_um $x] [dbu_to_um $edge_y]] -buffer_name spine_edge -net_name spine_edge]
+        incr spine_buffers
+    }
+}
+puts "place: $spine_buffers slice outputs buffered at the spine's edge"
+
+# Inputs on a slice's far edge that are driven from the spine get their
+# own buffer at the spine's edge above the pin. The clocks are left to
+# the clock tree, and tied inputs need none.
+set input_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] slice_x slice_y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [lsearch -exact {clk ring_clk} [[$iterm getMTerm] getName]] >= 0} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set far_south [expr {$slice_y == $south_y && $y < $south_y + [um_to_dbu 1.0]}]
+        set far_north [expr {$slice_y == $north_y && $y > $spine_top + [um_to_dbu 115.0]}]
+        if {!$far_south && !$far_north} {
+            continue
+        }
+        set driver_y ""
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver_y [lindex [$other getAvgXY] 2]
+                set tied [string match TIE* [[[$other getInst] getMaster] getName]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set driver_y [lindex [$bterm getFirstPinLocation] 2]
+        }
+        if {$driver_y eq "" || $tied || $driver_y <= $spine_bottom - [um_to_dbu 1.0] && $far_south
+            || $driver_y >= $spine_top + [um_to_dbu 1.0] && $far_north} {
+            continue
+        }
+        set edge_y [expr {$far_south ? $spine_bottom + $spine_edge_gap : $spine_top - $spine_edge_gap}]
+        insert_buffer -buffer_cell $spine_buffer_cell -load_pins [get_pins [$iterm getName]] \
+            -location [list [dbu_to_um $x] [dbu_to_um $edge_y]] -buffer_name spine_edge -net_name spine_edge
+        incr input_buffers
+    }
+}
+puts "place: $input_buffers slice inputs buffered at the spine's edge"
+detailed_placement
+estimate_parasitics -placement
+
+# Crossings within the limit stay as they are: from a south-row slice's
+# pin to its spine buffer, and from an input port to a far slice pin
+set kept_crossings 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 && [llength [$net getBTerms]] == 0} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load [lindex $loads 0]
+    set from_slice [expr {$driver ne "" && [[[$driver getInst] getMaster] isBlock]
+                          && [string match spine_edge* [[$load getInst] getName]]}]
+    set to_slice   [expr {$driver ne "" && [string match spine_edge* [[$driver getInst] getName]]
+                          && [[[$load getInst] getMaster] isBlock]}]
+    set from_port  [expr {$driver eq "" && [llength [$net getBTerms]] == 1
+                          && [[[$load getInst] getMaster] isBlock]}]
+    if {!$from_slice && !$from_port && !$to_slice} {
+        continue
+    }
+    lassign [$load getAvgXY] found x load_y
+    if {$from_slice || $to_slice} {
+        lassign [$driver getAvgXY] found x y
+    } else {
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+    }
+    if {abs($load_y - $y) < [um_to_dbu 60.0]} {
+        continue
+    }
+    if {[get_property [get_pins [$load getName]] slew_max] <= $feedthrough_slew} {
+        set_dont_touch [get_nets [$net getName]]
+        incr kept_crossings
+    }
+}
+puts "place: $kept_crossings crossings kept without repeaters"
+
+# ------------------------------------------------------------------
 # Repair and legal placement
 # ------------------------------------------------------------------
 
+# test_mode and scan_en are still free here, so their trees are built
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length -slew_margin 10
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 adopt_region_buffers $region_name
 release_repair_buffers CLAMP_BAND $band_patterns
 release_repair_buffers WEST_END $west_patterns
 detailed_placement
 
+# Setup is repaired in the main functional mode. Its case analysis holds
+# test_mode and scan_en, which are static at speed, so the paths from
+# these ports and through the scan muxes and reset bypasses drop out.
+read_sdc $::env(TOP_MODE_SDC)
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 adopt_region_buffers $region_name
@@ -102,8 +264,28 @@ puts [format "place: %d cells, RVT %d, LVT %d, SLVT %d (%.1f%%)" \
 write_db  $build_dir/4_place.odb
 write_def $build_dir/4_place.def
 
+# ------------------------------------------------------------------
+# Routability
+# ------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports_dir/4_place_congestion.rpt -allow_congestion
+# The report lists at most 20,000 edges, so a longer one gives a floor
+set overflow 0
+set edges 0
+set handle [open $reports_dir/4_place_congestion.rpt]
+while {[gets $handle line] >= 0} {
+    if {[regexp {congestion:([0-9]+)} $line -> edge_overflow]} {
+        incr overflow $edge_overflow
+        incr edges
+    }
+}
+close $handle
+set overflow_text [expr {$edges >= 20000 ? "at least $overflow" : $overflow}]
+puts "place: global route overflow $overflow_text on $edges gcell edges"
+
 # A miss keeps the layout for study; make's top-place fails on the verdict
-set verdict [expr {$wns_ns >= $wns_target ? "met" : "missed"}]
+set verdict [expr {$wns_ns >= $wns_target && $overflow == 0 ? "met" : "missed"}]
 set handle [open $reports_dir/4_place_figures.txt w]
 puts $handle [format "setup_wns_ns   %.3f" $wns_ns]
 puts $handle [format "setup_tns_ns   %.3f" $tns_ns]
@@ -111,6 +293,7 @@ puts $handle [format "hold_wns_ns    %.3f" $whs_ns]
 puts $handle [format "target_wns_ns  %.3f" $wns_target]
 puts $handle [format "cells          %d" $logic_cells]
 puts $handle [format "slvt_pct       %.1f" $slvt_pct]
+puts $handle "overflow       $overflow_text"
 puts $handle "verdict $verdict"
 close $handle
-puts "place: placed timing $verdict the target of $wns_target ns"
+puts "place: placed timing and routability $verdict the target of $wns_target ns and no overflow"

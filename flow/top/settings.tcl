@@ -39,12 +39,17 @@ set region_gap    1.08
 
 # Always-on cells with a place of their own: the clamps and the
 # region's clock gate in a band around the region, the ring and power
-# controllers at the west end
+# controllers at the west end. The top registers float, since held at
+# the west end their shadow outputs to the region crowded its east edge.
 set band_patterns {u_clamp* u_region_clock_gate*}
 set clamp_band    4.32
-set west_patterns {u_ring_ctrl* u_power_ctrl* u_top_regs* u_core_reset_sync*
+set west_patterns {u_ring_ctrl* u_power_ctrl* u_core_reset_sync*
                    u_ring_reset_sync*}
 set west_length   86.4
+
+# Channel rows stop short of the spine, where the buffers at the spine's
+# edge would otherwise spill over and block the wires into the channel
+set channel_clearance 35.0
 
 set tap_distance  25
 
@@ -56,10 +61,11 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 
 # A third of M7 is kept for the chip: 50 of every 150 tracks, over the
-# whole outline. Own M7 straps stand in the other 100.
+# whole outline, from the west edge. Own M7 straps stand in the other
+# 100, one in the middle of each free part.
 set m7_period      9.6
 set m7_reserved    3.2
-set m7_reserved_at 6.4
+set m7_reserved_at 0.0
 
 # ------------------------------------------------------------------
 # Pins
@@ -93,7 +99,7 @@ set m6_strap_offset   1.5
 
 # One M7 strap in the free part of every period, VDD and VSS in turn
 set m7_strap_width    0.544
-set m7_strap_offset   2.928
+set m7_strap_offset   6.128
 set m8_strap_width    1.6
 set m8_strap_pitch    10.0
 set m8_strap_offset   2.2
@@ -120,6 +126,13 @@ set bump_rows         5
 # Placement
 # ------------------------------------------------------------------
 
-set place_density   0.45
-set max_wire_length 300
-set wns_target      -0.056
+set place_density    0.30
+set max_wire_length  600
+set slew_margin      0
+set feedthrough_slew 288
+
+# Buffers at the spine's edge for slice outputs, inside its outer rows
+set spine_buffer_cell BUFx12f_ASAP7_75t_R
+set spine_edge_gap    0.54
+set route_adjustment 0.25
+set wns_target       -0.056
