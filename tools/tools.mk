@@ -44,7 +44,7 @@ define run_sim
 	$(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
-# run_equiv JOB, LOG; only exit 0 is a proof
+# run_equiv TOP, NETLIST, SYNTHESIS STAGES, OUT, RTL FILES; only a proof passes
 define run_equiv
-	$(EQUIV_TOOL) --config $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 endef
