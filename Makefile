@@ -20,7 +20,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all slice-synth slice-floorplan slice-place slice-abstract slice-picture \
-        synth-top model clean FORCE
+        slice-equiv synth-top model ci clean FORCE
 all: slice-place
 
 # ------------------------------------------------------------------
@@ -158,6 +158,20 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
 	$(call run_synth,top,$@,$(TOP_SDC),$(TOP_RTL),,$(TOP_DIR)/1_synth.log)
 
 synth-top: $(TOP_DIR)/1_synth.v
+
+# ------------------------------------------------------------------
+# Equivalence of the placed slice
+# ------------------------------------------------------------------
+
+slice-equiv: $(SLICE_DIR)/4_place.odb
+	$(call run_equiv,rbl_slice,$(SLICE_DIR)/4_place.v,$(SYNTH_DIR)/slice_stages,$(SLICE_DIR)/equiv,$(SLICE_RTL))
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
 
 # ------------------------------------------------------------------
 # Protocol models
