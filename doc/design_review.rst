@@ -1,0 +1,135 @@
+=====================================
+Tisza-RBL Design Review Record
+=====================================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below
+was shown with a failing case. The plan was then fixed, and the fix is in
+doc/plan.rst and doc/interface.rst.
+
+1 Findings
+==========
+
+Each finding has a failing case, a severity, the fix and the test or run
+that covers it. Test names are runs of the testbench (``+test=NAME``) or
+targets of the Makefile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - The copy set the lock of stripe S and made its first tracker check
+       in the same cycle c. A host write to S in the steer stage in cycle c
+       missed the lock, was allocated at the end of c and was lost when the
+       pointer passed S.
+     - serious
+     - The lock is seen by the steer stage from cycle c+1 and the first
+       check is made in c+1 or later.
+     - ``+test=hazard``; pipeline model in ``make model``
+   * - DR-02
+     - A write to a locked stripe was steered in one stage and held in the
+       next. The pointer passed and the write left on its old decision
+       after the stripe had been copied.
+     - serious
+     - Pointer compare and lock check form one steer stage that decides
+       again in every cycle a request is held.
+     - ``+test=hazard``; pipeline model in ``make model``
+   * - DR-03
+     - A read of a copied stripe reached the source slice, whose only
+       request port led to its own channel. Writes to the new location
+       completed on another slice and the source tracker filled for good.
+     - serious
+     - Every channel request port feeds the channel fabric, which routes
+       by the target channel and returns completions to the issuer.
+     - The testbench's channel model routes by target; every run with a
+       move; doc/integration.rst
+   * - DR-04
+     - At 16 tracker entries acceptance was 86 to 91% at 30% writes.
+     - moderate
+     - The depth is chosen within 24 to 48, nearest 23,000 slice cells.
+     - ``+test=workload`` (accept_pct); ``+test=tracker``
+   * - DR-05
+     - The source kept counting a moved extent, and an extent hotter than
+       the spread recreated the imbalance on the destination.
+     - moderate
+     - The source clears the moved extent's counters and total at
+       COMPLETE, and the detector proposes a move only when the extent's
+       count is below the spread.
+     - ``+test=detector`` (one dominant extent gives one move)
+   * - DR-06
+     - pwr_good fell with 60 of 128 beats of a stripe written. The slice
+       dropped the stripe and the channel's write path hung.
+     - serious
+     - Stripes whose channel command was issued run to their end from the
+       always-on buffers, unissued stripes are dropped, and the slice is
+       not ready until its buffers are free.
+     - ``+test=power`` (loss while a read is outstanding, while streaming
+       and in a write burst)
+   * - DR-07
+     - BIST started on the destination slice during a move and overwrote a
+       buffer that was being written to the channel.
+     - serious
+     - BIST starts only with no move, ingress held and the tracker empty,
+       and is refused with an error status otherwise.
+     - ``+test=bist``
+   * - DR-08
+     - Eight hosts in extents 128h, or four in extents 0, 4, 8 and 12, all
+       hit one bank, and ingress accepted 50 to 63%.
+     - moderate
+     - A merge table of at least 8 extents with an increment per host, and
+       a hashed bank select.
+     - ``+test=counters`` (aligned streams with no stall)
+   * - DR-09
+     - In shift the clamp enable was a scan flop, so region outputs in a
+       chain were forced to 0.
+     - moderate
+     - Clamps pass when the region is ready or test_mode is 1, and the
+       region is powered in test.
+     - Scan shift simulation through every chain on the final netlists
+       (own script; not yet written, see README)
+   * - DR-10
+     - A read issued only into an empty buffer gave 144 cycles a stripe
+       before any stall.
+     - moderate
+     - A buffer draining without stalls takes the next read once its
+       remaining beats are no more than the minimum read latency.
+     - ``+test=workload`` (stripe_cycles less stall cycles at most 136)
+
+2 Lesser findings
+=================
+
+These findings were taken into the plan without a test of their own. The
+table gives each with the place where the fix stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Fix
+   * - Clock and reset of the shadow registers
+     - Clocked by clk and reset only by the core reset (doc/interface.rst
+       6.2)
+   * - Ring write during a reload
+     - Updates the shadow and reaches the region after the reload
+   * - Core reset during a move
+     - The move ends; management must freeze and let the move complete
+       first (doc/integration.rst)
+   * - Copy read beats with no read outstanding
+     - Dropped and counted in DISCARDS
+   * - Bottom-row host ingress crossing the top-row slices
+     - Routed on M7 and in the channels, repeaters in the channels only
+   * - Slice port budgets
+     - Derived from the worst row (doc/plan.rst)
+   * - Slice IR feed
+     - Fed where the top's via stacks land on its M6 straps
+
+One point was not taken. Ring-domain scan chains are shifted by ring_clk
+and are held to the same shift port budget, since that budget applies to
+whichever clock times the port.

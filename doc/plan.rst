@@ -1,0 +1,744 @@
+==========================================
+Tisza-RBL Specification and Plan
+==========================================
+
+1 Design
+========
+
+Tisza-RBL is the cross-host interleave rebalancer of an eight-host pooled
+memory expander. Each of the eight media channels has one slice. A slice
+steers the channel's host requests, counts accesses per host and extent,
+tracks host writes in flight and copies stripes for a move. The top finds
+the hottest and coldest channels, runs one move at a time, carries copy
+data from the source slice to the destination slice and masters the
+register ring.
+
+A move takes one extent from the hot channel to a spare extent on the
+cold channel, one 2 KB stripe at a time, while host traffic goes on.
+Requests to stripes below the progress pointer go to the new location and
+all others to the old one. A stripe is read from the old location only
+after every host write to it has completed, and no host write to it is
+accepted from then until the pointer passes it, so nothing is written and
+then undone (reference document "Access Control Check Implemented After
+Asset is Accessed", Solution).
+
+The design is built in ASAP7 for 900 MHz (1.111 ns) at the SS corner
+(0.63 V, 100 C). Ports, records, registers and the move protocol are
+specified in doc/interface.rst. The protocol models are described in
+doc/model_check.rst.
+
+2 Levels
+========
+
+The design is signed off at two levels. The slice is one hardened
+partition placed eight times, and the top holds the eight slice
+instances and its own logic in the central spine. The table gives the
+levels.
+
+=======  ==========  =========  =================  =========================  =================
+Level    Module      Instances  Cells (estimate)   Macros                     Supplies
+=======  ==========  =========  =================  =========================  =================
+slice    rbl_slice   8          23,000             4 fakeram_256x128,         VDD, VSS
+                                                   4 fakeram7_128x64
+top      tisza_rbl   1          12,000 (6,500 in   the 8 slices               VDD, VDD_RB, VSS
+                                u_region)
+=======  ==========  =========  =================  =========================  =================
+
+The sizing parameter is the tracker depth TRACKER_ENTRIES. At 30% writes
+and a 48-cycle write completion an entry lives about 51 cycles, so about
+15 entries are in use, and 24 entries accept more than 99% of requests.
+The depth is set within 24 to 48 to the value whose slice comes nearest
+23,000 cells at the first synthesis (section 7.1).
+
+3 Slice units
+=============
+
+The slice contains the units in the table. Every SRAM, clock gate and
+synchronizer sits behind a wrapper module in rtl/common.
+
+=====================  ==========================================================
+Unit                   Function
+=====================  ==========================================================
+Ingress and steering   Four registered stages (capture, decode, steer, output
+                       register); compares each stripe with the move and
+                       rewrites the target; one request a cycle
+Hazard tracker         Stripe address of every host write issued and not yet
+                       completed; one-cycle match for the copy engine
+Counter banks          16-bit saturating counters per host and extent in four
+                       256x128 SRAMs, a merge table, halving, total and
+                       hottest extent
+Copy engine            Source: lock, hazard check, stripe read, stream to the
+                       copy bus. Destination: fill, stripe write, completion.
+                       Two 2 KB buffers, each two 128x64 SRAMs
+Ring node              Node of the register ring on ring_clk, with a
+                       handshake crossing to the slice registers on clk
+Memory BIST            March test of the eight SRAMs, started and read through
+                       the ring
+=====================  ==========================================================
+
+The steer stage compares the stripe with the slice's pointer and locked
+range and allocates a tracker entry for a write. A request held in the
+steer stage is decided again in every cycle. A stripe's lock is set at the
+end of cycle c and seen by the steer stage from c+1, and the copy's first
+check of that stripe is made in c+1 or later. A write that passed the
+steer stage in cycle c or earlier was allocated by the end of c, so the
+check always sees it. An entry allocated at the end of cycle t is compared
+in t+1 through the match of every entry, the OR reduction and the stall
+select, which is the one-cycle path that the architecture fixes.
+
+The counter banks drain one read-modify-write every two cycles each. A
+hash of the extent bits selects the bank, so aligned extents spread over
+the four banks, and a shared merge table of at least eight extents adds
+accesses to an extent already waiting.
+
+A stripe buffer is never read and written in the same cycle. Copy read
+data has no backpressure, so a stripe read is issued only into a buffer
+that will be empty when its first beat arrives. A buffer that drains to
+the copy bus without stalls may take the next read once its remaining
+beats are no more than the channel's minimum read latency, which keeps a
+stripe to 128 beats and 8 cycles of overhead.
+
+4 Top units
+===========
+
+The spine holds the switched region u_region on VDD_RB and always-on
+logic on VDD. The table gives the units.
+
+=======================  ========  ================================================
+Unit                     Domain    Function
+=======================  ========  ================================================
+Imbalance detector       VDD_RB    Compares the slices' totals at an interval and
+                                   proposes a move when the spread exceeds the
+                                   threshold and the extent's count is below it
+Move sequencer           VDD_RB    Starts a move only with the region and every
+                                   slice ready, hands out stripe commands with
+                                   credits, advances and broadcasts the pointer
+Copy bus                 VDD_RB    Registered 8:1 AND-OR select, then a registered
+                                   broadcast of 128-bit beats
+Clamps                   VDD       One AND gate on every region output, passing
+                                   when the region is ready or test_mode is 1
+Power controller         VDD       Synchronizes pwr_good, sequences region reset,
+                                   reload and clamp release, gates the region clock
+Ring controller, shadow  VDD       Ring master; always-on copy of the region's
+                                   configuration and the last move state
+=======================  ========  ================================================
+
+Writes to the detector's thresholds and intervals are refused once the
+configuration lock is set, until the next core reset (reference document
+"Missing Write Protection for Parametric Data Values", Solution). The
+clamps are released only after the region's configuration and move state
+are reloaded, and a move starts only when every slice reports ready
+(reference document "Cryptographic Operations are run Before Supporting
+Units are Ready", Solution).
+
+5 Clocks, resets and modes
+==========================
+
+The design has two clocks and three modes. The SDC names the clocks as in
+the table.
+
+==========  ========  ========  ===================  =============================
+SDC clock   Port      Period    Modes                Relation
+==========  ========  ========  ===================  =============================
+clk         clk       1.111 ns  func_on, func_off    core clock
+scan_clk    clk       10 ns     shift                scan shift on the core flops
+ring_clk    ring_clk  10 ns     every mode           asynchronous to clk
+==========  ========  ========  ===================  =============================
+
+The modes are func_on (region powered), func_off (region unpowered,
+clamps forcing 0) and shift (test_mode and scan_en at 1). Setup
+uncertainty is 33 ps and hold uncertainty 8 ps on every clock, with 5%
+derates early and late, and 10% on the SRAMs, which have a typical timing
+view only. Hold is closed at the fast corner as well as the slow one.
+
+Each clock has its own asynchronous reset input, synchronized by two
+flops at every level into a synchronous reset and bypassed in test_mode.
+Crossings between clk and ring_clk are four-phase handshakes through
+two-flop synchronizers, bounded by a maximum delay of one clk period. The
+reset lengths and what each reset does alone are given in doc/interface.rst
+section 8.
+
+Full scan covers both levels. Chains never mix clocks, ring_clk flops
+form chains of their own shifted by ring_clk, and every clock gate takes
+scan_en as its test enable. The region is powered during test.
+
+6 Power intent
+==============
+
+VDD_RB feeds only u_region. The UPF (upf/tisza_rbl.upf) declares PD_TOP
+on VDD and PD_RB on VDD_RB at the same voltage, with clamp-to-0 isolation
+on every PD_RB output. The library has no isolation cells, so the
+isolation is implemented by the RTL clamps (rbl_clamp), which are placed
+in the always-on spine on the region's boundary.
+
+7 Slice floorplan and flow
+==========================
+
+7.1 Outline
+-----------
+
+The slice outline is set from its first synthesis at 53% utilization,
+counted as standard cells, taps and SRAMs over the core, at a width to
+height ratio of 1.5. The first synthesis of the full rbl_slice RTL, at
+the RTL's tracker depth of 32 and with the scan flops swapped in, gave
+the areas in the table.
+
+=========================  ======  ===========
+Item                       Count   Area (um2)
+=========================  ======  ===========
+Standard cells             19,057  3,177.5
+Taps and end caps          4,422   128.9
+fakeram_256x128            4       5,617.9
+fakeram7_128x64            4       1,444.6
+Total                              10,368.9
+=========================  ======  ===========
+
+At 53% the core needs 19,564 um2, which is 171.3 x 114.2 um at 1.5:1.
+The core is set on whole sites (0.054 um) and rows (0.27 um) to
+171.936 x 113.94 um (19,590 um2), with a margin of 1.08 um on every side
+for the end caps and the edge pins, so the outline is 174.096 x 116.1 um
+and the first floorplan was at 52.9%.
+
+The RTL has grown since, and synthesis now builds adders from plain
+gates (section 7.6). The present netlist has 20,205 standard cells of
+3,311.5 um2, which gives 53.6% at the floorplan and 54.3% after
+placement. A tracker of 48 entries would add about 1,400 cells and
+310 um2, for 55.2% at the floorplan. The outline is set again from the
+frozen RTL: at 48 entries the same rule gives a core of 174.9 x 116.6 um.
+
+7.2 SRAM placement
+------------------
+
+The SRAMs are placed from the data flow. Host requests enter on the
+north edge and are counted in the counter banks, so the four counter
+SRAMs (16.72 x 84 um) form a row flush with the north edge in the west
+part of the slice. Copy data enters and leaves on the south edge, so the
+four stripe SRAMs (16.72 x 21.6 um) stand flush with the south edge in
+the east part, under the copy and copy bus pins. The north-east corner
+between them holds the ingress pipeline and the tracker, next to the
+host pins.
+
+All pins of both SRAMs are on the west edge, on M4. Every SRAM is placed
+R0, and a logic channel is left on its west side, 10.93 um wide for a
+counter SRAM and 8.77 um for a stripe SRAM. The channel holds the read
+and write registers of its SRAM and the hold buffers that its inputs
+need. The table gives the lower left corners.
+
+==================  ===============================================  =======
+SRAM                x (um)                                           y (um)
+==================  ===============================================  =======
+fakeram_256x128     10.368, 38.016, 65.664, 93.312                   30.24
+fakeram7_128x64     78.624, 104.112, 129.6, 155.088                  2.16
+==================  ===============================================  =======
+
+The corners lie on a grid of 2.16 um in y, so that the SRAM pins meet
+the M4 tracks, and of 0.432 um in x (sites and M5 tracks). The SRAMs are
+found by their master name, and the floorplan stops when the count of
+either kind differs from the plan, when an SRAM leaves the core or the
+site grid, or when two overlap. A halo of 1.08 um keeps the rows away
+from every SRAM. The tap cell also serves as the end cap, so every row
+piece, also the short ones in the channels, starts and ends on a tap,
+and taps stand at most 25 um apart in the rows.
+
+7.3 Pins
+--------
+
+Pins are placed by query of the port names, on M5 on the north and south
+edges. The table gives the edge and span of each group. A port that
+falls in no group, or in two, stops the floorplan.
+
+==================  ==============  =============================================
+Edge and span (um)  Ports           Reason
+==================  ==============  =============================================
+north 112 to 172    host_req_*      Host ingress, beside the ingress logic
+south 1 to 10       ring_in_*       Ring from the western neighbour
+south 10 to 66      clk, ring_clk,  Clocks, resets, test and the spine interface
+                    resets, test,   under the counter logic
+                    scan, slice_id,
+                    rb_ready,
+                    slice_ready,
+                    chan_*, move_*,
+                    evt_*, stat_*
+south 66 to 163     copy_*, cbus_*  Copy data, under the stripe SRAMs
+south 163 to 173    ring_out_*      Ring to the eastern neighbour
+==================  ==============  =============================================
+
+Every slice is placed R0, so ring_out of one slice faces ring_in of the
+next one across a channel of at most 12 um, and the ring runs east along
+one row of slices and back along the other.
+
+7.4 Power grid
+--------------
+
+The slice grid ends on M6, which is its supply pin layer. The top adds
+M7 to M9 and lands its via stacks on the slice's M6 straps, and the
+slice's drop is fed at those points. The table gives the grid.
+
+=======  ==========  ===========  ==========  ===========================
+Layer    Width (um)  Pitch (um)   Direction   Use
+=======  ==========  ===========  ==========  ===========================
+M1, M2   0.018       0.54         horizontal  Rails over the cell rows
+M5       0.12        2.7          vertical    Straps, VDD and VSS pairs
+M6       0.288       5.4          horizontal  Straps and block pins
+=======  ==========  ===========  ==========  ===========================
+
+The SRAM supply pins are M4 bars across each macro. The M5 straps pass
+over the SRAMs and take a via at every crossing with a bar. The M5
+offset keeps every strap clear of the ends of the bars, where no via
+fits. The M5 pitch is half that of the platform grid, to carry the SRAM
+currents (4 mW and 2.5 mW) to M6 within the slice's share of the drop
+(0.6%). The grid passes the power grid check on both nets.
+
+7.5 Scan
+--------
+
+After the floorplan every flop (DFFHQNx1 to x3) is replaced by SDFHx1 to
+x3 of the same threshold flavor, under its own name, with SE on scan_en.
+Both cells give QN as the inverse of D in function, so the logic keeps
+its polarity, and each link of a chain inverts. Synthesis bars DFFHQx4,
+which has no scan twin, and the swap stops on any flop that it cannot
+replace.
+
+The chains are stitched by location after the first global placement.
+Each flop's clock is traced back through buffers and clock gates to its
+port, and the two clocks are never mixed: chain 0 holds the clk flops
+between scan_in[0] and scan_out[0], chain 1 the ring_clk flops between
+scan_in[1] and scan_out[1]. A chain sweeps bands of 10.8 um from south to
+north, alternately west to east and back. The first stage of a
+synchronizer never drives a scan output. The stitch replaces the RTL's
+tie on scan_out, traces each chain from port to port, and writes the
+order of each chain to scan_chains.txt in the build folder. scan_en gets
+a buffer tree in the design repair, with at most 32 loads a net.
+
+7.6 Placement
+-------------
+
+Synthesis bars the full adder cell FAx1, which is the only size of its
+kind, so that the sums are built from gates that placement can size.
+With FAx1 the counter bank sums were ripple chains of weak cells that
+missed the clock by 0.197 ns after placement.
+
+Placement runs global placement (timing driven, target density 0.55),
+the scan stitch, an incremental global placement, design repair under
+a fan-out bound of 32, one setup repair and detailed placement. Timing is read at the slow corner
+with the specification's uncertainty, the 5% OCV derates of the SDC,
+ideal clocks, and scan flops and clock gates in place. The placement
+stops on an endpoint or clock pin without a constraint, and on any
+constraint that matches nothing. Signals route on M2 to M6.
+
+The placed slice gives its abstract LEF and a Liberty timing model for
+each of the SS, TT and FF corners, each corner in a session of its own
+and from the SDC without its driving cells.
+
+8 Top floorplan
+===============
+
+The top is a rectangle of 752 x 302 um. The eight slices stand in two
+rows of four, all in R0, with the spine between the rows. The spine holds
+the switched region at its centre and the always-on control at its west
+end. Slices route M1 to M6, the top routes signals on M2 to M7, and M8 and
+M9 carry only power.
+
+8.1 Outline
+-----------
+
+The outline follows from the slice outline (174.096 x 116.1 um, read from
+its LEF) and the channel limit of 12 um. Slice corners stand on a 0.432 um
+grid in x, which holds both the site (0.054 um) and the M5 track (0.048
+um), so that the slice's M5 pins meet the top's tracks. The widest channel
+on that grid is 11.664 um. In y the corners stand on row pairs (0.54 um).
+
+The sizes across and up the die are derived in this table.
+
+=====================  ==============================================  ==========
+Direction              Parts                                           Size (um)
+=====================  ==============================================  ==========
+Across                 4 slices of 174.096                             696.384
+                       3 channels of 11.664                            34.992
+                       west and east margins                           10.368 + 10.256
+                       total                                           752.000
+Up                     2 slice rows of 116.1                           232.200
+                       spine                                           50.220
+                       south and north margins                         8.720 + 8.860
+                       total                                           302.000
+=====================  ==============================================  ==========
+
+The core is the die less 1.08 um all round. Rows stand only in the
+spine and in the channels, and the channel rows stop 35 um short of the
+spine. The margins around the slice rows have no rows. Section 8.8
+gives the reasons.
+
+8.2 Slice placement
+-------------------
+
+The ring runs from the controller at the west end of the spine east along
+the north row and back west along the south row, so it closes at the
+controller. The slices are placed as in this table (lower left corners).
+
+==========  =====  ======  =======  =======
+Instance    Row    Column  x (um)   y (um)
+==========  =====  ======  =======  =======
+u_slice0    north  0       10.368   176.04
+u_slice1    north  1       196.128  176.04
+u_slice2    north  2       381.888  176.04
+u_slice3    north  3       567.648  176.04
+u_slice7    south  0       10.368   8.72
+u_slice6    south  1       196.128  8.72
+u_slice5    south  2       381.888  8.72
+u_slice4    south  3       567.648  8.72
+==========  =====  ======  =======  =======
+
+Every slice has its host ingress on its north edge and all other ports on
+its south edge. The north row's channel wires therefore cross the spine and
+the south-row slice below it on M7, the south row's spine wires cross their
+own slice on M7, and the south row's host ingress crosses the north-row
+slice above it.
+
+8.3 Spine
+---------
+
+The spine is 50.22 um high. Its width is set by the wires that run along it
+to the region. West of the region they are, for the four slices of that
+half, the copy bus output (129), stripe events (28) and status (72) of each
+slice, plus the shared copy bus broadcast (129), move strobes (81) and
+rb_ready, or 1,131 wires. The spine offers about 1,046 M4 tracks, 750 M6
+tracks between the straps and about half of its 1,395 M2 tracks, so these
+wires take about 45% of the horizontal tracks there.
+
+The spine holds these areas.
+
+==================  ===========================  ===============================
+Area                Place                        Contents
+==================  ===========================  ===============================
+PD_RB (exclusive)   140.4 x 39.96 um at the      every cell of u_region, and
+                    spine centre, x 305.8 to     repair buffers driven from it,
+                    446.2, y 131.22 to 171.18    on VDD_RB
+gap                 1.08 um rows cut on the      nothing, so the n-wells of the
+                    east and west sides          two supplies never meet
+clamp band          4.32 um round the gap        u_clamp* and the region's clock
+                                                 gate, on VDD
+west end            x to 96.8, spine height      u_ring_ctrl, u_power_ctrl,
+                                                 reset synchronizers
+spine edges         outer rows, above and below  one buffer for each wire that
+                                                 crosses a slice
+==================  ===========================  ===============================
+
+The top registers are not held at the west end. Their shadow outputs run
+to the region, and held there they lined the west end's east edge and
+overflowed the spine's horizontal tracks.
+
+The region's y edges lie on VSS rails, so no VDD rail is shared between an
+always-on row and a region row. Its box reaches 0.135 um past those rails,
+so the region's grid owns them.
+
+8.4 Pins
+--------
+
+Pins are placed by query, each channel's pins within the span of its own
+slice's column, which both channels of a column share. The edges are given
+in this table.
+
+=====  =====================================================  ======
+Edge   Ports                                                  Layer
+=====  =====================================================  ======
+north  host_req_*                                             M5
+south  chan_req_*, chan_cpl_*, copy_rd_*, copy_wr_*           M5
+west   clk, ring_clk, rst_n, ring_rst_n, pwr_good,            M4
+       test_mode, scan_*, ring_in_*, ring_out_*
+       (within the spine's height)
+=====  =====================================================  ======
+
+8.5 M7 for the chip
+-------------------
+
+A third of the M7 tracks over the whole outline is kept for the chip's
+own wires. Every 8.6 um (150 tracks) a band of 3.2 um (50 tracks) is an
+M7 routing obstruction. The bands start at the die's west edge, so the
+last period, which is only 3.2 um wide, still holds a whole band. That
+gives 79 bands over the die and 3,950 of the 11,750 tracks (33.6%), which
+the DEF carries and the floorplan checks. The top's own M7 power straps
+stand in the middle of the other 100 tracks of each period.
+
+Over a slice this leaves about 1,730 of its 2,720 M7 tracks for signals.
+The busiest case is a south-row slice, which carries the north-row
+channel's 350 wires and its own spine wires (about 540), or about 52% of
+them.
+
+8.6 Power grid
+--------------
+
+VDD and VSS cover the core on M1 to M9; VDD_RB and VSS have their own
+grid over the region. The layers are given in this table.
+
+=====  ==========  ===========  ========================================
+Layer  Width (um)  Pitch (um)   Use
+=====  ==========  ===========  ========================================
+M1/M2  0.018       0.54         rails along the rows
+M5     0.12        2.16         straps, a pair a pitch
+M6     0.288       8.64         straps, a pair a pitch
+M7     0.544       19.2         one strap each 8.6 um at 6.128 um in
+                                the period, VDD and VSS in turn, clear
+                                of the chip's bands; joins the slices'
+                                M6 pins by via stacks
+M8     1.6         10.0         straps, a pair a pitch
+M9     1.6         10.0         straps, a pair a pitch; supply pins
+=====  ==========  ===========  ========================================
+
+The region's straps stand on the same tracks, with VDD_RB where the core
+has VDD. pdngen joins neither grid to the other, so the 26 VSS strap ends
+that face each other on M8 and M9 across the region's edge are joined by
+the flow. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and the M8
+to M9 vias 0.114 um. M8 and M9 take the extraction rules' resistance
+(8.4 and 8.9 mohm a square).
+
+Bumps stand at 50 um pitch, 15 across and 5 up, centred on the die, with
+the middle row on the region's centre line (y 151.2 um). VDD and VSS
+alternate. The two VDD bumps of the middle row next to the centre, at x
+326 and 426 um, feed VDD_RB and lie over the region. This gives 36 VDD,
+37 VSS and 2 VDD_RB bumps. Each bump feeds every M9 strap of its net under
+its 16 um pad, which gives 72, 74 and 4 feed points, listed in
+flow/top/bumps.toml for the sign-off configuration.
+
+8.7 IR budget
+-------------
+
+The rail budget is 3% at 1.25 times peak power. Drop is linear in power,
+so the limit at the peak workload is 2.4%, shared as 0.6% inside a slice
+and 1.8% in the top. The peak workload has every slice taking one request
+a cycle with 30% writes and a move in progress, with 4 mW on each
+256x128 and 2.5 mW on each 128x64 macro, which is 26 mW of macros a
+slice. With about 45 mW a slice the die draws about 0.37 W, or 1.6 W/mm2.
+The drop in the top is fed through the M8 and M9 mesh from the nearest
+bumps and through the M7 straps over each slice to its M6 pins.
+
+8.8 Repeaters and crossings
+---------------------------
+
+Over a slice the top has M7 alone and no row, so a wire that crosses a
+slice cannot be repeated on the way. Every crossing is therefore one
+wire, driven from the spine. Each slice output whose loads lie across
+the spine or along it gets a BUFx12f in the spine's outer row at the
+pin's x, and each input on a slice's far edge that is driven from the
+spine gets one above its pin. An input port that feeds the far row runs
+straight up over the near slice without a buffer. A crossing of 116 to
+176 um of M7 with a slew within 288 ps at its end is kept from repair.
+Repeaters that repair adds stand in the spine and in the channels, away
+from the spine's edges.
+
+The north and south margins keep no row. Repair moved its repeaters
+there into the channels, or filled the margins so that the turns into
+the pins overflowed. A buffer on each edge port, which sign-off's
+electrical check asks for, would need a row beside the port. With
+exclusive fences for such buffers the margins still overflowed, because
+the trees of broadcast nets ran along them, so the port buffers are
+left open until the slice's own pins have registered, strongly driven
+ports.
+
+9 Timing constraints
+====================
+
+Each level has one functional SDC and one SDC of case analysis for each
+functional mode, read ahead of it. The shift mode has an SDC of its own.
+Times in the SDC are in ps and capacitances in fF, as the ASAP7 libraries
+give them. The files are listed in the table.
+
+=============================  =========================================
+File                           Read by
+=============================  =========================================
+constraints/slice.sdc          slice flow; slice func_on and func_off
+constraints/slice_func_on.sdc  slice func_on, ahead of slice.sdc
+constraints/slice_func_off.sdc slice func_off, ahead of slice.sdc
+constraints/slice_shift.sdc    slice shift
+constraints/top.sdc            top flow; top func_on and func_off
+constraints/top_func_on.sdc    top func_on, ahead of top.sdc
+constraints/top_func_off.sdc   top func_off, ahead of top.sdc
+constraints/top_shift.sdc      top shift
+=============================  =========================================
+
+9.1 Modes
+---------
+
+The modes differ in their clocks and in the values held by case
+analysis, as the table shows.
+
+========  ============================  ===================================
+Mode      Clocks                        Held by case analysis
+========  ============================  ===================================
+func_on   clk 1111 ps, ring_clk 10 ns   test_mode 0, scan_en 0
+func_off  clk 1111 ps, ring_clk 10 ns   test_mode 0, scan_en 0; top: clamp
+                                        enables 0; slice: clamped spine
+                                        inputs and rb_ready 0
+shift     scan_clk 10 ns on port clk,   test_mode 1, scan_en 1
+          ring_clk 10 ns
+========  ============================  ===================================
+
+In func_off the region is unpowered and rb_ready is low, so every clamp
+holds its output at 0. The top holds the B input of every clamp gate at 0,
+which removes all paths out of the region and leaves the region's own
+registers timed. The slice holds the inputs that the clamps drive, and
+rb_ready, at 0.
+
+The flow reads the functional SDC alone, with scan_en and test_mode free.
+Both are static while clk runs at speed, so they are given no outside
+delay. The flow then buffers their nets and repairs hold on the shift
+paths, and no path through them limits the core clock.
+
+9.2 Exceptions
+--------------
+
+clk and ring_clk are asynchronous. Every crossing between them is a
+two-flop handshake, so each direction is bounded by a set_max_delay of
+1111 ps with -ignore_clock_latency, and the hold check is removed. No clock
+group is declared, so the bound stays in force. The shift mode bounds
+scan_clk and ring_clk in the same way.
+
+rst_n, ring_rst_n and pwr_good reach only two-flop synchronizers. They
+have no input delay and are bounded by a set_max_delay of 1111 ps from the
+port, with no hold check. In shift, test_mode bypasses the reset
+synchronizers, and the same bound applies.
+
+9.3 Delays at the slow corner
+-----------------------------
+
+The budgets use figures measured in OpenSTA on the ASAP7 RVT libraries
+at SS (0.63 V, 100 C), given in the table. A repeated M7 line is taken as
+one BUFx12f stage every 150 um of default-width M7 (12.5 ohm/um and
+0.147 fF/um). Its cell delay is 44 ps and its wire delay 21 ps (Elmore),
+so the line costs 0.43 ps/um. This is about three times the figure of a
+nominal corner, because at 0.63 V the repeater dominates.
+
+================================================  ========
+Element                                           Delay
+================================================  ========
+repeated M7 line                                  0.43 ps/um
+DFFHQNx1 clock to output                          64 ps
+clamp gate, AND2x2                                40 ps
+8:1 AND-OR select, AO22x1 and OR4x1               121 ps
+DFFHQNx1 setup                                    38 ps
+clock arrival allowance                           30 ps
+================================================  ========
+
+The clock arrival allowance covers the difference between the slice's
+mean clock arrival and the top's. It is the band within which sign-off
+holds the registers at ports on ASAP7.
+
+9.4 Top routes of the worst row
+-------------------------------
+
+The slice is placed eight times with the same pins, so each budget is set
+by the copy with the longest top route. The table gives these routes.
+
+=====================  ===========================================  ======  ======
+Interface              Route                                        Length  Delay
+=====================  ===========================================  ======  ======
+host ingress           north edge, over a north-row slice and the   166 um  72 ps
+                       spine, to a south-row slice
+channel and copy data  north-row slice, over the spine and a        166 um  72 ps
+                       south-row slice, to the south edge
+spine                  clamps at the centre, along the spine to     405 um  174 ps
+                       the end column, over a south-row slice to
+                       its south pins
+clamp enable           power controller at the west end to the      255 um  110 ps
+                       clamp band, then a tree to 212 clamps                and 120 ps
+west edge              west edge to the south pins of the far       720 um  310 ps
+                       south-row slice
+ring hop               longest hop of the ring                      720 um  310 ps
+=====================  ===========================================  ======  ======
+
+9.5 Slice port budgets
+----------------------
+
+A slice input budget is the top's budget, or the launch part of a
+register-to-register path in the top, plus the top route and the clock
+arrival allowance. Outputs take the route, the capture logic and setup in
+the top, and the same allowance. The table gives the result, rounded up
+to 5 ps, for func_on and func_off. The budgets are the slice's
+[[timing.port]] entries in signoff/slice.toml.
+
+=====================================  =====  ==============================  ========
+Ports                                  Dir    Top part                        Budget
+=====================================  =====  ==============================  ========
+host_req_valid, host_req_data          in     445 + 72 + 30                   550 ps
+host_req_ready                         out    555 + 72 + 30                   660 ps
+chan_req_ready, chan_cpl_*, copy_rd_*, in     500 + 72 + 30                   605 ps
+copy_wr_ready
+chan_req_valid, chan_req_data,         out    555 + 72 + 30                   660 ps
+chan_req_side, copy_wr_valid,
+copy_wr_data
+move_*, cbus_in_*, slice_id            in     64 + 30 + 110 + 120 + 40 +      570 ps
+                                              174 + 30
+rb_ready                               in     64 + 310 + 30                   405 ps
+evt_*, stat_*, slice_ready             out    174 + 38 + 30                   245 ps
+cbus_out_valid, cbus_out_data          out    174 + 121 + 38 + 30             365 ps
+scan_in                                in     500 + 310 + 30                  840 ps
+scan_out                               out    555 + 310 + 30                  895 ps
+ring_in_*, ring_out_*                  both   4000 + 310 + 30                 4340 ps
+every port in shift, ring aside        both   5000 + 310 + 30                 5340 ps
+=====================================  =====  ==============================  ========
+
+The spine inputs are set by the clamp enable. rb_ready is registered in
+the power controller at the west end, passes an OR gate with test_mode,
+crosses to the clamp band and fans out to 212 clamp gates before it
+reaches a slice. The copy bus and move data leave the region's registers
+through the clamps alone, which takes 308 ps.
+
+The spine interface is registered at both ends. With the 570 ps budget the
+slice keeps 1111 - 570 - 33 - 38 ps, less 5% derate, about 440 ps, for
+the wiring from its pin to the first register, which needs under 150 ps.
+
+The ring ports carry the top's 4 ns budget although a hop joins two
+slices, or a slice and the ring controller. The hop has 10 ns, and the
+slice's own part of each end is a register and a pin buffer.
+
+10 Budgets
+==========
+
+The table gives the budgets of both levels and where each is derived or
+measured.
+
+=============================  ==========================  ==========================
+Budget                         Value                       Derived or measured in
+=============================  ==========================  ==========================
+Static IR drop, each rail      3% at 1.25 times peak,      section 8.7; sign-off ir
+                               so 2.4% at peak: slice
+                               0.6%, top 1.8%
+Slice utilization              53% (cells, taps, SRAMs     section 7.1; floorplan
+                               over the core)              check
+Channels between slices        at most 12 um               section 8.1; floorplan
+                                                           check
+SLVT share                     at most 25% of cells at     placement summaries
+                               each level
+Placed timing (trial netlist)  WNS at least -0.056 ns      placement reports
+                               (5% of the period) at SS
+                               with scan, clock gates,
+                               OCV and uncertainty
+Setup and hold                 0 ps slack at SS and FF in  sign-off slack
+                               every mode, 33 ps setup and
+                               8 ps hold uncertainty
+Port budgets                   top: limits file; slice:    section 9.5
+                               section 9.5
+=============================  ==========================  ==========================
+
+The fakeram SRAMs have a typical timing view only. Every timing figure
+that includes an SRAM path therefore rests on that view with a 10% derate
+and is an estimate.
+
+11 Verification and sign-off
+============================
+
+The reference model (model/rbl_ref_pkg.sv) is written from doc/interface.rst
+and predicts the channel request of every accepted host request and the
+data of every stripe copy. The self-checking testbench (tb/tisza_rbl_tb.sv)
+drives the top through its ports only. Its runs are listed in
+tb/README.rst, and the sustained workload run prints the throughput
+figures that the limits hold to their goals (accept_pct at least 95,
+stripe_cycles at most 160, stripe cycles less stall cycles at most 136).
+The slice is signed off with the top's testbench at u_slice0.
+
+Sign-off is the installed command ``signoff`` with the configurations
+signoff/slice.toml and signoff/top.toml, which include the locked limits.
+Own scripts cover what it does not measure: the protocol models
+(``make model``), the equivalence of the placed netlist
+(``make slice-equiv``), the floorplan and scan targets
+(scripts/check_floorplan.tcl), and the items listed as the project's own
+in signoff/pending.
