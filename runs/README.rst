@@ -1,0 +1,35 @@
+==========================================
+Tisza-RBL Run Records
+==========================================
+
+Each run that decided something has a record in this folder with its
+report lines, the diagnosis, the fix and the figures before and after.
+Timing is at SS (0.63 V, 100 C) with 5% OCV derates and the
+specification's uncertainty, with ideal clocks before the clock tree.
+Every figure that includes an SRAM path rests on the SRAMs' typical-only
+timing view and is an estimate.
+
+1 Table of runs
+===============
+
+The table gives each run's stage reached and its main figures. Hold is
+the worst hold slack before any hold repair, overflow the global route
+overflow, and DRC the router's marker count (a dash where the stage was
+not reached).
+
+===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
+Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC    Cells / area        Record
+===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
+01   slice  placement           -0.197     -0.944    --        --        --     19,088 synthesized  01_slice_trial_placement.rst
+                                                                                (FAx1 allowed)
+01   slice  placement           +0.062     0         -0.005    0         --     26,404 placed,      01_slice_trial_placement.rst
+                                                                                54.3% utilization
+02   top    placement           -0.288     -5.17     --        92,738    --     27,364 placed       02_top_first_placement.rst
+03   top    placement           -0.051     -0.103    -0.003    102       --     15,259 placed       03_top_placement_closure.rst
+===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
+
+2 Pictures
+==========
+
+slice_place.png and top_place.png are the placed layouts of the last
+runs of each level, drawn by OpenROAD from the placed DEF.
