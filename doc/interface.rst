@@ -331,6 +331,17 @@ draining to the copy bus without stalls takes the next read once its
 remaining beats are no more than RD_LAT_MIN. Beats on ``copy_rd_`` with no
 read outstanding are dropped and counted in DISCARDS.
 
+Every event carries its stripe k in ``evt_stripe``. SENT is sent in
+the cycle the last beat is on the copy bus, and DRAINED after the 128th
+beat is transferred on ``copy_wr_``. A STREAM that finds no free
+destination buffer is ignored, and a move whose source and destination
+are the same channel is not supported. The first tracker check of a move
+waits three cycles after its descriptor, and a pointer strobe alone never
+raises the lock head. Tracker entries hold the old-location stripe
+address of every host write, also of those sent to the new location. A
+completion for an entry or buffer with nothing outstanding is ignored.
+EXTENT_LOG2 must not change during a move.
+
 The destination issues one stripe write command with 128 beats on
 ``copy_wr_``, no earlier than the cycle after the command's transfer. A
 buffer's next stripe write waits for the completion of its previous one,
@@ -446,7 +457,9 @@ Ring write during a reload                       Updates the shadow, reaches the
 Ring write to a parametric register while        Refused (status 1), value unchanged
 locked
 BIST start during a move, with ingress not       Refused (status 1, BIST refused bit); no
-held or with writes in the tracker               SRAM is touched
+held, with writes in the tracker, or with        SRAM is touched
+requests in the ingress pipeline or the copy
+engine busy
 Stripe command and host request on the same      Stripe command first
 cycle at the channel port
 Copy read beat with no read outstanding          Dropped and counted in DISCARDS
@@ -506,5 +519,7 @@ clamps, resets the region and sets STATUS bit 1. If ``pwr_good`` falls
 without a freeze, the clamps are set at once. Each slice then runs every
 stripe whose channel command was issued to its end from its buffers,
 drops the stripes not yet issued with their locks, and reports not ready
-until its buffers are free. The board must drop ``pwr_good`` at least 10
+until its buffers are free and every stripe write completion it is owed
+has arrived. A slice sees the loss as ``rb_ready`` low while the move
+names it, and a stream to the copy bus stops at the loss. The board must drop ``pwr_good`` at least 10
 ``clk`` cycles before VDD_RB leaves regulation.
