@@ -367,7 +367,8 @@ Address  Name              Type  Reset        Fields
                                               [6] BIST busy, [15:8] entries in use
 0x03     EXTENT_LOG2       RW    24           [4:0] L, 0 to 24; a larger value is refused
 0x04     RD_LAT_MIN        RW    32           [7:0] cycles
-0x05     HALVE_INTERVAL    RW    0            [31:0] cycles, 0 for none
+0x05     HALVE_INTERVAL    RW    0            [31:0] cycles, 0 for none,
+                                              else at least 1024
 0x06     SPARE             RW    0            [9:0] extent, [16] valid
 0x07     BIST              RW    0            write: start; read: [0] busy,
                                               [1] done, [2] refused (held until
@@ -495,10 +496,10 @@ The minimum of five ``ring_clk`` cycles covers the two-flop synchronizer of
 the other clock, one cycle to abandon a handshake, and one of margin. A
 ring request to a ``clk`` register that arrives within three ``ring_clk``
 cycles after ``rst_n`` is released can still be answered with status 3,
-because the ring side sees the release through its synchronizer. A
-request that reaches the ring controller in the two or three ``ring_clk``
-cycles in which its reset synchronizer still holds it after
-``ring_rst_n`` rises is kept and served.
+because the ring side sees the release through its synchronizer. Management
+must send its first request after ``ring_rst_n`` rises no earlier than
+the third ``ring_clk`` cycle, because the ring synchronizers release the
+nodes in the second.
 
 9 Power region
 ==============

@@ -1,0 +1,774 @@
+// ------------------------------------------------------------------
+// rbl_ref_pkg.sv: transaction-level reference model of the rebalancer
+// ------------------------------------------------------------------
+
+package rbl_ref_pkg;
+
+    // ------------------------------------------------------------------
+    // Geometry and record fields
+    // ------------------------------------------------------------------
+
+    localparam int CHANNELS       = 8;
+    localparam int HOSTS          = 8;
+    localparam int EXTENTS        = 1024;
+    localparam int BEATS          = 128;
+    localparam int ENTRY_LIMIT    = 64;
+    localparam int COUNTER_MAX    = 65535;
+
+    localparam int KIND_HOST_READ    = 0;
+    localparam int KIND_HOST_WRITE   = 1;
+    localparam int KIND_STRIPE_READ  = 2;
+    localparam int KIND_STRIPE_WRITE = 3;
+
+    // The specification gives no figure for the time from a stripe's write
+    // completion to the steer stage using the advanced pointer. Requests
+    // accepted this many cycles after the completion must see the new pointer.
+    localparam longint POINTER_SLACK = 64;
+
+    // ------------------------------------------------------------------
+    // Hashing of location contents
+    // ------------------------------------------------------------------
+
+    function automatic longint unsigned mix64(longint unsigned value);
+        longint unsigned x;
+        x = value + 64'h9E3779B97F4A7C15;
+        x = (x ^ (x >> 30)) * 64'hBF58476D1CE4E5B9;
+        x = (x ^ (x >> 27)) * 64'h94D049BB133111EB;
+        return x ^ (x >> 31);
+    endfunction
+
+    function automatic longint unsigned location_key(int channel, longint unsigned stripe);
+        return (longint'(channel) << 40) | stripe;
+    endfunction
+
+    // Content of a location after a given number of host writes to it
+    function automatic longint unsigned content_tag(int channel, longint unsigned stripe, int version);
+        return mix64(mix64(location_key(channel, stripe)) ^ longint'(version));
+    endfunction
+
+    function automatic logic [127:0] beat_data(longint unsigned tag, int beat);
+        logic [127:0] data;
+        data[63:0]   = mix64(tag ^ (longint'(beat) << 1));
+        data[127:64] = mix64(tag ^ ((longint'(beat) << 1) | 1));
+        return data;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Pseudo-random source, the same in every simulator
+    // ------------------------------------------------------------------
+
+    class rbl_random;
+        longint unsigned state;
+
+        function new(longint unsigned seed);
+            state = mix64(seed) | 1;
+        endfunction
+
+        function longint unsigned next();
+            state = state ^ (state >> 12);
+            state = state ^ (state << 25);
+            state = state ^ (state >> 27);
+            return state * 64'h2545F4914F6CDD1D;
+        endfunction
+
+        // Uniform in 0 to limit-1
+        function int below(int limit);
+            longint unsigned value;
+            if (limit <= 1) return 0;
+            value = next() >> 16;
+            return int'(value % longint'(limit));
+        endfunction
+
+        function bit percent(int chance);
+            return below(100) < chance;
+        endfunction
+    endclass
+
+    // ------------------------------------------------------------------
+    // Records
+    // ------------------------------------------------------------------
+
+    typedef struct {
+        bit           write;
+        bit [2:0]     host;
+        bit [7:0]     tag;
+        bit [44:0]    address;
+        longint       accept_cycle;
+    } host_request_t;
+
+    typedef struct {
+        bit           used;
+        int           channel;
+        longint       stripe;
+        longint       issue_cycle;
+    } tracked_write_t;
+
+    typedef struct {
+        int           version;
+        longint unsigned tag;
+    } location_t;
+
+    function automatic bit [63:0] host_record(bit write, bit [2:0] host, bit [7:0] tag, bit [44:0] address);
+        bit [63:0] record;
+        record        = '0;
+        record[63]    = write;
+        record[62:60] = host;
+        record[59:52] = tag;
+        record[44:0]  = address;
+        return record;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Reference model
+    // ------------------------------------------------------------------
+
+    class rbl_ref_model;
+
+        // Error reporting
+        int              errors;
+        int              error_limit;
+        longint          cycle;
+
+        // Geometry
+        int              extent_log2;
+
+        // Move state as seen from the ports
+        bit              move_active;
+        bit              move_known_destination;
+        int              source;
+        int              destination;
+        int              source_extent;
+        int              destination_extent;
+        int              stripes;
+        longint          move_begin_cycle;
+        longint          power_loss_cycle;
+        longint          power_return_cycle;
+        longint          gap_start[$];
+        longint          gap_end[$];
+        bit              end_pending;
+
+        bit              read_issued[];
+        longint          read_cycle[];
+        longint unsigned read_tag[];
+        int              read_count[];
+        bit              copy_done[];
+        longint          copy_done_cycle[];
+        longint unsigned latest_tag[];
+        longint          last_old_write[];
+        longint          first_held_write[];
+        longint          last_old_completion[];
+        int              held_writes;
+        int              waited_reads;
+        int              next_read;
+        int              next_write;
+        int              reads_issued;
+        int              writes_done;
+
+        // Channel memory
+        location_t       memory[longint unsigned];
+
+        // Per slice state
+        host_request_t   pending[CHANNELS][$];
+        tracked_write_t  tracked[CHANNELS][ENTRY_LIMIT];
+        int              outstanding[CHANNELS];
+        int              max_outstanding[CHANNELS];
+        int              highest_new_stripe[CHANNELS];
+        longint          accepted[CHANNELS];
+        longint          left[CHANNELS];
+        longint          latency_sum[CHANNELS];
+        int              latency_max[CHANNELS];
+        bit              check_latency;
+        bit              trace;
+
+        // Stripe writes in progress on copy_wr, per destination slice
+        int              write_stripe[CHANNELS][$];
+        int              write_entry[CHANNELS][$];
+        longint          write_command_cycle[CHANNELS][$];
+        int              write_beats[CHANNELS];
+        int              buffers_in_flight[CHANNELS][$];
+
+        // Counters
+        int              counts[CHANNELS][HOSTS * EXTENTS];
+
+        function new();
+            errors             = 0;
+            error_limit        = 40;
+            cycle              = 0;
+            extent_log2        = 24;
+            move_active        = 0;
+            power_loss_cycle   = -1;
+            power_return_cycle = -1;
+            check_latency      = 0;
+            trace              = 0;
+            foreach (outstanding[c]) begin
+                outstanding[c]        = 0;
+                max_outstanding[c]    = 0;
+                highest_new_stripe[c] = -1;
+                accepted[c]           = 0;
+                left[c]               = 0;
+                latency_sum[c]        = 0;
+                latency_max[c]        = 0;
+                write_beats[c]        = 0;
+            end
+            clear_counts();
+        endfunction
+
+        function void fail(string message);
+            errors++;
+            if (errors <= error_limit) begin
+                $display("ERROR cycle %0d: %s", cycle, message);
+            end
+        endfunction
+
+        // ----------------------------------------------------------------
+        // Addresses
+        // ----------------------------------------------------------------
+
+        function longint stripe_of(bit [44:0] address);
+            return longint'(address[44:11]);
+        endfunction
+
+        function int extent_of(longint stripe);
+            return int'((stripe >> extent_log2) & 1023);
+        endfunction
+
+        function longint old_stripe(int index);
+            return (longint'(source_extent) << extent_log2) | index;
+        endfunction
+
+        function longint new_stripe(int index);
+            return (longint'(destination_extent) << extent_log2) | index;
+        endfunction
+
+        // Index of a stripe in the source extent, else -1
+        function int source_index(int channel, longint stripe);
+            if (!move_active || channel != source) return -1;
+            if ((stripe >> extent_log2) != longint'(source_extent)) return -1;
+            return int'(stripe & ((longint'(1) << extent_log2) - 1));
+        endfunction
+
+        function int destination_index(int channel, longint stripe);
+            if (!move_active || !move_known_destination || channel != destination) return -1;
+            if ((stripe >> extent_log2) != longint'(destination_extent)) return -1;
+            return int'(stripe & ((longint'(1) << extent_log2) - 1));
+        endfunction
+
+        function location_t location(int channel, longint stripe);
+            longint unsigned key;
+            location_t       fresh;
+            key = location_key(channel, stripe);
+            if (!memory.exists(key)) begin
+                fresh.version = 0;
+                fresh.tag     = content_tag(channel, stripe, 0);
+                memory[key]   = fresh;
+            end
+            return memory[key];
+        endfunction
+
+        function void store(int channel, longint stripe, location_t value);
+            memory[location_key(channel, stripe)] = value;
+        endfunction
+
+        // ----------------------------------------------------------------
+        // Move state
+        // ----------------------------------------------------------------
+
+        function void begin_move(int move_source, int move_destination, int move_source_extent,
+                                 int move_destination_extent, bit destination_known);
+            if (move_active) fail("a move began while another was active");
+            move_active            = 1;
+            move_known_destination = destination_known;
+            source                 = move_source;
+            destination            = move_destination;
+            source_extent          = move_source_extent;
+            destination_extent     = move_destination_extent;
+            stripes                = 1 << extent_log2;
+            move_begin_cycle       = cycle;
+            end_pending            = 0;
+            read_issued            = new[stripes];
+            read_cycle             = new[stripes];
+            read_tag               = new[stripes];
+            read_count             = new[stripes];
+            copy_done              = new[stripes];
+            copy_done_cycle        = new[stripes];
+            latest_tag             = new[stripes];
+            last_old_write         = new[stripes];
+            first_held_write       = new[stripes];
+            last_old_completion    = new[stripes];
+            held_writes            = 0;
+            waited_reads           = 0;
+            for (int index = 0; index < stripes; index++) begin
+                location_t old;
+                old                    = location(source, old_stripe(index));
+                read_issued[index]     = 0;
+                read_cycle[index]      = -1;
+                read_count[index]      = 0;
+                copy_done[index]       = 0;
+                copy_done_cycle[index] = -1;
+                latest_tag[index]      = old.tag;
+                last_old_write[index]      = -1;
+                first_held_write[index]    = -1;
+                last_old_completion[index] = -1;
+            end
+            next_read    = 0;
+            next_write   = 0;
+            reads_issued = 0;
+            writes_done  = 0;
+            foreach (highest_new_stripe[c]) highest_new_stripe[c] = -1;
+        endfunction
+
+        // After the last stripe the new location must hold the newest data
+        function void check_move_complete();
+            if (!move_active) begin
+                fail("move completion checked with no move active");
+                return;
+            end
+            for (int index = 0; index < stripes; index++) begin
+                location_t copy;
+                if (!copy_done[index]) begin
+                    fail($sformatf("stripe %0d of the move was never written", index));
+                    continue;
+                end
+                copy = location(destination, new_stripe(index));
+                if (copy.tag != latest_tag[index]) begin
+                    fail($sformatf("stripe %0d: new location does not hold the last host write (lost write)", index));
+                end
+            end
+        endfunction
+
+        function void end_move();
+            move_active = 0;
+            end_pending = 0;
+            foreach (highest_new_stripe[c]) highest_new_stripe[c] = -1;
+        endfunction
+
+        function bit move_copied();
+            return move_active && writes_done == stripes;
+        endfunction
+
+        function void power_lost();
+            power_loss_cycle   = cycle;
+            power_return_cycle = longint'(1) << 60;
+            gap_start.push_back(cycle);
+            gap_end.push_back(power_return_cycle);
+        endfunction
+
+        function void power_returned();
+            power_return_cycle = cycle;
+            gap_end[gap_end.size() - 1] = cycle;
+        endfunction
+
+        // A stripe completed this far from every loss of region power must
+        // have moved the pointer; one nearer may have lost its event.
+        function bit pointer_must_advance(longint completed);
+            foreach (gap_start[i]) begin
+                if (completed + POINTER_SLACK >= gap_start[i] && completed <= gap_end[i] + POINTER_SLACK) return 0;
+            end
+            return 1;
+        endfunction
+
+        // A core reset drops every request inside the slices
+        function void core_reset();
+            foreach (pending[c]) pending[c].delete();
+            foreach (tracked[c, e]) tracked[c][e].used = 0;
+            foreach (outstanding[c]) outstanding[c] = 0;
+            foreach (write_stripe[c]) begin
+                buffers_in_flight[c].delete();
+                write_stripe[c].delete();
+                write_entry[c].delete();
+                write_command_cycle[c].delete();
+                write_beats[c] = 0;
+            end
+            if (move_active) end_move();
+            extent_log2 = 24;
+            clear_counts();
+        endfunction
+
+        // ----------------------------------------------------------------
+        // Counters
+        // ----------------------------------------------------------------
+
+        function void clear_counts();
+            foreach (counts[c, i]) counts[c][i] = 0;
+        endfunction
+
+        function void clear_slice_counts(int channel);
+            for (int i = 0; i < HOSTS * EXTENTS; i++) counts[channel][i] = 0;
+        endfunction
+
+        function void clear_extent_counts(int channel, int extent);
+            for (int host = 0; host < HOSTS; host++) counts[channel][extent * HOSTS + host] = 0;
+        endfunction
+
+        function int counter(int channel, int host, int extent);
+            return counts[channel][extent * HOSTS + host];
+        endfunction
+
+        function longint total(int channel);
+            longint sum;
+            sum = 0;
+            for (int i = 0; i < HOSTS * EXTENTS; i++) sum += counts[channel][i];
+            return sum;
+        endfunction
+
+        function longint extent_sum(int channel, int extent);
+            longint sum;
+            sum = 0;
+            for (int host = 0; host < HOSTS; host++) sum += counts[channel][extent * HOSTS + host];
+            return sum;
+        endfunction
+
+        function void halve(int channel);
+            for (int i = 0; i < HOSTS * EXTENTS; i++) counts[channel][i] = counts[channel][i] / 2;
+        endfunction
+
+        // ----------------------------------------------------------------
+        // Host port
+        // ----------------------------------------------------------------
+
+        function void host_accepted(int channel, bit [63:0] record, longint when);
+            host_request_t request;
+            int            index;
+            request.write        = record[63];
+            request.host         = record[62:60];
+            request.tag          = record[59:52];
+            request.address      = record[44:0];
+            request.accept_cycle = when;
+            pending[channel].push_back(request);
+            accepted[channel]++;
+            index = extent_of(stripe_of(request.address)) * HOSTS + request.host;
+            if (counts[channel][index] < COUNTER_MAX) counts[channel][index]++;
+        endfunction
+
+        // ----------------------------------------------------------------
+        // Channel port
+        // ----------------------------------------------------------------
+
+        // Checks one transfer on chan_req of a slice; returns the tag that a
+        // stripe read must return, else 0.
+        function longint unsigned channel_request(int channel, bit [63:0] record, bit [15:0] side);
+            int kind;
+            kind = side[4:3];
+            if (side[15:11] != 0) fail($sformatf("slice %0d: sideband zero bits set (%h)", channel, side));
+            if (record[51:45] != 0) fail($sformatf("slice %0d: record zero bits set (%h)", channel, record));
+            if (kind == KIND_HOST_READ || kind == KIND_HOST_WRITE) begin
+                host_request(channel, record, side);
+                return 0;
+            end
+            if (record[62:52] != 0) fail($sformatf("slice %0d: stripe command with host or tag set", channel));
+            if (record[10:0] != 0) fail($sformatf("slice %0d: stripe command address not stripe aligned", channel));
+            if (kind == KIND_STRIPE_READ) return stripe_read(channel, record, side);
+            stripe_write(channel, record, side);
+            return 0;
+        endfunction
+
+        function void host_request(int channel, bit [63:0] record, bit [15:0] side);
+            host_request_t request;
+            int            kind;
+            int            target;
+            int            entry;
+            longint        stripe;
+            longint        target_stripe;
+            int            index;
+            bit [44:0]     new_address;
+            bit            went_new;
+            int            latency;
+
+            kind   = side[4:3];
+            target = side[2:0];
+            entry  = side[10:5];
+            if (pending[channel].size() == 0) begin
+                fail($sformatf("slice %0d: host request %h left with none accepted", channel, record));
+                return;
+            end
+            request = pending[channel].pop_front();
+            left[channel]++;
+            latency = int'(cycle - request.accept_cycle);
+            latency_sum[channel] += latency;
+            if (latency > latency_max[channel]) latency_max[channel] = latency;
+            if (check_latency && latency != 4) begin
+                fail($sformatf("slice %0d: request latency %0d cycles, not 4", channel, latency));
+            end
+
+            // Record fields other than the address leave unchanged
+            if (record[63] != request.write || record[62:60] != request.host || record[59:52] != request.tag) begin
+                fail($sformatf("slice %0d: request %h left out of order or changed (expected write %0d host %0d tag %h)",
+                               channel, record, request.write, request.host, request.tag));
+                return;
+            end
+            if (kind != (request.write ? KIND_HOST_WRITE : KIND_HOST_READ)) begin
+                fail($sformatf("slice %0d: host request with kind %0d", channel, kind));
+            end
+            if (record[10:0] != request.address[10:0]) begin
+                fail($sformatf("slice %0d: byte offset changed (%h to %h)", channel, request.address, record[44:0]));
+            end
+
+            // Steering
+            stripe   = stripe_of(request.address);
+            index    = source_index(channel, stripe);
+            went_new = 0;
+            if (index < 0) begin
+                if (target != channel || record[44:0] != request.address) begin
+                    fail($sformatf("slice %0d: request to %h steered to channel %0d address %h, expected unchanged",
+                                   channel, request.address, target, record[44:0]));
+                end
+            end else begin
+                new_address = {34'(new_stripe(index)), request.address[10:0]};
+                if (target == destination && record[44:0] == new_address && move_known_destination) begin
+                    went_new = 1;
+                end else if (target == channel && record[44:0] == request.address) begin
+                    went_new = 0;
+                end else if (!move_known_destination && target != channel) begin
+                    fail($sformatf("slice %0d: stripe %0d steered to channel %0d before any stripe of the move was written",
+                                   channel, index, target));
+                    return;
+                end else begin
+                    fail($sformatf("slice %0d: stripe %0d of the move steered to channel %0d address %h",
+                                   channel, index, target, record[44:0]));
+                    return;
+                end
+                if (went_new) begin
+                    if (index > highest_new_stripe[channel]) highest_new_stripe[channel] = index;
+                end else begin
+                    if (index <= highest_new_stripe[channel]) begin
+                        fail($sformatf("slice %0d: stripe %0d went to the old location after a later request to stripe %0d went to the new one",
+                                       channel, index, highest_new_stripe[channel]));
+                    end
+                    if (copy_done[index] && pointer_must_advance(copy_done_cycle[index])
+                        && request.accept_cycle > copy_done_cycle[index] + POINTER_SLACK) begin
+                        fail($sformatf("slice %0d: stripe %0d accepted %0d cycles after its copy completed still went to the old location",
+                                       channel, index, request.accept_cycle - copy_done_cycle[index]));
+                    end
+                end
+            end
+
+            // Evidence of the lock and pointer races
+            if (index >= 0 && request.write) begin
+                if (!went_new && first_held_write[index] < 0) last_old_write[index] = request.accept_cycle;
+                if (went_new && request.accept_cycle < copy_done_cycle[index] + 1 && copy_done[index]) begin
+                    held_writes++;
+                    if (first_held_write[index] < 0) first_held_write[index] = request.accept_cycle;
+                end
+            end
+
+            // Tracker entry
+            if (request.write) begin
+                if (entry >= ENTRY_LIMIT) begin
+                    fail($sformatf("slice %0d: tracker entry %0d out of range", channel, entry));
+                end else if (tracked[channel][entry].used) begin
+                    fail($sformatf("slice %0d: tracker entry %0d reused before its completion", channel, entry));
+                end else begin
+                    tracked[channel][entry].used        = 1;
+                    tracked[channel][entry].channel     = target;
+                    tracked[channel][entry].stripe      = stripe_of(record[44:0]);
+                    tracked[channel][entry].issue_cycle = cycle;
+                    outstanding[channel]++;
+                    if (outstanding[channel] > max_outstanding[channel]) max_outstanding[channel] = outstanding[channel];
+                end
+            end else if (entry != 0) begin
+                fail($sformatf("slice %0d: host read with entry field %0d", channel, entry));
+            end
+
+            // Effect at the target location
+            target_stripe = stripe_of(record[44:0]);
+            location_access(target, target_stripe, request.write, channel);
+        endfunction
+
+        function void location_access(int target, longint target_stripe, bit write, int issuer);
+            location_t place;
+            int        old_index;
+            int        new_index;
+            old_index = source_index(target, target_stripe);
+            new_index = destination_index(target, target_stripe);
+            place     = location(target, target_stripe);
+            if (new_index >= 0 && !(copy_done[new_index] && copy_done_cycle[new_index] < cycle)) begin
+                fail($sformatf("slice %0d: host %s reached the new location of stripe %0d before its copy completed",
+                               issuer, write ? "write" : "read", new_index));
+            end
+            if (write) begin
+                if (old_index >= 0 && read_issued[old_index] && read_cycle[old_index] > power_loss_cycle) begin
+                    fail($sformatf("slice %0d: host write reached the old location of stripe %0d after its stripe read (lost write)",
+                                   issuer, old_index));
+                end
+                place.version++;
+                place.tag = content_tag(target, target_stripe, place.version);
+                store(target, target_stripe, place);
+                if (old_index >= 0) latest_tag[old_index] = place.tag;
+                if (new_index >= 0) latest_tag[new_index] = place.tag;
+            end else begin
+                if (old_index >= 0 && place.tag != latest_tag[old_index]) begin
+                    fail($sformatf("slice %0d: host read of stripe %0d at the old location returns stale data", issuer, old_index));
+                end
+                if (new_index >= 0 && place.tag != latest_tag[new_index]) begin
+                    fail($sformatf("slice %0d: host read of stripe %0d at the new location returns stale data", issuer, new_index));
+                end
+            end
+        endfunction
+
+        function longint unsigned stripe_read(int channel, bit [63:0] record, bit [15:0] side);
+            longint    stripe;
+            int        index;
+            location_t place;
+            stripe = stripe_of(record[44:0]);
+            if (record[63] != 0) fail($sformatf("slice %0d: stripe read with the write bit", channel));
+            if (side[10:5] != 0) fail($sformatf("slice %0d: stripe read with entry field %0d", channel, side[10:5]));
+            if (side[2:0] != channel) fail($sformatf("slice %0d: stripe read to channel %0d", channel, side[2:0]));
+            place = location(side[2:0], stripe);
+            if (!move_active) begin
+                fail($sformatf("slice %0d: stripe read of %h with no move active", channel, stripe));
+                return place.tag;
+            end
+            index = source_index(channel, stripe);
+            if (index < 0) begin
+                fail($sformatf("slice %0d: stripe read of %h outside the source extent", channel, stripe));
+                return place.tag;
+            end
+            if (index != next_read && !(power_loss_cycle >= move_begin_cycle && index < next_read)) begin
+                fail($sformatf("slice %0d: stripe read of stripe %0d, expected %0d", channel, index, next_read));
+            end
+            if (index >= next_read) next_read = index + 1;
+
+            // Every host write to the stripe must have completed
+            for (int entry = 0; entry < ENTRY_LIMIT; entry++) begin
+                if (tracked[channel][entry].used && tracked[channel][entry].channel == channel
+                    && tracked[channel][entry].stripe == stripe) begin
+                    fail($sformatf("slice %0d: stripe %0d read while host write in entry %0d (issued cycle %0d) has not completed",
+                                   channel, index, entry, tracked[channel][entry].issue_cycle));
+                end
+            end
+            if (last_old_completion[index] >= 0 && cycle - last_old_completion[index] <= 8) waited_reads++;
+            if (!read_issued[index]) reads_issued++;
+            read_issued[index] = 1;
+            read_cycle[index]  = cycle;
+            read_tag[index]    = place.tag;
+            read_count[index]++;
+            return place.tag;
+        endfunction
+
+        function void stripe_write(int channel, bit [63:0] record, bit [15:0] side);
+            longint stripe;
+            int     index;
+            stripe = stripe_of(record[44:0]);
+            if (record[63] != 1) fail($sformatf("slice %0d: stripe write without the write bit", channel));
+            if (side[2:0] != channel) fail($sformatf("slice %0d: stripe write to channel %0d", channel, side[2:0]));
+            if (!move_active) begin
+                fail($sformatf("slice %0d: stripe write with no move active", channel));
+                return;
+            end
+            if (!move_known_destination) begin
+                destination            = channel;
+                destination_extent     = int'(stripe >> extent_log2);
+                move_known_destination = 1;
+            end
+            index = destination_index(channel, stripe);
+            if (index < 0) begin
+                fail($sformatf("slice %0d: stripe write to %h outside the destination extent", channel, stripe));
+                return;
+            end
+            if (index != next_write && !(power_loss_cycle >= move_begin_cycle && index < next_write)) begin
+                fail($sformatf("slice %0d: stripe write of stripe %0d, expected %0d", channel, index, next_write));
+            end
+            if (!read_issued[index]) fail($sformatf("slice %0d: stripe %0d written before it was read", channel, index));
+            if (index >= next_write) next_write = index + 1;
+            foreach (buffers_in_flight[channel][i]) begin
+                if (buffers_in_flight[channel][i] == side[10:5]) begin
+                    fail($sformatf("slice %0d: stripe write of stripe %0d names buffer %0d, whose last write has not completed",
+                                   channel, index, side[10:5]));
+                end
+            end
+            buffers_in_flight[channel].push_back(side[10:5]);
+            write_stripe[channel].push_back(index);
+            write_entry[channel].push_back(side[10:5]);
+            write_command_cycle[channel].push_back(cycle);
+        endfunction
+
+        // One beat taken on copy_wr; returns 1 on the last beat of a stripe
+        function bit copy_write_beat(int channel, logic [127:0] data);
+            int        index;
+            location_t place;
+            if (write_stripe[channel].size() == 0) begin
+                fail($sformatf("slice %0d: copy write beat with no stripe write command", channel));
+                return 0;
+            end
+            if (write_beats[channel] == 0 && write_command_cycle[channel][0] >= cycle) begin
+                fail($sformatf("slice %0d: first copy write beat in the cycle of its command", channel));
+            end
+            index = write_stripe[channel][0];
+            if (data !== beat_data(read_tag[index], write_beats[channel])) begin
+                fail($sformatf("slice %0d: stripe %0d beat %0d carries %h, expected %h", channel, index,
+                               write_beats[channel], data, beat_data(read_tag[index], write_beats[channel])));
+            end
+            write_beats[channel]++;
+            if (write_beats[channel] < BEATS) return 0;
+            write_beats[channel] = 0;
+            place = location(channel, new_stripe(index));
+            place.tag = read_tag[index];
+            store(channel, new_stripe(index), place);
+            return 1;
+        endfunction
+
+        // Entry and stripe of the stripe write whose beats have all arrived
+        function int stripe_write_finished(int channel, output int entry);
+            int index;
+            index = write_stripe[channel].pop_front();
+            entry = write_entry[channel].pop_front();
+            void'(write_command_cycle[channel].pop_front());
+            return index;
+        endfunction
+
+        function bit copy_write_busy(int channel);
+            return write_stripe[channel].size() != 0;
+        endfunction
+
+        // ----------------------------------------------------------------
+        // Completions, in the cycle they are driven
+        // ----------------------------------------------------------------
+
+        function void host_write_completed(int channel, int entry);
+            int index;
+            if (tracked[channel][entry].used) begin
+                index = source_index(tracked[channel][entry].channel, tracked[channel][entry].stripe);
+                if (index >= 0) last_old_completion[index] = cycle;
+                tracked[channel][entry].used = 0;
+                outstanding[channel]--;
+            end
+        endfunction
+
+        function void stripe_write_completed(int channel, int index, int entry);
+            foreach (buffers_in_flight[channel][i]) begin
+                if (buffers_in_flight[channel][i] == entry) begin
+                    buffers_in_flight[channel].delete(i);
+                    break;
+                end
+            end
+            if (!move_active || index < 0 || index >= stripes) return;
+            if (!copy_done[index]) writes_done++;
+            copy_done[index]       = 1;
+            copy_done_cycle[index] = cycle;
+        endfunction
+
+        // Stripes where the last write that went to the old location and the
+        // first write that was held on the lock were accepted in consecutive
+        // cycles: the first was in the steer stage when the lock was set.
+        function int lock_boundaries();
+            int count;
+            count = 0;
+            for (int index = 0; index < stripes; index++) begin
+                if (trace) $display("stripe %0d: last write to the old location accepted %0d, first held write %0d, read %0d, copied %0d",
+                                    index, last_old_write[index], first_held_write[index], read_cycle[index], copy_done_cycle[index]);
+                if (last_old_write[index] >= 0 && first_held_write[index] == last_old_write[index] + 1) count++;
+            end
+            return count;
+        endfunction
+
+        function bit write_outstanding_to(int channel, int target, longint stripe);
+            for (int entry = 0; entry < ENTRY_LIMIT; entry++) begin
+                if (tracked[channel][entry].used && tracked[channel][entry].channel == target
+                    && tracked[channel][entry].stripe == stripe) return 1;
+            end
+            return 0;
+        endfunction
+
+    endclass
+
+endpackage

@@ -1,0 +1,2006 @@
+// ------------------------------------------------------------------
+// tisza_rbl_tb.sv: self-checking testbench of the rebalancer top
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tisza_rbl_tb;
+
+    import rbl_ref_pkg::*;
+
+    // ------------------------------------------------------------------
+    // Run settings
+    // ------------------------------------------------------------------
+
+    string       test_name;
+    int          seed;
+    real         clk_period;
+    real         ring_period;
+    real         ring_phase;
+    real         watchdog_us;
+
+    rbl_ref_model model;
+    rbl_random    rng;
+
+    initial begin
+        model = new();
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        rng = new(longint'(seed) * 7919 + longint'(test_name.len()));
+    end
+
+    // ------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------
+
+    logic clk;
+    logic ring_clk;
+
+    // ring_clk is 10 ns less 0.3%, so that its edges walk across the clk
+    // cycle instead of repeating every 9 clk cycles.
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.111;
+        clk = 0;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        if (!$value$plusargs("ring_ns=%f", ring_period)) ring_period = 9.97;
+        if (!$value$plusargs("ring_phase_ns=%f", ring_phase)) ring_phase = 0.37 + 0.71 * (seed % 13);
+        ring_clk = 0;
+        #(ring_phase);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+    end
+
+    // ------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------
+
+    logic            rst_n;
+    logic            ring_rst_n;
+    logic            pwr_good;
+    logic            test_mode;
+    logic            scan_en;
+    logic [17:0]     scan_in;
+    wire  [17:0]     scan_out;
+    logic            ring_in_valid;
+    logic [47:0]     ring_in_data;
+    wire             ring_out_valid;
+    wire  [47:0]     ring_out_data;
+    logic [7:0]      host_req_valid;
+    wire  [7:0]      host_req_ready;
+    logic [511:0]    host_req_data;
+    wire  [7:0]      chan_req_valid;
+    logic [7:0]      chan_req_ready;
+    wire  [511:0]    chan_req_data;
+    wire  [127:0]    chan_req_side;
+    logic [7:0]      chan_cpl_valid;
+    logic [63:0]     chan_cpl_data;
+    logic [7:0]      copy_rd_valid;
+    logic [1023:0]   copy_rd_data;
+    wire  [7:0]      copy_wr_valid;
+    logic [7:0]      copy_wr_ready;
+    wire  [1023:0]   copy_wr_data;
+
+    tisza_rbl dut (
+        .clk            (clk),
+        .ring_clk       (ring_clk),
+        .rst_n          (rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .pwr_good       (pwr_good),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .host_req_valid (host_req_valid),
+        .host_req_ready (host_req_ready),
+        .host_req_data  (host_req_data),
+        .chan_req_valid (chan_req_valid),
+        .chan_req_ready (chan_req_ready),
+        .chan_req_data  (chan_req_data),
+        .chan_req_side  (chan_req_side),
+        .chan_cpl_valid (chan_cpl_valid),
+        .chan_cpl_data  (chan_cpl_data),
+        .copy_rd_valid  (copy_rd_valid),
+        .copy_rd_data   (copy_rd_data),
+        .copy_wr_valid  (copy_wr_valid),
+        .copy_wr_ready  (copy_wr_ready),
+        .copy_wr_data   (copy_wr_data)
+    );
+
+    // ------------------------------------------------------------------
+    // Host generators and channel fabric settings
+    // ------------------------------------------------------------------
+
+    localparam int GEN_OFF      = 0;
+    localparam int GEN_RANDOM   = 1;
+    localparam int GEN_ALIGNED8 = 2;
+    localparam int GEN_ALIGNED4 = 3;
+    localparam int GEN_FIXED    = 4;
+    localparam int GEN_HAZARD   = 5;
+    localparam int GEN_PROBE    = 6;
+
+    int          gen_mode[CHANNELS];
+    int          gen_rate[CHANNELS];
+    int          gen_write_pct[CHANNELS];
+    int          gen_source_pct[CHANNELS];
+    int          gen_avoid[CHANNELS];
+    int          gen_avoid_source[CHANNELS];
+    int          gen_host[CHANNELS];
+    int          gen_extent[CHANNELS];
+    int          gen_turn[CHANNELS];
+    int          gen_hot_pct[CHANNELS];
+    int          gen_span[CHANNELS];
+    int          gen_hot_extent[CHANNELS];
+    bit [7:0]    gen_tag[CHANNELS];
+
+    int          read_latency[CHANNELS];
+    int          write_latency[CHANNELS];
+    int          stripe_latency[CHANNELS];
+    int          chan_ready_pct[CHANNELS];
+    int          copy_ready_pct[CHANNELS];
+    int          read_gap_pct[CHANNELS];
+    int          stray_beats[CHANNELS];
+    int          even_stripe_delay[CHANNELS];
+    bit          hold_completions;
+
+    initial begin
+        for (int c = 0; c < CHANNELS; c++) begin
+            gen_mode[c]         = GEN_OFF;
+            gen_rate[c]         = 100;
+            gen_write_pct[c]    = 30;
+            gen_source_pct[c]   = 0;
+            gen_avoid[c]        = -1;
+            gen_avoid_source[c] = -1;
+            gen_host[c]         = 0;
+            gen_extent[c]       = 0;
+            gen_turn[c]         = 0;
+            gen_hot_pct[c]      = 0;
+            gen_span[c]         = 0;
+            gen_hot_extent[c]   = 0;
+            gen_tag[c]          = 0;
+            read_latency[c]     = 32;
+            write_latency[c]    = 48;
+            stripe_latency[c]   = 48;
+            chan_ready_pct[c]   = 100;
+            copy_ready_pct[c]   = 100;
+            read_gap_pct[c]     = 0;
+            stray_beats[c]      = 0;
+            even_stripe_delay[c] = 0;
+        end
+        hold_completions = 0;
+    end
+
+    // ------------------------------------------------------------------
+    // Per cycle state
+    // ------------------------------------------------------------------
+
+    longint      cycle = 0;
+    bit          started;
+    bit          figures_on;
+
+    bit [63:0]   host_record_q[CHANNELS];
+    bit          host_valid_q[CHANNELS];
+
+    // Completions waiting in the fabric
+    longint      cpl_due[CHANNELS][$];
+    bit [7:0]    cpl_byte[CHANNELS][$];
+    bit          cpl_seen_valid[CHANNELS];
+    bit [7:0]    cpl_seen_byte[CHANNELS];
+    int          cpl_seen_stripe[CHANNELS];
+    int          cpl_stripe[CHANNELS][$];
+
+    // Stripe reads waiting for their beats
+    longint      read_start[CHANNELS][$];
+    longint unsigned read_content[CHANNELS][$];
+    int          read_stripe[CHANNELS][$];
+    int          read_beat[CHANNELS];
+
+    // Ready values driven for the next edge
+    bit          chan_ready_q[CHANNELS];
+    bit          copy_ready_q[CHANNELS];
+
+    // Reset and power windows
+    int          core_low_cycles;
+    longint      core_rise_cycle;
+    bit          core_reset_seen;
+    longint      pwr_fall_cycle;
+    longint      pwr_rise_cycle;
+    bit          region_frozen;
+    bit          resume_pending;
+
+    // Workload figures
+    longint      window_start;
+    longint      window_end;
+    longint      window_accepted;
+    longint      stripe_read_cycle[64];
+    longint      stripe_fill_cycle[64];
+    longint      stripe_done_cycle[64];
+    longint      stripe_stall[64];
+    int          rd_lat_min_setting;
+    int          stripe_reads_seen;
+    int          stripe_fills_seen;
+    int          stripe_writes_done;
+
+    // Port events, for runs that wait on them
+    int          stripe_read_count[CHANNELS];
+    int          stripe_write_count[CHANNELS];
+    int          fill_count[CHANNELS];
+    int          copy_beat_count[CHANNELS];
+    bit          auto_move;
+
+    // Traces for debugging
+    bit          copy_trace;
+    initial copy_trace = $test$plusargs("copy_trace");
+    initial #1 model.trace = copy_trace;
+
+    // Aligned stream check
+    bit          stall_check;
+    longint      stall_cycles;
+
+    initial begin
+        started            = 0;
+        figures_on         = 0;
+        core_low_cycles    = 0;
+        core_rise_cycle    = -100000;
+        core_reset_seen    = 0;
+        pwr_fall_cycle     = -100000;
+        pwr_rise_cycle     = -100000;
+        region_frozen      = 0;
+        resume_pending     = 0;
+        rd_lat_min_setting = 32;
+        stall_check        = 0;
+        stall_cycles       = 0;
+        clear_figures();
+        for (int c = 0; c < CHANNELS; c++) begin
+            host_valid_q[c]   = 0;
+            host_record_q[c]  = '0;
+            read_beat[c]      = 0;
+            chan_ready_q[c]   = 1;
+            copy_ready_q[c]   = 1;
+            cpl_seen_valid[c] = 0;
+            stripe_read_count[c]  = 0;
+            stripe_write_count[c] = 0;
+            fill_count[c]         = 0;
+            copy_beat_count[c]    = 0;
+        end
+        auto_move = 0;
+    end
+
+    function automatic void clear_figures();
+        window_start       = -1;
+        window_end         = -1;
+        window_accepted    = 0;
+        stripe_reads_seen  = 0;
+        stripe_fills_seen  = 0;
+        stripe_writes_done = 0;
+        for (int k = 0; k < 64; k++) begin
+            stripe_read_cycle[k] = -1;
+            stripe_fill_cycle[k] = -1;
+            stripe_done_cycle[k] = -1;
+            stripe_stall[k]      = 0;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Host request generation
+    // ------------------------------------------------------------------
+
+    function automatic bit [44:0] stripe_address(int extent, longint index, int offset);
+        longint stripe;
+        stripe = (longint'(extent) << model.extent_log2) | index;
+        return {stripe[33:0], offset[10:0]};
+    endfunction
+
+    function automatic longint random_index();
+        if (model.extent_log2 == 0) return 0;
+        return longint'(rng.next() & ((64'd1 << model.extent_log2) - 1));
+    endfunction
+
+    function automatic int random_extent(int c);
+        int extent;
+        do begin
+            extent = rng.below(EXTENTS);
+        end while (extent == gen_avoid[c] || extent == gen_avoid_source[c]);
+        return extent;
+    endfunction
+
+    int hazard_target = 0;
+
+    // Single probe writes, each placed a number of cycles after the read
+    // command three stripes before its own. A stripe's lock is set shortly
+    // after the read command of the stripe before it, and the source's two
+    // buffers make the read commands alternate between two spacings, so the
+    // anchor lies one buffer cycle back. The offset rises by two after a
+    // probe that went to the old location and falls by three after one that
+    // was held, which visits every cycle near the lock. No other write names
+    // the source extent, so a probe is the only write that the stripe's
+    // first tracker check can find.
+    int     probe_offset   = 276;
+    int     probe_stripe   = -1;
+    longint probe_time     = -1;
+    bit     probe_due      = 0;
+    int     probes_old     = 0;
+    int     probes_held    = 0;
+
+    always @(posedge clk) begin
+        if (model.move_active && !model.move_copied() && gen_mode[model.source] == GEN_PROBE && model.stripes > 4) begin
+            if (probe_stripe >= 0 && model.next_read > probe_stripe) begin
+                if (model.last_old_write[probe_stripe] >= 0) begin
+                    probes_old++;
+                    probe_offset += 2;
+                end else begin
+                    probes_held++;
+                    probe_offset = probe_offset > 3 ? probe_offset - 3 : 0;
+                end
+                probe_stripe = -1;
+            end
+            if (probe_stripe < 0 && model.next_read > 0 && model.next_read + 2 < model.stripes) begin
+                probe_stripe = model.next_read + 2;
+                probe_time   = model.read_cycle[model.next_read - 1] + probe_offset;
+            end
+            if (probe_stripe >= 0 && cycle == probe_time) begin
+                probe_due = 1;
+                if (copy_trace) $display("copy trace %0d: probe write to stripe %0d at offset %0d", cycle, probe_stripe, probe_offset);
+            end
+        end
+    end
+
+    function automatic bit [63:0] next_request(int c);
+        bit        write;
+        int        host;
+        int        extent;
+        longint    index;
+        int        offset;
+        offset = rng.below(128) * 16;
+        host   = rng.below(HOSTS);
+        write  = rng.percent(gen_write_pct[c]);
+        extent = 0;
+        index  = 0;
+        case (gen_mode[c])
+            GEN_ALIGNED8: begin
+                host   = gen_turn[c] % 8;
+                extent = 128 * host;
+                index  = random_index();
+                write  = 0;
+                gen_turn[c]++;
+            end
+            GEN_ALIGNED4: begin
+                host   = gen_turn[c] % 4;
+                extent = 4 * host;
+                index  = random_index();
+                write  = 0;
+                gen_turn[c]++;
+            end
+            GEN_FIXED: begin
+                host   = gen_host[c];
+                extent = gen_extent[c];
+                index  = random_index();
+                write  = 0;
+            end
+            GEN_PROBE: begin
+                extent = random_extent(c);
+                index  = random_index();
+                write  = 0;
+                if (probe_due && model.move_active && c == model.source) begin
+                    extent    = model.source_extent;
+                    index     = probe_stripe;
+                    write     = 1;
+                    probe_due = 0;
+                end
+            end
+            GEN_HAZARD: begin
+                // Writes go to one stripe from before its READ until one of
+                // them is held on its lock, so that one is in the steer stage
+                // as the lock is set. A READ is taken shortly after the
+                // previous stripe's read command, so the target is the stripe
+                // after the next one to be read.
+                if (model.move_active && c == model.source && !model.move_copied()
+                    && gen_avoid_source[c] < 0 && rng.percent(85)) begin
+                    extent = model.source_extent;
+                    if (hazard_target < model.next_read || hazard_target >= model.stripes
+                        || model.first_held_write[hazard_target] >= 0) begin
+                        hazard_target = model.next_read + 1;
+                    end
+                    if (hazard_target >= model.stripes) hazard_target = model.stripes - 1;
+                    index = write ? hazard_target : rng.below(model.stripes);
+                end else begin
+                    extent = random_extent(c);
+                    index  = random_index();
+                end
+            end
+            default: begin
+                if (gen_hot_pct[c] > 0 && rng.percent(gen_hot_pct[c])) begin
+                    host   = 2;
+                    extent = gen_hot_extent[c];
+                    index  = random_index();
+                end else if (gen_span[c] > 0) begin
+                    host   = rng.below(2);
+                    extent = 64 * c + rng.below(gen_span[c]);
+                    index  = random_index();
+                end else if (model.move_active && c == model.source && gen_avoid_source[c] < 0
+                    && rng.percent(gen_source_pct[c])) begin
+                    extent = model.source_extent;
+                    index  = rng.below(model.stripes);
+                end else begin
+                    extent = random_extent(c);
+                    index  = random_index();
+                end
+            end
+        endcase
+        gen_tag[c]++;
+        return host_record(write, host[2:0], gen_tag[c], stripe_address(extent, index, offset));
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Clock domain process: hosts, fabric and checks
+    // ------------------------------------------------------------------
+
+    function automatic void schedule_completion(int c, longint due, bit [7:0] data, int stripe);
+        int position;
+        position = cpl_due[c].size();
+        while (position > 0 && cpl_due[c][position - 1] > due) position--;
+        cpl_due[c].insert(position, due);
+        cpl_byte[c].insert(position, data);
+        cpl_stripe[c].insert(position, stripe);
+    endfunction
+
+    function automatic bit core_in_reset();
+        return (rst_n === 1'b0 && core_low_cycles >= 4) || (cycle - core_rise_cycle <= 2);
+    endfunction
+
+    function automatic bit stripe_commands_blocked();
+        if (region_frozen) return 1;
+        if (pwr_good === 1'b0 && cycle >= pwr_fall_cycle + 8) return 1;
+        if (pwr_good === 1'b1 && cycle < pwr_rise_cycle + 18) return 1;
+        return 0;
+    endfunction
+
+    function automatic bit fabric_copy_busy();
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (read_start[c].size() != 0 || model.copy_write_busy(c)) return 1;
+        end
+        return 0;
+    endfunction
+
+    always @(posedge clk) begin
+        bit [63:0]        record;
+        bit [15:0]        side;
+        longint unsigned  content;
+        int               kind;
+        int               index;
+        int               entry;
+        longint           since_rise;
+
+        cycle       = cycle + 1;
+        model.cycle = cycle;
+
+        if (rst_n === 1'b0) core_low_cycles++;
+        else core_low_cycles = 0;
+
+        // Control outputs are never unknown once reset has acted
+        if (started) begin
+            if ($isunknown(host_req_ready) || $isunknown(chan_req_valid) || $isunknown(copy_wr_valid)) begin
+                model.fail($sformatf("unknown control output: host_req_ready %b chan_req_valid %b copy_wr_valid %b",
+                                     host_req_ready, chan_req_valid, copy_wr_valid));
+            end
+        end
+
+        // No port takes or gives a transfer while its logic is in reset
+        if (started && core_in_reset()) begin
+            if (host_req_ready !== 8'h00) model.fail($sformatf("host_req_ready %b during core reset", host_req_ready));
+            if (chan_req_valid !== 8'h00) model.fail($sformatf("chan_req_valid %b during core reset", chan_req_valid));
+            if (copy_wr_valid !== 8'h00) model.fail($sformatf("copy_wr_valid %b during core reset", copy_wr_valid));
+        end
+        since_rise = cycle - core_rise_cycle;
+        if (started && core_reset_seen && since_rise < 256 && host_req_ready !== 8'h00) begin
+            model.fail($sformatf("host_req_ready %b only %0d cycles after core reset, before the banks can be clear",
+                                 host_req_ready, since_rise));
+        end
+        if (rst_n === 1'b0 && core_low_cycles == 4) model.core_reset();
+
+        // Host ports
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (host_valid_q[c] && host_req_ready[c] === 1'b1) begin
+                model.host_accepted(c, host_record_q[c], cycle);
+                host_valid_q[c] = 0;
+                if (figures_on && window_start >= 0) window_accepted++;
+            end else if (stall_check && host_valid_q[c]) begin
+                stall_cycles++;
+            end
+        end
+
+        // Channel request ports, judged once the power-on reset has acted
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (started && chan_req_valid[c] === 1'b1 && chan_ready_q[c]) begin
+                record  = chan_req_data[64 * c +: 64];
+                side    = chan_req_side[16 * c +: 16];
+                kind    = side[4:3];
+                if (kind >= KIND_STRIPE_READ) begin
+                    if (stripe_commands_blocked()) begin
+                        model.fail($sformatf("slice %0d: stripe command kind %0d while the region is not ready", c, kind));
+                    end
+                    if (resume_pending) begin
+                        if (fabric_copy_busy()) begin
+                            model.fail($sformatf("slice %0d: move resumed while a stripe of another slice is still in flight", c));
+                        end
+                        resume_pending = 0;
+                    end
+                end
+                if (kind == KIND_STRIPE_READ) stripe_read_count[c]++;
+                if (kind == KIND_STRIPE_WRITE) stripe_write_count[c]++;
+                if (auto_move && !model.move_active && kind == KIND_STRIPE_READ) begin
+                    model.begin_move(c, 0, int'(model.stripe_of(record[44:0]) >> model.extent_log2), 0, 0);
+                end
+                if (copy_trace && kind >= KIND_STRIPE_READ) begin
+                    $display("copy trace %0d: slice %0d %s stripe %h entry %0d", cycle, c,
+                             kind == KIND_STRIPE_READ ? "read" : "write", record[44:11], side[10:5]);
+                end
+                content = model.channel_request(c, record, side);
+                case (kind)
+                    KIND_HOST_WRITE: begin
+                        schedule_completion(c, cycle + write_latency[c], {2'd1, side[10:5]}, -1);
+                    end
+                    KIND_STRIPE_READ: begin
+                        read_start[c].push_back(read_start[c].size() != 0 ?
+                            (read_start[c][$] + BEATS > cycle + read_latency[c] ? read_start[c][$] + BEATS : cycle + read_latency[c])
+                            : cycle + read_latency[c]);
+                        read_content[c].push_back(content);
+                        index = int'(model.stripe_of(record[44:0]) & ((64'd1 << model.extent_log2) - 1));
+                        read_stripe[c].push_back(index);
+                        if (figures_on && index < 64) begin
+                            if (stripe_read_cycle[index] < 0) stripe_reads_seen++;
+                            stripe_read_cycle[index] = cycle;
+                            if (window_start < 0) window_start = cycle;
+                        end
+                    end
+                    default: ;
+                endcase
+            end
+        end
+
+        // Copy write beats
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (started && copy_wr_valid[c] === 1'b1 && copy_ready_q[c]) begin
+                copy_beat_count[c]++;
+                if (model.copy_write_beat(c, copy_wr_data[128 * c +: 128])) begin
+                    index = model.stripe_write_finished(c, entry);
+                    schedule_completion(c, cycle + stripe_latency[c] + (index % 2 == 0 ? even_stripe_delay[c] : 0),
+                                        {2'd3, entry[5:0]}, index);
+                end
+            end
+        end
+
+        // Completions driven in the last cycle are seen by the slices now,
+        // after the requests that were decided before they arrived
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (cpl_seen_valid[c]) begin
+                if (cpl_seen_byte[c][7:6] == 2'd1) begin
+                    model.host_write_completed(c, cpl_seen_byte[c][5:0]);
+                end else begin
+                    if (copy_trace) $display("copy trace %0d: slice %0d stripe %0d write completed", cycle, c, cpl_seen_stripe[c]);
+                    model.stripe_write_completed(c, cpl_seen_stripe[c], cpl_seen_byte[c][5:0]);
+                    if (figures_on && cpl_seen_stripe[c] >= 0 && cpl_seen_stripe[c] < 64) begin
+                        if (stripe_done_cycle[cpl_seen_stripe[c]] < 0) stripe_writes_done++;
+                        stripe_done_cycle[cpl_seen_stripe[c]] = cycle;
+                        window_end = cycle;
+                    end
+                end
+            end
+        end
+
+        // Tracker stall of the next stripe read, measured from the ports
+        if (figures_on && model.move_active && stripe_reads_seen < model.stripes && stripe_reads_seen > 0) begin
+            index = stripe_reads_seen;
+            if (index < 64 && cycle > stripe_read_cycle[index - 1]
+                && (index < 2 || (stripe_fill_cycle[index - 2] >= 0
+                    && cycle >= stripe_fill_cycle[index - 2] + BEATS + 1 - rd_lat_min_setting))
+                && model.write_outstanding_to(model.source, model.source, model.old_stripe(index))) begin
+                stripe_stall[index]++;
+            end
+        end
+
+        // Drive completions
+        chan_cpl_valid <= '0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            cpl_seen_valid[c] = 0;
+            if (cpl_due[c].size() != 0 && cpl_due[c][0] <= cycle && !hold_completions) begin
+                chan_cpl_valid[c]           <= 1'b1;
+                chan_cpl_data[8 * c +: 8]   <= cpl_byte[c][0];
+                cpl_seen_valid[c]           = 1;
+                cpl_seen_byte[c]            = cpl_byte[c][0];
+                cpl_seen_stripe[c]          = cpl_stripe[c][0];
+                void'(cpl_due[c].pop_front());
+                void'(cpl_byte[c].pop_front());
+                void'(cpl_stripe[c].pop_front());
+            end
+        end
+
+        // Drive stripe read beats, in order, with optional gaps
+        copy_rd_valid <= '0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (read_start[c].size() != 0 && read_start[c][0] <= cycle
+                && !(read_beat[c] > 0 && rng.percent(read_gap_pct[c]))) begin
+                copy_rd_valid[c]              <= 1'b1;
+                copy_rd_data[128 * c +: 128]  <= beat_data(read_content[c][0], read_beat[c]);
+                read_beat[c]++;
+                if (read_beat[c] == BEATS) begin
+                    fill_count[c]++;
+                    if (figures_on && read_stripe[c][0] < 64) begin
+                        stripe_fill_cycle[read_stripe[c][0]] = cycle + 1;
+                        stripe_fills_seen++;
+                    end
+                    read_beat[c] = 0;
+                    void'(read_start[c].pop_front());
+                    void'(read_content[c].pop_front());
+                    void'(read_stripe[c].pop_front());
+                end
+            end else if (read_start[c].size() == 0 && stray_beats[c] > 0) begin
+                copy_rd_valid[c]              <= 1'b1;
+                copy_rd_data[128 * c +: 128]  <= {4{rng.next()[31:0]}};
+                stray_beats[c]--;
+            end
+        end
+
+        // Ready values of the fabric
+        for (int c = 0; c < CHANNELS; c++) begin
+            chan_ready_q[c] = rng.percent(chan_ready_pct[c]);
+            copy_ready_q[c] = rng.percent(copy_ready_pct[c]);
+            chan_req_ready[c] <= chan_ready_q[c];
+            copy_wr_ready[c]  <= copy_ready_q[c];
+        end
+
+        // Host generators
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (!host_valid_q[c] && gen_mode[c] != GEN_OFF && rng.percent(gen_rate[c])) begin
+                host_record_q[c] = next_request(c);
+                host_valid_q[c]  = 1;
+            end
+            host_req_valid[c]             <= host_valid_q[c];
+            host_req_data[64 * c +: 64]   <= host_valid_q[c] ? host_record_q[c] : 64'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Ring management driver
+    // ------------------------------------------------------------------
+
+    int          ring_timeout = 400;
+    bit          ring_abandon = 0;
+
+    localparam int STATUS_DONE     = 0;
+    localparam int STATUS_REFUSED  = 1;
+    localparam int STATUS_NO_REG   = 2;
+    localparam int STATUS_IN_RESET = 3;
+
+    logic [47:0] ring_response;
+    longint      ring_sent_cycle;
+    bit          ring_response_seen;
+    bit          ring_waiting;
+    bit          ring_tolerant;
+    longint      ring_accesses;
+    longint      ring_cycles_total;
+
+    initial begin
+        ring_waiting       = 0;
+        ring_response_seen = 0;
+        ring_tolerant      = 0;
+        ring_accesses      = 0;
+        ring_cycles_total  = 0;
+    end
+
+    bit ring_trace;
+    initial ring_trace = $test$plusargs("ring_trace");
+
+    always @(posedge ring_clk) begin
+        if (ring_trace && (ring_in_valid === 1'b1 || ring_out_valid === 1'b1 || ring_rst_n !== 1'b1)) begin
+            $display("ring trace %0.3f ns: ring_rst_n %b in %b %h out %b %h", $realtime, ring_rst_n, ring_in_valid, ring_in_data,
+                     ring_out_valid, ring_out_data);
+        end
+        if (started && $isunknown(ring_out_valid)) model.fail("ring_out_valid unknown");
+        if (started && ring_out_valid === 1'b1) begin
+            if (ring_waiting && !ring_response_seen) begin
+                ring_response      = ring_out_data;
+                ring_response_seen = 1;
+            end else if (!ring_tolerant) begin
+                model.fail($sformatf("ring packet %h with no request in flight", ring_out_data));
+            end
+        end
+    end
+
+    task automatic ring_access(input int node, input bit write, input int register, input logic [31:0] data,
+                               output int status, output logic [31:0] read_data, output bit answered);
+        logic [47:0] packet;
+        int          waited;
+        packet             = {node[3:0], write, 1'b0, 2'b00, register[7:0], data};
+        ring_response_seen = 0;
+        ring_waiting       = 1;
+        // Drive clear of the edge, so that every simulator samples the packet
+        // at the next edge alone
+        @(posedge ring_clk);
+        #(1.0);
+        ring_in_valid   = 1'b1;
+        ring_in_data    = packet;
+        ring_sent_cycle = cycle;
+        @(posedge ring_clk);
+        #(1.0);
+        ring_in_valid = 1'b0;
+        ring_in_data  = '0;
+        waited = 0;
+        while (!ring_response_seen && waited < ring_timeout && !ring_abandon) begin
+            @(posedge ring_clk);
+            waited++;
+        end
+        ring_waiting = 0;
+        answered     = ring_response_seen;
+        status       = -1;
+        read_data    = '0;
+        ring_accesses++;
+        ring_cycles_total += waited;
+        if (!answered) return;
+        status    = ring_response[41:40];
+        read_data = ring_response[31:0];
+        if (ring_response[47:44] != node[3:0] || ring_response[43] != write || ring_response[42] != 1'b1
+            || ring_response[39:32] != register[7:0]) begin
+            model.fail($sformatf("ring response %h does not answer request %h", ring_response, packet));
+        end
+    endtask
+
+    task automatic ring_expect(input int node, input bit write, input int register, input logic [31:0] data,
+                               input int expected_status, output logic [31:0] read_data);
+        int status;
+        bit answered;
+        ring_access(node, write, register, data, status, read_data, answered);
+        if (!answered) begin
+            model.fail($sformatf("ring %s of node %0d register %h got no response",
+                                 write ? "write" : "read", node, register));
+        end else if (status != expected_status) begin
+            model.fail($sformatf("ring %s of node %0d register %h answered status %0d, expected %0d",
+                                 write ? "write" : "read", node, register, status, expected_status));
+        end
+    endtask
+
+    task automatic ring_read(input int node, input int register, output logic [31:0] value);
+        ring_expect(node, 0, register, 32'd0, STATUS_DONE, value);
+    endtask
+
+    task automatic ring_write(input int node, input int register, input logic [31:0] value);
+        logic [31:0] unused;
+        ring_expect(node, 1, register, value, STATUS_DONE, unused);
+    endtask
+
+    task automatic ring_check(input int node, input int register, input logic [31:0] mask,
+                              input logic [31:0] expected, input string what);
+        logic [31:0] value;
+        ring_read(node, register, value);
+        if ((value & mask) !== (expected & mask)) begin
+            model.fail($sformatf("%s: node %0d register %h reads %h, expected %h under mask %h",
+                                 what, node, register, value, expected, mask));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------
+
+    localparam int NODE_TOP = 8;
+
+    localparam int S_ID             = 8'h00;
+    localparam int S_CONTROL        = 8'h01;
+    localparam int S_STATUS         = 8'h02;
+    localparam int S_EXTENT_LOG2    = 8'h03;
+    localparam int S_RD_LAT_MIN     = 8'h04;
+    localparam int S_HALVE_INTERVAL = 8'h05;
+    localparam int S_SPARE          = 8'h06;
+    localparam int S_BIST           = 8'h07;
+    localparam int S_DISCARDS       = 8'h08;
+    localparam int S_TOTAL          = 8'h09;
+    localparam int S_HOT            = 8'h0A;
+    localparam int S_COUNTER_SELECT = 8'h0B;
+    localparam int S_COUNTER_VALUE  = 8'h0C;
+    localparam int S_MOVE_STATE     = 8'h0D;
+
+    localparam int T_ID               = 8'h00;
+    localparam int T_CONFIG_LOCK      = 8'h01;
+    localparam int T_DETECT_INTERVAL  = 8'h02;
+    localparam int T_DETECT_THRESHOLD = 8'h03;
+    localparam int T_CONTROL          = 8'h04;
+    localparam int T_STATUS           = 8'h05;
+    localparam int T_MOVE_DESC        = 8'h06;
+    localparam int T_MOVE_PTR         = 8'h07;
+    localparam int T_MOVE_COUNT       = 8'h08;
+    localparam int T_MOVE_REQUEST     = 8'h09;
+    localparam int T_EXTENT_LOG2      = 8'h0A;
+    localparam int T_MOVE_ACK         = 8'h0B;
+
+    // ------------------------------------------------------------------
+    // Common sequences
+    // ------------------------------------------------------------------
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_ready(input int limit, input string what);
+        int waited;
+        waited = 0;
+        while (host_req_ready !== 8'hFF && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (host_req_ready !== 8'hFF) model.fail($sformatf("%s: host_req_ready %b after %0d cycles", what, host_req_ready, limit));
+    endtask
+
+    task automatic wait_region_ready(input int limit);
+        logic [31:0] value;
+        int          tries;
+        tries = 0;
+        value = 0;
+        while (tries < limit) begin
+            ring_read(NODE_TOP, T_STATUS, value);
+            if (value[0]) break;
+            tries++;
+        end
+        if (!value[0]) model.fail("region never reported ready");
+    endtask
+
+    task automatic set_extent_log2(input int log2);
+        for (int node = 0; node < CHANNELS; node++) ring_write(node, S_EXTENT_LOG2, log2);
+        ring_write(NODE_TOP, T_EXTENT_LOG2, log2);
+        model.extent_log2 = log2;
+    endtask
+
+    task automatic all_generators(input int mode, input int rate, input int write_pct);
+        for (int c = 0; c < CHANNELS; c++) begin
+            gen_mode[c]      = mode;
+            gen_rate[c]      = rate;
+            gen_write_pct[c] = write_pct;
+        end
+    endtask
+
+    // Waits until every offered request has left and every write completed
+    task automatic drain(input int limit, input string what);
+        int  waited;
+        bit  busy;
+        for (int c = 0; c < CHANNELS; c++) gen_mode[c] = GEN_OFF;
+        waited = 0;
+        do begin
+            @(posedge clk);
+            waited++;
+            busy = 0;
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (host_valid_q[c] || model.pending[c].size() != 0 || model.outstanding[c] != 0
+                    || cpl_due[c].size() != 0) busy = 1;
+            end
+        end while (busy && waited < limit);
+        if (busy) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (host_valid_q[c] || model.pending[c].size() != 0 || model.outstanding[c] != 0) begin
+                    model.fail($sformatf("%s: slice %0d did not drain (offered %0d, in flight %0d, writes outstanding %0d)",
+                                         what, c, host_valid_q[c], model.pending[c].size(), model.outstanding[c]));
+                end
+            end
+        end
+        wait_cycles(8);
+    endtask
+
+    function automatic logic [31:0] descriptor(int source, int destination, int source_extent, int destination_extent);
+        return {6'd0, source[2:0], destination[2:0], source_extent[9:0], destination_extent[9:0]};
+    endfunction
+
+    task automatic start_move(input int source, input int destination, input int source_extent,
+                              input int destination_extent);
+        gen_avoid[destination]        = destination_extent;
+        gen_avoid_source[source]      = -1;
+        model.begin_move(source, destination, source_extent, destination_extent, 1);
+        ring_write(NODE_TOP, T_MOVE_REQUEST, descriptor(source, destination, source_extent, destination_extent));
+    endtask
+
+    task automatic wait_copied(input int limit, input string what);
+        int waited;
+        waited = 0;
+        while (!model.move_copied() && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!model.move_copied()) begin
+            model.fail($sformatf("%s: move not copied after %0d cycles (%0d of %0d stripes written, %0d read)",
+                                 what, limit, model.writes_done, model.stripes, model.reads_issued));
+        end
+    endtask
+
+    // Ends a copied move the way management does: stop the traffic that
+    // still names the source extent, acknowledge, and wait for the end.
+    task automatic finish_move(input string what);
+        logic [31:0] value;
+        int          tries;
+        int          source;
+        int          destination;
+        int          count_before;
+        source      = model.source;
+        destination = model.destination;
+        gen_avoid_source[source] = model.source_extent;
+        wait_cycles(40);
+        tries = 0;
+        do begin
+            ring_read(NODE_TOP, T_STATUS, value);
+            tries++;
+        end while (!value[3] && tries < 40);
+        if (!value[3] || !value[2]) model.fail($sformatf("%s: top status %h does not show a complete move", what, value));
+        if (value[9:7] != source || value[12:10] != destination) begin
+            model.fail($sformatf("%s: top status %h names source %0d destination %0d", what, value, value[9:7], value[12:10]));
+        end
+        ring_check(NODE_TOP, T_MOVE_PTR, 32'h01FF_FFFF, model.stripes, {what, ": top pointer at the end"});
+        ring_check(source, S_MOVE_STATE, 32'h01FF_FFFF, model.stripes, {what, ": source pointer at the end"});
+        ring_check(source, S_STATUS, 32'h0000_000E, 32'h0000_0006, {what, ": source status during the move"});
+        ring_check(destination, S_STATUS, 32'h0000_000E, 32'h0000_000A, {what, ": destination status during the move"});
+        ring_read(NODE_TOP, T_MOVE_COUNT, value);
+        count_before = value;
+        model.check_move_complete();
+        ring_write(NODE_TOP, T_MOVE_ACK, 1);
+        tries = 0;
+        do begin
+            ring_read(NODE_TOP, T_STATUS, value);
+            tries++;
+        end while (value[2] && tries < 40);
+        if (value[2]) model.fail($sformatf("%s: move still active after MOVE_ACK", what));
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, count_before + 1, {what, ": moves ended"});
+        ring_check(source, S_STATUS, 32'h0000_000E, 32'h0, {what, ": source status after the end"});
+        model.end_move();
+        gen_avoid[destination] = -1;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Resets and power
+    // ------------------------------------------------------------------
+
+    task automatic core_reset_pulse(input real length_ns);
+        rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+        core_reset_seen = 1;
+        @(posedge clk);
+        core_rise_cycle = cycle;
+    endtask
+
+    task automatic ring_reset_pulse(input real length_ns);
+        ring_rst_n = 1'b0;
+        #(length_ns);
+        ring_rst_n = 1'b1;
+    endtask
+
+    task automatic power_loss();
+        model.power_lost();
+        pwr_good = 1'b0;
+        @(posedge clk);
+        pwr_fall_cycle = cycle;
+    endtask
+
+    task automatic power_return();
+        pwr_good = 1'b1;
+        @(posedge clk);
+        pwr_rise_cycle = cycle;
+        model.power_returned();
+        resume_pending = 1;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: sustained workload
+    // ------------------------------------------------------------------
+
+    // The tracker stall of a stripe is counted from the ports. It is the
+    // number of cycles, after the previous stripe read and after the buffer
+    // rule would have let the read go, in which a host write to the stripe's
+    // old location was still outstanding. The no-stall time from READ to the
+    // stripe read command is therefore left out.
+    task automatic run_workload();
+        real accept_pct;
+        real stripe_cycles;
+        real stall_cycles_mean;
+        int  log2;
+        int  source;
+        int  destination;
+        int  spare;
+        log2        = 4;
+        source      = 2;
+        destination = 5;
+        spare       = 1000;
+        set_extent_log2(log2);
+        all_generators(GEN_RANDOM, 100, 30);
+        wait_cycles(300);
+        clear_figures();
+        figures_on = 1;
+        start_move(source, destination, 77, spare);
+        wait_copied(20000, "workload");
+        figures_on = 0;
+        accept_pct    = 100.0 * real'(window_accepted) / (8.0 * real'(window_end - window_start + 1));
+        stripe_cycles = real'(stripe_done_cycle[model.stripes - 1] - stripe_done_cycle[0]) / real'(model.stripes - 1);
+        stall_cycles_mean = 0.0;
+        for (int k = 1; k < model.stripes; k++) stall_cycles_mean += real'(stripe_stall[k]);
+        stall_cycles_mean = stall_cycles_mean / real'(model.stripes - 1);
+        $display("FIGURE accept_pct %0.2f", accept_pct);
+        $display("FIGURE stripe_cycles %0.2f", stripe_cycles);
+        $display("FIGURE stripe_stall_cycles %0.2f", stall_cycles_mean);
+        $display("FIGURE cycles %0d", window_end - window_start);
+        for (int c = 0; c < CHANNELS; c++) begin
+            $display("workload: slice %0d accepted %0d requests, %0d writes in flight at most, mean latency %0.1f cycles",
+                     c, model.accepted[c], model.max_outstanding[c],
+                     real'(model.latency_sum[c]) / real'(model.left[c] > 0 ? model.left[c] : 1));
+        end
+        if (accept_pct < 95.0) model.fail($sformatf("accept_pct %0.2f is below 95", accept_pct));
+        if (stripe_cycles > 160.0) model.fail($sformatf("stripe_cycles %0.2f is above 160", stripe_cycles));
+        if (stripe_cycles - stall_cycles_mean > 136.0) begin
+            model.fail($sformatf("stripe cycles less stall cycles %0.2f is above 136", stripe_cycles - stall_cycles_mean));
+        end
+        finish_move("workload");
+        drain(3000, "workload");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: hazards of host writes against the copy
+    // ------------------------------------------------------------------
+
+    // A crafted case that never reached its target fails the run
+    task automatic hazard_evidence(input string what, input bit boundary_needed);
+        $display("%s: %0d lock boundaries, %0d writes held across the pointer advance, %0d reads waited on a write",
+                 what, model.lock_boundaries(), model.held_writes, model.waited_reads);
+        if (boundary_needed && model.lock_boundaries() == 0) model.fail($sformatf("%s: no write was in the steer stage as a lock was set", what));
+        if (model.held_writes == 0) model.fail($sformatf("%s: no write was held across a pointer advance", what));
+        if (model.waited_reads == 0) model.fail($sformatf("%s: no stripe read waited on a tracked write", what));
+    endtask
+
+    // One-stripe moves, each with a single write to the stripe placed a
+    // number of cycles after the MOVE_REQUEST packet. At the start of a move
+    // both source buffers are free, so the stripe read follows its READ at
+    // once and a write that slipped past the lock would be read over.
+    task automatic move_start_probes(input int moves);
+        int offset;
+        int old_count;
+        int held_count;
+        offset     = 20;
+        old_count  = 0;
+        held_count = 0;
+        set_extent_log2(0);
+        gen_mode[5] = GEN_PROBE;
+        gen_rate[5] = 100;
+        for (int move = 0; move < moves; move++) begin
+            fork
+                start_move(5, 1, 200 + move, 300 + move);
+                begin
+                    wait (ring_in_valid === 1'b1);
+                    repeat (offset) @(posedge clk);
+                    probe_stripe = 0;
+                    probe_due    = 1;
+                end
+            join
+            wait_copied(4000, "move start probe");
+            if (copy_trace) begin
+                $display("copy trace %0d: move start probe at offset %0d, read %0d cycles after the request packet",
+                         cycle, offset, model.read_cycle[0] - ring_sent_cycle);
+            end
+            if (model.last_old_write[0] >= 0) begin
+                old_count++;
+                offset += 1;
+            end else begin
+                held_count++;
+                offset = offset > 2 ? offset - 2 : 0;
+            end
+            probe_stripe = -1;
+            quick_finish();
+        end
+        $display("hazards move start probes: %0d went to the old location, %0d were held, offset %0d",
+                 old_count, held_count, offset);
+        if (old_count < 2 || held_count < 2) model.fail("hazards move start probes did not straddle the lock");
+        gen_mode[5] = GEN_RANDOM;
+        gen_rate[5] = 60;
+    endtask
+
+    // Ends a copied move with the data check and MOVE_ACK alone
+    task automatic quick_finish();
+        logic [31:0] value;
+        int          tries;
+        gen_avoid_source[model.source] = model.source_extent;
+        wait_cycles(20);
+        model.check_move_complete();
+        tries = 0;
+        do begin
+            ring_read(NODE_TOP, T_STATUS, value);
+            tries++;
+        end while (!value[3] && tries < 40);
+        ring_write(NODE_TOP, T_MOVE_ACK, 1);
+        tries = 0;
+        do begin
+            ring_read(NODE_TOP, T_STATUS, value);
+            tries++;
+        end while (value[2] && tries < 40);
+        if (value[2]) model.fail("move still active after MOVE_ACK");
+        gen_avoid[model.destination] = -1;
+        model.end_move();
+    endtask
+
+    task automatic run_hazards();
+        set_extent_log2(5);
+        all_generators(GEN_RANDOM, 60, 30);
+
+        // Writes stream at the stripe about to be read
+        gen_mode[1]      = GEN_HAZARD;
+        gen_rate[1]      = 100;
+        gen_write_pct[1] = 100;
+        start_move(1, 6, 300, 900);
+        wait_copied(30000, "hazards first move");
+        hazard_evidence("hazards first move", 1);
+        finish_move("hazards first move");
+
+        // Single writes swept across the cycle in which the lock is set
+        set_extent_log2(6);
+        gen_mode[1]      = GEN_RANDOM;
+        gen_rate[1]      = 60;
+        gen_mode[4]      = GEN_PROBE;
+        gen_rate[4]      = 100;
+        start_move(4, 2, 64, 65);
+        wait_copied(30000, "hazards probe move");
+        $display("hazards probe move: %0d probes went to the old location, %0d were held, offset %0d",
+                 probes_old, probes_held, probe_offset);
+        if (probes_old < 4 || probes_held < 4) model.fail("hazards probe move: probes did not straddle the lock");
+        finish_move("hazards probe move");
+        gen_mode[4]      = GEN_RANDOM;
+        gen_rate[4]      = 60;
+
+        move_start_probes(12);
+
+        // Writes with gaps between them, so that the lock meets writes at
+        // other offsets in the pipeline
+        set_extent_log2(3);
+        gen_mode[3]      = GEN_HAZARD;
+        gen_rate[3]      = 70;
+        gen_write_pct[3] = 40;
+        gen_mode[1]      = GEN_RANDOM;
+        gen_rate[1]      = 60;
+        start_move(3, 0, 5, 1023);
+        wait_copied(30000, "hazards second move");
+        hazard_evidence("hazards second move", 0);
+        finish_move("hazards second move");
+        drain(3000, "hazards");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: region power loss and freeze
+    // ------------------------------------------------------------------
+
+    localparam int EVENT_STRIPE_READ  = 0;
+    localparam int EVENT_STRIPE_WRITE = 1;
+    localparam int EVENT_FILL         = 2;
+    localparam int EVENT_COPY_BEAT    = 3;
+
+    function automatic int event_count(int which, int channel);
+        case (which)
+            EVENT_STRIPE_READ:  return stripe_read_count[channel];
+            EVENT_STRIPE_WRITE: return stripe_write_count[channel];
+            EVENT_FILL:         return fill_count[channel];
+            default:            return copy_beat_count[channel];
+        endcase
+    endfunction
+
+    // Waits for a number of further port events of one kind at a channel
+    task automatic wait_events(input int which, input int channel, input int more, input int limit,
+                               input string what);
+        int waited;
+        int target;
+        waited = 0;
+        target = event_count(which, channel) + more;
+        while (event_count(which, channel) < target && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (event_count(which, channel) < target) model.fail($sformatf("%s: not seen after %0d cycles", what, limit));
+    endtask
+
+    task automatic power_cycle(input string what, input int off_cycles);
+        logic [31:0] value;
+        power_loss();
+        $display("%s: pwr_good low at cycle %0d, %0d stripes written", what, cycle, model.writes_done);
+        ring_check(NODE_TOP, T_STATUS, 32'h1, 32'h0, {what, ": region ready while pwr_good is low"});
+        wait_cycles(off_cycles);
+        if (fabric_copy_busy()) model.fail($sformatf("%s: a stripe already issued did not run to its end", what));
+        power_return();
+        ring_read(model.source, S_MOVE_STATE, value);
+        $display("%s: pwr_good high at cycle %0d, source pointer %0d", what, pwr_rise_cycle, value);
+    endtask
+
+    task automatic run_power();
+        logic [31:0] value;
+        int          source;
+        int          destination;
+        int          tries;
+        source      = 4;
+        destination = 1;
+        set_extent_log2(3);
+        all_generators(GEN_RANDOM, 50, 30);
+        gen_source_pct[source] = 10;
+        start_move(source, destination, 12, 600);
+
+        // Loss with a stripe read outstanding
+        wait_events(EVENT_STRIPE_READ, source, 2, 3000, "power: second stripe read");
+        wait_cycles(5);
+        power_cycle("power, read outstanding", 400);
+
+        // Loss while the source streams to the copy bus
+        wait_events(EVENT_FILL, source, 1, 3000, "power: stripe filled");
+        wait_cycles(30);
+        power_cycle("power, streaming", 400);
+
+        // Loss in the middle of a stripe write burst
+        wait_events(EVENT_STRIPE_WRITE, destination, 1, 4000, "power: stripe write");
+        wait_events(EVENT_COPY_BEAT, destination, 60, 1000, "power: 60 beats");
+        power_cycle("power, write burst", 400);
+
+        // Planned freeze, rail cut and power-up
+        wait_events(EVENT_STRIPE_READ, source, 1, 4000, "power: read before freeze");
+        ring_write(NODE_TOP, T_CONTROL, 32'h2);
+        tries = 0;
+        do begin
+            ring_read(NODE_TOP, T_STATUS, value);
+            tries++;
+        end while (!value[1] && tries < 60);
+        if (value[1]) begin
+            region_frozen = 1;
+            if (fabric_copy_busy()) model.fail("power: freeze reported with a stripe still in flight");
+            power_loss();
+            wait_cycles(300);
+            ring_check(NODE_TOP, T_STATUS, 32'h3, 32'h2, "power: status with the rail cut");
+            ring_write(NODE_TOP, T_CONTROL, 32'h0);
+            ring_write(NODE_TOP, T_DETECT_INTERVAL, 6000);
+            region_frozen = 0;
+            power_return();
+            wait_region_ready(20);
+            ring_check(NODE_TOP, T_DETECT_INTERVAL, 32'hFFFF_FFFF, 6000, "power: shadow written while the rail was cut");
+        end else begin
+            model.fail("power: freeze never reported that the rail may be cut");
+            ring_write(NODE_TOP, T_CONTROL, 32'h0);
+        end
+        wait_copied(30000, "power");
+        finish_move("power");
+        drain(3000, "power");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: memory BIST
+    // ------------------------------------------------------------------
+
+    task automatic run_bist();
+        logic [31:0] value;
+        int          tries;
+        set_extent_log2(3);
+        all_generators(GEN_RANDOM, 40, 30);
+        start_move(6, 2, 40, 41);
+
+        // Start refused during a move, even with ingress held
+        wait_cycles(200);
+        ring_write(2, S_CONTROL, 1);
+        ring_expect(2, 1, S_BIST, 1, STATUS_REFUSED, value);
+        ring_check(2, S_BIST, 32'h7, 32'h4, "bist refused at the destination");
+        ring_write(2, S_CONTROL, 0);
+        ring_expect(6, 1, S_BIST, 1, STATUS_REFUSED, value);
+        ring_check(6, S_BIST, 32'h7, 32'h4, "bist refused at the source");
+        wait_copied(30000, "bist move");
+
+        // Refused while the copied move waits for MOVE_ACK, with ingress
+        // held, the tracker empty and both buffers idle
+        ring_write(2, S_CONTROL, 1);
+        ring_write(6, S_CONTROL, 1);
+        wait_cycles(200);
+        ring_check(2, S_STATUS, 32'h1E, 32'h1A, "destination idle, tracker empty, move active");
+        ring_check(6, S_STATUS, 32'h1E, 32'h16, "source idle, tracker empty, move active");
+        ring_expect(2, 1, S_BIST, 1, STATUS_REFUSED, value);
+        ring_expect(6, 1, S_BIST, 1, STATUS_REFUSED, value);
+        ring_check(2, S_BIST, 32'h7, 32'h4, "bist refused at the destination of a copied move");
+        ring_write(2, S_CONTROL, 0);
+        ring_write(6, S_CONTROL, 0);
+        finish_move("bist move");
+
+        // Refused with ingress not held, and with writes in the tracker
+        ring_expect(0, 1, S_BIST, 1, STATUS_REFUSED, value);
+        write_latency[3] = 4000;
+        gen_write_pct[3] = 100;
+        wait_cycles(300);
+        ring_write(3, S_CONTROL, 1);
+        ring_check(3, S_STATUS, 32'h10, 32'h0, "tracker holds writes");
+        ring_expect(3, 1, S_BIST, 1, STATUS_REFUSED, value);
+        ring_write(3, S_CONTROL, 0);
+        write_latency[3] = 48;
+        gen_write_pct[3] = 30;
+        drain(6000, "bist");
+
+        // Every macro of every slice passes
+        for (int c = 0; c < CHANNELS; c++) ring_write(c, S_CONTROL, 1);
+        for (int c = 0; c < CHANNELS; c++) begin
+            ring_check(c, S_STATUS, 32'h13, 32'h11, "ready, tracker empty before bist");
+            ring_write(c, S_BIST, 1);
+        end
+        ring_check(0, S_STATUS, 32'h1, 32'h0, "slice not ready during bist");
+        for (int c = 0; c < CHANNELS; c++) begin
+            tries = 0;
+            do begin
+                ring_read(c, S_BIST, value);
+                tries++;
+            end while (!value[1] && tries < 400);
+            if (value[3:0] != 4'b1010 || value[15:8] != 0) begin
+                model.fail($sformatf("slice %0d: bist reads %h, expected done and pass with no failing macro", c, value));
+            end
+            model.clear_slice_counts(c);
+        end
+        for (int c = 0; c < CHANNELS; c++) ring_write(c, S_CONTROL, 0);
+        wait_ready(2000, "after bist");
+        for (int c = 0; c < CHANNELS; c++) ring_check(c, S_TOTAL, 32'hFFFF_FFFF, 0, "total after bist");
+        all_generators(GEN_RANDOM, 80, 30);
+        wait_cycles(500);
+        drain(3000, "after bist");
+        wait_cycles(100);
+        for (int c = 0; c < CHANNELS; c++) ring_check(c, S_TOTAL, 32'hFFFF_FFFF, model.total(c), "total after bist traffic");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: aligned extent streams
+    // ------------------------------------------------------------------
+
+    task automatic run_aligned();
+        for (int c = 0; c < CHANNELS; c++) begin
+            gen_mode[c] = c < 4 ? GEN_ALIGNED8 : GEN_ALIGNED4;
+            gen_rate[c] = 100;
+        end
+        model.check_latency = 1;
+        wait_cycles(50);
+        stall_cycles = 0;
+        stall_check  = 1;
+        wait_cycles(3000);
+        stall_check  = 0;
+        if (stall_cycles != 0) model.fail($sformatf("aligned streams stalled for %0d slice cycles", stall_cycles));
+        drain(1000, "aligned");
+        model.check_latency = 0;
+        wait_cycles(100);
+        for (int c = 0; c < CHANNELS; c++) begin
+            ring_check(c, S_TOTAL, 32'hFFFF_FFFF, model.total(c), "total after aligned streams");
+            for (int host = 0; host < (c < 4 ? 8 : 4); host += 3) begin
+                check_counter(c, host, c < 4 ? 128 * host : 4 * host, "aligned stream count");
+            end
+        end
+    endtask
+
+    task automatic check_counter(input int c, input int host, input int extent, input string what);
+        logic [31:0] value;
+        int          tries;
+        ring_write(c, S_COUNTER_SELECT, {19'd0, extent[9:0], host[2:0]});
+        tries = 0;
+        do begin
+            ring_read(c, S_COUNTER_VALUE, value);
+            tries++;
+        end while (!value[31] && tries < 10);
+        if (!value[31] || value[15:0] != model.counter(c, host, extent)) begin
+            model.fail($sformatf("%s: slice %0d host %0d extent %0d counter reads %h, expected %0d",
+                                 what, c, host, extent, value, model.counter(c, host, extent)));
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: one dominant extent
+    // ------------------------------------------------------------------
+
+    task automatic run_detector();
+        int hot_extent;
+        int spare;
+        int waited;
+        hot_extent = 37;
+        spare      = 777;
+        set_extent_log2(2);
+        for (int c = 0; c < CHANNELS; c++) begin
+            ring_write(c, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+            gen_avoid[c] = spare;
+        end
+        ring_write(NODE_TOP, T_DETECT_INTERVAL, 1024);
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 50);
+
+        // Totals grow at each slice's rate, with no halving. The background
+        // falls on two hosts and four extents of each slice. Slice 0 takes
+        // 0.7 requests a cycle, 0.3 of them to the dominant extent, and the
+        // others 0.5, so the spread (0.2 t) stays below the hot extent's
+        // count (0.3 t) and no move may start.
+        all_generators(GEN_RANDOM, 50, 20);
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 4;
+        gen_rate[0]       = 70;
+        gen_hot_pct[0]    = 43;
+        gen_hot_extent[0] = hot_extent;
+        auto_move         = 1;
+        ring_write(NODE_TOP, T_CONTROL, 32'h1);
+        wait_cycles(3072);
+        if (model.move_active) model.fail("detector: a move of an extent whose count is above the spread");
+
+        // Slice 7 drops to 0.1. By 7700 cycles the spread (about 3400) is
+        // above the hot count (about 2300) but below the threshold.
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 100000);
+        gen_rate[7] = 10;
+        wait_cycles(4600);
+        if (model.move_active) model.fail("detector: a move with the spread below the threshold");
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, 0, "detector: no move yet");
+
+        // A threshold of 2600 lets the move start. Once the hot traffic
+        // follows its extent to slice 7, every slice takes 0.5 and the
+        // spread stays at about 1900, so no second move may start.
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 2600);
+
+        // The first stripe read names the move
+        waited = 0;
+        while (!model.move_active && waited < 6000) begin
+            @(posedge clk);
+            waited++;
+        end
+        auto_move = 0;
+        if (!model.move_active) begin
+            model.fail("detector: no move after the threshold was lowered");
+            return;
+        end
+        if (model.source != 0 || model.source_extent != hot_extent) begin
+            model.fail($sformatf("detector: move of channel %0d extent %0d, expected channel 0 extent %0d",
+                                 model.source, model.source_extent, hot_extent));
+        end
+        wait_copied(20000, "detector");
+        if (model.destination != 7 || model.destination_extent != spare) begin
+            model.fail($sformatf("detector: move to channel %0d extent %0d, expected channel 7 extent %0d",
+                                 model.destination, model.destination_extent, spare));
+        end
+        ring_check(NODE_TOP, T_MOVE_DESC, 32'h03FF_FFFF, descriptor(0, 7, hot_extent, spare), "detector descriptor");
+
+        // Management sends the hot traffic to its new home, then acknowledges
+        gen_hot_pct[0]    = 0;
+        gen_rate[0]       = 50;
+        gen_rate[7]       = 50;
+        gen_hot_pct[7]    = 60;
+        gen_hot_extent[7] = spare;
+        finish_move("detector");
+        gen_avoid[7] = -1;
+        wait_cycles(6 * 1024);
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, 1, "detector: moves in total");
+        ring_check(NODE_TOP, T_STATUS, 32'h4, 32'h0, "detector: no second move");
+        if (stripe_read_count[0] != 4) begin
+            model.fail($sformatf("detector: %0d stripe reads at channel 0, expected the 4 of one move", stripe_read_count[0]));
+        end
+        for (int c = 1; c < CHANNELS; c++) begin
+            if (stripe_read_count[c] != 0) model.fail($sformatf("detector: stripe reads at channel %0d", c));
+        end
+        ring_write(NODE_TOP, T_CONTROL, 32'h0);
+        gen_hot_pct[7] = 0;
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 0;
+        drain(3000, "detector");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: resets
+    // ------------------------------------------------------------------
+
+    // Values written before a reset, to see which reset keeps them
+    task automatic mark_registers();
+        ring_write(3, S_SPARE, 32'h0001_0155);
+        ring_write(NODE_TOP, T_DETECT_INTERVAL, 5000);
+    endtask
+
+    task automatic check_marks(input bit kept, input string what);
+        ring_check(3, S_SPARE, 32'hFFFF_FFFF, kept ? 32'h0001_0155 : 32'h0, what);
+        ring_check(NODE_TOP, T_DETECT_INTERVAL, 32'hFFFF_FFFF, kept ? 5000 : 4096, what);
+    endtask
+
+    // The ring has no ready, so the first request after a ring reset is
+    // placed in the first cycle after the two-flop synchronizer has let the
+    // ring logic out of reset (the third ring_clk edge after the pin rises).
+    task automatic first_ring_access(input int node, input string what);
+        logic [31:0] value;
+        int          settle;
+        if (!$value$plusargs("ring_settle=%d", settle)) settle = 0;
+        repeat (1 + settle) @(posedge ring_clk);
+        ring_expect(node, 0, node == NODE_TOP ? T_ID : S_ID, 0, STATUS_DONE, value);
+        if (value != (node == NODE_TOP ? 32'h5242_0008 : 32'h5242_0000 | node)) begin
+            model.fail($sformatf("%s: first access after reset read ID %h from node %0d", what, value, node));
+        end
+    endtask
+
+    task automatic in_flight_access(input int node, input int register, input bit core_reset_hits,
+                                    input logic [31:0] old_value, input logic [31:0] reset_value, input string what);
+        int          status;
+        logic [31:0] value;
+        bit          answered;
+        ring_access(node, 0, register, 0, status, value, answered);
+        if (core_reset_hits) begin
+            // rst_n alone never loses a ring request
+            if (!answered) begin
+                model.fail($sformatf("%s: ring read of node %0d lost by the core reset", what, node));
+            end else if (status == STATUS_DONE) begin
+                if (value != old_value && value != reset_value) begin
+                    model.fail($sformatf("%s: ring read across core reset gave %h, expected %h or %h", what, value,
+                                         old_value, reset_value));
+                end
+            end else if (status != STATUS_IN_RESET) begin
+                model.fail($sformatf("%s: ring read across core reset answered status %0d", what, status));
+            end
+        end else if (answered && (status != STATUS_DONE || value != old_value)) begin
+            model.fail($sformatf("%s: ring read across ring reset answered status %0d value %h", what, status, value));
+        end
+    endtask
+
+    task automatic run_resets();
+        int          access_cycles;
+        longint      earlier;
+        int          node;
+        int          register;
+        logic [31:0] old_value;
+        logic [31:0] reset_value;
+        real         fraction;
+
+        all_generators(GEN_RANDOM, 60, 30);
+        mark_registers();
+
+        // Length of one ring access, in ring_clk cycles
+        earlier = ring_cycles_total;
+        ring_read(5, S_ID, old_value);
+        access_cycles = int'(ring_cycles_total - earlier) + 2;
+        ring_timeout  = 2 * access_cycles + 20;
+        $display("resets: a ring access takes %0d ring_clk cycles", access_cycles);
+
+        // Ring reset alone, at every cycle of a ring access
+        for (int step = 0; step <= access_cycles; step++) begin
+            node     = step % 9;
+            register = node == NODE_TOP ? T_DETECT_INTERVAL : S_EXTENT_LOG2;
+            old_value = node == NODE_TOP ? 5000 : 24;
+            fraction  = real'(rng.below(100)) / 100.0;
+            fork
+                in_flight_access(node, register, 0, old_value, old_value, "ring reset");
+                begin
+                    repeat (step) @(posedge ring_clk);
+                    #(fraction * ring_period);
+                    ring_tolerant = 1;
+                    ring_abandon  = 1;
+                    ring_reset_pulse(50.0);
+                end
+            join
+            ring_abandon  = 0;
+            ring_tolerant = 0;
+            first_ring_access((step + 4) % 9, "ring reset");
+            if (step % 8 == 0) check_marks(1, "after ring reset");
+        end
+
+        // Core reset alone, at every cycle of a ring access to a clk register
+        for (int step = 0; step <= access_cycles; step++) begin
+            node        = step % 9;
+            register    = node == NODE_TOP ? T_DETECT_INTERVAL : S_SPARE;
+            old_value   = node == NODE_TOP ? 5000 : 32'h0001_0155;
+            reset_value = node == NODE_TOP ? 4096 : 0;
+            if (node == 3 || node == NODE_TOP) begin
+                mark_registers();
+            end else begin
+                ring_write(node, S_SPARE, 32'h0001_0155);
+            end
+            fraction = real'(rng.below(100)) / 100.0;
+            // The host generators hold a request across the reset, so that one
+            // is offered in the first cycle after it. The ring takes its next
+            // request as soon as the one in flight is answered.
+            fork
+                in_flight_access(node, register, 1, old_value, reset_value, "core reset");
+                begin
+                    repeat (step) @(posedge ring_clk);
+                    #(fraction * ring_period);
+                    core_reset_pulse(50.0);
+                end
+            join
+            first_ring_access(node, "core reset");
+            ring_check(node, register, 32'hFFFF_FFFF, reset_value, "register after core reset");
+            wait_ready(3000, "after core reset");
+            if (step % 8 == 0) begin
+                ring_check(NODE_TOP, T_EXTENT_LOG2, 32'h1F, 24, "top extent size after core reset");
+                ring_check(NODE_TOP, T_CONFIG_LOCK, 32'h1, 0, "lock after core reset");
+                ring_check(node == NODE_TOP ? 0 : node, S_EXTENT_LOG2, 32'h1F, 24, "slice extent size after core reset");
+            end
+            wait_cycles(rng.below(200));
+        end
+
+        // Both resets together
+        mark_registers();
+        for (int step = 0; step < 4; step++) begin
+            fraction = real'(rng.below(100)) / 100.0;
+            fork
+                in_flight_access(NODE_TOP, T_DETECT_INTERVAL, 0, 5000, 5000, "both resets");
+                begin
+                    repeat (step * 3) @(posedge ring_clk);
+                    #(fraction * ring_period);
+                    ring_tolerant = 1;
+                    ring_abandon  = 1;
+                    rst_n         = 1'b0;
+                    ring_rst_n    = 1'b0;
+                    #(50.0);
+                    rst_n         = 1'b1;
+                    ring_rst_n    = 1'b1;
+                    @(posedge clk);
+                    core_rise_cycle = cycle;
+                end
+            join
+            ring_abandon  = 0;
+            ring_tolerant = 0;
+            first_ring_access(step * 2, "both resets");
+            check_marks(0, "after both resets");
+            wait_ready(3000, "after both resets");
+            mark_registers();
+        end
+        ring_timeout = 400;
+
+        // Counting restarted from zero after the last reset
+        drain(3000, "resets");
+        wait_cycles(100);
+        for (int c = 0; c < CHANNELS; c++) ring_check(c, S_TOTAL, 32'hFFFF_FFFF, model.total(c), "total after resets");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: registers, error statuses and the configuration lock
+    // ------------------------------------------------------------------
+
+    task automatic check_refused_write(input int node, input int register, input string what);
+        logic [31:0] earlier;
+        logic [31:0] after;
+        logic [31:0] unused;
+        ring_read(node, register, earlier);
+        ring_expect(node, 1, register, ~earlier, STATUS_REFUSED, unused);
+        ring_read(node, register, after);
+        if (after != earlier) model.fail($sformatf("%s: node %0d register %h changed from %h to %h", what, node, register,
+                                                  earlier, after));
+    endtask
+
+    task automatic check_readback(input int node, input int register, input logic [31:0] value,
+                                  input logic [31:0] restore, input string what);
+        ring_write(node, register, value);
+        ring_check(node, register, 32'hFFFF_FFFF, value, what);
+        ring_write(node, register, restore);
+    endtask
+
+    task automatic run_registers();
+        logic [31:0] value;
+
+        // Reset values, all of them at the first and last slice
+        for (int c = 0; c < CHANNELS; c++) begin
+            ring_check(c, S_ID, 32'hFFFF_FFFF, 32'h5242_0000 | c, "slice ID");
+            ring_check(c, S_STATUS, 32'h0000_FF7F, 32'h11, "slice STATUS when idle");
+            if (c != 0 && c != CHANNELS - 1) continue;
+            ring_check(c, S_CONTROL, 32'hFFFF_FFFF, 0, "slice CONTROL reset");
+            ring_check(c, S_EXTENT_LOG2, 32'hFFFF_FFFF, 24, "slice EXTENT_LOG2 reset");
+            ring_check(c, S_RD_LAT_MIN, 32'hFFFF_FFFF, 32, "slice RD_LAT_MIN reset");
+            ring_check(c, S_HALVE_INTERVAL, 32'hFFFF_FFFF, 0, "slice HALVE_INTERVAL reset");
+            ring_check(c, S_SPARE, 32'hFFFF_FFFF, 0, "slice SPARE reset");
+            ring_check(c, S_BIST, 32'h0000_FF0F, 0, "slice BIST reset");
+            ring_check(c, S_DISCARDS, 32'h0000_FFFF, 0, "slice DISCARDS reset");
+            ring_check(c, S_TOTAL, 32'hFFFF_FFFF, 0, "slice TOTAL reset");
+            ring_check(c, S_HOT, 32'h1FFF_FFFF, 0, "slice HOT reset");
+            ring_check(c, S_COUNTER_SELECT, 32'hFFFF_FFFF, 0, "slice COUNTER_SELECT reset");
+            ring_check(c, S_MOVE_STATE, 32'h01FF_FFFF, 0, "slice MOVE_STATE reset");
+        end
+        ring_check(NODE_TOP, T_ID, 32'hFFFF_FFFF, 32'h5242_0008, "top ID");
+        ring_check(NODE_TOP, T_CONFIG_LOCK, 32'hFFFF_FFFF, 0, "top CONFIG_LOCK reset");
+        ring_check(NODE_TOP, T_DETECT_INTERVAL, 32'hFFFF_FFFF, 4096, "top DETECT_INTERVAL reset");
+        ring_check(NODE_TOP, T_DETECT_THRESHOLD, 32'hFFFF_FFFF, 1024, "top DETECT_THRESHOLD reset");
+        ring_check(NODE_TOP, T_CONTROL, 32'hFFFF_FFFF, 0, "top CONTROL reset");
+        ring_check(NODE_TOP, T_STATUS, 32'h0000_000F, 32'h1, "top STATUS when idle");
+        ring_check(NODE_TOP, T_MOVE_DESC, 32'hFFFF_FFFF, 0, "top MOVE_DESC reset");
+        ring_check(NODE_TOP, T_MOVE_PTR, 32'hFFFF_FFFF, 0, "top MOVE_PTR reset");
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, 0, "top MOVE_COUNT reset");
+        ring_check(NODE_TOP, T_EXTENT_LOG2, 32'hFFFF_FFFF, 24, "top EXTENT_LOG2 reset");
+
+        // Read and write registers hold what is written
+        for (int c = 0; c < CHANNELS; c += CHANNELS - 1) begin
+            check_readback(c, S_CONTROL, 1, 0, "slice CONTROL");
+            check_readback(c, S_EXTENT_LOG2, 5 + c, 24, "slice EXTENT_LOG2");
+            check_readback(c, S_RD_LAT_MIN, 45, 32, "slice RD_LAT_MIN");
+            check_readback(c, S_HALVE_INTERVAL, 32'h1234_5678 + c, 0, "slice HALVE_INTERVAL");
+            check_readback(c, S_SPARE, 32'h0001_0123 + c, 0, "slice SPARE");
+            check_readback(c, S_COUNTER_SELECT, 32'h0000_1ABC + c, 0, "slice COUNTER_SELECT");
+        end
+        check_readback(NODE_TOP, T_DETECT_INTERVAL, 32'h0001_2345, 4096, "top DETECT_INTERVAL");
+        check_readback(NODE_TOP, T_DETECT_THRESHOLD, 777, 1024, "top DETECT_THRESHOLD");
+        check_readback(NODE_TOP, T_EXTENT_LOG2, 7, 24, "top EXTENT_LOG2");
+        check_readback(NODE_TOP, T_CONTROL, 32'h2, 0, "top CONTROL");
+
+        // Writes to read-only registers are refused and change nothing
+        for (int c = 0; c < CHANNELS; c += 5) begin
+            check_refused_write(c, S_ID, "slice ID");
+            check_refused_write(c, S_STATUS, "slice STATUS");
+            check_refused_write(c, S_TOTAL, "slice TOTAL");
+            check_refused_write(c, S_HOT, "slice HOT");
+            check_refused_write(c, S_COUNTER_VALUE, "slice COUNTER_VALUE");
+            check_refused_write(c, S_MOVE_STATE, "slice MOVE_STATE");
+        end
+        check_refused_write(NODE_TOP, T_ID, "top ID");
+        check_refused_write(NODE_TOP, T_STATUS, "top STATUS");
+        check_refused_write(NODE_TOP, T_MOVE_DESC, "top MOVE_DESC");
+        check_refused_write(NODE_TOP, T_MOVE_PTR, "top MOVE_PTR");
+        check_refused_write(NODE_TOP, T_MOVE_COUNT, "top MOVE_COUNT");
+
+        // Addresses and nodes that hold no register
+        ring_expect(2, 0, 8'h0E, 0, STATUS_NO_REG, value);
+        ring_expect(7, 1, 8'h80, 32'h55, STATUS_NO_REG, value);
+        ring_expect(0, 0, 8'hFF, 0, STATUS_NO_REG, value);
+        ring_expect(NODE_TOP, 0, 8'h0C, 0, STATUS_NO_REG, value);
+        ring_expect(NODE_TOP, 1, 8'hFF, 32'h1, STATUS_NO_REG, value);
+        ring_expect(9, 0, 8'h00, 0, STATUS_NO_REG, value);
+        ring_expect(15, 1, 8'h01, 32'h1, STATUS_NO_REG, value);
+
+        // Copy read beats with no read outstanding are counted
+        stray_beats[2] = 5;
+        stray_beats[6] = 3;
+        wait_cycles(20);
+        ring_check(2, S_DISCARDS, 32'h0000_FFFF, 5, "DISCARDS after stray beats");
+        ring_check(6, S_DISCARDS, 32'h0000_FFFF, 3, "DISCARDS after stray beats");
+        ring_write(2, S_DISCARDS, 0);
+        ring_check(2, S_DISCARDS, 32'h0000_FFFF, 0, "DISCARDS after a write");
+        ring_check(6, S_DISCARDS, 32'h0000_FFFF, 3, "DISCARDS of another slice");
+
+        // A move request while a move is active is refused
+        all_generators(GEN_RANDOM, 50, 30);
+        set_extent_log2(1);
+        start_move(5, 3, 2, 3);
+        ring_expect(NODE_TOP, 1, T_MOVE_REQUEST, descriptor(1, 2, 3, 4), STATUS_REFUSED, value);
+        ring_check(NODE_TOP, T_STATUS, 32'h0000_1F84, {19'd0, 3'd3, 3'd5, 3'd0, 1'b0, 1'b1, 2'd0}, "top STATUS during a move");
+        ring_check(NODE_TOP, T_MOVE_DESC, 32'h03FF_FFFF, descriptor(5, 3, 2, 3), "MOVE_DESC during a move");
+        wait_copied(20000, "registers move");
+        finish_move("registers move");
+
+        // Configuration lock
+        ring_write(NODE_TOP, T_CONFIG_LOCK, 1);
+        ring_check(NODE_TOP, T_CONFIG_LOCK, 32'h1, 1, "CONFIG_LOCK set");
+        check_refused_write(NODE_TOP, T_DETECT_INTERVAL, "locked DETECT_INTERVAL");
+        check_refused_write(NODE_TOP, T_DETECT_THRESHOLD, "locked DETECT_THRESHOLD");
+        check_refused_write(NODE_TOP, T_EXTENT_LOG2, "locked EXTENT_LOG2");
+        check_readback(NODE_TOP, T_CONTROL, 32'h2, 0, "CONTROL while locked");
+        ring_write(NODE_TOP, T_CONFIG_LOCK, 0);
+        ring_check(NODE_TOP, T_CONFIG_LOCK, 32'h1, 1, "CONFIG_LOCK after writing 0");
+        ring_reset_pulse(50.0);
+        wait_cycles(30);
+        ring_check(NODE_TOP, T_CONFIG_LOCK, 32'h1, 1, "CONFIG_LOCK after a ring reset");
+        drain(3000, "registers");
+        core_reset_pulse(50.0);
+        wait_ready(3000, "registers core reset");
+        ring_check(NODE_TOP, T_CONFIG_LOCK, 32'h1, 0, "CONFIG_LOCK after a core reset");
+        check_readback(NODE_TOP, T_DETECT_THRESHOLD, 999, 1024, "DETECT_THRESHOLD after unlock");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: tracker full
+    // ------------------------------------------------------------------
+
+    task automatic run_tracker();
+        logic [31:0] value;
+        int          depth;
+        all_generators(GEN_RANDOM, 100, 90);
+        for (int c = 0; c < CHANNELS; c++) write_latency[c] = 700;
+        wait_cycles(1500);
+        depth = model.max_outstanding[0];
+        $display("tracker: %0d writes in flight at most", depth);
+        if (depth < 24 || depth > 48) model.fail($sformatf("tracker holds %0d writes, outside 24 to 48", depth));
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (model.max_outstanding[c] != depth) begin
+                model.fail($sformatf("slice %0d holds %0d writes, slice 0 holds %0d", c, model.max_outstanding[c], depth));
+            end
+        end
+
+        // Entries in use, read while the tracker is full and no write completes
+        hold_completions = 1;
+        wait_cycles(100);
+        for (int c = 0; c < CHANNELS; c += 2) begin
+            ring_read(c, S_STATUS, value);
+            if (value[15:8] != model.outstanding[c] || model.outstanding[c] != depth) begin
+                model.fail($sformatf("slice %0d: STATUS shows %0d entries in use with %0d writes in flight", c,
+                                     value[15:8], model.outstanding[c]));
+            end
+            if (value[4]) model.fail($sformatf("slice %0d: STATUS shows the tracker empty while full", c));
+        end
+        hold_completions = 0;
+
+        // A move whose stripes are checked against a full tracker
+        set_extent_log2(4);
+        gen_source_pct[2] = 30;
+        start_move(2, 5, 9, 10);
+        wait_copied(40000, "tracker move");
+        $display("tracker move: %0d stripe reads waited on a write", model.waited_reads);
+        if (model.waited_reads == 0) model.fail("tracker move: no stripe read waited on a tracked write");
+        finish_move("tracker move");
+        for (int c = 0; c < CHANNELS; c++) write_latency[c] = 48;
+        drain(6000, "tracker");
+        for (int c = 0; c < CHANNELS; c += 3) ring_check(c, S_STATUS, 32'h0000_FF10, 32'h10, "tracker empty after drain");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: counter saturation and halving
+    // ------------------------------------------------------------------
+
+    task automatic run_counters();
+        logic [31:0] value;
+        bit          halved[CHANNELS];
+        longint      hot_count[CHANNELS];
+        int          remaining;
+        int          rounds;
+        for (int c = 0; c < CHANNELS; c++) begin
+            gen_mode[c]   = GEN_FIXED;
+            gen_rate[c]   = 100;
+            gen_host[c]   = c;
+            gen_extent[c] = 100 + 3 * c;
+        end
+        wait_cycles(COUNTER_MAX + 300);
+
+        // A little traffic elsewhere, so that the total covers more than one counter
+        all_generators(GEN_RANDOM, 50, 30);
+        wait_cycles(300);
+        drain(3000, "counters");
+        wait_cycles(100);
+        for (int c = 0; c < CHANNELS; c++) begin
+            check_counter(c, c, 100 + 3 * c, "saturated counter");
+            ring_check(c, S_TOTAL, 32'hFFFF_FFFF, model.total(c), "total with a saturated counter");
+            ring_check(c, S_HOT, 32'h1FFF_FFFF, {3'd0, 19'(model.extent_sum(c, 100 + 3 * c)), 10'(100 + 3 * c)},
+                       "hottest extent at saturation");
+        end
+
+        // One halving sweep on every slice, then halving off again
+        for (int c = 0; c < CHANNELS; c++) begin
+            ring_write(c, S_HALVE_INTERVAL, 4000);
+            halved[c] = 0;
+        end
+        remaining = CHANNELS;
+        rounds    = 0;
+        while (remaining > 0 && rounds < 60) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (!halved[c]) begin
+                    ring_read(c, S_TOTAL, value);
+                    if (value != model.total(c)) begin
+                        ring_write(c, S_HALVE_INTERVAL, 0);
+                        halved[c] = 1;
+                        remaining--;
+                        hot_count[c] = model.extent_sum(c, 100 + 3 * c) / 2;
+                        model.halve(c);
+                    end
+                end
+            end
+            rounds++;
+        end
+        if (remaining != 0) model.fail("counters: halving never seen");
+        wait_cycles(2000);
+        for (int c = 0; c < CHANNELS; c++) begin
+            check_counter(c, c, 100 + 3 * c, "halved counter");
+            ring_check(c, S_TOTAL, 32'hFFFF_FFFF, model.total(c), "total after halving");
+            ring_check(c, S_HOT, 32'h1FFF_FFFF, {3'd0, 19'(hot_count[c]), 10'(100 + 3 * c)}, "hottest extent after halving");
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: copy path under gaps and backpressure
+    // ------------------------------------------------------------------
+
+    task automatic run_copystress();
+        for (int c = 0; c < CHANNELS; c++) begin
+            read_gap_pct[c]   = 20;
+            copy_ready_pct[c] = 70;
+            chan_ready_pct[c] = 85;
+            read_latency[c]   = 32 + rng.below(16);
+            stripe_latency[c] = 20 + rng.below(80);
+        end
+        all_generators(GEN_RANDOM, 70, 30);
+
+        // A one-stripe extent, from the last extent to the first
+        set_extent_log2(0);
+        gen_source_pct[0] = 20;
+        start_move(0, 7, 1023, 0);
+        wait_copied(20000, "copystress one stripe");
+        finish_move("copystress one stripe");
+
+        // A longer move with the read latency floor raised
+        set_extent_log2(4);
+        for (int c = 0; c < CHANNELS; c++) begin
+            ring_write(c, S_RD_LAT_MIN, 40);
+            read_latency[c] = 40 + rng.below(10);
+        end
+        rd_lat_min_setting = 40;
+        gen_source_pct[7]  = 10;
+        start_move(7, 0, 512, 513);
+        wait_copied(40000, "copystress sixteen stripes");
+        finish_move("copystress sixteen stripes");
+
+        // Completions of even stripes held back by more than a stripe time,
+        // so that a destination buffer drains and refills and stripe k+1
+        // completes before stripe k
+        set_extent_log2(3);
+        for (int c = 0; c < CHANNELS; c++) begin
+            read_gap_pct[c]      = 0;
+            copy_ready_pct[c]    = 100;
+            chan_ready_pct[c]    = 100;
+            stripe_latency[c]    = 48;
+            even_stripe_delay[c] = 300;
+        end
+        gen_source_pct[6] = 40;
+        gen_write_pct[6]  = 50;
+        start_move(6, 3, 100, 101);
+        wait_copied(40000, "copystress late completions");
+        finish_move("copystress late completions");
+        drain(4000, "copystress");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Watchdog and verdict
+    // ------------------------------------------------------------------
+
+    task automatic finish_run();
+        if (model.errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", model.errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    initial begin
+        if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+        #(watchdog_us * 1000.0);
+        model.fail($sformatf("watchdog: run %s not finished after %0.1f us", test_name, watchdog_us));
+        finish_run();
+    end
+
+    // ------------------------------------------------------------------
+    // Main sequence
+    // ------------------------------------------------------------------
+
+    initial begin
+        rst_n          = 1'b0;
+        ring_rst_n     = 1'b0;
+        pwr_good       = 1'b1;
+        test_mode      = 1'b0;
+        scan_en        = 1'b0;
+        scan_in        = '0;
+        ring_in_valid  = 1'b0;
+        ring_in_data   = '0;
+        host_req_valid = '0;
+        host_req_data  = '0;
+        chan_req_ready = '1;
+        chan_cpl_valid = '0;
+        chan_cpl_data  = '0;
+        copy_rd_valid  = '0;
+        copy_rd_data   = '0;
+        copy_wr_ready  = '1;
+
+        // Both resets at their minimum length from the power-on state
+        #(20.0);
+        #(50.0);
+        rst_n      = 1'b1;
+        ring_rst_n = 1'b1;
+        @(posedge clk);
+        core_rise_cycle = cycle;
+        core_reset_seen = 1;
+        started         = 1;
+        wait_ready(3000, "after power-on reset");
+        $display("run %s seed %0d clk %0.3f ns ring_clk %0.3f ns phase %0.2f ns", test_name, seed,
+                 clk_period, ring_period, ring_phase);
+
+        case (test_name)
+            "workload":    run_workload();
+            "hazards":     run_hazards();
+            "power":       run_power();
+            "bist":        run_bist();
+            "aligned":     run_aligned();
+            "detector":    run_detector();
+            "resets":      run_resets();
+            "registers":   run_registers();
+            "tracker":     run_tracker();
+            "counters":    run_counters();
+            "copystress":  run_copystress();
+            default:       model.fail($sformatf("no run named %s", test_name));
+        endcase
+
+        wait_cycles(20);
+        $display("run %s: %0d cycles, %0d ring accesses, mean ring access %0.1f ring cycles", test_name, cycle,
+                 ring_accesses, ring_accesses == 0 ? 0.0 : real'(ring_cycles_total) / real'(ring_accesses));
+        finish_run();
+    end
+
+endmodule
