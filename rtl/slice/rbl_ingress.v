@@ -13,7 +13,7 @@ module rbl_ingress (
     output reg         chan_req_valid,
     input  wire        chan_req_ready,
     output reg  [63:0] chan_req_data,
-    output wire [15:0] chan_req_side,
+    output reg  [15:0] chan_req_side,
     input  wire        ingress_hold,
     input  wire        clearing,
     input  wire [4:0]  shift,
@@ -254,26 +254,21 @@ module rbl_ingress (
         skid_side <= push_side;
     end
 
-    // Sideband bits 15:11 are always zero
-    reg [10:0] side_low;
-
-    assign chan_req_side = {5'd0, side_low};
-
     always @(posedge clk) begin
         if (reset) begin
             out_count      <= 2'd0;
             chan_req_valid <= 1'b0;
             chan_req_data  <= 64'd0;
-            side_low       <= 11'd0;
+            chan_req_side  <= 16'd0;
         end else begin
             out_count      <= out_count - {1'b0, out_pop} + {1'b0, out_push};
             chan_req_valid <= (out_count - {1'b0, out_pop} + {1'b0, out_push}) != 2'd0;
             if (out_pop & (out_count == 2'd2)) begin
                 chan_req_data <= skid_data;
-                side_low      <= skid_side;
+                chan_req_side <= {5'd0, skid_side};
             end else if (head_empty & out_push) begin
                 chan_req_data <= push_data;
-                side_low      <= push_side;
+                chan_req_side <= {5'd0, push_side};
             end
         end
     end
