@@ -70,7 +70,7 @@ targets of the Makefile.
        always-on buffers, unissued stripes are dropped, and the slice is
        not ready until its buffers are free.
      - ``+test=power`` (loss while a read is outstanding, while streaming
-       and in a write burst)
+       and in a write burst); ``make region-off``
    * - DR-07
      - BIST started on the destination slice during a move and overwrote a
        buffer that was being written to the channel.
@@ -91,8 +91,9 @@ targets of the Makefile.
      - moderate
      - Clamps pass when the region is ready or test_mode is 1, and the
        region is powered in test.
-     - Scan shift simulation through every chain on the final netlists
-       (own script; not yet written, see README)
+     - Scan shift simulation through every chain of the slice and the
+       top netlists (``make scan-shift-slice``, ``make scan-shift-top``);
+       region-off run (``make region-off``)
    * - DR-10
      - A read issued only into an empty buffer gave 144 cycles a stripe
        before any stall.

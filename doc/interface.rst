@@ -510,7 +510,8 @@ region output passes a clamp that forces 0 unless the region is ready or
 ``pwr_good`` is high and synchronized, the region has been held 16 cycles in
 reset, and the configuration and last move state have been reloaded. A
 move starts, or resumes from the held pointer, only when the region is
-ready and every slice reports ``slice_ready``. On resume an active move that is not
+ready and every slice reports ``slice_ready``, and before that no
+descriptor, pointer or command strobe reaches a slice. On resume an active move that is not
 complete is broadcast again with the held pointer. A move that was
 complete only waits for MOVE_ACK. A stripe whose write finished while the
 region was off is copied again, because the pointer moves only on DONE.
