@@ -48,3 +48,12 @@ endef
 define run_equiv
 	tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 endef
+
+# ------------------------------------------------------------------
+# Slice layout hooks
+# ------------------------------------------------------------------
+
+# Settings of the layout tool's own for the slice's clock tree and
+# routing stages; empty for none
+SLICE_CTS_HOOK   ?=
+SLICE_ROUTE_HOOK ?=
