@@ -19,9 +19,10 @@ TOP_DIR   := $(BUILD)/top
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all slice-synth slice-floorplan slice-place slice-abstract slice-picture \
-        slice-equiv synth-top model ci clean FORCE
-all: slice-place
+.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish \
+        slice-views slice-abstract slice-picture slice-equiv slice-equiv-final synth-top model ci \
+        clean FORCE
+all: slice-views
 
 # ------------------------------------------------------------------
 # Sources
@@ -111,28 +112,96 @@ $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/place.stamp
 
 $(SLICE_DIR)/4_place.def: $(SLICE_DIR)/4_place.odb
 
-slice-place: $(SLICE_DIR)/4_place.odb slice-abstract slice-picture
+slice-place: $(SLICE_DIR)/4_place.odb slice-picture
+
+# ------------------------------------------------------------------
+# Slice clock tree
+# ------------------------------------------------------------------
+
+SLICE_LAYOUT_ENV = SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
+                   SLICE_CTS_HOOK=$(SLICE_CTS_HOOK) SLICE_ROUTE_HOOK=$(SLICE_ROUTE_HOOK)
+
+$(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_CTS_HOOK) flow/common/checks.tcl flow/slice/cts.tcl)
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/cts.stamp
+	$(SLICE_LAYOUT_ENV) $(call run_layout,flow/slice/cts.tcl,$(SLICE_DIR)/5_cts.log)
+
+slice-cts: $(SLICE_DIR)/5_cts.odb
+
+# ------------------------------------------------------------------
+# Slice routing
+# ------------------------------------------------------------------
+
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_ROUTE_HOOK) flow/common/checks.tcl flow/slice/route.tcl)
+
+$(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/route.stamp
+	$(SLICE_LAYOUT_ENV) $(call run_layout,flow/slice/route.tcl,$(SLICE_DIR)/6_route.log)
+
+slice-route: $(SLICE_DIR)/6_route.odb
+
+# ------------------------------------------------------------------
+# Slice final database, netlist and GDS
+# ------------------------------------------------------------------
+
+PYTHON_EXE   ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS   := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+                    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef)
+CELL_GDS     := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds \
+                    asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(SLICE_DIR)/finish.stamp: $(SLICE_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/common/checks.tcl flow/slice/finish.tcl)
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/finish.stamp
+	$(SLICE_LAYOUT_ENV) $(call run_layout,flow/slice/finish.tcl,$(SLICE_DIR)/7_finish.log)
+
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb
+
+# KLayout merges the cells' layouts into the routed DEF, with pins on
+# the platform's pin datatype
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/slice/gds_merge.py
+	MERGE_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt MERGE_LEFS="$(SLICE_LEFS)" \
+	MERGE_CELL_GDS="$(CELL_GDS)" MERGE_DEF=$< MERGE_GDS=$@ MERGE_TOP=rbl_slice \
+	MERGE_ALLOW_EMPTY=fakeram \
+	    $(PYTHON_EXE) flow/slice/gds_merge.py > $(SLICE_DIR)/8_gds.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/8_gds.log; exit 1; }
+
+runs/slice_route.png: $(SLICE_DIR)/final.def flow/slice/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/slice/image.tcl > $(SLICE_DIR)/image_route.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/image_route.log; exit 1; }
+
+slice-finish: $(SLICE_DIR)/final.gds runs/slice_route.png
 
 # ------------------------------------------------------------------
 # Slice views for the top
 # ------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own
-SLICE_VIEW_DB ?= $(SLICE_DIR)/4_place.odb
+# Each corner's view is written in a session of its own, from the routed
+# database under the case analysis of the main functional mode
+SLICE_VIEW_DB  ?= $(SLICE_DIR)/final.odb
+SLICE_VIEW_SDC := constraints/slice_func_on.sdc $(SLICE_SDC)
 
-$(SLICE_DIR)/abstract.stamp: $(SLICE_VIEW_DB) FORCE
-	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/slice/abstract.tcl)
+$(SLICE_DIR)/abstract.stamp: $(SLICE_VIEW_DB) $(SLICE_DIR)/final.spef FORCE
+	$(call stamp,$< $(SLICE_DIR)/final.spef $(SLICE_VIEW_SDC) $(COMMON_FLOW) flow/slice/abstract.tcl)
 
 $(SLICE_DIR)/abstract/rbl_slice.lib: $(SLICE_DIR)/abstract.stamp
 	@mkdir -p $(dir $@)
-	for corner in SS FF TT; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
+	for corner in FF TT SS; do \
+	    VIEW_CORNER=$$corner VIEW_DB=$(SLICE_VIEW_DB) VIEW_SDC="$(SLICE_VIEW_SDC)" \
+	    VIEW_SPEF=$(SLICE_DIR)/final.spef SLICE_DIR=$(SLICE_DIR) \
 	        $(call run_layout,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract/$$corner.log); \
 	done
 
-$(SLICE_DIR)/abstract/rbl_slice.lef: $(SLICE_DIR)/abstract/rbl_slice.lib
+$(SLICE_DIR)/abstract/rbl_slice.lef $(SLICE_DIR)/abstract/rbl_slice_tt.lib \
+$(SLICE_DIR)/abstract/rbl_slice_ff.lib: $(SLICE_DIR)/abstract/rbl_slice.lib
 
-slice-abstract: $(SLICE_DIR)/abstract/rbl_slice.lib
+slice-views: $(SLICE_DIR)/abstract/rbl_slice.lib slice-finish
+slice-abstract: slice-views
 
 # ------------------------------------------------------------------
 # Picture
@@ -160,11 +229,15 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
 synth-top: $(TOP_DIR)/1_synth.v
 
 # ------------------------------------------------------------------
-# Equivalence of the placed slice
+# Equivalence of the placed and routed slice
 # ------------------------------------------------------------------
 
 slice-equiv: $(SLICE_DIR)/4_place.odb
 	$(call run_equiv,rbl_slice,$(SLICE_DIR)/4_place.v,$(SYNTH_DIR)/slice_stages,$(SLICE_DIR)/equiv,$(SLICE_RTL))
+
+# The routed netlist, as handed to the top
+slice-equiv-final: $(SLICE_DIR)/final.v
+	$(call run_equiv,rbl_slice,$(SLICE_DIR)/final.v,$(SYNTH_DIR)/slice_stages,$(SLICE_DIR)/equiv_final,$(SLICE_RTL))
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -188,3 +261,6 @@ clean::
 	rm -rf $(SYNTH_DIR) $(SLICE_DIR) $(TOP_DIR)
 
 FORCE:
+
+# Own simulation checks
+include scripts/checks.mk

@@ -14,6 +14,13 @@
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# slice_id is tied to the channel number at the top and never changes.
+# Its shift budget of 5.34 ns on scan_clk would break the one-period
+# bound into the ring_clk registers that read it, so it is held here as
+# a constant. Any value gives the same arcs, since it only feeds
+# registers, and the functional modes time it.
+set_case_analysis 0 [get_ports slice_id]
+
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------

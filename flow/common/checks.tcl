@@ -115,3 +115,80 @@ proc check_supplies {} {
         error "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
     }
 }
+
+# Each port but the clocks meets buffers only: an input drives buffer
+# inputs alone (one, or the roots of a tree such as scan_en's), and an
+# output is driven by one buffer's output.
+proc check_port_buffers {clock_ports} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[lsearch -exact $clock_ports $name] >= 0 || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$bterm getNet]
+        set buffered 0
+        if {$net ne "NULL" && $net ne ""} {
+            set iterms [$net getITerms]
+            set buffered [expr {[llength $iterms] > 0}]
+            if {[$bterm getIoType] eq "OUTPUT" && [llength $iterms] != 1} {
+                set buffered 0
+            }
+            foreach iterm $iterms {
+                if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    set buffered 0
+                }
+            }
+        }
+        if {!$buffered} {
+            lappend bare $name
+        }
+    }
+    if {[llength $bare] > 0} {
+        error "[llength $bare] ports not met by buffers alone, such as [lrange $bare 0 4]"
+    }
+    puts "checks: every port but the clocks meets buffers alone"
+}
+
+# Cells (no taps, fill or decaps), SLVT share and utilization (cells,
+# taps and macros over the core), as lines for a stage's summary
+proc design_figures {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set used  0.0
+    set cells 0
+    set slvt  0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name   [$master getName]
+        if {[regexp {^(FILLER|DECAP)} $name]} {
+            continue
+        }
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        if {[$master isBlock] || [string match TAPCELL* $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr slvt
+        }
+    }
+    return [list \
+        [format "cells               %d" $cells] \
+        [format "slvt_pct            %.1f" [expr {100.0 * $slvt / $cells}]] \
+        [format "utilization_pct     %.1f" [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]]]
+}
+
+# Worst and total slack of setup and hold at each corner, in ns
+proc timing_figures {corners} {
+    set lines {}
+    foreach corner [string tolower $corners] {
+        foreach {kind side} {setup max hold min} {
+            set wns [sta::worst_slack -corner $corner -$side]
+            set tns [sta::total_negative_slack -corner $corner -$side]
+            lappend lines [format "%-5s %-5s wns_ns %7.3f  tns_ns %8.3f" $corner $kind \
+                [expr {$wns / 1000.0}] [expr {$tns / 1000.0}]]
+        }
+    }
+    return $lines
+}

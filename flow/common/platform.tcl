@@ -61,6 +61,23 @@ proc read_views {corner {with_lef 1}} {
     }
 }
 
+# Slow and fast corners in one session, for the repairs after the tree.
+# Each view is read against its own corner.
+proc read_corner_views {corners {with_lef 1}} {
+    global lef_files
+    if {$with_lef} {
+        foreach file $lef_files {
+            read_lef $file
+        }
+    }
+    define_corners {*}[lmap corner $corners {string tolower $corner}]
+    foreach corner $corners {
+        foreach file [liberty_files $corner] {
+            read_liberty -corner [string tolower $corner] $file
+        }
+    }
+}
+
 # Called once the design is linked, as OpenROAD wants it
 proc bar_cells {} {
     global dont_use_cells

@@ -17,9 +17,16 @@ bar_cells
 # it is. The SDC's driving cells are passed over in this session.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $::env(SLICE_SDC)
-set_wire_values
-estimate_parasitics -placement
+
+# The view is taken in the main functional mode. With test_mode and
+# scan_en free, the reset bypass and the scan muxes would give the top
+# setup arcs of 800 to 900 ps on rst_n, test_mode and scan_en.
+set ::clock_tree_built 1
+foreach file $::env(VIEW_SDC) {
+    read_sdc $file
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 set suffix [dict get {SS "" FF _ff TT _tt} $corner]
 write_timing_model -library_name ${design_name}${suffix} $view_dir/${design_name}${suffix}.lib

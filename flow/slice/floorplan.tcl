@@ -132,15 +132,27 @@ source flow/scan/swap.tcl
 # Results
 # ------------------------------------------------------------------
 
-set core_box   [$block getCoreArea]
-set dbu        [$block getDbUnitsPerMicron]
-set core_um2   [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
-set cell_um2   0.0
+set core_box [$block getCoreArea]
+set dbu      [$block getDbUnitsPerMicron]
+set core_um2 [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
+array set area {cells 0.0 taps 0.0 macros 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_um2 [expr {$cell_um2 + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set um2    [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set kind macros
+    } elseif {[$master getName] eq $tap_master} {
+        set kind taps
+    } else {
+        set kind cells
+    }
+    set area($kind) [expr {$area($kind) + $um2}]
 }
-puts [format "floorplan: core %.1f um2, cells, taps and macros %.1f um2, utilization %.1f%%" \
-    $core_um2 $cell_um2 [expr {100.0 * $cell_um2 / $core_um2}]]
+set used_um2 [expr {$area(cells) + $area(taps) + $area(macros)}]
+puts [format "floorplan: die %s um, core %.1f um2" [lrange $die_area 2 3] $core_um2]
+puts [format "floorplan: standard cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $area(cells) $area(taps) $area(macros) [expr {100.0 * $used_um2 / $core_um2}]]
+puts [format "floorplan: the outline is sized for %.1f um2 of standard cells and %.1f um2 of taps" \
+    $outline_cell_area $outline_tap_area]
 
 write_db $build_dir/2_floorplan.odb

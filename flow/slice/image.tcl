@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# image.tcl: picture of the placed slice
+# image.tcl: picture of a slice layout
 # ------------------------------------------------------------------
 
 source flow/common/platform.tcl

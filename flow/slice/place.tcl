@@ -29,6 +29,64 @@ global_placement -timing_driven -density $place_density
 set scan_chains {{0 clk} {1 ring_clk}}
 source flow/scan/stitch.tcl
 check_constrained
+
+# ------------------------------------------------------------------
+# Port drivers
+# ------------------------------------------------------------------
+
+# Every input gets a buffer at its pin and every output a strong driver,
+# because the top's long crossings start at the slice's pins.
+buffer_ports -inputs -buffer_cell $input_port_buffer
+buffer_ports -outputs -buffer_cell $output_port_buffer
+check_port_buffers {clk ring_clk}
+
+# The repairs may not size, remove or rebuild them, nor put cells
+# between them and their ports
+set port_buffers {}
+set port_nets    {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}
+        || [lsearch -exact {clk ring_clk} [$bterm getName]] >= 0} {
+        continue
+    }
+    lappend port_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        lappend port_buffers [[$iterm getInst] getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+set_dont_touch [get_nets $port_nets]
+puts "place: [llength $port_buffers] port buffers on [llength $port_nets] port nets kept from repair"
+
+# Each port buffer goes to the row at its pin and stays there, so that
+# no wire runs inside the slice between a pin and its driver. Pins under
+# the stripe SRAMs find their buffers in the nearest channel.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set row_dy [expr {round(0.27 * $dbu)}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $port_nets [$net getName]] < 0} {
+        continue
+    }
+    set box   [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2 ? [$core yMax] - $row_dy : [$core yMin]}]
+    foreach iterm [$net getITerms] {
+        set inst  [$iterm getInst]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        $inst setLocation $x $pin_y
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach name $port_buffers {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+}
 global_placement -timing_driven -density $place_density -incremental
 
 # ------------------------------------------------------------------

@@ -8,21 +8,43 @@ set design_name rbl_slice
 # Floorplan
 # ------------------------------------------------------------------
 
-# Outline from the first synthesis at 53% utilization and 1.5:1, on
-# whole sites (0.054 um) and rows (0.27 um)
-set die_area  {0.0 0.0 174.096 116.1}
-set core_area {1.08 1.08 173.016 115.02}
+# The outline holds the netlist at 53% utilization (standard cells after
+# the scan swap, taps and SRAMs over the core) at a width to height
+# ratio of 1.5. The floorplan log prints the netlist's areas, and a new
+# cell area is the one figure to change.
+# The die is rounded up to the M5 pitch (0.432 um) in x and to two rows
+# (0.54 um) in y, with a margin for the end caps and edge pins.
+set outline_cell_area  3603.0
+set outline_tap_area   131.1
+set sram_area          [expr {4 * 16.72 * 84.0 + 4 * 16.72 * 21.6}]
+set target_utilization 0.53
+set aspect_ratio       1.5
+set edge_margin        1.08
+
+set core_needed [expr {($outline_cell_area + $outline_tap_area + $sram_area) / $target_utilization}]
+set core_height [expr {sqrt($core_needed / $aspect_ratio)}]
+set die_width   [expr {0.432 * ceil(($aspect_ratio * $core_height + 2 * $edge_margin) / 0.432 - 1e-6)}]
+set die_height  [expr {0.54 * ceil(($core_height + 2 * $edge_margin) / 0.54 - 1e-6)}]
+set die_area    [format "0.0 0.0 %.3f %.3f" $die_width $die_height]
+set core_area   [format "%.3f %.3f %.3f %.3f" $edge_margin $edge_margin \
+                    [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
 
 # Macros stand on a 2.16 um grid in y so that their M4 pins sit on M4
-# tracks, and on 0.432 um in x (sites and M5 tracks).
+# tracks, and on 0.432 um in x (sites and M5 tracks). The counter SRAMs
+# keep their places from the west edge and sit flush with the north
+# edge of the core. The stripe SRAMs sit flush with the south edge and
+# keep their places from the east edge.
 set macro_halo 1.08
 
 set counter_master fakeram_256x128
-set counter_x      {10.368 38.016 65.664 93.312}
-set counter_y      30.24
+set counter_pitch  27.648
+set counter_x      [lmap index {0 1 2 3} {format %.3f [expr {10.368 + $index * $counter_pitch}]}]
+set counter_y      [format %.3f [expr {2.16 * floor(([lindex $core_area 3] - 84.0) / 2.16)}]]
 
 set stripe_master  fakeram7_128x64
-set stripe_x       {78.624 104.112 129.6 155.088}
+set stripe_pitch   25.488
+set stripe_east    [expr {0.432 * floor(([lindex $core_area 2] - 16.72 - $edge_margin) / 0.432)}]
+set stripe_x       [lmap index {3 2 1 0} {format %.3f [expr {$stripe_east - $index * $stripe_pitch}]}]
 set stripe_y       2.16
 
 set tap_distance   25
@@ -34,14 +56,15 @@ set tap_distance   25
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 
-set pin_groups {
-    top:112-172    {host_req_*}
-    bottom:1-10    {ring_in_*}
-    bottom:10-66   {clk ring_clk rst_n ring_rst_n test_mode scan_en scan_in* scan_out*
-                    slice_id* rb_ready slice_ready chan_* move_* evt_* stat_*}
-    bottom:66-163  {copy_* cbus_*}
-    bottom:163-173 {ring_out_*}
-}
+# Spans in um. The east groups follow the die's east edge.
+set east [expr {round($die_width)}]
+set pin_groups [list \
+    top:[expr {$east - 62}]-[expr {$east - 2}]   {host_req_*} \
+    bottom:1-10                                  {ring_in_*} \
+    bottom:10-66                                 {clk ring_clk rst_n ring_rst_n test_mode scan_en scan_in* scan_out*
+                                                  slice_id* rb_ready slice_ready chan_* move_* evt_* stat_*} \
+    bottom:66-[expr {$east - 11}]                {copy_* cbus_*} \
+    bottom:[expr {$east - 11}]-[expr {$east - 1}] {ring_out_*}]
 
 # ------------------------------------------------------------------
 # Power grid
@@ -69,3 +92,39 @@ set signal_layers   M2-M6
 set clock_layers    M4-M6
 set scan_band       10.8
 set max_fanout      32
+
+set input_port_buffer  BUFx2_ASAP7_75t_L
+set output_port_buffer BUFx8_ASAP7_75t_L
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Skew and slew in ps. The slew aim at SS keeps the clock pins under
+# the specification's 60 ps at TT.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew    25
+set clock_max_slew    60
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set repair_corners    {SS FF}
+
+# Hold keeps 6 ps beyond the SDC's 8 ps uncertainty, because flat timing
+# reads hold inside the slice 4 to 6 ps worse than the slice alone.
+set setup_margin      10
+set hold_margin       6
+
+# ------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------
+
+set route_bottom_layer M2
+set route_top_layer    M6
+
+# A gap takes the fill of its neighbours' threshold flavor
+set filler_cells {}
+foreach flavor {L R SL} {
+    foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${kind}_ASAP7_75t_$flavor
+    }
+}
