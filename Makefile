@@ -21,7 +21,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish \
         slice-views slice-abstract slice-picture slice-equiv slice-equiv-final synth-top model ci \
-        clean FORCE
+        signoff signoff-slice signoff-top own-checks clean FORCE
 all: slice-views
 
 # ------------------------------------------------------------------
@@ -247,6 +247,31 @@ ci:
 	scripts/ci.sh
 
 # ------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------
+
+# From a clean checkout: both levels to GDS, the sign-off command on the
+# slice and then the top, and the project's own checks. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := signoff-slice signoff-top own-checks
+
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || status=1; \
+	done; exit $$status
+
+signoff-slice: slice-views
+	signoff run signoff/slice.toml --record
+
+signoff-top: top-finish
+	signoff run signoff/top.toml --record
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+# ------------------------------------------------------------------
 # Protocol models
 # ------------------------------------------------------------------
 
@@ -262,5 +287,15 @@ clean::
 
 FORCE:
 
-# Own simulation checks
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
 include scripts/checks.mk
+-include scripts/signoff_checks.mk
+
+OWN_CHECKS ?= region-off scan-shift-slice scan-shift-top floorplan-slice floorplan-top \
+              flat-timing ir-region-off layout-targets
+
+floorplan-slice floorplan-top: floorplan-%:
+	CHECK_LEVEL=$* openroad -exit -no_init scripts/check_floorplan.tcl
