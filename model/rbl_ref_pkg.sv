@@ -159,10 +159,16 @@ package rbl_ref_pkg;
         longint          last_old_completion[];
         int              held_writes;
         int              waited_reads;
+        int              new_requests;
         int              next_read;
         int              next_write;
         int              reads_issued;
         int              writes_done;
+
+        // Source extent accesses that may follow the extent's clear
+        longint          last_copy_cycle;
+        int              late_host[$];
+        longint          late_cycle[$];
 
         // Channel memory
         location_t       memory[longint unsigned];
@@ -297,6 +303,7 @@ package rbl_ref_pkg;
             last_old_completion    = new[stripes];
             held_writes            = 0;
             waited_reads           = 0;
+            new_requests           = 0;
             for (int index = 0; index < stripes; index++) begin
                 location_t old;
                 old                    = location(source, old_stripe(index));
@@ -314,6 +321,9 @@ package rbl_ref_pkg;
             next_write   = 0;
             reads_issued = 0;
             writes_done  = 0;
+            last_copy_cycle = -1;
+            late_host.delete();
+            late_cycle.delete();
             foreach (highest_new_stripe[c]) highest_new_stripe[c] = -1;
         endfunction
 
@@ -438,6 +448,42 @@ package rbl_ref_pkg;
             accepted[channel]++;
             index = extent_of(stripe_of(request.address)) * HOSTS + request.host;
             if (counts[channel][index] < COUNTER_MAX) counts[channel][index]++;
+            if (move_active && channel == source && extent_of(stripe_of(request.address)) == source_extent
+                && last_copy_cycle >= 0) begin
+                late_host.push_back(request.host);
+                late_cycle.push_back(when);
+            end
+        endfunction
+
+        // COMPLETE clears the source extent's counters at the source some
+        // cycles after the last stripe write completion. Accesses still in
+        // the slice at that completion, and those accepted after it, may fall
+        // on either side of the clear, so TOTAL must lie between keeping none
+        // of them and keeping all of them. Every one accepted long after the
+        // completion must be kept.
+        function void complete_total_range(output longint low, output longint high);
+            longint base;
+            base = total(source) - extent_sum(source, source_extent);
+            low  = base;
+            high = base + late_host.size();
+            foreach (late_cycle[i]) begin
+                if (late_cycle[i] > last_copy_cycle + 200) low++;
+            end
+        endfunction
+
+        // Takes the TOTAL read after the clear: the last accesses of the
+        // late list are the ones kept
+        function void complete_total_seen(longint value);
+            longint base;
+            int     kept;
+            base = total(source) - extent_sum(source, source_extent);
+            kept = int'(value - base);
+            clear_extent_counts(source, source_extent);
+            for (int i = late_host.size() - kept; i < late_host.size(); i++) begin
+                if (i >= 0) counts[source][source_extent * HOSTS + late_host[i]]++;
+            end
+            late_host.delete();
+            late_cycle.delete();
         endfunction
 
         // ----------------------------------------------------------------
@@ -528,6 +574,7 @@ package rbl_ref_pkg;
                     return;
                 end
                 if (went_new) begin
+                    new_requests++;
                     if (index > highest_new_stripe[channel]) highest_new_stripe[channel] = index;
                 end else begin
                     if (index <= highest_new_stripe[channel]) begin
@@ -745,6 +792,19 @@ package rbl_ref_pkg;
             if (!copy_done[index]) writes_done++;
             copy_done[index]       = 1;
             copy_done_cycle[index] = cycle;
+            // Requests still inside the source slice may be counted after the
+            // clear, as may every one accepted from now on
+            if (writes_done == stripes) begin
+                last_copy_cycle = cycle;
+                late_host.delete();
+                late_cycle.delete();
+                foreach (pending[source][i]) begin
+                    if (extent_of(stripe_of(pending[source][i].address)) == source_extent) begin
+                        late_host.push_back(pending[source][i].host);
+                        late_cycle.push_back(pending[source][i].accept_cycle);
+                    end
+                end
+            end
         endfunction
 
         // Stripes where the last write that went to the old location and the

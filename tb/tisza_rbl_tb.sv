@@ -123,11 +123,20 @@ module tisza_rbl_tb;
     localparam int GEN_FIXED    = 4;
     localparam int GEN_HAZARD   = 5;
     localparam int GEN_PROBE    = 6;
+    localparam int GEN_CROWD    = 7;
+
+    // Extents whose counter words all lie in bank 0, and in bank 3
+    localparam int CROWD_EXTENTS = 11;
+    int          crowd_extent[2][CROWD_EXTENTS] = '{'{0, 5, 10, 15, 16, 21, 26, 31, 32, 37, 42},
+                                                   '{3, 6, 9, 12, 19, 22, 25, 28, 35, 38, 41}};
+    int          crowd_bank;
 
     int          gen_mode[CHANNELS];
     int          gen_rate[CHANNELS];
     int          gen_write_pct[CHANNELS];
     int          gen_source_pct[CHANNELS];
+    int          gen_source_stripe[CHANNELS];
+    int          gen_count[CHANNELS];
     int          gen_avoid[CHANNELS];
     int          gen_avoid_source[CHANNELS];
     int          gen_host[CHANNELS];
@@ -154,6 +163,8 @@ module tisza_rbl_tb;
             gen_rate[c]         = 100;
             gen_write_pct[c]    = 30;
             gen_source_pct[c]   = 0;
+            gen_source_stripe[c] = -1;
+            gen_count[c]         = -1;
             gen_avoid[c]        = -1;
             gen_avoid_source[c] = -1;
             gen_host[c]         = 0;
@@ -212,6 +223,9 @@ module tisza_rbl_tb;
     longint      pwr_rise_cycle;
     bit          region_frozen;
     bit          resume_pending;
+    int          loss_offset;
+    longint      loss_cycle;
+    int          loss_stripe;
 
     // Workload figures
     longint      window_start;
@@ -252,6 +266,9 @@ module tisza_rbl_tb;
         pwr_rise_cycle     = -100000;
         region_frozen      = 0;
         resume_pending     = 0;
+        loss_offset        = -1;
+        loss_cycle         = -1;
+        loss_stripe        = -1;
         rd_lat_min_setting = 32;
         stall_check        = 0;
         stall_cycles       = 0;
@@ -376,6 +393,11 @@ module tisza_rbl_tb;
                 write  = 0;
                 gen_turn[c]++;
             end
+            GEN_CROWD: begin
+                extent = crowd_extent[crowd_bank][rng.below(CROWD_EXTENTS)];
+                index  = random_index();
+                write  = 0;
+            end
             GEN_FIXED: begin
                 host   = gen_host[c];
                 extent = gen_extent[c];
@@ -426,6 +448,10 @@ module tisza_rbl_tb;
                     && rng.percent(gen_source_pct[c])) begin
                     extent = model.source_extent;
                     index  = rng.below(model.stripes);
+                    if (gen_source_stripe[c] >= 0 && gen_source_stripe[c] < model.stripes && rng.percent(50)) begin
+                        index = gen_source_stripe[c];
+                        write = 1;
+                    end
                 end else begin
                     extent = random_extent(c);
                     index  = random_index();
@@ -457,6 +483,16 @@ module tisza_rbl_tb;
         if (region_frozen) return 1;
         if (pwr_good === 1'b0 && cycle >= pwr_fall_cycle + 8) return 1;
         if (pwr_good === 1'b1 && cycle < pwr_rise_cycle + 18) return 1;
+        return 0;
+    endfunction
+
+    // A slice is owed every stripe write completion still in the fabric
+    function automatic bit stripe_completion_owed();
+        for (int c = 0; c < CHANNELS; c++) begin
+            foreach (cpl_byte[c][i]) begin
+                if (cpl_byte[c][i][7:6] == 2'd3) return 1;
+            end
+        end
         return 0;
     endfunction
 
@@ -527,6 +563,9 @@ module tisza_rbl_tb;
                     if (resume_pending) begin
                         if (fabric_copy_busy()) begin
                             model.fail($sformatf("slice %0d: move resumed while a stripe of another slice is still in flight", c));
+                        end
+                        if (stripe_completion_owed()) begin
+                            model.fail($sformatf("slice %0d: move resumed while a stripe write completion is still owed", c));
                         end
                         resume_pending = 0;
                     end
@@ -609,6 +648,11 @@ module tisza_rbl_tb;
         for (int c = 0; c < CHANNELS; c++) begin
             cpl_seen_valid[c] = 0;
             if (cpl_due[c].size() != 0 && cpl_due[c][0] <= cycle && !hold_completions) begin
+                if (loss_offset >= 0 && c == model.destination && cpl_byte[c][0][7:6] == 2'd3) begin
+                    loss_cycle  = cycle + loss_offset;
+                    loss_stripe = cpl_stripe[c][0];
+                    loss_offset = -1;
+                end
                 chan_cpl_valid[c]           <= 1'b1;
                 chan_cpl_data[8 * c +: 8]   <= cpl_byte[c][0];
                 cpl_seen_valid[c]           = 1;
@@ -618,6 +662,14 @@ module tisza_rbl_tb;
                 void'(cpl_byte[c].pop_front());
                 void'(cpl_stripe[c].pop_front());
             end
+        end
+
+        // Loss of power-good a set number of cycles after a completion
+        if (loss_cycle >= 0 && cycle == loss_cycle) begin
+            model.power_lost();
+            pwr_good       <= 1'b0;
+            pwr_fall_cycle = cycle + 1;
+            loss_cycle     = -1;
         end
 
         // Drive stripe read beats, in order, with optional gaps
@@ -656,9 +708,10 @@ module tisza_rbl_tb;
 
         // Host generators
         for (int c = 0; c < CHANNELS; c++) begin
-            if (!host_valid_q[c] && gen_mode[c] != GEN_OFF && rng.percent(gen_rate[c])) begin
+            if (!host_valid_q[c] && gen_mode[c] != GEN_OFF && gen_count[c] != 0 && rng.percent(gen_rate[c])) begin
                 host_record_q[c] = next_request(c);
                 host_valid_q[c]  = 1;
+                if (gen_count[c] > 0) gen_count[c]--;
             end
             host_req_valid[c]             <= host_valid_q[c];
             host_req_data[64 * c +: 64]   <= host_valid_q[c] ? host_record_q[c] : 64'd0;
@@ -761,6 +814,9 @@ module tisza_rbl_tb;
         end else if (status != expected_status) begin
             model.fail($sformatf("ring %s of node %0d register %h answered status %0d, expected %0d",
                                  write ? "write" : "read", node, register, status, expected_status));
+        end else if (write && status == STATUS_DONE && read_data !== data) begin
+            model.fail($sformatf("ring write of node %0d register %h answered data %h, written %h",
+                                 node, register, read_data, data));
         end
     endtask
 
@@ -848,10 +904,30 @@ module tisza_rbl_tb;
         if (!value[0]) model.fail("region never reported ready");
     endtask
 
+    // Host traffic pauses while the extent size changes, because a request
+    // is counted at the extent that the size in force gives it
     task automatic set_extent_log2(input int log2);
+        int modes[CHANNELS];
+        int waited;
+        bit busy;
+        for (int c = 0; c < CHANNELS; c++) begin
+            modes[c]    = gen_mode[c];
+            gen_mode[c] = GEN_OFF;
+        end
+        waited = 0;
+        do begin
+            @(posedge clk);
+            waited++;
+            busy = 0;
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (host_valid_q[c] || model.pending[c].size() != 0) busy = 1;
+            end
+        end while (busy && waited < 4000);
+        if (busy) model.fail("host requests still in the slices while the extent size changes");
         for (int node = 0; node < CHANNELS; node++) ring_write(node, S_EXTENT_LOG2, log2);
         ring_write(NODE_TOP, T_EXTENT_LOG2, log2);
         model.extent_log2 = log2;
+        for (int c = 0; c < CHANNELS; c++) gen_mode[c] = modes[c];
     endtask
 
     task automatic all_generators(input int mode, input int rate, input int write_pct);
@@ -913,6 +989,36 @@ module tisza_rbl_tb;
         end
     endtask
 
+    // COMPLETE takes the moved extent's count off the source's TOTAL. The
+    // source's traffic pauses until its requests have been counted.
+    task automatic check_complete_total(input string what);
+        logic [31:0] value;
+        longint      low;
+        longint      high;
+        int          source;
+        int          mode;
+        int          waited;
+        source = model.source;
+        mode   = gen_mode[source];
+        gen_mode[source] = GEN_OFF;
+        waited = 0;
+        while ((host_valid_q[source] || model.pending[source].size() != 0) && waited < 4000) begin
+            @(posedge clk);
+            waited++;
+        end
+        wait_cycles(30);
+        ring_read(source, S_TOTAL, value);
+        model.complete_total_range(low, high);
+        if (host_valid_q[source] || model.pending[source].size() != 0) begin
+            model.fail($sformatf("%s: source ingress did not drain for the TOTAL check", what));
+        end else if (value < low || value > high) begin
+            model.fail($sformatf("%s: source TOTAL %0d after COMPLETE, expected %0d to %0d", what, value, low, high));
+        end else begin
+            model.complete_total_seen(value);
+        end
+        gen_mode[source] = mode;
+    endtask
+
     // Ends a copied move the way management does: stop the traffic that
     // still names the source extent, acknowledge, and wait for the end.
     task automatic finish_move(input string what);
@@ -931,6 +1037,7 @@ module tisza_rbl_tb;
             tries++;
         end while (!value[3] && tries < 40);
         if (!value[3] || !value[2]) model.fail($sformatf("%s: top status %h does not show a complete move", what, value));
+        check_complete_total(what);
         if (value[9:7] != source || value[12:10] != destination) begin
             model.fail($sformatf("%s: top status %h names source %0d destination %0d", what, value, value[9:7], value[12:10]));
         end
@@ -1200,8 +1307,12 @@ module tisza_rbl_tb;
     endtask
 
     task automatic power_cycle(input string what, input int off_cycles);
-        logic [31:0] value;
         power_loss();
+        power_off_period(what, off_cycles);
+    endtask
+
+    task automatic power_off_period(input string what, input int off_cycles);
+        logic [31:0] value;
         $display("%s: pwr_good low at cycle %0d, %0d stripes written", what, cycle, model.writes_done);
         ring_check(NODE_TOP, T_STATUS, 32'h1, 32'h0, {what, ": region ready while pwr_good is low"});
         wait_cycles(off_cycles);
@@ -1211,12 +1322,40 @@ module tisza_rbl_tb;
         $display("%s: pwr_good high at cycle %0d, source pointer %0d", what, pwr_rise_cycle, value);
     endtask
 
+    // Drops pwr_good a number of cycles after the next stripe write
+    // completion at the destination. The pointer advance of that stripe
+    // then reaches the clamps near the cycle in which they close. Host
+    // writes to the stripe during the loss reach its old location, so the
+    // stripe must be copied again unless the slices and the held pointer
+    // both saw the advance.
+    task automatic power_cycle_after_completion(input string what, input int offset, input int off_cycles);
+        int waited;
+        int source_pct;
+        source_pct  = gen_source_pct[model.source];
+        loss_offset = offset;
+        waited      = 0;
+        while (pwr_good === 1'b1 && waited < 4000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (pwr_good === 1'b1) begin
+            model.fail($sformatf("%s: no stripe write completion to time the loss on", what));
+            loss_offset = -1;
+            return;
+        end
+        gen_source_pct[model.source]    = 60;
+        gen_source_stripe[model.source] = loss_stripe;
+        power_off_period($sformatf("%s, stripe %0d", what, loss_stripe), off_cycles);
+        gen_source_pct[model.source]    = source_pct;
+        gen_source_stripe[model.source] = -1;
+    endtask
+
     task automatic run_power();
         logic [31:0] value;
         int          source;
         int          destination;
         int          tries;
-        source      = 4;
+        source      = 0;
         destination = 1;
         set_extent_log2(3);
         all_generators(GEN_RANDOM, 50, 30);
@@ -1264,6 +1403,29 @@ module tisza_rbl_tb;
         end
         wait_copied(30000, "power");
         finish_move("power");
+
+        // Loss just after a READ, with a stripe write completion owed to the
+        // destination until long after power returns. No slice may take a
+        // stripe command before that completion arrives.
+        source      = 1;
+        destination = 0;
+        set_extent_log2(4);
+        gen_source_pct[source] = 10;
+        start_move(source, destination, 33, 34);
+        wait_events(EVENT_STRIPE_WRITE, destination, 2, 6000, "power: second stripe write");
+        stripe_latency[destination] = 900;
+        wait_events(EVENT_STRIPE_WRITE, destination, 1, 3000, "power: stripe write with a late completion");
+        wait_events(EVENT_STRIPE_READ, source, 1, 3000, "power: stripe read after the late write");
+        wait_cycles(3);
+        power_cycle("power, completion owed", 300);
+        stripe_latency[destination] = 48;
+
+        // Losses timed on pointer advances
+        for (int offset = 1; offset <= 3; offset++) begin
+            power_cycle_after_completion("power, timed loss", offset, 300);
+        end
+        wait_copied(30000, "power second move");
+        finish_move("power second move");
         drain(3000, "power");
     endtask
 
@@ -1274,6 +1436,7 @@ module tisza_rbl_tb;
     task automatic run_bist();
         logic [31:0] value;
         int          tries;
+        int          busy_extent;
         set_extent_log2(3);
         all_generators(GEN_RANDOM, 40, 30);
         start_move(6, 2, 40, 41);
@@ -1304,6 +1467,21 @@ module tisza_rbl_tb;
 
         // Refused with ingress not held, and with writes in the tracker
         ring_expect(0, 1, S_BIST, 1, STATUS_REFUSED, value);
+        write_latency[0] = 4000;
+        gen_write_pct[0] = 100;
+        gen_count[0]     = 16;
+        tries = 0;
+        while ((gen_count[0] != 0 || host_valid_q[0] || model.pending[0].size() != 0) && tries < 2000) begin
+            @(posedge clk);
+            tries++;
+        end
+        ring_write(0, S_CONTROL, 1);
+        ring_check(0, S_STATUS, 32'h0000_FF10, 32'h0000_1000, "sixteen writes in the tracker");
+        ring_expect(0, 1, S_BIST, 1, STATUS_REFUSED, value);
+        ring_write(0, S_CONTROL, 0);
+        write_latency[0] = 48;
+        gen_write_pct[0] = 30;
+        gen_count[0]     = -1;
         write_latency[3] = 4000;
         gen_write_pct[3] = 100;
         wait_cycles(300);
@@ -1315,13 +1493,24 @@ module tisza_rbl_tb;
         gen_write_pct[3] = 30;
         drain(6000, "bist");
 
-        // Every macro of every slice passes
+        // Every macro of every slice passes. A counter read selected during
+        // the march cannot be answered until the banks are clear again, and
+        // no earlier read's value may stand in for it.
         for (int c = 0; c < CHANNELS; c++) ring_write(c, S_CONTROL, 1);
+        busy_extent = 0;
+        while (model.counter(0, 1, busy_extent) == 0 && busy_extent < EXTENTS - 1) busy_extent++;
+        check_counter(0, 1, busy_extent, "counter before bist");
         for (int c = 0; c < CHANNELS; c++) begin
             ring_check(c, S_STATUS, 32'h13, 32'h11, "ready, tracker empty before bist");
             ring_write(c, S_BIST, 1);
         end
         ring_check(0, S_STATUS, 32'h1, 32'h0, "slice not ready during bist");
+        ring_write(0, S_COUNTER_SELECT, {19'd0, 10'(busy_extent + 1), 3'd1});
+        ring_read(0, S_COUNTER_VALUE, value);
+        $display("DEBUG busy %0d value %h", busy_extent, value);
+        if (value[31] && value[15:0] != 0) begin
+            model.fail($sformatf("counter read during bist reads %h, valid with a value the clear cannot leave", value));
+        end
         for (int c = 0; c < CHANNELS; c++) begin
             tries = 0;
             do begin
@@ -1361,12 +1550,23 @@ module tisza_rbl_tb;
         if (stall_cycles != 0) model.fail($sformatf("aligned streams stalled for %0d slice cycles", stall_cycles));
         drain(1000, "aligned");
         model.check_latency = 0;
+
+        // Eleven extents of one bank at one access a cycle fill the merge
+        // table, so that every entry is allocated and hit and misses stall.
+        // Banks 0 and 3 between them set and clear both bank select bits.
+        for (int bank = 0; bank < 2; bank++) begin
+            crowd_bank = bank;
+            all_generators(GEN_CROWD, 100, 0);
+            wait_cycles(700);
+            drain(1000, "crowded bank");
+        end
         wait_cycles(100);
         for (int c = 0; c < CHANNELS; c++) begin
-            ring_check(c, S_TOTAL, 32'hFFFF_FFFF, model.total(c), "total after aligned streams");
+            ring_check(c, S_TOTAL, 32'hFFFF_FFFF, model.total(c), "total after aligned and crowded streams");
             for (int host = 0; host < (c < 4 ? 8 : 4); host += 3) begin
                 check_counter(c, host, c < 4 ? 128 * host : 4 * host, "aligned stream count");
             end
+            check_counter(c, c, crowd_extent[c % 2][c], "crowded bank count");
         end
     endtask
 
@@ -1390,9 +1590,10 @@ module tisza_rbl_tb;
     // ------------------------------------------------------------------
 
     task automatic run_detector();
-        int hot_extent;
-        int spare;
-        int waited;
+        int     hot_extent;
+        int     spare;
+        int     waited;
+        longint enable_cycle;
         hot_extent = 37;
         spare      = 777;
         set_extent_log2(2);
@@ -1428,8 +1629,13 @@ module tisza_rbl_tb;
 
         // A threshold of 2600 lets the move start. Once the hot traffic
         // follows its extent to slice 7, every slice takes 0.5 and the
-        // spread stays at about 1900, so no second move may start.
+        // spread stays at about 1900, so no second move may start. The
+        // detector is off while the threshold changes, and its first compare
+        // after it is enabled again waits one whole interval.
+        ring_write(NODE_TOP, T_CONTROL, 32'h0);
         ring_write(NODE_TOP, T_DETECT_THRESHOLD, 2600);
+        ring_write(NODE_TOP, T_CONTROL, 32'h1);
+        enable_cycle = ring_sent_cycle;
 
         // The first stripe read names the move
         waited = 0;
@@ -1441,6 +1647,10 @@ module tisza_rbl_tb;
         if (!model.move_active) begin
             model.fail("detector: no move after the threshold was lowered");
             return;
+        end
+        if (model.move_begin_cycle < enable_cycle + 1024 || model.move_begin_cycle > enable_cycle + 1024 + 400) begin
+            model.fail($sformatf("detector: move began %0d cycles after the enable was sent, expected one interval of 1024 and at most 400 more",
+                                 model.move_begin_cycle - enable_cycle));
         end
         if (model.source != 0 || model.source_extent != hot_extent) begin
             model.fail($sformatf("detector: move of channel %0d extent %0d, expected channel 0 extent %0d",
@@ -1730,11 +1940,11 @@ module tisza_rbl_tb;
         ring_expect(15, 1, 8'h01, 32'h1, STATUS_NO_REG, value);
 
         // Copy read beats with no read outstanding are counted
-        stray_beats[2] = 5;
-        stray_beats[6] = 3;
+        for (int c = 0; c < CHANNELS; c++) stray_beats[c] = c == 6 ? 3 : 2 + c;
         wait_cycles(20);
-        ring_check(2, S_DISCARDS, 32'h0000_FFFF, 5, "DISCARDS after stray beats");
-        ring_check(6, S_DISCARDS, 32'h0000_FFFF, 3, "DISCARDS after stray beats");
+        for (int c = 0; c < CHANNELS; c++) begin
+            ring_check(c, S_DISCARDS, 32'h0000_FFFF, c == 6 ? 3 : 2 + c, "DISCARDS after stray beats");
+        end
         ring_write(2, S_DISCARDS, 0);
         ring_check(2, S_DISCARDS, 32'h0000_FFFF, 0, "DISCARDS after a write");
         ring_check(6, S_DISCARDS, 32'h0000_FFFF, 3, "DISCARDS of another slice");
@@ -1802,8 +2012,8 @@ module tisza_rbl_tb;
 
         // A move whose stripes are checked against a full tracker
         set_extent_log2(4);
-        gen_source_pct[2] = 30;
-        start_move(2, 5, 9, 10);
+        gen_source_pct[0] = 30;
+        start_move(0, 5, 9, 10);
         wait_copied(40000, "tracker move");
         $display("tracker move: %0d stripe reads waited on a write", model.waited_reads);
         if (model.waited_reads == 0) model.fail("tracker move: no stripe read waited on a tracked write");
@@ -1811,6 +2021,26 @@ module tisza_rbl_tb;
         for (int c = 0; c < CHANNELS; c++) write_latency[c] = 48;
         drain(6000, "tracker");
         for (int c = 0; c < CHANNELS; c += 3) ring_check(c, S_STATUS, 32'h0000_FF10, 32'h10, "tracker empty after drain");
+
+        // One write to the stripe of a one-stripe move, taken while all but
+        // a few entries hold other writes, must hold back the stripe read
+        set_extent_log2(0);
+        all_generators(GEN_OFF, 100, 100);
+        gen_mode[0]      = GEN_RANDOM;
+        write_latency[0] = 1200;
+        gen_count[0]     = depth - 4;
+        while (gen_count[0] != 0 || host_valid_q[0] || model.pending[0].size() != 0) @(posedge clk);
+        gen_count[0]      = 1;
+        gen_source_pct[0] = 100;
+        start_move(0, 3, 700, 701);
+        wait_copied(4000, "tracker late entry move");
+        if (model.waited_reads == 0) model.fail("tracker late entry move: the stripe read did not wait on the write");
+        gen_count[0]      = -1;
+        gen_source_pct[0] = 0;
+        write_latency[0]  = 48;
+        all_generators(GEN_RANDOM, 50, 30);
+        finish_move("tracker late entry move");
+        drain(3000, "tracker");
     endtask
 
     // ------------------------------------------------------------------
@@ -1831,9 +2061,13 @@ module tisza_rbl_tb;
         end
         wait_cycles(COUNTER_MAX + 300);
 
-        // A little traffic elsewhere, so that the total covers more than one counter
+        // A little traffic elsewhere, so that the total covers more than one
+        // counter. A saturated counter reads the same while other words of
+        // its bank are being updated.
         all_generators(GEN_RANDOM, 50, 30);
-        wait_cycles(300);
+        wait_cycles(100);
+        check_counter(0, 0, 100, "saturated counter under traffic");
+        check_counter(5, 5, 115, "saturated counter under traffic");
         drain(3000, "counters");
         wait_cycles(100);
         for (int c = 0; c < CHANNELS; c++) begin
@@ -1920,10 +2154,50 @@ module tisza_rbl_tb;
         end
         gen_source_pct[6] = 40;
         gen_write_pct[6]  = 50;
-        start_move(6, 3, 100, 101);
+        start_move(6, 0, 100, 101);
         wait_copied(40000, "copystress late completions");
         finish_move("copystress late completions");
+        gen_source_pct[6] = 0;
+        gen_write_pct[6]  = 30;
+        for (int c = 0; c < CHANNELS; c++) even_stripe_delay[c] = 0;
+        steering_moves();
         drain(4000, "copystress");
+    endtask
+
+    // One-stripe moves from every slice to channels c^1 and c^6, so that
+    // every bit of the destination channel is seen both set and clear at
+    // every source. Requests to the moved extent between the copy and the
+    // acknowledge must leave with the destination's channel and extent.
+    task automatic steering_moves();
+        logic [31:0] value;
+        int          destination;
+        int          tries;
+        set_extent_log2(0);
+        for (int round = 0; round < 2; round++) begin
+            for (int source = 0; source < CHANNELS; source++) begin
+                destination = round == 0 ? source ^ 1 : source ^ 6;
+                gen_source_pct[source] = 40;
+                start_move(source, destination, 400 + source, 500 + 8 * round + source);
+                wait_copied(4000, "steering move");
+                wait_cycles(60);
+                gen_avoid_source[source] = model.source_extent;
+                gen_source_pct[source]   = 0;
+                wait_cycles(10);
+                model.check_move_complete();
+                if (model.new_requests == 0) begin
+                    model.fail($sformatf("steering move %0d to %0d: no request reached the new location", source, destination));
+                end
+                ring_write(NODE_TOP, T_MOVE_ACK, 1);
+                tries = 0;
+                do begin
+                    ring_read(NODE_TOP, T_STATUS, value);
+                    tries++;
+                end while (value[2] && tries < 20);
+                if (value[2]) model.fail($sformatf("steering move %0d to %0d still active after MOVE_ACK", source, destination));
+                gen_avoid[destination] = -1;
+                model.end_move();
+            end
+        end
     endtask
 
     // ------------------------------------------------------------------
