@@ -13,9 +13,9 @@ timing view and is an estimate.
 ===============
 
 The table gives each run's stage reached and its main figures. Hold is
-the worst hold slack before any hold repair, overflow the global route
-overflow, and DRC the router's marker count (a dash where the stage was
-not reached).
+the worst hold slack (before any hold repair for placement runs, at the
+fast corner for routed runs), overflow the global route overflow, and
+DRC the router's marker count (a dash where the stage was not reached).
 
 ===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
 Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC    Cells / area        Record
@@ -26,10 +26,13 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC    
                                                                                 54.3% utilization
 02   top    placement           -0.288     -5.17     --        92,738    --     27,364 placed       02_top_first_placement.rst
 03   top    placement           -0.051     -0.103    -0.003    102       --     15,259 placed       03_top_placement_closure.rst
+04   slice  sign-off (routed)   +0.030     0         +0.006    0         0      26,436 placed,      04_slice_route_signoff.rst
+                                                                                55.6% utilization
 ===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
 
 2 Pictures
 ==========
 
-slice_place.png and top_place.png are the placed layouts of the last
-runs of each level, drawn by OpenROAD from the placed DEF.
+slice_place.png and slice_route.png are the placed and routed slice,
+and top_place.png the top, each drawn by OpenROAD from the DEF of the
+last run of its stage.
