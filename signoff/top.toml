@@ -40,15 +40,17 @@ model = ["model/macros/fakeram_256x128.v"]
 name  = "fakeram7_128x64"
 model = ["model/macros/fakeram7_128x64.v"]
 
+# The top is laid out with its own copy of the slice's views, taken
+# when they last changed; the GDS is the slice's own
 [[macro]]
 name = "rbl_slice"
-lef  = "build/slice/abstract/rbl_slice.lef"
+lef  = "build/top/slice/rbl_slice.lef"
 gds  = "build/slice/final.gds"
 
 [macro.lib]
-slow    = "build/slice/abstract/rbl_slice.lib"
-typical = "build/slice/abstract/rbl_slice_tt.lib"
-fast    = "build/slice/abstract/rbl_slice_ff.lib"
+slow    = "build/top/slice/rbl_slice.lib"
+typical = "build/top/slice/rbl_slice_tt.lib"
+fast    = "build/top/slice/rbl_slice_ff.lib"
 
 # ------------------------------------------------------------------
 # Crossings

@@ -1,6 +1,23 @@
 # ------------------------------------------------------------------
-# domains.tcl: region membership and supply connection checks
+# domains.tcl: views, region membership and supply checks
 # ------------------------------------------------------------------
+
+# Both corners in one session, so that repair sees setup at the slow
+# corner and hold at the fast one
+proc read_corner_views {} {
+    global lef_files
+    define_corners slow fast
+    foreach file $lef_files {
+        read_lef $file
+    }
+    read_lef $::env(SLICE_LEF)
+    foreach corner {slow fast} view {SS FF} slice_lib [list $::env(SLICE_LIB) $::env(SLICE_LIB_FF)] {
+        foreach file [liberty_files $view] {
+            read_liberty -corner $corner $file
+        }
+        read_liberty -corner $corner $slice_lib
+    }
+}
 
 proc top_block {} {
     return [ord::get_db_block]
@@ -132,6 +149,127 @@ proc release_repair_buffers {group_name patterns} {
     return $released
 }
 
+# Tree buffers join no group. One whose loads all lie in the region
+# serves only the region's flops, so it goes into the region on VDD_RB.
+# The tree is walked up from the flops until no buffer joins.
+proc adopt_region_clock_buffers {region_name} {
+    set group [[top_block] findGroup $region_name]
+    set adopted 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [[top_block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![is_buffer $inst] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set clock_input 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clock_input 1
+                }
+            }
+            if {!$clock_input} {
+                continue
+            }
+            set loads 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {$load eq $iterm} {
+                        continue
+                    }
+                    incr loads
+                    if {[[$load getInst] getGroup] ne $group} {
+                        set inside 0
+                    }
+                }
+                if {[llength [[$iterm getNet] getBTerms]] > 0} {
+                    set inside 0
+                }
+            }
+            if {$loads > 0 && $inside} {
+                $group addInst $inst
+                incr adopted
+                set changed 1
+            }
+        }
+    }
+    puts "domains: $adopted tree buffers joined $region_name"
+    return $adopted
+}
+
+# Repair puts hold buffers between a port and its port buffer, and
+# after it. Such a buffer joins no group, and legal placement then puts
+# it in the nearest channel, from where its wires run back along the
+# margin. A buffer that hangs on a port or a port buffer, with all its
+# other pins near the same edge, is therefore moved next to what it
+# hangs on, and on the south edge it joins the fence.
+proc adopt_port_chains {} {
+    set block [top_block]
+    set die   [$block getDieArea]
+    set core  [$block getCoreArea]
+    set reach [um_to_dbu 20.0]
+    set fence [$block findGroup PORT_SOUTH]
+    set fence_box [lindex [[$fence getRegion] getBoundaries] 0]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![is_buffer $inst] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set edge ""
+        set anchor_x ""
+        set pins_y {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                lappend pins_y $y
+                set edge [expr {$y < [$die yCenter] ? "south" : "north"}]
+                set anchor_x $x
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} {
+                    continue
+                }
+                lassign [$other getAvgXY] found x y
+                if {[[$other getInst] getGroup] eq $fence} {
+                    set edge south
+                    set anchor_x $x
+                }
+                lappend pins_y $y
+            }
+        }
+        if {$edge eq ""} {
+            continue
+        }
+        set edge_y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
+        set near 1
+        foreach y $pins_y {
+            if {abs($y - $edge_y) > $reach} {
+                set near 0
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        if {$edge eq "south"} {
+            $fence addInst $inst
+            $inst setLocation $anchor_x [expr {([$fence_box yMin] + [$fence_box yMax]) / 2}]
+        } else {
+            $inst setLocation $anchor_x [expr {[$core yMax] - [um_to_dbu 1.0]}]
+        }
+        incr adopted
+    }
+    puts "domains: $adopted port buffers and their hold buffers placed at the edges"
+    return $adopted
+}
+
 # ------------------------------------------------------------------
 # Supply connections
 # ------------------------------------------------------------------
@@ -221,4 +359,25 @@ proc count_supplies {region_name region_module} {
         error "domains: supply connections are wrong"
     }
     return [list $on_rb $on_vdd]
+}
+
+# ------------------------------------------------------------------
+# After each repair
+# ------------------------------------------------------------------
+
+# New buffers driven from the region join it, those that took an
+# always-on group leave it, the cells are legalized and every supply pin
+# is joined and counted again. Buffers that repair hangs on a port
+# buffer keep its fence, since the edge rows are the only rows near the
+# ports; pushed out, hold buffers of the south ports ran along the
+# margin to the channels and back.
+proc settle_domains {} {
+    global region_name region_module band_patterns west_patterns
+    adopt_region_buffers $region_name
+    release_repair_buffers CLAMP_BAND $band_patterns
+    release_repair_buffers WEST_END $west_patterns
+    adopt_port_chains
+    detailed_placement
+    connect_supplies $region_name
+    count_supplies $region_name $region_module
 }

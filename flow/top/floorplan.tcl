@@ -20,16 +20,8 @@ set_wire_values
 # Outline and rows
 # ------------------------------------------------------------------
 
-set core_area [list $core_margin $core_margin \
-    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
-set block [ord::get_db_block]
-
-# ------------------------------------------------------------------
-# Slices
-# ------------------------------------------------------------------
-
+# The outline follows from the slice's LEF: four slices and three
+# channels across, two slice rows and the spine up, and the margins
 set slice_lef    [[ord::get_db] findMaster $slice_master]
 set slice_width  [dbu_to_um [$slice_lef getWidth]]
 set slice_height [dbu_to_um [$slice_lef getHeight]]
@@ -42,8 +34,20 @@ proc snap {value grid} {
 set column_pitch [expr {floor(($slice_width + $channel_max) / $macro_grid_x + 1e-6) * $macro_grid_x}]
 set channel      [expr {$column_pitch - $slice_width}]
 set row_width    [expr {4 * $slice_width + 3 * $channel}]
-set west_x       [snap [expr {($die_width - $row_width) / 2.0}] $macro_grid_x]
+set die_width    [expr {ceil($row_width + 2 * $side_margin)}]
+set die_height   [expr {ceil(2 * $slice_height + $spine_target + 2 * $edge_margin)}]
 
+set core_area [list $core_margin $core_margin \
+    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Slices
+# ------------------------------------------------------------------
+
+set west_x  [snap [expr {($die_width - $row_width) / 2.0}] $macro_grid_x]
 set south_y [expr {$core_margin + [snap [expr {($die_height - 2 * $slice_height - $spine_target) / 2.0 - $core_margin}] $macro_grid_y]}]
 set north_y [expr {$south_y + $slice_height + [snap $spine_target $macro_grid_y]}]
 set spine_bottom [expr {$south_y + $slice_height}]
@@ -71,8 +75,8 @@ foreach inst [$block getInsts] {
 if {$slice_count != 8} {
     error "floorplan: $slice_count instances of $slice_master, the plan has 8"
 }
-puts [format "floorplan: slices %.3f x %.3f um, channels %.3f um, spine %.3f um, west edge %.3f um" \
-    $slice_width $slice_height $channel [expr {$spine_top - $spine_bottom}] $west_x]
+puts [format "floorplan: die %.0f x %.0f um, slices %.3f x %.3f um, channels %.3f um, spine %.3f um, west edge %.3f um" \
+    $die_width $die_height $slice_width $slice_height $channel [expr {$spine_top - $spine_bottom}] $west_x]
 
 # ------------------------------------------------------------------
 # Scan swap
@@ -154,10 +158,19 @@ foreach row [$block getRows] {
 
 # Repeaters belong in the spine and the channels. The rows of the north
 # and south margins go, so no cell can crowd the slices' pin edges,
-# where every feedthrough turns.
+# where every feedthrough turns. Only a few rows along the die's edges
+# stay, for the port buffers alone.
+set core_box          [$block getCoreArea]
+set row_dbu           [um_to_dbu $row_height]
+set south_port_top    [expr {[$core_box yMin] + $port_rows * $row_dbu}]
+set north_port_top    [$core_box yMax]
+set north_port_bottom [expr {$north_port_top - $port_rows * $row_dbu}]
 set margin_rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[$box yMax] <= $south_port_top || [$box yMin] >= $north_port_bottom} {
+        continue
+    }
     if {[$box yMax] <= [um_to_dbu $south_y] || [$box yMin] >= [um_to_dbu [expr {$north_y + $slice_height}]]} {
         odb::dbRow_destroy $row
         incr margin_rows
@@ -236,11 +249,13 @@ foreach pattern $band_patterns {
 }
 
 # Ring and power controllers at the west end of the spine, next to
-# their pins
+# their pins. The legal placement keeps other cells out of every group's
+# box, so the outer rows of the spine stay free for the buffers at its
+# edges.
 set west [odb::dbRegion_create $block WEST_END]
 $west setRegionType INCLUSIVE
-odb::dbBox_create $west [um_to_dbu $core_margin] [um_to_dbu $spine_bottom] \
-    [um_to_dbu [expr {$west_x + $west_length}]] [um_to_dbu $spine_top]
+odb::dbBox_create $west [um_to_dbu $core_margin] [um_to_dbu [expr {$spine_bottom + $spine_edge_rows}]] \
+    [um_to_dbu [expr {$west_x + $west_length}]] [um_to_dbu [expr {$spine_top - $spine_edge_rows}]]
 set west_group [odb::dbGroup_create $west WEST_END]
 set west_count 0
 foreach pattern $west_patterns {
@@ -254,6 +269,28 @@ foreach pattern $west_patterns {
     }
 }
 puts "floorplan: $band_count cells in the clamp band, $west_count cells at the west end"
+
+# Port buffers of the north and south edges stand in the rows along
+# those edges. On the south edge, where about 700 ports of a column
+# crowd, an exclusive fence keeps every other cell out. OpenROAD's
+# placement check stops with an index out of range on a fence in the
+# top rows of the core, so the north edge, with about 130 ports a
+# column, has its rows and no fence. Global placement still spreads
+# cells into empty rows, so both are blocked until the port buffers
+# come.
+foreach {name y1 y2} [list \
+        PORT_SOUTH [dbu_to_um [$core_box yMin]] [dbu_to_um $south_port_top] \
+        PORT_NORTH [dbu_to_um $north_port_bottom] [dbu_to_um $north_port_top]] {
+    if {$name eq "PORT_SOUTH"} {
+        set fence [odb::dbRegion_create $block $name]
+        $fence setRegionType EXCLUSIVE
+        odb::dbBox_create $fence [um_to_dbu $west_x] [um_to_dbu $y1] \
+            [um_to_dbu [expr {$west_x + $row_width}]] [um_to_dbu $y2]
+        odb::dbGroup_create $fence $name
+    }
+    odb::dbBlockage_create $block [um_to_dbu $west_x] [um_to_dbu $y1] \
+        [um_to_dbu [expr {$west_x + $row_width}]] [um_to_dbu $y2]
+}
 
 # ------------------------------------------------------------------
 # Taps

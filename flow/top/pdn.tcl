@@ -110,8 +110,12 @@ add_pdn_connect -grid region -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Slices
 # ------------------------------------------------------------------
 
-# The slices' M6 supply pins join the M7 straps that cross them
-define_pdn_grid -macro -cells $slice_master -name slices -voltage_domains CORE -halo {0 0}
+# The slices' M6 supply pins join the M7 straps that cross them. The
+# core's straps stop short of the slices' north and south edges, where
+# the wires into the slice pins turn; ending at the edge, their M5 and
+# M6 ends broke the spacing to those wires about 1,000 times.
+define_pdn_grid -macro -cells $slice_master -name slices -voltage_domains CORE \
+    -halo [list 0 $slice_strap_keepout]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
@@ -174,6 +178,21 @@ foreach layer_name {M8 M9} {
     }
 }
 puts "pdn: $bridges VSS joins at the region's edge"
+
+# The VSS rails on the region's north and south edges end at both side
+# gaps, and the M2 ends there broke the end-of-line keep-out. They are
+# carried across the gaps, which join only VSS to VSS.
+set m2        [[ord::get_db_tech] findLayer M2]
+set rail_half [expr {[um_to_dbu $rail_width] / 2}]
+set gap_dbu   [um_to_dbu $region_gap]
+set inset     [um_to_dbu [expr {$rail_pitch / 4.0}]]
+set vss_wire  [lindex [$vss getSWires] 0]
+foreach y [list [expr {[$region_box_dbu yMin] + $inset}] [expr {[$region_box_dbu yMax] - $inset}]] {
+    foreach {x1 x2} [list [expr {[$region_box_dbu xMin] - $gap_dbu}] [$region_box_dbu xMin] \
+                          [$region_box_dbu xMax] [expr {[$region_box_dbu xMax] + $gap_dbu}]] {
+        odb::dbSBox_create $vss_wire $m2 $x1 [expr {$y - $rail_half}] $x2 [expr {$y + $rail_half}] FOLLOWPIN
+    }
+}
 
 # ------------------------------------------------------------------
 # Checks
@@ -240,8 +259,11 @@ if {$m7_length < 0.95 * $expected} {
 # The bump array is centred on the die in x and has its middle row on
 # the spine's centre line. VDD and VSS alternate; the two VDD bumps of
 # the middle row nearest the die's centre feed VDD_RB instead.
+# The array stands a quarter of the M9 pitch off a VDD strap, so that
+# every 16 um pad covers two straps of its own net, VDD and VSS alike.
 set die_box  [$block getDieArea]
-set centre_x [expr {[dbu_to_um [$die_box xMax]] / 2.0}]
+set m9_first [expr {$core_margin + $m9_strap_offset + $m9_strap_pitch / 4.0}]
+set centre_x [expr {$m9_first + $m9_strap_pitch * round(([dbu_to_um [$die_box xMax]] / 2.0 - $m9_first) / $m9_strap_pitch)}]
 set centre_y [expr {([dbu_to_um [$region_box_dbu yMin]] + [dbu_to_um [$region_box_dbu yMax]]) / 2.0}]
 set middle_row    [expr {$bump_rows / 2}]
 set middle_column [expr {$bump_columns / 2}]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# picture.tcl: picture of the placed top
+# picture.tcl: picture of the routed top
 # ------------------------------------------------------------------
 
 source flow/common/platform.tcl
@@ -9,15 +9,14 @@ foreach file $lef_files {
     read_lef $file
 }
 read_lef $::env(SLICE_LEF)
-read_def $build_dir/4_place.def
+read_def $build_dir/final.def
 
-# The supply grid and the M7 keep-out hide the cells at this scale, and
-# single cells are too small to draw, so the placement shows as density
+# The supply grid and the chip's M7 bands would hide the signal wires at
+# this scale, so they are left out with the fillers and taps
 save_image -resolution 1.0 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Layers/M7 false} \
     -display_option {Instances/Physical/* false} \
+    -display_option {Blockages/Routing false} \
     -display_option {Misc/Regions true} \
-    -display_option [list {Heat Maps/Placement Density} true] \
     $::env(PICTURE)

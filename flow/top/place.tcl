@@ -8,7 +8,7 @@ source flow/top/domains.tcl
 set build_dir   $::env(TOP_DIR)
 set reports_dir $build_dir/reports
 file mkdir $reports_dir
-set_thread_count 4
+set_thread_count $layout_threads
 
 read_views SS
 read_lef $::env(SLICE_LEF)
@@ -154,50 +154,59 @@ puts "place: $input_buffers slice inputs buffered at the spine's edge"
 detailed_placement
 estimate_parasitics -placement
 
-# Crossings within the limit stay as they are: from a south-row slice's
-# pin to its spine buffer, and from an input port to a far slice pin
-set kept_crossings 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 && [llength [$net getBTerms]] == 0} {
-        continue
-    }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+# Crossings within the limit stay as they are: between slice pins, the
+# buffers at the spine's edge and the port buffers, and from an input
+# port to a far slice pin
+proc crossing_end {iterm port_buffers} {
+    set inst [$iterm getInst]
+    return [expr {[[$inst getMaster] isBlock] || [string match spine_edge* [$inst getName]]
+                  || [dict exists $port_buffers [$inst getName]]}]
+}
+
+proc keep_crossings {port_buffers} {
+    global feedthrough_slew
+    set kept 0
+    foreach net [[top_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 && [llength [$net getBTerms]] == 0} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [lindex $loads 0]
+        set from_port [expr {$driver eq "" && [llength [$net getBTerms]] == 1
+                             && [[[$load getInst] getMaster] isBlock]}]
+        if {!$from_port && ($driver eq "" || ![crossing_end $driver $port_buffers]
+                            || ![crossing_end $load $port_buffers])} {
+            continue
+        }
+        lassign [$load getAvgXY] found x load_y
+        if {$from_port} {
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
         } else {
-            lappend loads $iterm
+            lassign [$driver getAvgXY] found x y
+        }
+        if {abs($load_y - $y) < [um_to_dbu 60.0]} {
+            continue
+        }
+        if {[get_property [get_pins [$load getName]] slew_max] <= $feedthrough_slew} {
+            set_dont_touch [get_nets [$net getName]]
+            incr kept
         }
     }
-    if {[llength $loads] != 1} {
-        continue
-    }
-    set load [lindex $loads 0]
-    set from_slice [expr {$driver ne "" && [[[$driver getInst] getMaster] isBlock]
-                          && [string match spine_edge* [[$load getInst] getName]]}]
-    set to_slice   [expr {$driver ne "" && [string match spine_edge* [[$driver getInst] getName]]
-                          && [[[$load getInst] getMaster] isBlock]}]
-    set from_port  [expr {$driver eq "" && [llength [$net getBTerms]] == 1
-                          && [[[$load getInst] getMaster] isBlock]}]
-    if {!$from_slice && !$from_port && !$to_slice} {
-        continue
-    }
-    lassign [$load getAvgXY] found x load_y
-    if {$from_slice || $to_slice} {
-        lassign [$driver getAvgXY] found x y
-    } else {
-        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
-    }
-    if {abs($load_y - $y) < [um_to_dbu 60.0]} {
-        continue
-    }
-    if {[get_property [get_pins [$load getName]] slew_max] <= $feedthrough_slew} {
-        set_dont_touch [get_nets [$net getName]]
-        incr kept_crossings
-    }
+    puts "place: $kept crossings kept without repeaters"
 }
-puts "place: $kept_crossings crossings kept without repeaters"
+
+keep_crossings {}
 
 # ------------------------------------------------------------------
 # Repair and legal placement
@@ -221,6 +230,71 @@ adopt_region_buffers $region_name
 release_repair_buffers CLAMP_BAND $band_patterns
 release_repair_buffers WEST_END $west_patterns
 detailed_placement
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own. On the north and south
+# edges it stands in the edge rows at the pin's x, fenced from other
+# cells. On the west edge it stands in the spine's rows next to its pin.
+# They come after the first repairs, so that those cannot pile repeaters
+# into the edge rows.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+set known_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set known_insts [$inst getName] 1
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        unset_dont_touch [get_nets [$net getName]]
+    }
+}
+buffer_ports -buffer_cell $port_buffer_cell
+
+# buffer_ports skips the inputs under case analysis
+foreach name {test_mode scan_en} {
+    insert_buffer -buffer_cell $port_buffer_cell -net $name -buffer_name port_$name -net_name port_$name
+}
+set port_buffers [dict create]
+set south_fence  [$block findGroup PORT_SOUTH]
+set south_box    [lindex [[$south_fence getRegion] getBoundaries] 0]
+set die_box      [$block getDieArea]
+set core_box     [$block getCoreArea]
+set north_y      [expr {[$core_box yMax] - [um_to_dbu $row_height]}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $known_insts [$inst getName]] || ![is_buffer $inst]} {
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$y <= [$die_box yMin] + [um_to_dbu 1.0]} {
+            set y [$south_box yMin]
+            set x [expr {max([$south_box xMin], min($x, [$south_box xMax] - [[$inst getMaster] getWidth]))}]
+            $south_fence addInst $inst
+        } elseif {$y >= [$die_box yMax] - [um_to_dbu 1.0]} {
+            set y $north_y
+        } else {
+            set x [expr {$x + [um_to_dbu $core_margin]}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set port_buffers [$inst getName] 1
+    }
+}
+puts "place: [dict size $port_buffers] port buffers"
+detailed_placement
+estimate_parasitics -placement
+keep_crossings $port_buffers
+
 optimize_mirroring
 check_placement -verbose
 
@@ -269,18 +343,22 @@ write_def $build_dir/4_place.def
 # ------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+file delete $reports_dir/4_place_congestion.rpt
 global_route -congestion_report_file $reports_dir/4_place_congestion.rpt -allow_congestion
 # The report lists at most 20,000 edges, so a longer one gives a floor
+# The router writes the report only where some edge overflows
 set overflow 0
 set edges 0
-set handle [open $reports_dir/4_place_congestion.rpt]
-while {[gets $handle line] >= 0} {
-    if {[regexp {congestion:([0-9]+)} $line -> edge_overflow]} {
-        incr overflow $edge_overflow
-        incr edges
+if {[file exists $reports_dir/4_place_congestion.rpt]} {
+    set handle [open $reports_dir/4_place_congestion.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {congestion:([0-9]+)} $line -> edge_overflow]} {
+            incr overflow $edge_overflow
+            incr edges
+        }
     }
+    close $handle
 }
-close $handle
 set overflow_text [expr {$edges >= 20000 ? "at least $overflow" : $overflow}]
 puts "place: global route overflow $overflow_text on $edges gcell edges"
 

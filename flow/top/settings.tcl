@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 set design_name  tisza_rbl
+set layout_threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 set slice_master rbl_slice
 
 # ------------------------------------------------------------------
@@ -10,10 +11,10 @@ set slice_master rbl_slice
 # ------------------------------------------------------------------
 
 # Four slices and three channels across, two slice rows and the spine
-# up the middle. The slice size is read from its LEF; these are the
-# outline and the limits that the slice positions are derived from.
-set die_width     752.0
-set die_height    302.0
+# up the middle. The slice size is read from its LEF, and the outline
+# is derived from it with these margins and limits.
+set side_margin   10.0
+set edge_margin   9.7
 set core_margin   1.08
 set channel_max   12.0
 set spine_target  50.0
@@ -34,7 +35,7 @@ set south_row     {u_slice7 u_slice6 u_slice5 u_slice4}
 set region_name   PD_RB
 set region_module u_region
 set region_width  140.4
-set region_height 39.96
+set region_height 28.08
 set region_gap    1.08
 
 # Always-on cells with a place of their own: the clamps and the
@@ -46,10 +47,15 @@ set clamp_band    4.32
 set west_patterns {u_ring_ctrl* u_power_ctrl* u_core_reset_sync*
                    u_ring_reset_sync*}
 set west_length   86.4
+set spine_edge_rows 8.1
 
 # Channel rows stop short of the spine, where the buffers at the spine's
 # edge would otherwise spill over and block the wires into the channel
 set channel_clearance 35.0
+
+# Rows along the north and south edges for the port buffers alone
+set row_height    0.27
+set port_rows     16
 
 set tap_distance  25
 
@@ -107,6 +113,8 @@ set m9_strap_width    1.6
 set m9_strap_pitch    10.0
 set m9_strap_offset   2.2
 
+set slice_strap_keepout 1.08
+
 # Cut pitches that keep the stacked vias to the deck's spacing
 set m6_m7_cut_pitch   {0.34 0.08}
 set m8_m9_cut_pitch   {0.114 0.114}
@@ -133,6 +141,31 @@ set feedthrough_slew 288
 
 # Buffers at the spine's edge for slice outputs, inside its outer rows
 set spine_buffer_cell BUFx12f_ASAP7_75t_R
+set port_buffer_cell  BUFx4f_ASAP7_75t_R
 set spine_edge_gap    0.54
 set route_adjustment 0.25
 set wns_target       -0.056
+
+# ------------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------------
+
+# Repairs take no thin cells, flops, clock gates or latches
+set top_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+set clock_root_cell        BUFx24_ASAP7_75t_R
+set clock_buffer_cells     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+# Skew limit at the registers, for the router's own tree option
+set clock_max_skew         30
+set hold_margin            10
+set route_hold_margin      20
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+
+# Each threshold flavor needs fillers of its own implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

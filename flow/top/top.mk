@@ -1,32 +1,65 @@
 # ------------------------------------------------------------------
-# top.mk: top floorplan, power grid, placement and picture
+# top.mk: top layout from floorplan to GDS
 # ------------------------------------------------------------------
 
-.PHONY: top-floorplan top-pdn top-place top-modes top-picture
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish top-modes top-picture
 
-SLICE_LEF ?= $(SLICE_DIR)/abstract/rbl_slice.lef
+SLICE_LEF    ?= $(SLICE_DIR)/abstract/rbl_slice.lef
+SLICE_LIB_FF ?= $(SLICE_LIB:.lib=_ff.lib)
+SLICE_LIB_TT ?= $(SLICE_LIB:.lib=_tt.lib)
+SLICE_GDS    ?= $(SLICE_DIR)/final.gds
+PYTHON_EXE   ?= python3
+
+# The top works on its own copy of the slice's views, taken again only
+# when their content changes, so that a slice rebuilt during a top run
+# cannot mix two versions
+TOP_SLICE     := $(TOP_DIR)/slice
+TOP_SLICE_LEF := $(TOP_SLICE)/rbl_slice.lef
+TOP_SLICE_LIB := $(TOP_SLICE)/rbl_slice.lib
+TOP_SLICE_FF  := $(TOP_SLICE)/rbl_slice_ff.lib
+TOP_SLICE_TT  := $(TOP_SLICE)/rbl_slice_tt.lib
+TOP_SLICE_GDS := $(TOP_SLICE)/rbl_slice.gds
 
 # Setup is repaired in the main functional mode, whose case analysis
 # the placement reads after its design repairs
 TOP_MODE_SDC ?= constraints/top_func_on.sdc
 
-# The router's own settings for the placement stage
+# The router's own settings and commands, by stage
 TOP_PLACE_HOOK ?= tools/top_place_hook.tcl
+TOP_CTS_HOOK   ?= tools/top_cts_hook.tcl
+TOP_ROUTE_HOOK ?= tools/top_route_hook.tcl
 
 TOP_FLOW := flow/common/platform.tcl flow/top/settings.tcl flow/top/domains.tcl
 
 # The stitch script writes its chain list under SLICE_DIR, so the top's
 # stages point it at the top's own folder.
 TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_MODE_SDC=$(TOP_MODE_SDC) \
-                 TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) SLICE_LEF=$(SLICE_LEF) \
-                 SLICE_LIB=$(SLICE_LIB) SLICE_DIR=$(TOP_DIR)
+                 TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_CTS_HOOK=$(TOP_CTS_HOOK) \
+                 TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) SLICE_LEF=$(TOP_SLICE_LEF) \
+                 SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FF) SLICE_DIR=$(TOP_DIR)
+
+# ------------------------------------------------------------------
+# Slice views
+# ------------------------------------------------------------------
+
+$(TOP_DIR)/slice.stamp: FORCE
+	$(call stamp,$(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FF) $(SLICE_LIB_TT))
+
+$(TOP_SLICE_LEF): $(TOP_DIR)/slice.stamp
+	@mkdir -p $(TOP_SLICE)
+	cp $(SLICE_LEF) $(TOP_SLICE_LEF)
+	cp $(SLICE_LIB) $(TOP_SLICE_LIB)
+	cp $(SLICE_LIB_FF) $(TOP_SLICE_FF)
+	cp $(SLICE_LIB_TT) $(TOP_SLICE_TT)
+
+$(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SLICE_TT): $(TOP_SLICE_LEF)
 
 # ------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v $(SLICE_LEF) $(SLICE_LIB) FORCE
-	$(call stamp,$(TOP_DIR)/1_synth.v $(SLICE_LEF) $(SLICE_LIB) $(TOP_SDC) $(TOP_FLOW) flow/top/floorplan.tcl flow/scan/swap.tcl)
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) FORCE
+	$(call stamp,$(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_FLOW) flow/top/floorplan.tcl flow/scan/swap.tcl)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
@@ -63,6 +96,70 @@ top-place: $(TOP_DIR)/4_place.odb
 	@grep -qx 'verdict met' $(TOP_DIR)/reports/4_place_figures.txt
 
 # ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_CTS_HOOK) $(TOP_FLOW) flow/top/cts.tcl)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/cts.stamp
+	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/5_cts.log)
+
+top-cts: $(TOP_DIR)/5_cts.odb
+	@cat $(TOP_DIR)/reports/5_cts_figures.txt
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ROUTE_HOOK) $(TOP_FLOW) flow/top/route.tcl)
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
+	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/6_route.log)
+
+# The routed layout is kept when overflow, markers or antennas remain,
+# and this target fails
+top-route: $(TOP_DIR)/6_route.odb
+	@cat $(TOP_DIR)/reports/6_route_figures.txt
+	@grep -qx 'verdict met' $(TOP_DIR)/reports/6_route_figures.txt
+
+# ------------------------------------------------------------------
+# Fill, final views and GDS
+# ------------------------------------------------------------------
+
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/finish.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
+	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/finish.tcl,$(TOP_DIR)/7_finish.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+# Standard cells and the slice take their drawn layouts. The slice's
+# GDS must be that of the LEF that the top was laid out with.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(TOP_SLICE_LEF)
+TOP_GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                $(TOP_SLICE_GDS)
+
+$(TOP_SLICE_GDS): $(SLICE_GDS) $(TOP_SLICE_LEF)
+	@cmp -s $(SLICE_LEF) $(TOP_SLICE_LEF) \
+	    || { echo "the slice's LEF changed after the top was laid out; rebuild the top"; exit 1; }
+	cp $(SLICE_GDS) $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_SLICE_GDS) flow/top/merge_gds.py
+	$(PYTHON_EXE) flow/top/merge_gds.py --def $(TOP_DIR)/final.def --top tisza_rbl \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_GDS_LEFS)) \
+	    $(addprefix --gds ,$(TOP_GDS_CELLS)) --out $@ > $(TOP_DIR)/8_gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/8_gds.log; rm -f $@; exit 1; }
+
+top-finish: $(TOP_DIR)/final.gds
+	@cat $(TOP_DIR)/reports/7_finish_figures.txt
+
+# ------------------------------------------------------------------
 # Placed timing by mode
 # ------------------------------------------------------------------
 
@@ -82,8 +179,8 @@ top-modes: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/4_place_$(mode).txt)
 # Picture
 # ------------------------------------------------------------------
 
-runs/top_place.png: $(TOP_DIR)/4_place.def flow/top/picture.tcl
-	TOP_DIR=$(TOP_DIR) SLICE_LEF=$(SLICE_LEF) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+runs/top_place.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	TOP_DIR=$(TOP_DIR) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
