@@ -1,0 +1,18 @@
+name,figure,value
+slice,bench_accept_pct,99.8
+slice,bench_cycles,2494
+slice,bench_stripe_cycles,134.2
+slice,bench_stripe_stall_cycles,0
+slice,cell_area_um2,4162.62
+slice,core_area_um2,20407.3
+slice,die_area_um2,21041.9
+slice,excepted_endpoints,3518
+slice,exceptions,20
+slice,hold_slack_ns,0.005986
+slice,max_delays_ns,1.111
+slice,period_ns,1.111
+slice,power_mw,52.5256
+slice,setup_slack_ns,0.029639
+slice,synth_cells,20814
+slice,timed_endpoints,37302
+slice,wire_length_um,250961
