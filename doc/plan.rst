@@ -177,34 +177,27 @@ in the always-on spine on the region's boundary.
 7.1 Outline
 -----------
 
-The slice outline is set from its first synthesis at 53% utilization,
-counted as standard cells, taps and SRAMs over the core, at a width to
-height ratio of 1.5. The first synthesis of the full rbl_slice RTL, at
-the RTL's tracker depth of 32 and with the scan flops swapped in, gave
-the areas in the table.
+The slice outline is set from its synthesis at 53% utilization, counted
+as standard cells, taps and SRAMs over the core, at a width to height
+ratio of 1.5. The floorplan settings derive the outline from one figure,
+the standard cell area after the scan swap, and round the die up to the
+M5 pitch in x and to two rows in y. The table gives the areas at the
+first synthesis (tracker depth 32) and at the depth that the plan sets
+(48, section 2).
 
-=========================  ======  ===========
-Item                       Count   Area (um2)
-=========================  ======  ===========
-Standard cells             19,057  3,177.5
-Taps and end caps          4,422   128.9
-fakeram_256x128            4       5,617.9
-fakeram7_128x64            4       1,444.6
-Total                              10,368.9
-=========================  ======  ===========
+=========================  =====================  =====================
+Item                       32 entries             48 entries
+=========================  =====================  =====================
+Standard cells (um2)       3,281.2                3,603.0
+Taps (um2)                 130.2                  131.1
+SRAMs (um2)                7,062.5                7,062.5
+Die (um)                   174.528 x 117.180      177.120 x 118.800
+Utilization at floorplan   52.8%                  52.9%
+=========================  =====================  =====================
 
-At 53% the core needs 19,564 um2, which is 171.3 x 114.2 um at 1.5:1.
-The core is set on whole sites (0.054 um) and rows (0.27 um) to
-171.936 x 113.94 um (19,590 um2), with a margin of 1.08 um on every side
-for the end caps and the edge pins, so the outline is 174.096 x 116.1 um
-and the first floorplan was at 52.9%.
-
-The RTL has grown since, and synthesis now builds adders from plain
-gates (section 7.6). The present netlist has 20,205 standard cells of
-3,311.5 um2, which gives 53.6% at the floorplan and 54.3% after
-placement. A tracker of 48 entries would add about 1,400 cells and
-310 um2, for 55.2% at the floorplan. The outline is set again from the
-frozen RTL: at 48 entries the same rule gives a core of 174.9 x 116.6 um.
+The core lies 1.08 um inside the die on every side, for the end caps and
+the edge pins. The clock tree, the hold buffers and the port buffers
+raise the utilization of the routed slice to 55.6%.
 
 7.2 SRAM placement
 ------------------
@@ -227,8 +220,8 @@ need. The table gives the lower left corners.
 ==================  ===============================================  =======
 SRAM                x (um)                                           y (um)
 ==================  ===============================================  =======
-fakeram_256x128     10.368, 38.016, 65.664, 93.312                   30.24
-fakeram7_128x64     78.624, 104.112, 129.6, 155.088                  2.16
+fakeram_256x128     10.368, 38.016, 65.664, 93.312                   32.40
+fakeram7_128x64     81.648, 107.136, 132.624, 158.112                2.16
 ==================  ===============================================  =======
 
 The corners lie on a grid of 2.16 um in y, so that the SRAM pins meet
@@ -250,7 +243,7 @@ falls in no group, or in two, stops the floorplan.
 ==================  ==============  =============================================
 Edge and span (um)  Ports           Reason
 ==================  ==============  =============================================
-north 112 to 172    host_req_*      Host ingress, beside the ingress logic
+north 115 to 175    host_req_*      Host ingress, beside the ingress logic
 south 1 to 10       ring_in_*       Ring from the western neighbour
 south 10 to 66      clk, ring_clk,  Clocks, resets, test and the spine interface
                     resets, test,   under the counter logic
@@ -259,8 +252,8 @@ south 10 to 66      clk, ring_clk,  Clocks, resets, test and the spine interface
                     slice_ready,
                     chan_*, move_*,
                     evt_*, stat_*
-south 66 to 163     copy_*, cbus_*  Copy data, under the stripe SRAMs
-south 163 to 173    ring_out_*      Ring to the eastern neighbour
+south 66 to 166     copy_*, cbus_*  Copy data, under the stripe SRAMs
+south 166 to 176    ring_out_*      Ring to the eastern neighbour
 ==================  ==============  =============================================
 
 Every slice is placed R0, so ring_out of one slice faces ring_in of the
@@ -333,40 +326,44 @@ and from the SDC without its driving cells.
 8 Top floorplan
 ===============
 
-The top is a rectangle of 752 x 302 um. The eight slices stand in two
-rows of four, all in R0, with the spine between the rows. The spine holds
-the switched region at its centre and the always-on control at its west
-end. Slices route M1 to M6, the top routes signals on M2 to M7, and M8 and
-M9 carry only power.
+The top is a rectangle whose size follows from the slice. The eight
+slices stand in two rows of four, all in R0, with the spine between the
+rows. The spine holds the switched region at its centre and the
+always-on control at its west end. Slices route M1 to M6, the top routes
+signals on M2 to M7, and M8 and M9 carry only power.
 
 8.1 Outline
 -----------
 
-The outline follows from the slice outline (174.096 x 116.1 um, read from
-its LEF) and the channel limit of 12 um. Slice corners stand on a 0.432 um
-grid in x, which holds both the site (0.054 um) and the M5 track (0.048
-um), so that the slice's M5 pins meet the top's tracks. The widest channel
-on that grid is 11.664 um. In y the corners stand on row pairs (0.54 um).
+The outline is derived from the slice's LEF each time the floorplan is
+built, so a new slice size gives a new outline without a change of
+script. Slice corners stand on a 0.432 um grid in x, which holds both
+the site (0.054 um) and the M5 track (0.048 um), so that the slice's M5
+pins meet the top's tracks. The widest channel on that grid within the
+12 um limit is 11.664 um. In y the corners stand on row pairs (0.54 um).
+Each side keeps a margin of 10 um, and the north and south edges about
+8.7 um, for the port buffers and the turns into the slice pins.
 
-The sizes across and up the die are derived in this table.
+The sizes for the slice of 177.12 x 118.8 um are derived in this table.
 
 =====================  ==============================================  ==========
 Direction              Parts                                           Size (um)
 =====================  ==============================================  ==========
-Across                 4 slices of 174.096                             696.384
+Across                 4 slices of 177.12                              708.480
                        3 channels of 11.664                            34.992
-                       west and east margins                           10.368 + 10.256
-                       total                                           752.000
-Up                     2 slice rows of 116.1                           232.200
+                       west and east margins, rounded up               10.368 + 10.160
+                       total                                           764.000
+Up                     2 slice rows of 118.8                           237.600
                        spine                                           50.220
-                       south and north margins                         8.720 + 8.860
-                       total                                           302.000
+                       south and north margins                         8.720 + 8.460
+                       total                                           307.000
 =====================  ==============================================  ==========
 
-The core is the die less 1.08 um all round. Rows stand only in the
-spine and in the channels, and the channel rows stop 35 um short of the
-spine. The margins around the slice rows have no rows. Section 8.8
-gives the reasons.
+The core is the die less 1.08 um all round. Rows stand in the spine, in
+the channels, which stop 35 um short of the spine, and in 16 rows
+(4.32 um) along the north and south edges that hold only port buffers.
+The margins beside the slice rows have no rows. Section 8.8 gives the
+reasons.
 
 8.2 Slice placement
 -------------------
@@ -378,14 +375,14 @@ controller. The slices are placed as in this table (lower left corners).
 ==========  =====  ======  =======  =======
 Instance    Row    Column  x (um)   y (um)
 ==========  =====  ======  =======  =======
-u_slice0    north  0       10.368   176.04
-u_slice1    north  1       196.128  176.04
-u_slice2    north  2       381.888  176.04
-u_slice3    north  3       567.648  176.04
+u_slice0    north  0       10.368   178.74
+u_slice1    north  1       199.152  178.74
+u_slice2    north  2       387.936  178.74
+u_slice3    north  3       576.720  178.74
 u_slice7    south  0       10.368   8.72
-u_slice6    south  1       196.128  8.72
-u_slice5    south  2       381.888  8.72
-u_slice4    south  3       567.648  8.72
+u_slice6    south  1       199.152  8.72
+u_slice5    south  2       387.936  8.72
+u_slice4    south  3       576.720  8.72
 ==========  =====  ======  =======  =======
 
 Every slice has its host ingress on its north edge and all other ports on
@@ -405,23 +402,37 @@ rb_ready, or 1,131 wires. The spine offers about 1,046 M4 tracks, 750 M6
 tracks between the straps and about half of its 1,395 M2 tracks, so these
 wires take about 45% of the horizontal tracks there.
 
+The region holds about 4,200 cells in 3,940 um2, about a fifth of its
+area. It is 28.08 um high, so that with its clamp band it leaves 7.56 um
+of free rows on each side between it and the slice rows. Those rows take
+the buffers at the spine's edges, about 4,000 BUFx12f-sized cells for
+the crossings of all eight slices. At 39.96 um the region and its band
+reached within 1.08 um of the spine's south edge, the buffers of the two
+middle columns were pushed along the edge, and the channels overflowed.
+
 The spine holds these areas.
 
 ==================  ===========================  ===============================
 Area                Place                        Contents
 ==================  ===========================  ===============================
-PD_RB (exclusive)   140.4 x 39.96 um at the      every cell of u_region, and
-                    spine centre, x 305.8 to     repair buffers driven from it,
-                    446.2, y 131.22 to 171.18    on VDD_RB
+PD_RB (exclusive)   140.4 x 28.08 um at the      every cell of u_region, the
+                    spine centre, x 311.8 to     tree buffers that feed only its
+                    452.2, y 139.32 to 167.40    flops, and repair buffers
+                                                 driven from it, on VDD_RB
 gap                 1.08 um rows cut on the      nothing, so the n-wells of the
                     east and west sides          two supplies never meet
 clamp band          4.32 um round the gap        u_clamp* and the region's clock
                                                  gate, on VDD
-west end            x to 96.8, spine height      u_ring_ctrl, u_power_ctrl,
-                                                 reset synchronizers
-spine edges         outer rows, above and below  one buffer for each wire that
+west end            x to 96.8, the spine less    u_ring_ctrl, u_power_ctrl,
+                    8.1 um at each edge          reset synchronizers
+spine edges         8.1 um rows above and below  one buffer for each wire that
                                                  crosses a slice
 ==================  ===========================  ===============================
+
+The legal placement keeps every other cell out of a group's box, the
+inclusive ones too. The west end's box therefore stops 8.1 um short of
+both spine edges. Across the full spine height it had pushed the edge
+buffers of the first column to its east side at x 96.8 um.
 
 The top registers are not held at the west end. Their shadow outputs run
 to the region, and held there they lined the west end's east edge and
@@ -429,10 +440,11 @@ overflowed the spine's horizontal tracks.
 
 The region's y edges lie on VSS rails, so no VDD rail is shared between an
 always-on row and a region row. Its box reaches 0.135 um past those rails,
-so the region's grid owns them.
+so the region's grid owns them. Its height of 28.08 um (52 row pairs)
+keeps its centre line on y 153.36 um, where the middle bump row stands.
 
-8.4 Pins
---------
+8.4 Pins and port buffers
+-------------------------
 
 Pins are placed by query, each channel's pins within the span of its own
 slice's column, which both channels of a column share. The edges are given
@@ -448,16 +460,35 @@ west   clk, ring_clk, rst_n, ring_rst_n, pwr_good,            M4
        (within the spine's height)
 =====  =====================================================  ======
 
+Every port that switches has a buffer of its own (BUFx4f). Those of the
+north and south edges stand in the 16 edge rows at their pin's x, and
+those of the west edge in the spine's rows beside their pins. The south
+rows are an exclusive fence, which also takes the hold buffers that
+hang on a port or a port buffer, placed beside it. The north rows, with
+about 130 ports a column, have no fence, because OpenROAD's placement
+check stops with an index out of range on a fence in the top rows of
+the core. Hold buffers of the north ports are placed beside their port
+buffers all the same. A south column holds about 700 port
+buffers and, after the clock tree, about 370 hold buffers. Where the
+pins crowd at the east end of a column, 8 rows were full to 87% over
+20 um, the buffers spread along the edge, and global routing overflowed
+along the margin by 2,600 tracks. 16 rows brought that to 3.
+
+The edge rows are blocked while the design is placed globally, and the
+blockages are removed when the port buffers come. Without the blockage
+global placement spread cells into the empty fences and then had to
+move them out.
+
 8.5 M7 for the chip
 -------------------
 
 A third of the M7 tracks over the whole outline is kept for the chip's
 own wires. Every 8.6 um (150 tracks) a band of 3.2 um (50 tracks) is an
-M7 routing obstruction. The bands start at the die's west edge, so the
-last period, which is only 3.2 um wide, still holds a whole band. That
-gives 79 bands over the die and 3,950 of the 11,750 tracks (33.6%), which
-the DEF carries and the floorplan checks. The top's own M7 power straps
-stand in the middle of the other 100 tracks of each period.
+M7 routing obstruction. The bands start at the die's west edge. On the
+764 um outline that gives 80 bands and 4,000 of the 11,938 tracks
+(33.5%), which the DEF carries and the floorplan checks. The top's own
+M7 power straps stand in the middle of the other 100 tracks of each
+period.
 
 Over a slice this leaves about 1,730 of its 2,720 M7 tracks for signals.
 The busiest case is a south-row slice, which carries the north-row
@@ -484,20 +515,27 @@ M8     1.6         10.0         straps, a pair a pitch
 M9     1.6         10.0         straps, a pair a pitch; supply pins
 =====  ==========  ===========  ========================================
 
+The core's straps below M7 stop 1.08 um short of the slices' north and
+south edges. Ending at the edge, their M5 and M6 ends stood within the
+spacing of the wires that turn into the slice pins there.
+
 The region's straps stand on the same tracks, with VDD_RB where the core
-has VDD. pdngen joins neither grid to the other, so the 26 VSS strap ends
+has VDD. pdngen joins neither grid to the other, so the 28 VSS strap ends
 that face each other on M8 and M9 across the region's edge are joined by
 the flow. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and the M8
 to M9 vias 0.114 um. M8 and M9 take the extraction rules' resistance
 (8.4 and 8.9 mohm a square).
 
-Bumps stand at 50 um pitch, 15 across and 5 up, centred on the die, with
-the middle row on the region's centre line (y 151.2 um). VDD and VSS
-alternate. The two VDD bumps of the middle row next to the centre, at x
-326 and 426 um, feed VDD_RB and lie over the region. This gives 36 VDD,
-37 VSS and 2 VDD_RB bumps. Each bump feeds every M9 strap of its net under
-its 16 um pad, which gives 72, 74 and 4 feed points, listed in
-flow/top/bumps.toml for the sign-off configuration.
+Bumps stand at 50 um pitch, 15 across and 5 up, with the middle row on
+the region's centre line (y 153.36 um). In x the array stands a quarter
+of the M9 pitch off a VDD strap (centre x 385.78 um), so that every
+16 um pad covers two M9 straps of its own net, VDD and VSS alike. VDD
+and VSS alternate. The two VDD bumps of the middle row next to the
+centre feed VDD_RB and lie over the region. This gives 36 VDD, 37 VSS
+and 2 VDD_RB bumps, and 72, 74 and 4 feed points, listed in
+flow/top/bumps.toml for the sign-off configuration. With the array
+centred on the die instead, the 764 um outline left one strap under
+each pad, and half the feed points.
 
 8.7 IR budget
 -------------
@@ -516,23 +554,33 @@ bumps and through the M7 straps over each slice to its M6 pins.
 
 Over a slice the top has M7 alone and no row, so a wire that crosses a
 slice cannot be repeated on the way. Every crossing is therefore one
-wire, driven from the spine. Each slice output whose loads lie across
-the spine or along it gets a BUFx12f in the spine's outer row at the
-pin's x, and each input on a slice's far edge that is driven from the
-spine gets one above its pin. An input port that feeds the far row runs
-straight up over the near slice without a buffer. A crossing of 116 to
-176 um of M7 with a slew within 288 ps at its end is kept from repair.
-Repeaters that repair adds stand in the spine and in the channels, away
-from the spine's edges.
+wire, driven from the spine or from a port buffer. Each slice output
+whose loads lie across the spine or along it gets a BUFx12f in the
+spine's outer rows at the pin's x, and each input on a slice's far edge
+that is driven from the spine gets one above its pin. A crossing of 116
+to 176 um of M7 with a slew within 288 ps at its end is kept from
+repair. Repeaters that repair adds stand in the spine and in the
+channels, away from the spine's edges.
 
-The north and south margins keep no row. Repair moved its repeaters
-there into the channels, or filled the margins so that the turns into
-the pins overflowed. A buffer on each edge port, which sign-off's
-electrical check asks for, would need a row beside the port. With
-exclusive fences for such buffers the margins still overflowed, because
-the trees of broadcast nets ran along them, so the port buffers are
-left open until the slice's own pins have registered, strongly driven
-ports.
+The north and south margins keep no row but the fenced port rows. Repair
+moved its repeaters there into the channels, or filled the margins so
+that the turns into the pins overflowed. The port buffers are added
+after the placement's repairs, so that no repair repeater stands in the
+edge rows.
+
+8.9 Clock trees
+---------------
+
+clk is balanced to the slices' clock pins with the insertion delay that
+the slice's slow view gives (286 ps), so the top's registers, the
+region's clock gate and its flops arrive with the slices' own flops.
+The tree is held to a skew of 30 ps at the registers. ring_clk has a
+tree of its own, and scan_en the buffer tree that the placement's design
+repair builds. The tree buffers under the region's clock gate that feed
+only region flops join the region on VDD_RB. Hold is repaired at the
+fast corner with test_mode and scan_en free, so that the shift paths are
+held as well, and setup at the slow corner under the case analysis of
+func_on.
 
 9 Timing constraints
 ====================
