@@ -28,6 +28,8 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC    
 03   top    placement           -0.051     -0.103    -0.003    102       --     15,259 placed       03_top_placement_closure.rst
 04   slice  sign-off (routed)   +0.030     0         +0.006    0         0      26,436 placed,      04_slice_route_signoff.rst
                                                                                 55.6% utilization
+05   top    routed, extracted   -0.025     -0.105    +0.005    4         0      17,045 after the    05_top_route.rst
+                                                                                clock tree
 ===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
 
 2 Pictures
