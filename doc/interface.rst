@@ -301,7 +301,9 @@ Code   Command   Effect
                  issue the stripe read into a buffer
 2      STREAM    source: send stripe k on the copy bus; destination: fill a
                  buffer with it and write it
-3      COMPLETE  source: clear the source extent's counters and total
+3      COMPLETE  source: clear the source extent's counters and total;
+                 requests still inside the source slice may be counted
+                 after the clear
 4      END       every slice: the move is over
 =====  ========  ===========================================================
 
@@ -518,7 +520,8 @@ region was off is copied again, because the pointer moves only on DONE.
 
 A freeze (CONTROL bit 1) lets the stripes in flight finish, then sets the
 clamps, resets the region and sets STATUS bit 1. If ``pwr_good`` falls
-without a freeze, the clamps are set at once. Each slice then runs every
+without a freeze, the clamps are set at once, three ``clk`` cycles after
+the fall (two synchronizer stages and the clamp register). Each slice then runs every
 stripe whose channel command was issued to its end from its buffers,
 drops the stripes not yet issued with their locks, and reports not ready
 until its buffers are free and every stripe write completion it is owed

@@ -321,6 +321,7 @@ package rbl_ref_pkg;
             next_write   = 0;
             reads_issued = 0;
             writes_done  = 0;
+
             last_copy_cycle = -1;
             late_host.delete();
             late_cycle.delete();
@@ -792,6 +793,7 @@ package rbl_ref_pkg;
             if (!copy_done[index]) writes_done++;
             copy_done[index]       = 1;
             copy_done_cycle[index] = cycle;
+
             // Requests still inside the source slice may be counted after the
             // clear, as may every one accepted from now on
             if (writes_done == stripes) begin

@@ -1467,6 +1467,13 @@ module tisza_rbl_tb;
 
         // Refused with ingress not held, and with writes in the tracker
         ring_expect(0, 1, S_BIST, 1, STATUS_REFUSED, value);
+        gen_mode[0] = GEN_OFF;
+        tries = 0;
+        while ((host_valid_q[0] || model.pending[0].size() != 0 || model.outstanding[0] != 0) && tries < 2000) begin
+            @(posedge clk);
+            tries++;
+        end
+        gen_mode[0]      = GEN_RANDOM;
         write_latency[0] = 4000;
         gen_write_pct[0] = 100;
         gen_count[0]     = 16;
@@ -1507,7 +1514,6 @@ module tisza_rbl_tb;
         ring_check(0, S_STATUS, 32'h1, 32'h0, "slice not ready during bist");
         ring_write(0, S_COUNTER_SELECT, {19'd0, 10'(busy_extent + 1), 3'd1});
         ring_read(0, S_COUNTER_VALUE, value);
-        $display("DEBUG busy %0d value %h", busy_extent, value);
         if (value[31] && value[15:0] != 0) begin
             model.fail($sformatf("counter read during bist reads %h, valid with a value the clear cannot leave", value));
         end
@@ -2033,10 +2039,11 @@ module tisza_rbl_tb;
         gen_count[0]      = 1;
         gen_source_pct[0] = 100;
         start_move(0, 3, 700, 701);
-        wait_copied(4000, "tracker late entry move");
-        if (model.waited_reads == 0) model.fail("tracker late entry move: the stripe read did not wait on the write");
         gen_count[0]      = -1;
         gen_source_pct[0] = 0;
+        gen_write_pct[0]  = 0;
+        wait_copied(4000, "tracker late entry move");
+        if (model.waited_reads == 0) model.fail("tracker late entry move: the stripe read did not wait on the write");
         write_latency[0]  = 48;
         all_generators(GEN_RANDOM, 50, 30);
         finish_move("tracker late entry move");
