@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------
+# ir_power.tcl: instance power of the region-off workload
+# ------------------------------------------------------------------
+
+# Run from the project root in sta, with IR_CORNER, IR_SDC,
+# IR_TOP_NETLIST, IR_SLICE_NETLIST, IR_TOP_SPEF, IR_SLICE_SPEF and
+# IR_POWER (the table written) set.
+
+set top_module   tisza_rbl
+set slice_module rbl_slice
+set region       u_region
+
+# The specification's SRAM power for IR analysis, in W
+set macro_power {fakeram_256x128 4.0e-3 fakeram7_128x64 2.5e-3}
+
+# Activity per cycle of the port's clock. Host requests arrive every
+# cycle with random records, and channel completions and copy data are
+# taken at the same rate. Resets, pwr_good and the test controls stay
+# still in use.
+set data_activity 0.5
+set core_ports {host_req_valid host_req_data chan_req_ready chan_cpl_valid chan_cpl_data
+                copy_rd_valid copy_rd_data copy_wr_ready}
+set ring_ports {ring_in_valid ring_in_data}
+set still_ports {rst_n ring_rst_n pwr_good test_mode scan_en scan_in}
+
+proc stop {message} {
+    puts "FAIL region-off power: $message"
+    exit 1
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        stop "$name is not set"
+    }
+    return [string trim $::env($name)]
+}
+
+proc input_file {name} {
+    if {![file readable $name] || [file size $name] == 0} {
+        stop "$name is missing or empty"
+    }
+    return $name
+}
+
+set corner        [setting IR_CORNER]
+set top_netlist   [input_file [setting IR_TOP_NETLIST]]
+set slice_netlist [input_file [setting IR_SLICE_NETLIST]]
+set top_spef      [input_file [setting IR_TOP_SPEF]]
+set slice_spef    [input_file [setting IR_SLICE_SPEF]]
+set sdc_files     [lmap file [setting IR_SDC] {input_file $file}]
+set table         [setting IR_POWER]
+file delete $table
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    read_liberty [input_file $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz]
+    read_liberty [input_file $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
+    read_liberty [input_file $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz]
+    read_liberty [input_file $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz]
+    read_liberty [input_file $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+}
+read_liberty [input_file $lib_dir/fakeram_256x128.lib]
+read_liberty [input_file $lib_dir/fakeram7_128x64.lib]
+
+read_verilog $slice_netlist
+read_verilog $top_netlist
+link_design $top_module
+
+set slices [lmap cell [get_cells -filter "ref_name == $slice_module" *] {get_full_name $cell}]
+if {[llength $slices] == 0} {
+    stop "the top holds no $slice_module instance"
+}
+
+read_spef $top_spef
+foreach slice $slices {
+    read_spef -path $slice $slice_spef
+}
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
+    stop "drivers without parasitics: $annotation"
+}
+
+# ------------------------------------------------------------------
+# Mode and activity
+# ------------------------------------------------------------------
+
+# The region-off mode holds the clamps at 0, so the slices see no move
+foreach file $sdc_files {
+    source $file
+}
+read_spef $top_spef
+
+set_power_activity -input_ports [get_ports $core_ports] -activity $data_activity -duty 0.5 -clock clk
+set_power_activity -input_ports [get_ports $ring_ports] -activity $data_activity -duty 0.5 -clock ring_clk
+set_power_activity -input_ports [get_ports $still_ports] -activity 0
+
+# ------------------------------------------------------------------
+# Instance power
+# ------------------------------------------------------------------
+
+proc plain_name {object} {
+    return [string map {\\ {}} [get_full_name $object]]
+}
+
+set scene [sta::cmd_scene]
+set handle [open $table w]
+puts $handle "# instance\twatts"
+set top_total    0.0
+set region_total 0.0
+set region_cells 0
+set slice_total  0.0
+foreach cell [get_cells *] {
+    set name [plain_name $cell]
+    if {[get_property $cell ref_name] eq $slice_module} {
+        set watts 0.0
+        set macros 0
+        foreach leaf [get_cells $name/*] {
+            set master [get_property $leaf ref_name]
+            if {[dict exists $macro_power $master]} {
+                set watts [expr {$watts + [dict get $macro_power $master]}]
+                incr macros
+            } else {
+                set watts [expr {$watts + [lindex [sta::instance_power $leaf $scene] 3]}]
+            }
+        }
+        puts [format "region-off power: %s %.2f mW with %d SRAMs" $name [expr {$watts * 1e3}] $macros]
+        set slice_total [expr {$slice_total + $watts}]
+    } else {
+        set watts [lindex [sta::instance_power $cell $scene] 3]
+        if {[string match "$region/*" $name]} {
+            set region_total [expr {$region_total + $watts}]
+            incr region_cells
+            continue
+        }
+        set top_total [expr {$top_total + $watts}]
+    }
+    puts $handle "$name\t$watts"
+}
+close $handle
+
+puts [format "region-off power: slices %.1f mW, top always-on cells %.1f mW" \
+    [expr {$slice_total * 1e3}] [expr {$top_total * 1e3}]]
+puts [format "region-off power: %d region cells left out, %.2f mW if they were powered" \
+    $region_cells [expr {$region_total * 1e3}]]
+if {$slice_total <= 0 || $top_total <= 0} {
+    stop "no power found"
+}
+exit 0
