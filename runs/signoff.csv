@@ -16,3 +16,21 @@ slice,setup_slack_ns,0.029639
 slice,synth_cells,20814
 slice,timed_endpoints,37302
 slice,wire_length_um,250961
+top,bench_accept_pct,99.8
+top,bench_cycles,2494
+top,bench_stripe_cycles,134.2
+top,bench_stripe_stall_cycles,0
+top,cell_area_um2,2052.6
+top,core_area_um2,232229
+top,die_area_um2,234548
+top,excepted_endpoints,576
+top,exceptions,21
+top,hold_slack_ns,-0.000386
+top,max_delays_ns,1.111
+top,period_ns,1.111
+top,power_mw,424.98
+top,setup_slack_ns,-0.184048
+top,stripe_cycles_less_stalls,134.2
+top,synth_cells,6381
+top,timed_endpoints,22994
+top,wire_length_um,1.40765e+06
