@@ -9,31 +9,34 @@ of both rails. These notes give what the expander around it must provide.
 1 Channel fabric
 ================
 
-Every chan_req_ port feeds the expander's channel fabric, not only its own
-channel controller. The fabric must meet these rules.
+Every ``chan_req_`` port feeds the expander's channel fabric, not only its
+own channel controller. The fabric must meet the rules in the table.
 
-======================================  =======================================
-Rule                                    Reason
-======================================  =======================================
-Deliver each request to the controller  Host requests to moved stripes leave
-named by its sideband channel field     the source slice for the destination
-                                        channel
-Return each write completion to the     The source slice's tracker holds every
-issuing slice's chan_cpl_ port, with    host write it issued, wherever it went
-the request's entry field
-Return stripe read data on the issuing  The stripe buffers belong to the slice
-slice's copy_rd_, in order, no earlier  that issued the read
-than RD_LAT_MIN cycles after the
-request
-Accept a stripe write's 128 beats on    The beats follow their command
-copy_wr_ after the command
-======================================  =======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Reason
+   * - Deliver each request to the controller named by its sideband
+       channel field
+     - Host requests to moved stripes leave the source slice for the
+       destination channel
+   * - Return each write completion to the issuing slice's ``chan_cpl_``
+       port, with the request's entry field
+     - The source slice's tracker holds every host write it issued,
+       wherever it went
+   * - Return stripe read data on the issuing slice's ``copy_rd_``, in
+       order, no earlier than RD_LAT_MIN cycles after the request
+     - The stripe buffers belong to the slice that issued the read
+   * - Accept a stripe write's 128 beats on ``copy_wr_`` after the command
+     - The beats follow their command
 
 2 Management software
 =====================
 
 The ring carries one request at a time: the next request may be sent only
-after the response to the last one has come out of ring_out_. A core reset
+after the response to the last one has come out of ``ring_out_``. A core reset
 ends any move and loses its state, so management must freeze the
 rebalancer (CONTROL bit 1 of the top) and let the move complete before it
 resets the core. The configuration lock should be set once the detector's

@@ -240,21 +240,21 @@ Pins are placed by query of the port names, on M5 on the north and south
 edges. The table gives the edge and span of each group. A port that
 falls in no group, or in two, stops the floorplan.
 
-==================  ==============  =============================================
-Edge and span (um)  Ports           Reason
-==================  ==============  =============================================
-north 115 to 175    host_req_*      Host ingress, beside the ingress logic
-south 1 to 10       ring_in_*       Ring from the western neighbour
-south 10 to 66      clk, ring_clk,  Clocks, resets, test and the spine interface
-                    resets, test,   under the counter logic
+==================  ================  =============================================
+Edge and span (um)  Ports             Reason
+==================  ================  =============================================
+north 115 to 175    host_req_*        Host ingress, beside the ingress logic
+south 1 to 10       ring_in_*         Ring from the western neighbour
+south 10 to 66      clk, ring_clk,    Clocks, resets, test and the spine interface
+                    resets, test,     under the counter logic
                     scan, slice_id,
                     rb_ready,
                     slice_ready,
                     chan_*, move_*,
                     evt_*, stat_*
-south 66 to 166     copy_*, cbus_*  Copy data, under the stripe SRAMs
-south 166 to 176    ring_out_*      Ring to the eastern neighbour
-==================  ==============  =============================================
+south 66 to 166     copy_*, cbus_*    Copy data, under the stripe SRAMs
+south 166 to 176    ring_out_*        Ring to the eastern neighbour
+==================  ================  =============================================
 
 Every slice is placed R0, so ring_out of one slice faces ring_in of the
 next one across a channel of at most 12 um, and the ring runs east along
@@ -590,18 +590,18 @@ functional mode, read ahead of it. The shift mode has an SDC of its own.
 Times in the SDC are in ps and capacitances in fF, as the ASAP7 libraries
 give them. The files are listed in the table.
 
-=============================  =========================================
-File                           Read by
-=============================  =========================================
-constraints/slice.sdc          slice flow; slice func_on and func_off
-constraints/slice_func_on.sdc  slice func_on, ahead of slice.sdc
-constraints/slice_func_off.sdc slice func_off, ahead of slice.sdc
-constraints/slice_shift.sdc    slice shift
-constraints/top.sdc            top flow; top func_on and func_off
-constraints/top_func_on.sdc    top func_on, ahead of top.sdc
-constraints/top_func_off.sdc   top func_off, ahead of top.sdc
-constraints/top_shift.sdc      top shift
-=============================  =========================================
+==============================  =========================================
+File                            Read by
+==============================  =========================================
+constraints/slice.sdc           slice flow; slice func_on and func_off
+constraints/slice_func_on.sdc   slice func_on, ahead of slice.sdc
+constraints/slice_func_off.sdc  slice func_off, ahead of slice.sdc
+constraints/slice_shift.sdc     slice shift
+constraints/top.sdc             top flow; top func_on and func_off
+constraints/top_func_on.sdc     top func_on, ahead of top.sdc
+constraints/top_func_off.sdc    top func_off, ahead of top.sdc
+constraints/top_shift.sdc       top shift
+==============================  =========================================
 
 9.1 Modes
 ---------
@@ -708,8 +708,8 @@ Ports                                  Dir    Top part                        Bu
 =====================================  =====  ==============================  ========
 host_req_valid, host_req_data          in     445 + 72 + 30                   550 ps
 host_req_ready                         out    555 + 72 + 30                   660 ps
-chan_req_ready, chan_cpl_*, copy_rd_*, in     500 + 72 + 30                   605 ps
-copy_wr_ready
+chan_req_ready, chan_cpl_*,            in     500 + 72 + 30                   605 ps
+copy_rd_*, copy_wr_ready
 chan_req_valid, chan_req_data,         out    555 + 72 + 30                   660 ps
 chan_req_side, copy_wr_valid,
 copy_wr_data
@@ -744,28 +744,34 @@ slice's own part of each end is a register and a pin buffer.
 The table gives the budgets of both levels and where each is derived or
 measured.
 
-=============================  ==========================  ==========================
-Budget                         Value                       Derived or measured in
-=============================  ==========================  ==========================
-Static IR drop, each rail      3% at 1.25 times peak,      section 8.7; sign-off ir
-                               so 2.4% at peak: slice
-                               0.6%, top 1.8%
-Slice utilization              53% (cells, taps, SRAMs     section 7.1; floorplan
-                               over the core)              check
-Channels between slices        at most 12 um               section 8.1; floorplan
-                                                           check
-SLVT share                     at most 25% of cells at     placement summaries
-                               each level
-Placed timing (trial netlist)  WNS at least -0.056 ns      placement reports
-                               (5% of the period) at SS
-                               with scan, clock gates,
-                               OCV and uncertainty
-Setup and hold                 0 ps slack at SS and FF in  sign-off slack
-                               every mode, 33 ps setup and
-                               8 ps hold uncertainty
-Port budgets                   top: limits file; slice:    section 9.5
-                               section 9.5
-=============================  ==========================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Budget
+     - Value
+     - Derived or measured in
+   * - Static IR drop, each rail
+     - 3% at 1.25 times peak, so 2.4% at peak: slice 0.6%, top 1.8%
+     - section 8.7; sign-off ir
+   * - Slice utilization
+     - 53% (cells, taps and SRAMs over the core)
+     - section 7.1; floorplan check
+   * - Channels between slices
+     - at most 12 um
+     - section 8.1; floorplan check
+   * - SLVT share
+     - at most 25% of cells at each level
+     - layout targets script
+   * - Placed timing (trial netlist)
+     - WNS at least -0.056 ns (5% of the period) at SS with scan, clock gates, OCV and uncertainty
+     - placement reports
+   * - Setup and hold
+     - slack of at least 0 at SS and FF in every mode, with 33 ps setup and 8 ps hold uncertainty
+     - sign-off slack
+   * - Port budgets
+     - top: limits file; slice: section 9.5
+     - section 9.5
 
 The fakeram SRAMs have a typical timing view only. Every timing figure
 that includes an SRAM path therefore rests on that view with a 10% derate

@@ -17,20 +17,24 @@ the worst hold slack (before any hold repair for placement runs, at the
 fast corner for routed runs), overflow the global route overflow, and
 DRC the router's marker count (a dash where the stage was not reached).
 
-===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
-Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns) Overflow  DRC    Cells / area        Record
-===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
-01   slice  placement           -0.197     -0.944    --        --        --     19,088 synthesized  01_slice_trial_placement.rst
-                                                                                (FAx1 allowed)
-01   slice  placement           +0.062     0         -0.005    0         --     26,404 placed,      01_slice_trial_placement.rst
-                                                                                54.3% utilization
-02   top    placement           -0.288     -5.17     --        92,738    --     27,364 placed       02_top_first_placement.rst
-03   top    placement           -0.051     -0.103    -0.003    102       --     15,259 placed       03_top_placement_closure.rst
-04   slice  sign-off (routed)   +0.030     0         +0.006    0         0      26,436 placed,      04_slice_route_signoff.rst
-                                                                                55.6% utilization
-05   top    routed, extracted   -0.025     -0.105    +0.005    4         0      17,045 after the    05_top_route.rst
-                                                                                clock tree
-===  =====  ==================  =========  ========  ========  ========  =====  ==================  ==================================
+===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
+Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Cells / area        Record
+===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
+01   slice  placement           -0.197     -0.944    --         --        --     19,088 synthesized  01_slice_trial_placement.rst
+                                                                                 (FAx1 allowed)
+01   slice  placement           +0.062     0         -0.005     0         --     26,404 placed,      01_slice_trial_placement.rst
+                                                                                 54.3% utilization
+02   top    placement           -0.288     -5.17     --         92,738    --     27,364 placed       02_top_first_placement.rst
+03   top    placement           -0.051     -0.103    -0.003     102       --     15,259 placed       03_top_placement_closure.rst
+04   slice  sign-off (routed)   +0.030     0         +0.006     0         0      26,436 placed,      04_slice_route_signoff.rst
+                                                                                 55.6% utilization
+05   top    routed, extracted   -0.025     -0.105    +0.005     4         0      17,045 after the    05_top_route.rst
+                                                                                 clock tree
+06   slice  whole sign-off      +0.030     0         +0.006     0         0      20,814 synthesized  06_signoff_both_levels.rst
+                (PASS)
+06   top    whole sign-off      -0.184     -3.849    -0.0004    --        0      6,381 synthesized   06_signoff_both_levels.rst
+                (OPEN)
+===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
 ==========
