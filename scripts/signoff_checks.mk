@@ -12,7 +12,7 @@ OPENROAD        ?= openroad
 
 # Each timing session takes two threads and about 4 GB, so two at once
 # (make -j2) keep to four threads
-FLAT_THREADS ?= 2
+FLAT_THREADS   ?= 2
 LAYOUT_THREADS ?= 4
 
 .PHONY: flat-timing ir-region-off layout-targets
