@@ -31,15 +31,30 @@ own channel controller. The fabric must meet the rules in the table.
      - The stripe buffers belong to the slice that issued the read
    * - Accept a stripe write's 128 beats on ``copy_wr_`` after the command
      - The beats follow their command
+   * - Return each completion within CPL_LAT_MAX (1024 ``clk`` cycles) of
+       its request
+     - After a core reset the slice discards completions for that long, so
+       no completion from before the reset frees a new tracker entry
 
 2 Management software
 =====================
 
 The ring carries one request at a time: the next request may be sent only
 after the response to the last one has come out of ``ring_out_``. A core reset
-ends any move and loses its state, so management must freeze the
-rebalancer (CONTROL bit 1 of the top) and let the move complete before it
-resets the core. The configuration lock should be set once the detector's
+ends any move and loses its state, and a freeze stops a move halfway, so
+a freeze must not be used before a core reset. Management follows these
+steps instead:
+
+1. Clear the detector enable (CONTROL bit 0 of the top), which the
+   configuration lock does not guard, and send no MOVE_REQUEST.
+2. If a move is active, wait for STATUS bit 3 (move complete), update the
+   host map and write MOVE_ACK, which answers status 0 once the slices
+   have dropped the move.
+3. Wait until STATUS bits 2 (move active) and 13 (move request waiting)
+   read 0, then reset the core.
+
+With the detector disabled no new move can start, and a move that is
+acknowledged has every stripe at the new location. The configuration lock should be set once the detector's
 interval and threshold are programmed. EXTENT_LOG2 must hold the same
 value in the top and in every slice.
 

@@ -82,7 +82,10 @@ Bits       Field       Meaning
 
 The channel fabric returns one completion for each host write and each
 stripe write, on ``chan_cpl_`` of the slice that issued the request. A
-completion has no ready and is always taken.
+completion has no ready and is always taken. It arrives no later than
+CPL_LAT_MAX (1024 ``clk`` cycles) after its request's transfer on
+``chan_req_``, which bounds the completions that a core reset can leave in
+flight (section 8).
 
 =========  ==========  =====================================================
 Bits       Field       Meaning
@@ -371,8 +374,10 @@ Address  Name              Type  Reset        Fields
 0x04     RD_LAT_MIN        RW    32           [7:0] cycles
 0x05     HALVE_INTERVAL    RW    0            [31:0] cycles, 0 for none,
                                               else at least 1024
-0x06     SPARE             RW    0            [9:0] extent, [16] valid
-0x07     BIST              RW    0            write: start; read: [0] busy,
+0x06     SPARE             RW    0            [9:0] extent, [16] valid; valid
+                                              is set only by a write and cleared
+                                              when a move to the spare starts
+0x07     BIST              RW    0            write: start request; read: [0] busy,
                                               [1] done, [2] refused (held until
                                               the next start is taken), [3] pass,
                                               [15:8] failing macros (bits 0 to 3
@@ -388,6 +393,22 @@ Address  Name              Type  Reset        Fields
 
 An address above 0x0D answers status 2. A write to a read-only register
 answers status 1 and changes nothing.
+
+The valid bit of SPARE is cleared in the cycle after a move descriptor
+arrives that names this slice as destination and the spare's extent as
+destination extent. Only a ring write sets it again, so the detector,
+which proposes only a valid spare, never proposes a spare that holds moved
+data.
+
+A write to BIST that meets the start rule (section 7) is taken as a
+request. The busy bit is set at once, ``slice_ready`` falls in the next
+cycle, and the slice then waits BIST_GUARD (16) cycles. The guard is
+longer than the loop from ``slice_ready`` through the sequencer to the
+slice's move inputs (at most 8 cycles), so a move that the sequencer
+started on the old ``slice_ready`` reaches the slice within it. At the end
+of the guard the start rule is checked again, and the March test starts
+or the request is refused (refused bit set, busy cleared, no SRAM
+touched).
 
 6.2 Top registers
 -----------------
@@ -409,7 +430,8 @@ Address  Name              Type  Reset        Fields
                                               rail, [2] move active,
                                               [3] move complete, [6:4] power
                                               state, [9:7] source,
-                                              [12:10] destination
+                                              [12:10] destination,
+                                              [13] move request waiting
 0x06     MOVE_DESC         RO    0            [25:0] descriptor
 0x07     MOVE_PTR          RO    0            [24:0] pointer
 0x08     MOVE_COUNT        RO    0            [31:0] moves ended
@@ -425,11 +447,17 @@ a reload therefore reaches the region after the reload.
 
 The power state in STATUS [6:4] is 0 off, 1 region reset, 2 reload, 3
 ready, 4 freezing and 5 shutdown. STATUS bit 1 is set in the off state.
-A read of MOVE_REQUEST or MOVE_ACK returns 0 with status 0. MOVE_ACK with
-no complete move does nothing. MOVE_REQUEST is refused while a move is
-active or an earlier request is still waiting, and a request or an
-acknowledge written while the region is off is held in always-on flags
-and acted on after power-up. A request from the ring takes priority over
+A read of MOVE_REQUEST or MOVE_ACK returns 0 with status 0. MOVE_REQUEST
+is refused while a move is active or an earlier request is still
+waiting, and a request written while the region is off is held in an
+always-on flag and acted on after power-up.
+
+MOVE_ACK takes effect or fails visibly. It is refused with status 1, and
+changes nothing, while the power state is not ready or no move is
+complete. An accepted MOVE_ACK is answered only after the sequencer has
+sent END, with status 0, so the slices have dropped the move before the
+response leaves the ring. If the region leaves the ready state first, the
+MOVE_ACK is answered with status 1 and the move stays complete. A request from the ring takes priority over
 a proposal of the detector, and ties between channels in the detector go
 to the lower channel. The sequencer treats an EXTENT_LOG2 above 24 as 24.
 Nodes 9 to 15, and top addresses above 0x0B, answer status 2 with read
@@ -466,6 +494,12 @@ engine busy
 Stripe command and host request on the same      Stripe command first
 cycle at the channel port
 Copy read beat with no read outstanding          Dropped and counted in DISCARDS
+BIST request and a move start within the         The move reaches the slice within the
+guard                                            guard, so the request is refused (BIST
+                                                 refused bit)
+MOVE_ACK while the region is off or resetting    Refused (status 1), the move stays complete
+Completion from before a core reset              Discarded, since it arrives within
+                                                 CPL_LAT_MAX of the reset's end
 Two ring requests at once                        Not allowed: management sends the next
                                                  request after the last response
 ===============================================  ===========================================
@@ -482,10 +516,13 @@ alone and its minimum length.
 Reset         Minimum       Effect when alone
 ============  ============  ==================================================
 rst_n         5 ring_clk    Every ``clk`` register returns to reset, the move
-              cycles        ends and is lost, the banks clear, and
-              (50 ns)       ``host_req_ready`` stays low until they are clear.
-                            A ring request to a ``clk`` register that is in
-                            flight is answered with status 3.
+              cycles        ends and is lost, and the banks clear. For
+              (50 ns)       CPL_LAT_MAX cycles after the reset ends every
+                            completion is discarded, and
+                            ``host_req_ready`` stays low until that time has
+                            passed and the banks are clear. A ring request to
+                            a ``clk`` register that is in flight is answered
+                            with status 3.
 ring_rst_n    5 ring_clk    Ring nodes and the ring controller return to idle.
               cycles        A request in flight is lost and gets no
               (50 ns)       response. ``clk`` registers keep their values.
@@ -523,8 +560,11 @@ clamps, resets the region and sets STATUS bit 1. If ``pwr_good`` falls
 without a freeze, the clamps are set at once, three ``clk`` cycles after
 the fall (two synchronizer stages and the clamp register). Each slice then runs every
 stripe whose channel command was issued to its end from its buffers,
-drops the stripes not yet issued with their locks, and reports not ready
+drops the stripes not yet issued, and reports not ready
 until its buffers are free and every stripe write completion it is owed
-has arrived. A slice sees the loss as ``rb_ready`` low while the move
+has arrived. The source drops every lock at once and keeps its pointer,
+so host requests to every stripe at or above the pointer go to the old
+location while the region is off, and none waits in the steer stage. A
+stripe whose write was in flight is copied again on resume. A slice sees the loss as ``rb_ready`` low while the move
 names it, and a stream to the copy bus stops at the loss. The board must drop ``pwr_good`` at least 10
 ``clk`` cycles before VDD_RB leaves regulation.
