@@ -120,8 +120,8 @@ table gives each with the place where the fix stands.
    * - Ring write during a reload
      - Updates the shadow and reaches the region after the reload
    * - Core reset during a move
-     - The move ends; management must freeze and let the move complete
-       first (doc/integration.rst)
+     - The move ends; management disables the detector, lets the move
+       complete and acknowledges it first (doc/integration.rst)
    * - Copy read beats with no read outstanding
      - Dropped and counted in DISCARDS
    * - Bottom-row host ingress crossing the top-row slices

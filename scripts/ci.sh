@@ -53,12 +53,12 @@ finish() {
 }
 
 # ------------------------------------------------------------------
-# Sign-off of the sources, the testbench and its mutants
+# Sign-off of the sources, the testbench, its coverage and mutants
 # ------------------------------------------------------------------
 
 # Both levels run beside the flow, since the mutant runs take longest
-start slice-bench signoff run signoff/slice.toml --only lock,design,bench,mutants --out "$ci_dir/slice-bench"
-start top-bench   signoff run signoff/top.toml   --only lock,design,bench,mutants --out "$ci_dir/top-bench"
+start slice-bench signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants --out "$ci_dir/slice-bench"
+start top-bench   signoff run signoff/top.toml   --only lock,design,bench,coverage,mutants --out "$ci_dir/top-bench"
 
 # ------------------------------------------------------------------
 # Slice flow through placement, equivalence and floorplan targets
