@@ -408,7 +408,9 @@ slice's move inputs (at most 8 cycles), so a move that the sequencer
 started on the old ``slice_ready`` reaches the slice within it. At the end
 of the guard the start rule is checked again, and the March test starts
 or the request is refused (refused bit set, busy cleared, no SRAM
-touched).
+touched). A taken request is answered with status 0 and clears the done,
+pass and failing-macro fields, so a refusal at the end of the guard shows
+only in the refused bit.
 
 6.2 Top registers
 -----------------
@@ -519,8 +521,9 @@ rst_n         5 ring_clk    Every ``clk`` register returns to reset, the move
               cycles        ends and is lost, and the banks clear. For
               (50 ns)       CPL_LAT_MAX cycles after the reset ends every
                             completion is discarded, and
-                            ``host_req_ready`` stays low until that time has
-                            passed and the banks are clear. A ring request to
+                            ``host_req_ready`` and ``slice_ready`` stay low
+                            until that time has passed and the banks are
+                            clear. A ring request to
                             a ``clk`` register that is in flight is answered
                             with status 3.
 ring_rst_n    5 ring_clk    Ring nodes and the ring controller return to idle.

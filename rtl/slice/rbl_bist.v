@@ -27,12 +27,17 @@ module rbl_bist (
     input  wire [255:0] buf_rdata
 );
 
-    localparam [1:0] STATE_IDLE    = 2'd0;
-    localparam [1:0] STATE_MARCH   = 2'd1;
-    localparam [1:0] STATE_FLUSH   = 2'd2;
-    localparam [1:0] STATE_RELEASE = 2'd3;
+    localparam [2:0] STATE_IDLE    = 3'd0;
+    localparam [2:0] STATE_GUARD   = 3'd1;
+    localparam [2:0] STATE_MARCH   = 3'd2;
+    localparam [2:0] STATE_FLUSH   = 3'd3;
+    localparam [2:0] STATE_RELEASE = 3'd4;
 
-    reg  [1:0] state;
+    localparam [4:0] BIST_GUARD    = 5'd16;
+
+    reg  [2:0] state;
+    reg  [4:0] guard_count;
+    reg        allowed_held;
     reg        group;
     reg  [2:0] element;
     reg  [7:0] address;
@@ -64,6 +69,22 @@ module rbl_bist (
 
     wire accept = start && allowed && !busy;
 
+    // A move that the sequencer started on the last ready cycle reaches the
+    // slice within the guard, so the rule is taken again at its end, from
+    // the sixteenth cycle with slice_ready low. The rule is held a cycle to
+    // keep its gates off the state flops.
+    wire guard_end = (guard_count == BIST_GUARD + 5'd1);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            allowed_held <= 1'b0;
+            guard_count  <= 5'd0;
+        end else begin
+            allowed_held <= allowed;
+            guard_count  <= (state == STATE_GUARD) ? guard_count + 5'd1 : 5'd0;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             state         <= STATE_IDLE;
@@ -83,13 +104,22 @@ module rbl_bist (
             case (state)
                 STATE_IDLE: begin
                     if (accept) begin
-                        state       <= STATE_MARCH;
+                        state       <= STATE_GUARD;
                         busy        <= 1'b1;
                         done        <= 1'b0;
                         group       <= 1'b0;
                         element     <= 3'd0;
                         address     <= 8'd0;
                         write_phase <= 1'b0;
+                    end
+                end
+                STATE_GUARD: begin
+                    if (guard_end && allowed_held) begin
+                        state <= STATE_MARCH;
+                    end else if (guard_end) begin
+                        state   <= STATE_IDLE;
+                        busy    <= 1'b0;
+                        refused <= 1'b1;
                     end
                 end
                 STATE_MARCH: begin

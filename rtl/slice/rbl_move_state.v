@@ -19,8 +19,10 @@ module rbl_move_state (
     output reg         active,
     output wire        is_source,
     output wire        is_destination,
+    output wire        desc_taken,
     output wire [2:0]  dst_channel,
     output wire [9:0]  src_extent,
+    output wire [9:0]  dst_extent,
     output reg  [4:0]  shift,
     output reg  [23:0] stripe_mask,
     output reg  [33:0] base_src,
@@ -33,8 +35,7 @@ module rbl_move_state (
     output wire        read_pending,
     output wire        stream_valid,
     output wire [23:0] stream_stripe,
-    output wire        complete_pulse,
-    output wire        end_pulse
+    output wire        complete_pulse
 );
 
     localparam CMD_READ     = 3'd1;
@@ -84,7 +85,9 @@ module rbl_move_state (
         end
     end
 
+    assign desc_taken     = desc_strobe;
     assign src_extent     = desc[19:10];
+    assign dst_extent     = desc[9:0];
     assign dst_channel    = desc[22:20];
     assign is_source      = active & (desc[25:23] == slice_id);
     assign is_destination = active & (desc[22:20] == slice_id);
@@ -93,12 +96,12 @@ module rbl_move_state (
     // Commands
     // ------------------------------------------------------------------
 
-    wire read_cmd = cmd_strobe & (cmd_code == CMD_READ) & is_source;
+    wire read_cmd  = cmd_strobe & (cmd_code == CMD_READ) & is_source;
+    wire end_pulse = cmd_strobe & (cmd_code == CMD_END) & active;
 
     assign stream_valid   = cmd_strobe & (cmd_code == CMD_STREAM) & active;
     assign stream_stripe  = cmd_stripe;
     assign complete_pulse = cmd_strobe & (cmd_code == CMD_COMPLETE) & active;
-    assign end_pulse      = cmd_strobe & (cmd_code == CMD_END) & active;
 
     // ------------------------------------------------------------------
     // Extent geometry

@@ -96,6 +96,30 @@ module rbl_slice #(
     end
 
     // ------------------------------------------------------------------
+    // Completion quiet window after a core reset
+    // ------------------------------------------------------------------
+
+    // A completion owed from before the reset could free an entry or buffer
+    // that is in use again. Completions are dropped at the port register
+    // for CPL_LAT_MAX cycles, and ingress and slice_ready wait for the same
+    // time. The window ends as the count wraps, which needs a power of two.
+    localparam CPL_LAT_MAX = 1024;
+    localparam QUIET_BITS  = $clog2(CPL_LAT_MAX);
+
+    reg [QUIET_BITS-1:0] quiet_count;
+    reg                  quiet_window;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            quiet_count  <= {QUIET_BITS{1'b0}};
+            quiet_window <= 1'b1;
+        end else if (quiet_window) begin
+            quiet_count  <= quiet_count + 1'b1;
+            quiet_window <= ~&quiet_count;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Port registers
     // ------------------------------------------------------------------
 
@@ -115,7 +139,7 @@ module rbl_slice #(
             bus_valid    <= 1'b0;
             region_ready <= 1'b0;
         end else begin
-            cpl_valid    <= chan_cpl_valid;
+            cpl_valid    <= chan_cpl_valid & ~quiet_window;
             cpl_data     <= chan_cpl_data;
             rd_valid     <= copy_rd_valid;
             bus_valid    <= cbus_in_valid;
@@ -170,8 +194,8 @@ module rbl_slice #(
     wire [18:0] hot_count;
     wire [24:0] pointer;
     wire        discard_pulse;
-    wire        end_pulse;
     wire        lost;
+    wire        spare_taken;
 
     rbl_ring_node u_ring_node (
         .ring_clk       (ring_clk),
@@ -214,7 +238,7 @@ module rbl_slice #(
         .counter_read_select (counter_read_select),
         .counter_read_done   (counter_read_done),
         .counter_read_value  (counter_read_value),
-        .spare_consume       (end_pulse & is_destination),
+        .spare_consume       (spare_taken),
         .slice_ready         (slice_ready),
         .move_active         (active),
         .is_source           (is_source),
@@ -239,8 +263,10 @@ module rbl_slice #(
     // Move state
     // ------------------------------------------------------------------
 
+    wire        desc_taken;
     wire [2:0]  dst_channel;
     wire [9:0]  src_extent;
+    wire [9:0]  dst_extent;
     wire [4:0]  shift;
     wire [23:0] stripe_mask;
     wire [33:0] base_src;
@@ -273,8 +299,10 @@ module rbl_slice #(
         .active          (active),
         .is_source       (is_source),
         .is_destination  (is_destination),
+        .desc_taken      (desc_taken),
         .dst_channel     (dst_channel),
         .src_extent      (src_extent),
+        .dst_extent      (dst_extent),
         .shift           (shift),
         .stripe_mask     (stripe_mask),
         .base_src        (base_src),
@@ -287,9 +315,12 @@ module rbl_slice #(
         .read_pending    (read_pending),
         .stream_valid    (stream_valid),
         .stream_stripe   (stream_stripe),
-        .complete_pulse  (complete_pulse),
-        .end_pulse       (end_pulse)
+        .complete_pulse  (complete_pulse)
     );
+
+    // The spare is taken when a descriptor names it, so that the detector
+    // cannot offer it again between the move's END and its next scan
+    assign spare_taken = desc_taken & (dst_channel == channel) & (dst_extent == spare_extent);
 
     // ------------------------------------------------------------------
     // Ingress and steering
@@ -324,7 +355,7 @@ module rbl_slice #(
         .chan_req_data      (chan_req_data),
         .chan_req_side      (chan_req_side),
         .ingress_hold       (ingress_hold),
-        .clearing           (clearing),
+        .clearing           (clearing | quiet_window),
         .shift              (shift),
         .stripe_mask        (stripe_mask),
         .move_source        (is_source),
@@ -521,7 +552,7 @@ module rbl_slice #(
             stat_spare_extent <= 10'd0;
             stat_spare_valid  <= 1'b0;
         end else begin
-            slice_ready       <= ~clearing & ~bist_busy & ~lost;
+            slice_ready       <= ~clearing & ~quiet_window & ~bist_busy & ~lost;
             stat_total        <= total;
             stat_hot_extent   <= hot_extent;
             stat_hot_count    <= hot_count;
