@@ -397,10 +397,10 @@ slice above it.
 The spine is 50.22 um high. Its width is set by the wires that run along it
 to the region. West of the region they are, for the four slices of that
 half, the copy bus output (129), stripe events (28) and status (72) of each
-slice, plus the shared copy bus broadcast (129), move strobes (81) and
-rb_ready, or 1,131 wires. The spine offers about 1,046 M4 tracks, 750 M6
-tracks between the straps and about half of its 1,395 M2 tracks, so these
-wires take about 45% of the horizontal tracks there.
+slice, plus the copy bus broadcast of each row (2 x 129), move strobes (81)
+and rb_ready, or 1,260 wires. The spine offers about 1,046 M4 tracks, 750
+M6 tracks between the straps and about half of its 1,395 M2 tracks, so
+these wires take about half of the horizontal tracks there.
 
 The region holds about 4,200 cells in 3,940 um2, about a fifth of its
 area. It is 28.08 um high, so that with its clamp band it leaves 7.56 um
@@ -686,8 +686,8 @@ channel and copy data  north-row slice, over the spine and a        166 um  72 p
 spine                  clamps at the centre, along the spine to     405 um  174 ps
                        the end column, over a south-row slice to
                        its south pins
-clamp enable           power controller at the west end to the      255 um  110 ps
-                       clamp band, then a tree to 212 clamps                and 120 ps
+clamp enable           group register in the clamp band to its       30 um   40 ps
+                       clamps (at most 33)
 west edge              west edge to the south pins of the far       720 um  310 ps
                        south-row slice
 ring hop               longest hop of the ring                      720 um  310 ps
@@ -714,7 +714,7 @@ chan_req_valid, chan_req_data,         out    555 + 72 + 30                   66
 chan_req_side, copy_wr_valid,
 copy_wr_data
 move_*, cbus_in_*, slice_id            in     64 + 30 + 110 + 120 + 40 +      570 ps
-                                              174 + 30
+                                              174 + 30 (see below)
 rb_ready                               in     64 + 310 + 30                   405 ps
 evt_*, stat_*, slice_ready             out    174 + 38 + 30                   245 ps
 cbus_out_valid, cbus_out_data          out    174 + 121 + 38 + 30             365 ps
@@ -724,11 +724,16 @@ ring_in_*, ring_out_*                  both   4000 + 310 + 30                 43
 every port in shift, ring aside        both   5000 + 310 + 30                 5340 ps
 =====================================  =====  ==============================  ========
 
-The spine inputs are set by the clamp enable. rb_ready is registered in
-the power controller at the west end, passes an OR gate with test_mode,
-crosses to the clamp band and fans out to 212 clamp gates before it
-reaches a slice. The copy bus and move data leave the region's registers
-through the clamps alone, which takes 308 ps.
+The spine inputs are set by the clamp enable. Each clamp group (the copy
+bus broadcast of each row in four groups, the descriptor, the pointer, the
+commands and the status) holds its own copy of the ready register in the
+clamp band, loaded from the power controller's next state, so the enable
+passes an OR gate with test_mode and reaches at most 33 clamp gates. The
+570 ps budget was derived when one register at the west end drove all
+212 clamps (110 ps to the band and a 120 ps tree). It is kept, so the
+top's part of the path is now about 380 ps and the slice keeps the same
+margin. The copy bus and move data leave the region's registers through
+the clamps alone, which takes 308 ps.
 
 The spine interface is registered at both ends. With the 570 ps budget the
 slice keeps 1111 - 570 - 33 - 38 ps, less 5% derate, about 440 ps, for

@@ -50,14 +50,20 @@ add_pst_state FUNC_OFF -pst PST_RBL -state {ON OFF GND}
 
 # The library has no isolation cells. Every PD_RB output is clamped to
 # 0 by an AND gate of rbl_clamp in the parent, on VDD, written in the
-# RTL, and region_pass (rb_ready or test_mode) opens the clamps. This
-# strategy records that intent, so no isolation cell is to be inserted.
+# RTL. Each clamp group has its own enable net (u_clamp_*/pass, a copy of
+# rb_ready or test_mode). This strategy records that intent, so no
+# isolation cell is to be inserted.
 set_isolation ISO_RB_OUT \
     -domain               PD_RB \
     -applies_to           outputs \
     -clamp_value          0 \
     -isolation_power_net  VDD \
     -isolation_ground_net VSS \
-    -isolation_signal     region_pass \
+    -isolation_signal     {u_clamp_desc/pass u_clamp_ptr/pass u_clamp_cmd/pass
+                           u_clamp_status/pass u_clamp_cbus_north0/pass
+                           u_clamp_cbus_north1/pass u_clamp_cbus_north2/pass
+                           u_clamp_cbus_north3/pass u_clamp_cbus_south0/pass
+                           u_clamp_cbus_south1/pass u_clamp_cbus_south2/pass
+                           u_clamp_cbus_south3/pass} \
     -isolation_sense      low \
     -location             parent

@@ -10,6 +10,7 @@ module rbl_power_ctrl (
     input  wire       freeze,
     input  wire       frozen,
     output reg        rb_ready,
+    output wire       ready_next,
     output wire       region_reset,
     output wire       region_clock_enable,
     output reg        region_reload,
@@ -123,10 +124,13 @@ module rbl_power_ctrl (
     reg region_reset_hold;
     reg region_clock_on;
 
-    // rb_ready is a register so that the clamps and the slices see one
-    // clean edge, one cycle after the synchronized power-good falls. The
-    // reload strobe comes in the second RELOAD cycle, which gives the
-    // release of the region reset two cycles to reach every flop.
+    // rb_ready is a register so that the slices see one clean edge, one
+    // cycle after the synchronized power-good falls. Each clamp group loads
+    // its own copy from ready_next in the same cycle. The reload strobe
+    // comes in the second RELOAD cycle, which gives the release of the
+    // region reset two cycles to reach every flop.
+    assign ready_next = (next_state == READY) | (next_state == FREEZE);
+
     always @(posedge clk) begin
         if (reset) begin
             rb_ready          <= 1'b0;
@@ -134,7 +138,7 @@ module rbl_power_ctrl (
             region_clock_on   <= 1'b0;
             region_reload     <= 1'b0;
         end else begin
-            rb_ready          <= (next_state == READY) | (next_state == FREEZE);
+            rb_ready          <= ready_next;
             region_reset_hold <= (next_state == OFF) | (next_state == RESET) | (next_state == SHUTDOWN);
             region_clock_on   <= (next_state != OFF);
             region_reload     <= (state == RELOAD) & (cycle_count == 4'd0) & power_good;

@@ -72,6 +72,15 @@ module rbl_sequencer (
     end
 
     // ------------------------------------------------------------------
+    // Start and resume
+    // ------------------------------------------------------------------
+
+    wire start_allowed = ready & (&slice_ready) & ~freeze_request;
+    wire start_new     = (state == IDLE) & start_allowed & (request_pending | proposal_valid);
+    wire start_resume  = (state == RESUME) & start_allowed;
+    wire start_any     = start_new | start_resume;
+
+    // ------------------------------------------------------------------
     // Event select
     // ------------------------------------------------------------------
 
@@ -152,15 +161,6 @@ module rbl_sequencer (
             done_following <= 1'b1;
         end
     end
-
-    // ------------------------------------------------------------------
-    // Start and resume
-    // ------------------------------------------------------------------
-
-    wire start_allowed = ready & (&slice_ready) & ~freeze_request;
-    wire start_new     = (state == IDLE) & start_allowed & (request_pending | proposal_valid);
-    wire start_resume  = (state == RESUME) & start_allowed;
-    wire start_any     = start_new | start_resume;
 
     // ------------------------------------------------------------------
     // Command choice

@@ -59,6 +59,8 @@ module rbl_top_regs (
     localparam [2:0] CMD_COMPLETE = 3'd3;
     localparam [2:0] CMD_END      = 3'd4;
 
+    localparam [2:0] POWER_READY = 3'd3;
+
     // ------------------------------------------------------------------
     // Handshake with the ring controller
     // ------------------------------------------------------------------
@@ -74,13 +76,14 @@ module rbl_top_regs (
     // The request fields are steady from before the request rises until
     // after the acknowledge falls. They are captured here with the
     // address already decoded, so the crossing carries no logic beyond
-    // an 8-bit compare.
+    // an 8-bit compare. A MOVE_ACK that waits for END holds the request,
+    // so it is not captured again.
     reg         access;
     reg         write;
     reg  [31:0] write_data;
     reg  [REGISTER_COUNT-1:0] hit;
 
-    wire capture = request_seen & ~register_ack & ~access;
+    wire capture = request_seen & ~register_ack & ~access & ~ack_pending;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -106,16 +109,6 @@ module rbl_top_regs (
         end
     end
 
-    always @(posedge clk) begin
-        if (reset) begin
-            register_ack <= 1'b0;
-        end else if (access) begin
-            register_ack <= 1'b1;
-        end else if (~request_seen) begin
-            register_ack <= 1'b0;
-        end
-    end
-
     // ------------------------------------------------------------------
     // Access decode
     // ------------------------------------------------------------------
@@ -123,22 +116,25 @@ module rbl_top_regs (
     reg  [31:0] move_count;
     reg         config_lock;
 
-    wire move_busy  = held_active | request_pending;
-    wire read_only  = hit[ADDR_ID] | hit[ADDR_STATUS] | hit[ADDR_MOVE_DESC]
-                    | hit[ADDR_MOVE_PTR] | hit[ADDR_MOVE_COUNT];
-    wire parametric = hit[ADDR_DETECT_INTERVAL] | hit[ADDR_DETECT_THRESHOLD]
-                    | hit[ADDR_EXTENT_LOG2];
-    wire missing    = ~|hit;
+    wire move_busy   = held_active | request_pending;
+    wire power_ready = (power_state == POWER_READY);
+    wire read_only   = hit[ADDR_ID] | hit[ADDR_STATUS] | hit[ADDR_MOVE_DESC]
+                     | hit[ADDR_MOVE_PTR] | hit[ADDR_MOVE_COUNT];
+    wire parametric  = hit[ADDR_DETECT_INTERVAL] | hit[ADDR_DETECT_THRESHOLD]
+                     | hit[ADDR_EXTENT_LOG2];
+    wire missing     = ~|hit;
 
     wire refused = write & (read_only
                           | (parametric & config_lock)
-                          | (hit[ADDR_MOVE_REQUEST] & move_busy));
+                          | (hit[ADDR_MOVE_REQUEST] & move_busy)
+                          | (hit[ADDR_MOVE_ACK] & ~(held_complete & power_ready)));
 
     wire [1:0] access_status = missing ? STATUS_NO_REGISTER
                              : refused ? STATUS_REFUSED
                              : STATUS_DONE;
 
-    wire [31:0] status_value = {19'd0,
+    wire [31:0] status_value = {18'd0,
+                                request_pending,
                                 held_desc[22:20],
                                 held_desc[25:23],
                                 power_state,
@@ -160,16 +156,6 @@ module rbl_top_regs (
                            | ({32{hit[ADDR_EXTENT_LOG2]}}      & {27'd0, extent_log2});
 
     wire write_done = access & write & (access_status == STATUS_DONE);
-
-    always @(posedge clk) begin
-        if (reset) begin
-            register_status <= STATUS_DONE;
-            register_data   <= 32'd0;
-        end else if (access) begin
-            register_status <= access_status;
-            register_data   <= write ? write_data : read_value;
-        end
-    end
 
     // ------------------------------------------------------------------
     // Configuration shadow
@@ -227,13 +213,44 @@ module rbl_top_regs (
         end
     end
 
-    // An acknowledge is kept until the sequencer sends END, so one
-    // written while the region is off still ends the move.
+    // An accepted MOVE_ACK is answered once END has passed the clamps, so
+    // the slices hold END before the response leaves. If the region leaves
+    // the ready state first, END may have been cut off by the clamps, and
+    // the move stays complete for a later MOVE_ACK.
+    wire ack_accepted = write_done & hit[ADDR_MOVE_ACK];
+    wire ack_answer   = ack_pending & (end_seen | ~power_ready);
+
     always @(posedge clk) begin
-        if (reset | end_seen) begin
+        if (reset | ack_answer) begin
             ack_pending <= 1'b0;
-        end else if (write_done & hit[ADDR_MOVE_ACK] & held_complete) begin
+        end else if (ack_accepted) begin
             ack_pending <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Response
+    // ------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (reset) begin
+            register_ack <= 1'b0;
+        end else if ((access & ~ack_accepted) | ack_answer) begin
+            register_ack <= 1'b1;
+        end else if (~request_seen) begin
+            register_ack <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            register_status <= STATUS_DONE;
+            register_data   <= 32'd0;
+        end else if (access) begin
+            register_status <= access_status;
+            register_data   <= write ? write_data : read_value;
+        end else if (ack_answer) begin
+            register_status <= end_seen ? STATUS_DONE : STATUS_REFUSED;
         end
     end
 

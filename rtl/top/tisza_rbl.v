@@ -76,6 +76,7 @@ module tisza_rbl (
     // ------------------------------------------------------------------
 
     wire       rb_ready;
+    wire       ready_next;
     wire       region_reset;
     wire       region_clock_enable;
     wire       region_reload;
@@ -93,6 +94,7 @@ module tisza_rbl (
         .freeze              (control[1]),
         .frozen              (frozen),
         .rb_ready            (rb_ready),
+        .ready_next          (ready_next),
         .region_reset        (region_reset),
         .region_clock_enable (region_clock_enable),
         .region_reload       (region_reload),
@@ -182,11 +184,10 @@ module tisza_rbl (
     // Region output clamps
     // ------------------------------------------------------------------
 
-    // Scan shift runs with the region powered, and a clamp closed by
-    // pattern data in rb_ready would cut the region's chain, so
-    // test_mode opens every clamp.
-    wire region_pass = rb_ready | test_mode;
-
+    // Each clamp group holds its own copy of the rb_ready register, to be
+    // placed beside its gates in place of one enable tree from the west
+    // end. The copy bus has a set of clamps for each slice row, which
+    // halves the load on every clamp output.
     wire         move_desc_valid;
     wire [25:0]  move_desc_data;
     wire         move_ptr_valid;
@@ -194,38 +195,120 @@ module tisza_rbl (
     wire         move_cmd_valid;
     wire [2:0]   move_cmd_code;
     wire [23:0]  move_cmd_stripe;
-    wire         cbus_in_valid;
-    wire [127:0] cbus_in_data;
+    wire         north_cbus_valid;
+    wire [127:0] north_cbus_data;
+    wire         south_cbus_valid;
+    wire [127:0] south_cbus_data;
     wire         request_taken;
 
     rbl_clamp #(.WIDTH(27)) u_clamp_desc (
-        .pass (region_pass),
-        .d    ({region_move_desc_valid, region_move_desc_data}),
-        .q    ({move_desc_valid, move_desc_data})
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          ({region_move_desc_valid, region_move_desc_data}),
+        .q          ({move_desc_valid, move_desc_data})
     );
 
     rbl_clamp #(.WIDTH(26)) u_clamp_ptr (
-        .pass (region_pass),
-        .d    ({region_move_ptr_valid, region_move_ptr}),
-        .q    ({move_ptr_valid, move_ptr})
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          ({region_move_ptr_valid, region_move_ptr}),
+        .q          ({move_ptr_valid, move_ptr})
     );
 
     rbl_clamp #(.WIDTH(28)) u_clamp_cmd (
-        .pass (region_pass),
-        .d    ({region_move_cmd_valid, region_move_cmd_code, region_move_cmd_stripe}),
-        .q    ({move_cmd_valid, move_cmd_code, move_cmd_stripe})
-    );
-
-    rbl_clamp #(.WIDTH(129)) u_clamp_cbus (
-        .pass (region_pass),
-        .d    ({region_cbus_in_valid, region_cbus_in_data}),
-        .q    ({cbus_in_valid, cbus_in_data})
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          ({region_move_cmd_valid, region_move_cmd_code, region_move_cmd_stripe}),
+        .q          ({move_cmd_valid, move_cmd_code, move_cmd_stripe})
     );
 
     rbl_clamp #(.WIDTH(2)) u_clamp_status (
-        .pass (region_pass),
-        .d    ({region_request_taken, region_frozen}),
-        .q    ({request_taken, frozen})
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          ({region_request_taken, region_frozen}),
+        .q          ({request_taken, frozen})
+    );
+
+    // Copy bus to the north row (u_slice0 to u_slice3)
+    rbl_clamp #(.WIDTH(33)) u_clamp_cbus_north0 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          ({region_cbus_in_valid, region_cbus_in_data[31:0]}),
+        .q          ({north_cbus_valid, north_cbus_data[31:0]})
+    );
+
+    rbl_clamp #(.WIDTH(32)) u_clamp_cbus_north1 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          (region_cbus_in_data[63:32]),
+        .q          (north_cbus_data[63:32])
+    );
+
+    rbl_clamp #(.WIDTH(32)) u_clamp_cbus_north2 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          (region_cbus_in_data[95:64]),
+        .q          (north_cbus_data[95:64])
+    );
+
+    rbl_clamp #(.WIDTH(32)) u_clamp_cbus_north3 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          (region_cbus_in_data[127:96]),
+        .q          (north_cbus_data[127:96])
+    );
+
+    // Copy bus to the south row (u_slice4 to u_slice7)
+    rbl_clamp #(.WIDTH(33)) u_clamp_cbus_south0 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          ({region_cbus_in_valid, region_cbus_in_data[31:0]}),
+        .q          ({south_cbus_valid, south_cbus_data[31:0]})
+    );
+
+    rbl_clamp #(.WIDTH(32)) u_clamp_cbus_south1 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          (region_cbus_in_data[63:32]),
+        .q          (south_cbus_data[63:32])
+    );
+
+    rbl_clamp #(.WIDTH(32)) u_clamp_cbus_south2 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          (region_cbus_in_data[95:64]),
+        .q          (south_cbus_data[95:64])
+    );
+
+    rbl_clamp #(.WIDTH(32)) u_clamp_cbus_south3 (
+        .clk        (clk),
+        .reset      (core_reset),
+        .ready_next (ready_next),
+        .test_mode  (test_mode),
+        .d          (region_cbus_in_data[127:96]),
+        .q          (south_cbus_data[127:96])
     );
 
     // ------------------------------------------------------------------
@@ -332,8 +415,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[127:0]),
         .cbus_out_valid    (cbus_out_valid[0]),
         .cbus_out_data     (cbus_out_data[127:0]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (north_cbus_valid),
+        .cbus_in_data      (north_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
@@ -383,8 +466,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[255:128]),
         .cbus_out_valid    (cbus_out_valid[1]),
         .cbus_out_data     (cbus_out_data[255:128]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (north_cbus_valid),
+        .cbus_in_data      (north_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
@@ -434,8 +517,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[383:256]),
         .cbus_out_valid    (cbus_out_valid[2]),
         .cbus_out_data     (cbus_out_data[383:256]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (north_cbus_valid),
+        .cbus_in_data      (north_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
@@ -485,8 +568,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[511:384]),
         .cbus_out_valid    (cbus_out_valid[3]),
         .cbus_out_data     (cbus_out_data[511:384]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (north_cbus_valid),
+        .cbus_in_data      (north_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
@@ -536,8 +619,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[639:512]),
         .cbus_out_valid    (cbus_out_valid[4]),
         .cbus_out_data     (cbus_out_data[639:512]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (south_cbus_valid),
+        .cbus_in_data      (south_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
@@ -587,8 +670,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[767:640]),
         .cbus_out_valid    (cbus_out_valid[5]),
         .cbus_out_data     (cbus_out_data[767:640]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (south_cbus_valid),
+        .cbus_in_data      (south_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
@@ -638,8 +721,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[895:768]),
         .cbus_out_valid    (cbus_out_valid[6]),
         .cbus_out_data     (cbus_out_data[895:768]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (south_cbus_valid),
+        .cbus_in_data      (south_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
@@ -689,8 +772,8 @@ module tisza_rbl (
         .copy_wr_data      (copy_wr_data[1023:896]),
         .cbus_out_valid    (cbus_out_valid[7]),
         .cbus_out_data     (cbus_out_data[1023:896]),
-        .cbus_in_valid     (cbus_in_valid),
-        .cbus_in_data      (cbus_in_data),
+        .cbus_in_valid     (south_cbus_valid),
+        .cbus_in_data      (south_cbus_data),
         .move_desc_valid   (move_desc_valid),
         .move_desc_data    (move_desc_data),
         .move_ptr_valid    (move_ptr_valid),
