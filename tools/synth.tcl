@@ -98,10 +98,10 @@ set_design_rules -same_polarity
 
 # The top keeps the switched region as a module of its own, so that its
 # cells can be fenced on VDD_RB and no logic is merged across the supply
-# edge. The clamp enable keeps its name, which the UPF gives.
+# edge. The clamp enables keep their names, which the UPF gives.
 if {$level eq "top"} {
     set_keep_hierarchy rbl_region
-    set_dont_touch [get_nets region_pass]
+    set_dont_touch [get_nets u_clamp_*.pass]
 }
 
 # ------------------------------------------------------------------
