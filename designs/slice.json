@@ -57,7 +57,8 @@
       "+test=registers",
       "+test=tracker",
       "+test=counters",
-      "+test=copystress"
+      "+test=copystress",
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",

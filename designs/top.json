@@ -56,7 +56,8 @@
       "+test=registers",
       "+test=tracker",
       "+test=counters",
-      "+test=copystress"
+      "+test=copystress",
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",

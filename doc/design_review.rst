@@ -102,7 +102,70 @@ targets of the Makefile.
        remaining beats are no more than the minimum read latency.
      - ``+test=workload`` (stripe_cycles less stall cycles at most 136)
 
-2 Lesser findings
+2 Second review of the plan
+===========================
+
+A second reading of the plan raised six cases. Each has a case of the
+testbench's review run (``+test=review +case=NAME``, all six in one run
+by default). The table gives each case, its outcome on the RTL before the
+fix and the fix. All six pass on the RTL from commit 1e20254 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 26 16
+
+   * - Item
+     - Case
+     - Before the fix
+     - Fix
+     - Cover
+   * - RV-01
+     - pwr_good falls without a freeze after a stripe's write was issued.
+       The pointer stays, and a lock left on that stripe would hold every
+       host of the channel while the rail is off.
+     - Held already: the source drops every lock and keeps the pointer,
+       and the stripe is copied again on resume
+     - None; the rule is now stated in doc/interface.rst section 9
+     - ``unfrozen_loss``
+   * - RV-02
+     - A used spare stays valid, so the detector can propose it again and
+       overwrite moved data.
+     - Failed: SPARE read valid after each of 6 moves
+     - The spare's valid bit is cleared when a move into it starts, and
+       only a ring write sets it
+     - ``spare_reuse``; detector run
+   * - RV-03
+     - A BIST start and a move start in the same few cycles both obey
+       their rules, and the March test writes a live stripe buffer.
+     - Failed: 256 corrupted beats
+     - A BIST request drops slice_ready and waits 16 cycles, longer than
+       the loop through the sequencer, then checks again
+     - ``bist_race`` (request swept over 20 cycles)
+   * - RV-04
+     - A freeze before a core reset stops the move halfway, and the reset
+       then loses the pointer.
+     - The freeze stopped a move at stripe 24 of 64
+     - The integration notes replace the freeze with disabling the
+       detector, completing and acknowledging the move; STATUS bit 13
+       shows a waiting request
+     - ``reset_procedure``
+   * - RV-05
+     - A completion of a write from before a core reset frees a new
+       write's tracker entry.
+     - Failed: 10 entries reused before their completion
+     - Completion latency is bounded by CPL_LAT_MAX (1024 cycles), and for
+       that long after a core reset completions are discarded and ready
+       stays low
+     - ``old_completions``
+   * - RV-06
+     - MOVE_ACK written while the region is off succeeds, but the source
+       slice still steers by the move.
+     - Failed: answered status 0, 4 stripes lost after power-up
+     - MOVE_ACK is refused while the region is not ready, and answered
+       only after END has reached the slices
+     - ``ack_off``; every run's move end
+
+3 Lesser findings
 =================
 
 These findings were taken into the plan without a test of their own. The

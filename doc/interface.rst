@@ -398,7 +398,9 @@ The valid bit of SPARE is cleared in the cycle after a move descriptor
 arrives that names this slice as destination and the spare's extent as
 destination extent. Only a ring write sets it again, so the detector,
 which proposes only a valid spare, never proposes a spare that holds moved
-data.
+data. With no valid spare on the coldest channel the detector proposes no
+move. SPARE of a move's destination must not be written while the move is
+active, because a resume broadcasts the descriptor again.
 
 A write to BIST that meets the start rule (section 7) is taken as a
 request. The busy bit is set at once, ``slice_ready`` falls in the next
@@ -565,7 +567,8 @@ the fall (two synchronizer stages and the clamp register). Each slice then runs 
 stripe whose channel command was issued to its end from its buffers,
 drops the stripes not yet issued, and reports not ready
 until its buffers are free and every stripe write completion it is owed
-has arrived. The source drops every lock at once and keeps its pointer,
+has arrived. The source drops every lock once it has registered
+``rb_ready`` low, within five ``clk`` cycles of the fall, and keeps its pointer,
 so host requests to every stripe at or above the pointer go to the old
 location while the region is off, and none waits in the steer stage. A
 stripe whose write was in flight is copied again on resume. A slice sees the loss as ``rb_ready`` low while the move

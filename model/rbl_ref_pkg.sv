@@ -14,6 +14,7 @@ package rbl_ref_pkg;
     localparam int BEATS          = 128;
     localparam int ENTRY_LIMIT    = 64;
     localparam int COUNTER_MAX    = 65535;
+    localparam int CPL_LAT_MAX    = 1024;
 
     localparam int KIND_HOST_READ    = 0;
     localparam int KIND_HOST_WRITE   = 1;
@@ -196,6 +197,20 @@ package rbl_ref_pkg;
         // Counters
         int              counts[CHANNELS][HOSTS * EXTENTS];
 
+        // SPARE registers as written, and their valid bits at a move start
+        int              spare_extent[CHANNELS];
+        bit              spare_valid[CHANNELS];
+        bit              spare_valid_at_start[CHANNELS];
+
+        // Core resets seen; a completion carries the count of its request
+        int              reset_epoch;
+
+        // Bound on the time a source request spends inside the slice
+        int              latency_limit;
+        int              latency_channel;
+        longint          latency_from;
+        longint          latency_until;
+
         function new();
             errors             = 0;
             error_limit        = 40;
@@ -206,15 +221,21 @@ package rbl_ref_pkg;
             power_return_cycle = -1;
             check_latency      = 0;
             trace              = 0;
+            reset_epoch        = 0;
+            latency_limit      = 0;
+            latency_channel    = -1;
             foreach (outstanding[c]) begin
-                outstanding[c]        = 0;
-                max_outstanding[c]    = 0;
-                highest_new_stripe[c] = -1;
-                accepted[c]           = 0;
-                left[c]               = 0;
-                latency_sum[c]        = 0;
-                latency_max[c]        = 0;
-                write_beats[c]        = 0;
+                outstanding[c]          = 0;
+                max_outstanding[c]      = 0;
+                highest_new_stripe[c]   = -1;
+                accepted[c]             = 0;
+                left[c]                 = 0;
+                latency_sum[c]          = 0;
+                latency_max[c]          = 0;
+                write_beats[c]          = 0;
+                spare_extent[c]         = 0;
+                spare_valid[c]          = 0;
+                spare_valid_at_start[c] = 0;
             end
             clear_counts();
         endfunction
@@ -326,6 +347,34 @@ package rbl_ref_pkg;
             late_host.delete();
             late_cycle.delete();
             foreach (highest_new_stripe[c]) highest_new_stripe[c] = -1;
+
+            // A descriptor naming a slice's spare clears its valid bit
+            foreach (spare_valid[c]) spare_valid_at_start[c] = spare_valid[c];
+            if (destination_known) spare_taken(move_destination, move_destination_extent);
+        endfunction
+
+        // ----------------------------------------------------------------
+        // Spare extents
+        // ----------------------------------------------------------------
+
+        function void spare_written(int channel, bit [31:0] value);
+            spare_extent[channel] = value[9:0];
+            spare_valid[channel]  = value[16];
+        endfunction
+
+        function void spare_taken(int channel, int extent);
+            if (spare_extent[channel] == extent) spare_valid[channel] = 0;
+        endfunction
+
+        // A move that the detector proposed must name a spare that was
+        // valid when the move started
+        function void detector_destination_seen();
+            if (!spare_valid_at_start[destination] || spare_extent[destination] != destination_extent) begin
+                fail($sformatf("detector move to channel %0d extent %0d, whose SPARE (extent %0d, valid %0d at the start) does not offer it",
+                               destination, destination_extent, spare_extent[destination],
+                               spare_valid_at_start[destination]));
+            end
+            spare_taken(destination, destination_extent);
         endfunction
 
         // After the last stripe the new location must hold the newest data
@@ -393,6 +442,11 @@ package rbl_ref_pkg;
             if (move_active) end_move();
             extent_log2 = 24;
             clear_counts();
+            foreach (spare_valid[c]) begin
+                spare_extent[c] = 0;
+                spare_valid[c]  = 0;
+            end
+            reset_epoch++;
         endfunction
 
         // ----------------------------------------------------------------
@@ -535,6 +589,11 @@ package rbl_ref_pkg;
             if (latency > latency_max[channel]) latency_max[channel] = latency;
             if (check_latency && latency != 4) begin
                 fail($sformatf("slice %0d: request latency %0d cycles, not 4", channel, latency));
+            end
+            if (latency_limit > 0 && channel == latency_channel && request.accept_cycle >= latency_from
+                && request.accept_cycle <= latency_until && latency > latency_limit) begin
+                fail($sformatf("slice %0d: request to %h accepted at cycle %0d waited %0d cycles in the slice, more than %0d",
+                               channel, request.address, request.accept_cycle, latency, latency_limit));
             end
 
             // Record fields other than the address leave unchanged
@@ -707,6 +766,7 @@ package rbl_ref_pkg;
                 destination            = channel;
                 destination_extent     = int'(stripe >> extent_log2);
                 move_known_destination = 1;
+                detector_destination_seen();
             end
             index = destination_index(channel, stripe);
             if (index < 0) begin
@@ -755,12 +815,13 @@ package rbl_ref_pkg;
             return 1;
         endfunction
 
-        // Entry and stripe of the stripe write whose beats have all arrived
-        function int stripe_write_finished(int channel, output int entry);
+        // Entry, command cycle and stripe of the stripe write whose beats
+        // have all arrived
+        function int stripe_write_finished(int channel, output int entry, output longint command_cycle);
             int index;
-            index = write_stripe[channel].pop_front();
-            entry = write_entry[channel].pop_front();
-            void'(write_command_cycle[channel].pop_front());
+            index         = write_stripe[channel].pop_front();
+            entry         = write_entry[channel].pop_front();
+            command_cycle = write_command_cycle[channel].pop_front();
             return index;
         endfunction
 

@@ -23,7 +23,9 @@ module tisza_rbl_tb;
     rbl_random    rng;
 
     initial begin
+        int limit;
         model = new();
+        if ($value$plusargs("error_limit=%d", limit)) model.error_limit = limit;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         rng = new(longint'(seed) * 7919 + longint'(test_name.len()));
@@ -145,6 +147,15 @@ module tisza_rbl_tb;
     int          gen_hot_pct[CHANNELS];
     int          gen_span[CHANNELS];
     int          gen_hot_extent[CHANNELS];
+    int          gen_target_pct[CHANNELS];
+    int          gen_target_extent[CHANNELS];
+    int          gen_target_stripe[CHANNELS];
+    int          gen_target_span[CHANNELS];
+    int          gen_target_write_pct[CHANNELS];
+    bit          inject_pending[CHANNELS];
+    int          inject_extent[CHANNELS];
+    int          inject_stripe[CHANNELS];
+    bit          inject_write[CHANNELS];
     bit [7:0]    gen_tag[CHANNELS];
 
     int          read_latency[CHANNELS];
@@ -155,35 +166,48 @@ module tisza_rbl_tb;
     int          read_gap_pct[CHANNELS];
     int          stray_beats[CHANNELS];
     int          even_stripe_delay[CHANNELS];
+    int          slow_stripe;
+    int          slow_stripe_delay;
     bit          hold_completions;
 
     initial begin
         for (int c = 0; c < CHANNELS; c++) begin
-            gen_mode[c]         = GEN_OFF;
-            gen_rate[c]         = 100;
-            gen_write_pct[c]    = 30;
-            gen_source_pct[c]   = 0;
-            gen_source_stripe[c] = -1;
-            gen_count[c]         = -1;
-            gen_avoid[c]        = -1;
-            gen_avoid_source[c] = -1;
-            gen_host[c]         = 0;
-            gen_extent[c]       = 0;
-            gen_turn[c]         = 0;
-            gen_hot_pct[c]      = 0;
-            gen_span[c]         = 0;
-            gen_hot_extent[c]   = 0;
-            gen_tag[c]          = 0;
-            read_latency[c]     = 32;
-            write_latency[c]    = 48;
-            stripe_latency[c]   = 48;
-            chan_ready_pct[c]   = 100;
-            copy_ready_pct[c]   = 100;
-            read_gap_pct[c]     = 0;
-            stray_beats[c]      = 0;
-            even_stripe_delay[c] = 0;
+            gen_mode[c]             = GEN_OFF;
+            gen_rate[c]             = 100;
+            gen_write_pct[c]        = 30;
+            gen_source_pct[c]       = 0;
+            gen_source_stripe[c]    = -1;
+            gen_count[c]            = -1;
+            gen_avoid[c]            = -1;
+            gen_avoid_source[c]     = -1;
+            gen_host[c]             = 0;
+            gen_extent[c]           = 0;
+            gen_turn[c]             = 0;
+            gen_hot_pct[c]          = 0;
+            gen_span[c]             = 0;
+            gen_hot_extent[c]       = 0;
+            gen_target_pct[c]       = 0;
+            gen_target_extent[c]    = 0;
+            gen_target_stripe[c]    = 0;
+            gen_target_span[c]      = 1;
+            gen_target_write_pct[c] = 0;
+            inject_pending[c]       = 0;
+            inject_extent[c]        = 0;
+            inject_stripe[c]        = 0;
+            inject_write[c]         = 0;
+            gen_tag[c]              = 0;
+            read_latency[c]         = 32;
+            write_latency[c]        = 48;
+            stripe_latency[c]       = 48;
+            chan_ready_pct[c]       = 100;
+            copy_ready_pct[c]       = 100;
+            read_gap_pct[c]         = 0;
+            stray_beats[c]          = 0;
+            even_stripe_delay[c]    = 0;
         end
-        hold_completions = 0;
+        hold_completions  = 0;
+        slow_stripe       = -1;
+        slow_stripe_delay = 0;
     end
 
     // ------------------------------------------------------------------
@@ -197,13 +221,18 @@ module tisza_rbl_tb;
     bit [63:0]   host_record_q[CHANNELS];
     bit          host_valid_q[CHANNELS];
 
-    // Completions waiting in the fabric
+    // Completions waiting in the fabric, with the cycle of their request
+    // and the count of core resets at that time
     longint      cpl_due[CHANNELS][$];
     bit [7:0]    cpl_byte[CHANNELS][$];
+    int          cpl_stripe[CHANNELS][$];
+    longint      cpl_issue[CHANNELS][$];
+    int          cpl_epoch[CHANNELS][$];
     bit          cpl_seen_valid[CHANNELS];
     bit [7:0]    cpl_seen_byte[CHANNELS];
     int          cpl_seen_stripe[CHANNELS];
-    int          cpl_stripe[CHANNELS][$];
+    bit          cpl_seen_stale[CHANNELS];
+    int          stale_completions;
 
     // Stripe reads waiting for their beats
     longint      read_start[CHANNELS][$];
@@ -217,6 +246,7 @@ module tisza_rbl_tb;
 
     // Reset and power windows
     int          core_low_cycles;
+    bit          ready_early_seen;
     longint      core_rise_cycle;
     bit          core_reset_seen;
     longint      pwr_fall_cycle;
@@ -246,6 +276,9 @@ module tisza_rbl_tb;
     int          fill_count[CHANNELS];
     int          copy_beat_count[CHANNELS];
     bit          auto_move;
+    longint      first_stripe_command;
+    bit          resume_read_watch;
+    int          resume_read_index;
 
     // Traces for debugging
     bit          copy_trace;
@@ -285,7 +318,11 @@ module tisza_rbl_tb;
             fill_count[c]         = 0;
             copy_beat_count[c]    = 0;
         end
-        auto_move = 0;
+        auto_move            = 0;
+        first_stripe_command = -1;
+        resume_read_watch    = 0;
+        resume_read_index    = -1;
+        stale_completions    = 0;
     end
 
     function automatic void clear_figures();
@@ -378,6 +415,12 @@ module tisza_rbl_tb;
         write  = rng.percent(gen_write_pct[c]);
         extent = 0;
         index  = 0;
+        if (inject_pending[c]) begin
+            inject_pending[c] = 0;
+            gen_tag[c]++;
+            return host_record(inject_write[c], host[2:0], gen_tag[c],
+                               stripe_address(inject_extent[c], inject_stripe[c], offset));
+        end
         case (gen_mode[c])
             GEN_ALIGNED8: begin
                 host   = gen_turn[c] % 8;
@@ -436,13 +479,19 @@ module tisza_rbl_tb;
                 end
             end
             default: begin
-                if (gen_hot_pct[c] > 0 && rng.percent(gen_hot_pct[c])) begin
+                if (gen_target_pct[c] > 0 && rng.percent(gen_target_pct[c])) begin
+                    extent = gen_target_extent[c];
+                    index  = gen_target_stripe[c] + rng.below(gen_target_span[c]);
+                    write  = rng.percent(gen_target_write_pct[c]);
+                end else if (gen_hot_pct[c] > 0 && rng.percent(gen_hot_pct[c])) begin
                     host   = 2;
                     extent = gen_hot_extent[c];
                     index  = random_index();
                 end else if (gen_span[c] > 0) begin
                     host   = rng.below(2);
-                    extent = 64 * c + rng.below(gen_span[c]);
+                    do begin
+                        extent = 64 * c + rng.below(gen_span[c]);
+                    end while (extent == gen_avoid_source[c] && gen_span[c] > 1);
                     index  = random_index();
                 end else if (model.move_active && c == model.source && gen_avoid_source[c] < 0
                     && rng.percent(gen_source_pct[c])) begin
@@ -466,13 +515,21 @@ module tisza_rbl_tb;
     // Clock domain process: hosts, fabric and checks
     // ------------------------------------------------------------------
 
-    function automatic void schedule_completion(int c, longint due, bit [7:0] data, int stripe);
+    // The fabric returns every completion within CPL_LAT_MAX of its
+    // request. A margin of 64 cycles leaves room for completions that fall
+    // due together, since one a cycle is driven.
+    localparam int CPL_DUE_MAX = CPL_LAT_MAX - 64;
+
+    function automatic void schedule_completion(int c, longint issue, longint due, bit [7:0] data, int stripe);
         int position;
+        if (due > issue + CPL_DUE_MAX) due = issue + CPL_DUE_MAX;
         position = cpl_due[c].size();
         while (position > 0 && cpl_due[c][position - 1] > due) position--;
         cpl_due[c].insert(position, due);
         cpl_byte[c].insert(position, data);
         cpl_stripe[c].insert(position, stripe);
+        cpl_issue[c].insert(position, issue);
+        cpl_epoch[c].insert(position, model.reset_epoch);
     endfunction
 
     function automatic bit core_in_reset();
@@ -510,6 +567,7 @@ module tisza_rbl_tb;
         int               kind;
         int               index;
         int               entry;
+        longint           command_cycle;
         longint           since_rise;
 
         cycle       = cycle + 1;
@@ -532,9 +590,12 @@ module tisza_rbl_tb;
             if (chan_req_valid !== 8'h00) model.fail($sformatf("chan_req_valid %b during core reset", chan_req_valid));
             if (copy_wr_valid !== 8'h00) model.fail($sformatf("copy_wr_valid %b during core reset", copy_wr_valid));
         end
+        // One report for each reset is enough
         since_rise = cycle - core_rise_cycle;
-        if (started && core_reset_seen && since_rise < 256 && host_req_ready !== 8'h00) begin
-            model.fail($sformatf("host_req_ready %b only %0d cycles after core reset, before the banks can be clear",
+        if (since_rise <= 1) ready_early_seen = 0;
+        if (started && core_reset_seen && since_rise < CPL_LAT_MAX && host_req_ready !== 8'h00 && !ready_early_seen) begin
+            ready_early_seen = 1;
+            model.fail($sformatf("host_req_ready %b only %0d cycles after core reset, within CPL_LAT_MAX",
                                  host_req_ready, since_rise));
         end
         if (rst_n === 1'b0 && core_low_cycles == 4) model.core_reset();
@@ -572,6 +633,11 @@ module tisza_rbl_tb;
                 end
                 if (kind == KIND_STRIPE_READ) stripe_read_count[c]++;
                 if (kind == KIND_STRIPE_WRITE) stripe_write_count[c]++;
+                if (kind >= KIND_STRIPE_READ && first_stripe_command < 0) first_stripe_command = cycle;
+                if (kind == KIND_STRIPE_READ && resume_read_watch) begin
+                    resume_read_watch = 0;
+                    resume_read_index = int'(model.stripe_of(record[44:0]) & ((64'd1 << model.extent_log2) - 1));
+                end
                 if (auto_move && !model.move_active && kind == KIND_STRIPE_READ) begin
                     model.begin_move(c, 0, int'(model.stripe_of(record[44:0]) >> model.extent_log2), 0, 0);
                 end
@@ -582,7 +648,7 @@ module tisza_rbl_tb;
                 content = model.channel_request(c, record, side);
                 case (kind)
                     KIND_HOST_WRITE: begin
-                        schedule_completion(c, cycle + write_latency[c], {2'd1, side[10:5]}, -1);
+                        schedule_completion(c, cycle, cycle + write_latency[c], {2'd1, side[10:5]}, -1);
                     end
                     KIND_STRIPE_READ: begin
                         read_start[c].push_back(read_start[c].size() != 0 ?
@@ -607,8 +673,10 @@ module tisza_rbl_tb;
             if (started && copy_wr_valid[c] === 1'b1 && copy_ready_q[c]) begin
                 copy_beat_count[c]++;
                 if (model.copy_write_beat(c, copy_wr_data[128 * c +: 128])) begin
-                    index = model.stripe_write_finished(c, entry);
-                    schedule_completion(c, cycle + stripe_latency[c] + (index % 2 == 0 ? even_stripe_delay[c] : 0),
+                    index = model.stripe_write_finished(c, entry, command_cycle);
+                    schedule_completion(c, command_cycle,
+                                        cycle + stripe_latency[c] + (index % 2 == 0 ? even_stripe_delay[c] : 0)
+                                        + (index == slow_stripe ? slow_stripe_delay : 0),
                                         {2'd3, entry[5:0]}, index);
                 end
             end
@@ -617,7 +685,9 @@ module tisza_rbl_tb;
         // Completions driven in the last cycle are seen by the slices now,
         // after the requests that were decided before they arrived
         for (int c = 0; c < CHANNELS; c++) begin
-            if (cpl_seen_valid[c]) begin
+            if (cpl_seen_valid[c] && cpl_seen_stale[c]) begin
+                stale_completions++;
+            end else if (cpl_seen_valid[c]) begin
                 if (cpl_seen_byte[c][7:6] == 2'd1) begin
                     model.host_write_completed(c, cpl_seen_byte[c][5:0]);
                 end else begin
@@ -643,24 +713,34 @@ module tisza_rbl_tb;
             end
         end
 
-        // Drive completions
+        // Drive completions. A hold ends for a completion that has reached
+        // its time limit. A completion whose request came before the last
+        // core reset is still driven, and the model leaves it out.
         chan_cpl_valid <= '0;
         for (int c = 0; c < CHANNELS; c++) begin
             cpl_seen_valid[c] = 0;
-            if (cpl_due[c].size() != 0 && cpl_due[c][0] <= cycle && !hold_completions) begin
+            if (cpl_due[c].size() != 0 && cpl_due[c][0] <= cycle
+                && (!hold_completions || cycle - cpl_issue[c][0] >= CPL_DUE_MAX)) begin
                 if (loss_offset >= 0 && c == model.destination && cpl_byte[c][0][7:6] == 2'd3) begin
                     loss_cycle  = cycle + loss_offset;
                     loss_stripe = cpl_stripe[c][0];
                     loss_offset = -1;
+                end
+                if (cycle + 1 - cpl_issue[c][0] > CPL_LAT_MAX) begin
+                    model.fail($sformatf("fabric: completion %h at slice %0d arrives %0d cycles after its request, beyond CPL_LAT_MAX",
+                                         cpl_byte[c][0], c, cycle + 1 - cpl_issue[c][0]));
                 end
                 chan_cpl_valid[c]           <= 1'b1;
                 chan_cpl_data[8 * c +: 8]   <= cpl_byte[c][0];
                 cpl_seen_valid[c]           = 1;
                 cpl_seen_byte[c]            = cpl_byte[c][0];
                 cpl_seen_stripe[c]          = cpl_stripe[c][0];
+                cpl_seen_stale[c]           = cpl_epoch[c][0] != model.reset_epoch;
                 void'(cpl_due[c].pop_front());
                 void'(cpl_byte[c].pop_front());
                 void'(cpl_stripe[c].pop_front());
+                void'(cpl_issue[c].pop_front());
+                void'(cpl_epoch[c].pop_front());
             end
         end
 
@@ -807,6 +887,9 @@ module tisza_rbl_tb;
                                input int expected_status, output logic [31:0] read_data);
         int status;
         bit answered;
+        // The detector can act on a spare before the write's response is
+        // back, so the model takes it when the write is sent
+        if (write && node < CHANNELS && register == 8'h06) model.spare_written(node, data);
         ring_access(node, write, register, data, status, read_data, answered);
         if (!answered) begin
             model.fail($sformatf("ring %s of node %0d register %h got no response",
@@ -872,6 +955,41 @@ module tisza_rbl_tb;
     localparam int T_MOVE_REQUEST     = 8'h09;
     localparam int T_EXTENT_LOG2      = 8'h0A;
     localparam int T_MOVE_ACK         = 8'h0B;
+
+    // ------------------------------------------------------------------
+    // Responses leaving the ring
+    // ------------------------------------------------------------------
+
+    // An accepted MOVE_ACK is answered only after END, so the move ends in
+    // the model in the clk cycle in which the response leaves ring_out.
+    // Requests accepted after that cycle must find no move in any slice.
+    bit          ack_watch;
+    longint      ack_leave_cycle;
+    int          ack_read_channel;
+
+    initial begin
+        ack_watch        = 0;
+        ack_leave_cycle  = -1;
+        ack_read_channel = -1;
+    end
+
+    always @(posedge ring_out_valid) begin
+        if (started && ack_watch && ring_out_data[47:44] == NODE_TOP && ring_out_data[43] && ring_out_data[42]
+            && ring_out_data[39:32] == T_MOVE_ACK && ring_out_data[41:40] == STATUS_DONE) begin
+            ack_watch       = 0;
+            ack_leave_cycle = cycle;
+            if (model.move_active) begin
+                if (ack_read_channel >= 0) begin
+                    gen_target_extent[ack_read_channel]    = model.source_extent;
+                    gen_target_stripe[ack_read_channel]    = 0;
+                    gen_target_span[ack_read_channel]      = model.stripes;
+                    gen_target_write_pct[ack_read_channel] = 0;
+                    gen_target_pct[ack_read_channel]       = 100;
+                end
+                model.end_move();
+            end
+        end
+    end
 
     // ------------------------------------------------------------------
     // Common sequences
@@ -969,9 +1087,14 @@ module tisza_rbl_tb;
     endfunction
 
     task automatic start_move(input int source, input int destination, input int source_extent,
-                              input int destination_extent);
+                              input int destination_extent, input int settle = 64);
         gen_avoid[destination]        = destination_extent;
         gen_avoid_source[source]      = -1;
+
+        // Requests to the spare that were accepted before the avoid took
+        // effect must leave the slice before the model treats the spare
+        // as the move's new location
+        repeat (settle) @(posedge clk);
         model.begin_move(source, destination, source_extent, destination_extent, 1);
         ring_write(NODE_TOP, T_MOVE_REQUEST, descriptor(source, destination, source_extent, destination_extent));
     endtask
@@ -1019,6 +1142,27 @@ module tisza_rbl_tb;
         gen_mode[source] = mode;
     endtask
 
+    // MOVE_ACK of a complete move answers status 0 once END has reached
+    // the slices, so the source shows no move right after the response
+    task automatic acknowledge_move(input string what, input bit read_slices = 1);
+        logic [31:0] value;
+        int          source;
+        int          destination;
+        source      = model.source;
+        destination = model.destination;
+        ack_watch   = 1;
+        ring_expect(NODE_TOP, 1, T_MOVE_ACK, 1, STATUS_DONE, value);
+        if (ack_watch) begin
+            ack_watch = 0;
+            model.fail($sformatf("%s: no MOVE_ACK response with status 0 left the ring", what));
+            model.end_move();
+        end
+        if (read_slices) begin
+            ring_check(source, S_STATUS, 32'h2, 32'h0, {what, ": source move active right after the MOVE_ACK response"});
+            ring_check(destination, S_STATUS, 32'h2, 32'h0, {what, ": destination move active after the MOVE_ACK response"});
+        end
+    endtask
+
     // Ends a copied move the way management does: stop the traffic that
     // still names the source extent, acknowledge, and wait for the end.
     task automatic finish_move(input string what);
@@ -1048,7 +1192,7 @@ module tisza_rbl_tb;
         ring_read(NODE_TOP, T_MOVE_COUNT, value);
         count_before = value;
         model.check_move_complete();
-        ring_write(NODE_TOP, T_MOVE_ACK, 1);
+        acknowledge_move(what);
         tries = 0;
         do begin
             ring_read(NODE_TOP, T_STATUS, value);
@@ -1218,7 +1362,7 @@ module tisza_rbl_tb;
             ring_read(NODE_TOP, T_STATUS, value);
             tries++;
         end while (!value[3] && tries < 40);
-        ring_write(NODE_TOP, T_MOVE_ACK, 1);
+        acknowledge_move("quick finish", 0);
         tries = 0;
         do begin
             ring_read(NODE_TOP, T_STATUS, value);
@@ -1413,7 +1557,7 @@ module tisza_rbl_tb;
         gen_source_pct[source] = 10;
         start_move(source, destination, 33, 34);
         wait_events(EVENT_STRIPE_WRITE, destination, 2, 6000, "power: second stripe write");
-        stripe_latency[destination] = 900;
+        stripe_latency[destination] = 800;
         wait_events(EVENT_STRIPE_WRITE, destination, 1, 3000, "power: stripe write with a late completion");
         wait_events(EVENT_STRIPE_READ, source, 1, 3000, "power: stripe read after the late write");
         wait_cycles(3);
@@ -1474,7 +1618,7 @@ module tisza_rbl_tb;
             tries++;
         end
         gen_mode[0]      = GEN_RANDOM;
-        write_latency[0] = 4000;
+        write_latency[0] = CPL_DUE_MAX;
         gen_write_pct[0] = 100;
         gen_count[0]     = 16;
         tries = 0;
@@ -1489,7 +1633,7 @@ module tisza_rbl_tb;
         write_latency[0] = 48;
         gen_write_pct[0] = 30;
         gen_count[0]     = -1;
-        write_latency[3] = 4000;
+        write_latency[3] = CPL_DUE_MAX;
         gen_write_pct[3] = 100;
         wait_cycles(300);
         ring_write(3, S_CONTROL, 1);
@@ -1511,6 +1655,7 @@ module tisza_rbl_tb;
             ring_check(c, S_STATUS, 32'h13, 32'h11, "ready, tracker empty before bist");
             ring_write(c, S_BIST, 1);
         end
+        ring_check(7, S_BIST, 32'h7, 32'h1, "bist busy once started");
         ring_check(0, S_STATUS, 32'h1, 32'h0, "slice not ready during bist");
         ring_write(0, S_COUNTER_SELECT, {19'd0, 10'(busy_extent + 1), 3'd1});
         ring_read(0, S_COUNTER_VALUE, value);
@@ -1668,6 +1813,8 @@ module tisza_rbl_tb;
                                  model.destination, model.destination_extent, spare));
         end
         ring_check(NODE_TOP, T_MOVE_DESC, 32'h03FF_FFFF, descriptor(0, 7, hot_extent, spare), "detector descriptor");
+        ring_check(7, S_SPARE, 32'h0001_03FF, spare, "detector: SPARE of the destination once the move started");
+        ring_check(6, S_SPARE, 32'h0001_03FF, 32'h0001_0000 | spare, "detector: SPARE of another slice");
 
         // Management sends the hot traffic to its new home, then acknowledges
         gen_hot_pct[0]    = 0;
@@ -1901,7 +2048,7 @@ module tisza_rbl_tb;
         ring_check(NODE_TOP, T_DETECT_INTERVAL, 32'hFFFF_FFFF, 4096, "top DETECT_INTERVAL reset");
         ring_check(NODE_TOP, T_DETECT_THRESHOLD, 32'hFFFF_FFFF, 1024, "top DETECT_THRESHOLD reset");
         ring_check(NODE_TOP, T_CONTROL, 32'hFFFF_FFFF, 0, "top CONTROL reset");
-        ring_check(NODE_TOP, T_STATUS, 32'h0000_000F, 32'h1, "top STATUS when idle");
+        ring_check(NODE_TOP, T_STATUS, 32'h0000_200F, 32'h1, "top STATUS when idle");
         ring_check(NODE_TOP, T_MOVE_DESC, 32'hFFFF_FFFF, 0, "top MOVE_DESC reset");
         ring_check(NODE_TOP, T_MOVE_PTR, 32'hFFFF_FFFF, 0, "top MOVE_PTR reset");
         ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, 0, "top MOVE_COUNT reset");
@@ -1936,6 +2083,15 @@ module tisza_rbl_tb;
         check_refused_write(NODE_TOP, T_MOVE_PTR, "top MOVE_PTR");
         check_refused_write(NODE_TOP, T_MOVE_COUNT, "top MOVE_COUNT");
 
+        // MOVE_ACK with no complete move is refused, and both write-only
+        // registers read 0
+        ring_expect(NODE_TOP, 1, T_MOVE_ACK, 1, STATUS_REFUSED, value);
+        ring_expect(NODE_TOP, 0, T_MOVE_ACK, 0, STATUS_DONE, value);
+        if (value != 0) model.fail($sformatf("MOVE_ACK reads %h", value));
+        ring_expect(NODE_TOP, 0, T_MOVE_REQUEST, 0, STATUS_DONE, value);
+        if (value != 0) model.fail($sformatf("MOVE_REQUEST reads %h", value));
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, 0, "MOVE_COUNT after a refused MOVE_ACK");
+
         // Addresses and nodes that hold no register
         ring_expect(2, 0, 8'h0E, 0, STATUS_NO_REG, value);
         ring_expect(7, 1, 8'h80, 32'h55, STATUS_NO_REG, value);
@@ -1959,8 +2115,9 @@ module tisza_rbl_tb;
         all_generators(GEN_RANDOM, 50, 30);
         set_extent_log2(1);
         start_move(5, 3, 2, 3);
+        ring_expect(NODE_TOP, 1, T_MOVE_ACK, 1, STATUS_REFUSED, value);
         ring_expect(NODE_TOP, 1, T_MOVE_REQUEST, descriptor(1, 2, 3, 4), STATUS_REFUSED, value);
-        ring_check(NODE_TOP, T_STATUS, 32'h0000_1F84, {19'd0, 3'd3, 3'd5, 3'd0, 1'b0, 1'b1, 2'd0}, "top STATUS during a move");
+        ring_check(NODE_TOP, T_STATUS, 32'h0000_3F84, {18'd0, 1'b0, 3'd3, 3'd5, 3'd0, 1'b0, 1'b1, 2'd0}, "top STATUS during a move");
         ring_check(NODE_TOP, T_MOVE_DESC, 32'h03FF_FFFF, descriptor(5, 3, 2, 3), "MOVE_DESC during a move");
         wait_copied(20000, "registers move");
         finish_move("registers move");
@@ -1992,7 +2149,7 @@ module tisza_rbl_tb;
         logic [31:0] value;
         int          depth;
         all_generators(GEN_RANDOM, 100, 90);
-        for (int c = 0; c < CHANNELS; c++) write_latency[c] = 700;
+        for (int c = 0; c < CHANNELS; c++) write_latency[c] = 300;
         wait_cycles(1500);
         depth = model.max_outstanding[0];
         $display("tracker: %0d writes in flight at most", depth);
@@ -2003,18 +2160,21 @@ module tisza_rbl_tb;
             end
         end
 
-        // Entries in use, read while the tracker is full and no write completes
-        hold_completions = 1;
-        wait_cycles(100);
+        // Entries in use, read while the tracker is full and no write
+        // completes. Each hold is short, so that no completion is held
+        // beyond CPL_LAT_MAX.
         for (int c = 0; c < CHANNELS; c += 2) begin
+            hold_completions = 1;
+            wait_cycles(100);
             ring_read(c, S_STATUS, value);
             if (value[15:8] != model.outstanding[c] || model.outstanding[c] != depth) begin
                 model.fail($sformatf("slice %0d: STATUS shows %0d entries in use with %0d writes in flight", c,
                                      value[15:8], model.outstanding[c]));
             end
             if (value[4]) model.fail($sformatf("slice %0d: STATUS shows the tracker empty while full", c));
+            hold_completions = 0;
+            wait_cycles(200);
         end
-        hold_completions = 0;
 
         // A move whose stripes are checked against a full tracker
         set_extent_log2(4);
@@ -2033,12 +2193,14 @@ module tisza_rbl_tb;
         set_extent_log2(0);
         all_generators(GEN_OFF, 100, 100);
         gen_mode[0]      = GEN_RANDOM;
-        write_latency[0] = 1200;
+        write_latency[0] = CPL_DUE_MAX;
         gen_count[0]     = depth - 4;
         while (gen_count[0] != 0 || host_valid_q[0] || model.pending[0].size() != 0) @(posedge clk);
         gen_count[0]      = 1;
         gen_source_pct[0] = 100;
-        start_move(0, 3, 700, 701);
+        // Only channel 0 generates, so nothing can be on its way to the
+        // spare, and the write must still be in flight when the move starts
+        start_move(0, 3, 700, 701, 0);
         gen_count[0]      = -1;
         gen_source_pct[0] = 0;
         gen_write_pct[0]  = 0;
@@ -2194,7 +2356,7 @@ module tisza_rbl_tb;
                 if (model.new_requests == 0) begin
                     model.fail($sformatf("steering move %0d to %0d: no request reached the new location", source, destination));
                 end
-                ring_write(NODE_TOP, T_MOVE_ACK, 1);
+                acknowledge_move("steering move", 0);
                 tries = 0;
                 do begin
                     ring_read(NODE_TOP, T_STATUS, value);
@@ -2204,6 +2366,603 @@ module tisza_rbl_tb;
                 gen_avoid[destination] = -1;
                 model.end_move();
             end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: power loss, spare, BIST and MOVE_ACK races, core reset
+    // ------------------------------------------------------------------
+
+    string       review_only;
+
+    function automatic bit review_selected(input string name);
+        return review_only == "" || review_only == name;
+    endfunction
+
+    // A case that fails leaves the design in an unknown state, so the core
+    // is reset before the next one
+    task automatic review_verdict(input string name, input int errors_before);
+        if (model.errors == errors_before) begin
+            $display("review %s: PASS", name);
+            return;
+        end
+        $display("review %s: FAIL, %0d errors", name, model.errors - errors_before);
+        if (pwr_good !== 1'b1) power_return();
+        region_frozen = 0;
+        auto_move     = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            gen_mode[c]       = GEN_OFF;
+            gen_target_pct[c] = 0;
+        end
+        wait_cycles(20);
+        core_reset_pulse(50.0);
+        wait_ready(4000, "review reset after a failed case");
+    endtask
+
+    task automatic wait_top_status(input int bit_index, input bit level, input int tries_max,
+                                   input string what, output logic [31:0] value);
+        int tries;
+        tries = 0;
+        do begin
+            ring_read(NODE_TOP, T_STATUS, value);
+            tries++;
+        end while (value[bit_index] !== level && tries < tries_max);
+        if (value[bit_index] !== level) model.fail($sformatf("%s: top STATUS %h, bit %0d never %0d", what, value, bit_index, level));
+    endtask
+
+    function automatic int stripe_reads_total();
+        int sum;
+        sum = 0;
+        for (int c = 0; c < CHANNELS; c++) sum += stripe_read_count[c];
+        return sum;
+    endfunction
+
+    // The detector's choice of channels follows the rates of a case only
+    // when every count starts from zero, which a core reset gives
+    task automatic fresh_counters(input string what);
+        drain(3000, what);
+        core_reset_pulse(50.0);
+        wait_ready(4000, {what, ": core reset before the case"});
+    endtask
+
+    task automatic inject_request(input int c, input int extent, input int stripe, input bit write);
+        inject_extent[c]  = extent;
+        inject_stripe[c]  = stripe;
+        inject_write[c]   = write;
+        inject_pending[c] = 1;
+    endtask
+
+    // Power loss without a freeze, after stripe k was read and its
+    // destination write issued, with the pointer at k. A write to stripe k
+    // waits on its lock when the loss comes. The source must drop every
+    // lock at once, so that writes to stripes k and k+1 pass while the rail
+    // is off, and the resumed move copies stripe k again.
+    task automatic review_unfrozen_loss();
+        logic [31:0] value;
+        int          source;
+        int          destination;
+        int          stripe;
+        bit          probe_held;
+        longint      loss_at;
+        longint      accepted_before;
+        source      = 2;
+        destination = 6;
+        stripe      = 3;
+        set_extent_log2(3);
+        all_generators(GEN_RANDOM, 50, 30);
+        slow_stripe       = stripe;
+        slow_stripe_delay = 500;
+        start_move(source, destination, 21, 22);
+
+        // Destination write of stripe k issued, stripe k-1 done, and the
+        // write of stripe k held back in the fabric for 500 cycles
+        wait_until_copy_point(destination, stripe, 6000, "power loss without a freeze");
+        wait_cycles(70);
+        if (model.copy_done[stripe]) model.fail("power loss without a freeze: stripe k completed before the loss");
+        ring_check(source, S_MOVE_STATE, 32'h01FF_FFFF, stripe, "power loss without a freeze: source pointer before the loss");
+
+        // A write to stripe k, held on the lock
+        inject_request(source, model.source_extent, stripe, 1);
+        wait_cycles(10);
+        probe_held = 0;
+        foreach (model.pending[source][i]) begin
+            if (model.pending[source][i].write && model.stripe_of(model.pending[source][i].address) == model.old_stripe(stripe)) begin
+                probe_held = 1;
+            end
+        end
+        if (!probe_held) model.fail("power loss without a freeze: the write to stripe k was not held on its lock");
+        power_loss();
+        loss_at = cycle;
+        model.latency_limit   = 12;
+        model.latency_channel = source;
+        model.latency_from    = loss_at + 8;
+        model.latency_until   = longint'(1) << 60;
+        gen_target_extent[source]    = model.source_extent;
+        gen_target_stripe[source]    = stripe;
+        gen_target_span[source]      = 2;
+        gen_target_write_pct[source] = 70;
+        gen_target_pct[source]       = 40;
+        wait_cycles(24);
+        foreach (model.pending[source][i]) begin
+            if (model.pending[source][i].accept_cycle < loss_at + 8) begin
+                model.fail($sformatf("power loss without a freeze: request to %h accepted at cycle %0d still in the source 24 cycles after the loss",
+                                     model.pending[source][i].address, model.pending[source][i].accept_cycle));
+            end
+        end
+        accepted_before = model.accepted[source];
+        ring_check(NODE_TOP, T_STATUS, 32'h1, 32'h0, "power loss without a freeze: region ready while pwr_good is low");
+        ring_check(source, S_MOVE_STATE, 32'h01FF_FFFF, stripe, "power loss without a freeze: source pointer while the rail is off");
+        wait_cycles(400);
+        if (!model.copy_done[stripe]) model.fail("power loss without a freeze: the issued write of stripe k did not complete");
+        if (fabric_copy_busy()) model.fail("power loss without a freeze: a stripe already issued did not run to its end");
+        if (model.accepted[source] - accepted_before < 100) begin
+            model.fail($sformatf("power loss without a freeze: source took only %0d requests while the rail was off",
+                                 model.accepted[source] - accepted_before));
+        end
+        gen_target_pct[source] = 0;
+        model.latency_until    = cycle;
+        $display("power loss without a freeze: write to stripe %0d %s at the loss, %0d requests taken with the rail off",
+                 stripe, probe_held ? "held" : "not held", model.accepted[source] - accepted_before);
+
+        // The resumed move starts again at the held pointer
+        resume_read_watch = 1;
+        power_return();
+        wait_copied(20000, "power loss without a freeze");
+        if (resume_read_index != stripe) begin
+            model.fail($sformatf("power loss without a freeze: first stripe read after power-up names stripe %0d, expected %0d",
+                                 resume_read_index, stripe));
+        end
+        if (model.read_count[stripe] < 2) model.fail("power loss without a freeze: stripe k was not copied again");
+        finish_move("power loss without a freeze");
+        slow_stripe         = -1;
+        model.latency_limit = 0;
+        drain(3000, "power loss without a freeze");
+    endtask
+
+    task automatic wait_until_copy_point(input int destination, input int stripe, input int limit, input string what);
+        int waited;
+        waited = 0;
+        while ((stripe_write_count[destination] < stripe + 1 || model.writes_done < stripe) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= limit) model.fail($sformatf("%s: stripe %0d never reached its destination write", what, stripe));
+    endtask
+
+    // MOVE_ACK is refused while the move is not complete and while the
+    // region is off, and the move then stays complete with the source
+    // steering to the new location. An accepted MOVE_ACK answers only once
+    // END has reached the slices: reads of the old source extent accepted
+    // after the response leaves the ring must leave unchanged.
+    task automatic review_ack_off();
+        logic [31:0] value;
+        int          source;
+        int          destination;
+        int          count_before;
+        int          new_before;
+        source      = 4;
+        destination = 3;
+        set_extent_log2(2);
+        all_generators(GEN_RANDOM, 50, 30);
+        gen_source_pct[source] = 30;
+        start_move(source, destination, 44, 45);
+        ring_expect(NODE_TOP, 1, T_MOVE_ACK, 1, STATUS_REFUSED, value);
+        wait_copied(20000, "MOVE_ACK while the region is off");
+        wait_top_status(3, 1, 40, "MOVE_ACK while the region is off", value);
+        ring_read(NODE_TOP, T_MOVE_COUNT, value);
+        count_before = value;
+        wait_cycles(100);
+
+        // Refused with the rail off
+        power_loss();
+        wait_cycles(10);
+        new_before = model.new_requests;
+        ring_expect(NODE_TOP, 1, T_MOVE_ACK, 1, STATUS_REFUSED, value);
+        ring_check(source, S_STATUS, 32'h6, 32'h6, "MOVE_ACK while the region is off: source keeps the move");
+        wait_cycles(300);
+        if (model.new_requests == new_before) model.fail("MOVE_ACK while the region is off: no request reached the new location");
+        power_return();
+        wait_region_ready(20);
+        ring_check(NODE_TOP, T_STATUS, 32'h0000_200C, 32'h0000_000C, "MOVE_ACK while the region is off: move still complete after power-up");
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, count_before, "MOVE_ACK while the region is off: no move ended");
+
+        // Accepted once the region is ready
+        gen_avoid_source[source] = model.source_extent;
+        gen_source_pct[source]   = 0;
+        wait_cycles(40);
+        model.check_move_complete();
+        ack_read_channel = source;
+        acknowledge_move("MOVE_ACK after power-up");
+        wait_cycles(60);
+        ack_read_channel       = -1;
+        gen_target_pct[source] = 0;
+        $display("MOVE_ACK after power-up: response left ring_out at cycle %0d", ack_leave_cycle);
+        wait_top_status(2, 0, 20, "MOVE_ACK after power-up", value);
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, count_before + 1, "MOVE_ACK after power-up: moves ended");
+        gen_avoid[destination] = -1;
+        drain(3000, "MOVE_ACK while the region is off");
+    endtask
+
+    // The detector moves an extent of the hottest channel to the spare of
+    // channel 1, the only valid one. After each MOVE_ACK, placed at another
+    // offset in the detector's compare interval, no move may follow until
+    // SPARE is written again.
+    task automatic review_spare_reuse();
+        logic [31:0] value;
+        int          interval;
+        int          rounds;
+        int          spare;
+        int          phase;
+        int          offset;
+        int          waited;
+        int          reads_before;
+        interval = 128;
+        rounds   = 6;
+        phase    = -1;
+        fresh_counters("spare reuse");
+        set_extent_log2(0);
+        all_generators(GEN_RANDOM, 25, 20);
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 4;
+        gen_rate[0] = 60;
+        gen_mode[1] = GEN_OFF;
+        ring_write(NODE_TOP, T_DETECT_INTERVAL, interval);
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 16);
+        auto_move = 1;
+        ring_write(NODE_TOP, T_CONTROL, 32'h1);
+        for (int round = 0; round < rounds; round++) begin
+            spare = 900 + round;
+            ring_write(1, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+            waited = 0;
+            while (!model.move_active && waited < 3 * interval + 600) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (!model.move_active) begin
+                model.fail($sformatf("spare reuse: no move to the spare after SPARE was written (round %0d)", round));
+                break;
+            end
+            wait_copied(4000, "spare reuse");
+            if (model.destination != 1 || model.destination_extent != spare) begin
+                model.fail($sformatf("spare reuse: move to channel %0d extent %0d, expected channel 1 extent %0d",
+                                     model.destination, model.destination_extent, spare));
+            end
+            ring_check(1, S_SPARE, 32'h0001_03FF, spare, "spare reuse: SPARE once the move started");
+            gen_avoid_source[model.source] = model.source_extent;
+            wait_top_status(3, 1, 20, "spare reuse", value);
+            model.check_move_complete();
+
+            // MOVE_ACK at a chosen offset from the detector's compares,
+            // whose phase the first move start gives
+            if (phase < 0) phase = int'(model.move_begin_cycle % interval);
+            offset = round * interval / rounds;
+            while ((cycle - phase - offset) % interval != 0) @(posedge clk);
+            reads_before = stripe_reads_total();
+            acknowledge_move($sformatf("spare reuse round %0d", round), 0);
+            $display("spare reuse round %0d: MOVE_ACK sent at offset %0d of the compare interval",
+                     round, int'((ring_sent_cycle - phase) % interval));
+            gen_avoid_source[model.source] = -1;
+            gen_avoid[1] = -1;
+            wait_cycles(2 * interval + 200);
+            if (stripe_reads_total() != reads_before || model.move_active) begin
+                model.fail($sformatf("spare reuse round %0d: a move started after MOVE_ACK with no valid spare", round));
+                if (model.move_active) begin
+                    wait_copied(4000, "spare reuse, extra move");
+                    quick_finish();
+                end
+            end
+        end
+        ring_write(NODE_TOP, T_CONTROL, 32'h0);
+        auto_move = 0;
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 0;
+        drain(3000, "spare reuse");
+    endtask
+
+    // A held move request issues its first stripe read about 30 cycles
+    // after pwr_good rises. With pwr_good rising 44 or 46 cycles after the
+    // BIST packet, the move met the request inside the guard, so the sweep
+    // runs 12 cycles either side of that.
+    localparam int BIST_SWEEP_FIRST = 32;
+    localparam int BIST_SWEEP_STEPS = 11;
+
+    // A move request waits in the always-on flag while the rail is off. A
+    // BIST start is sent to the idle source slice, and pwr_good rises at a
+    // swept offset from it, so that the move starts in the cycles around
+    // the BIST request. Either the BIST is refused and the move runs, or
+    // the BIST runs and no stripe command comes until it is done.
+    task automatic review_bist_race();
+        logic [31:0] value;
+        logic [31:0] result;
+        int          slice;
+        int          destination;
+        int          status;
+        bit          answered;
+        int          offset;
+        int          refused_at_once;
+        int          refused_after_guard;
+        int          bist_ran;
+        int          tries;
+        longint      bist_sent;
+        longint      poll_sent;
+        longint      total_left;
+        slice               = 3;
+        destination         = 4;
+        refused_at_once     = 0;
+        refused_after_guard = 0;
+        bist_ran            = 0;
+        set_extent_log2(0);
+        all_generators(GEN_RANDOM, 30, 30);
+        wait_cycles(300);
+        gen_mode[slice] = GEN_OFF;
+        tries = 0;
+        while ((host_valid_q[slice] || model.pending[slice].size() != 0 || model.outstanding[slice] != 0) && tries < 2000) begin
+            @(posedge clk);
+            tries++;
+        end
+        ring_write(slice, S_CONTROL, 1);
+
+        // Earlier moves may have cleared extents of this slice that the
+        // model still counts, so the total is taken from the slice itself
+        wait_cycles(20);
+        ring_read(slice, S_TOTAL, value);
+        total_left = value;
+
+        for (int step = 0; step < BIST_SWEEP_STEPS; step++) begin
+            offset = BIST_SWEEP_FIRST + 2 * step;
+            result = '0;
+            power_loss();
+            wait_cycles(20);
+            start_move(slice, destination, 600 + step, 700 + step);
+            if (step == 0) begin
+                ring_check(NODE_TOP, T_STATUS, 32'h0000_2004, 32'h0000_2000, "BIST and move start: request waiting with the rail off");
+            end
+            first_stripe_command = -1;
+            fork
+                ring_access(slice, 1, S_BIST, 1, status, value, answered);
+                begin
+                    wait (ring_in_valid === 1'b1);
+                    bist_sent = cycle;
+                    repeat (offset) @(posedge clk);
+                    power_return();
+                end
+            join
+
+            // Outcome of the request
+            if (!answered) begin
+                model.fail("BIST and move start: BIST write got no response");
+            end else if (status == STATUS_REFUSED) begin
+                refused_at_once++;
+                ring_check(slice, S_BIST, 32'h5, 32'h4, "BIST and move start: refused bit after a refused start");
+            end else if (status == STATUS_DONE) begin
+                tries = 0;
+                do begin
+                    ring_read(slice, S_BIST, result);
+                    poll_sent = ring_sent_cycle;
+                    if (result[0] && first_stripe_command >= 0 && poll_sent > first_stripe_command + 2) begin
+                        model.fail($sformatf("BIST and move start: BIST busy at cycle %0d after a stripe command at cycle %0d",
+                                             poll_sent, first_stripe_command));
+                    end
+                    tries++;
+                end while (result[0] && tries < 200);
+                if (result[2:0] == 3'b100) begin
+                    refused_after_guard++;
+                end else if (result[3:0] == 4'b1010 && result[15:8] == 0) begin
+                    bist_ran++;
+                    model.clear_slice_counts(slice);
+                    total_left = 0;
+                end else begin
+                    model.fail($sformatf("BIST and move start: BIST reads %h, neither refused nor done and passed", result));
+                end
+            end else begin
+                model.fail($sformatf("BIST and move start: BIST write answered status %0d", status));
+            end
+            $display("BIST and move start: pwr_good rose %0d cycles after the BIST packet, status %0d, first stripe command %0d cycles after it",
+                     offset, status, first_stripe_command < 0 ? -1 : first_stripe_command - bist_sent);
+
+            // The move runs in every case, with its data intact. A refused
+            // BIST leaves the counters as they were, less the moved extent.
+            wait_copied(8000, "BIST and move start");
+            wait_cycles(60);
+            total_left -= model.extent_sum(slice, model.source_extent);
+            model.clear_extent_counts(slice, model.source_extent);
+            if (status != STATUS_DONE || result[2]) begin
+                ring_check(slice, S_TOTAL, 32'hFFFF_FFFF, total_left, "BIST and move start: source TOTAL");
+            end
+            quick_finish();
+        end
+        $display("BIST and move start: %0d refused at once, %0d refused after the guard, %0d ran before the move",
+                 refused_at_once, refused_after_guard, bist_ran);
+        if (refused_after_guard == 0 || (refused_at_once == 0 && bist_ran == 0)) begin
+            model.fail("BIST and move start: the sweep did not meet the move start inside the guard");
+        end
+        ring_write(slice, S_CONTROL, 0);
+        drain(3000, "BIST and move start");
+    endtask
+
+    // The management procedure before a core reset, with a move from the
+    // detector. A freeze first shows that it stops the move unfinished.
+    task automatic review_reset_procedure();
+        logic [31:0] value;
+        int          source;
+        int          destination;
+        int          spare;
+        int          reads_before;
+        int          waited;
+        source      = 2;
+        destination = 5;
+        spare       = 610;
+        fresh_counters("core reset procedure");
+        set_extent_log2(6);
+        all_generators(GEN_RANDOM, 40, 30);
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 4;
+        gen_rate[source]      = 70;
+        gen_rate[destination] = 10;
+        ring_write(destination, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+        ring_write(NODE_TOP, T_DETECT_INTERVAL, 256);
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 200);
+        ring_write(NODE_TOP, T_CONFIG_LOCK, 1);
+        auto_move = 1;
+        ring_write(NODE_TOP, T_CONTROL, 32'h1);
+        waited = 0;
+        while (!model.move_active && waited < 3000) begin
+            @(posedge clk);
+            waited++;
+        end
+        auto_move = 0;
+        if (!model.move_active) begin
+            model.fail("core reset procedure: the detector started no move");
+            return;
+        end
+        gen_source_pct[model.source] = 20;
+        while (model.writes_done < 20 && waited < 20000) begin
+            @(posedge clk);
+            waited++;
+        end
+
+        // A freeze stops the move halfway, so it cannot precede a core reset
+        ring_write(NODE_TOP, T_CONTROL, 32'h3);
+        wait_top_status(1, 1, 60, "core reset procedure, freeze", value);
+        region_frozen = 1;
+        if (value[3]) model.fail("core reset procedure: a freeze reported the move complete");
+        ring_read(NODE_TOP, T_MOVE_PTR, value);
+        $display("core reset procedure: a freeze stopped the move at pointer %0d of %0d, not complete", value, model.stripes);
+        if (value >= model.stripes) model.fail("core reset procedure: the freeze finished the move");
+        power_loss();
+        wait_cycles(100);
+        ring_write(NODE_TOP, T_CONTROL, 32'h1);
+        region_frozen = 0;
+        power_return();
+        wait_region_ready(20);
+
+        // Step 1 at pointer 40: the detector is switched off
+        while (model.writes_done < 40 && waited < 40000) begin
+            @(posedge clk);
+            waited++;
+        end
+        ring_write(NODE_TOP, T_CONTROL, 32'h0);
+        ring_read(NODE_TOP, T_MOVE_PTR, value);
+        $display("core reset procedure: detector off at pointer %0d", value);
+
+        // Step 2: wait for completion, move the host map, acknowledge
+        wait_copied(20000, "core reset procedure");
+        wait_top_status(3, 1, 60, "core reset procedure", value);
+        source      = model.source;
+        destination = model.destination;
+        gen_avoid_source[source]   = model.source_extent;
+        gen_source_pct[source]     = 0;
+        gen_hot_extent[destination] = model.destination_extent;
+        gen_hot_pct[destination]   = 50;
+        wait_cycles(40);
+        model.check_move_complete();
+        acknowledge_move("core reset procedure");
+        reads_before = stripe_reads_total();
+
+        // A spare offered again starts nothing with the detector off
+        ring_write(destination, S_SPARE, {15'd0, 1'b1, 6'd0, 10'(spare + 1)});
+
+        // Step 3: no move and no request waiting, then the core reset
+        wait_top_status(2, 0, 20, "core reset procedure", value);
+        if (value[13]) model.fail($sformatf("core reset procedure: top STATUS %h shows a move request waiting", value));
+        wait_cycles(600);
+        core_reset_pulse(50.0);
+        wait_ready(4000, "core reset procedure");
+        wait_cycles(1000);
+        if (stripe_reads_total() != reads_before) model.fail("core reset procedure: a move started after the MOVE_ACK");
+        ring_check(NODE_TOP, T_STATUS, 32'h0000_200C, 32'h0, "core reset procedure: top STATUS after the core reset");
+        ring_check(NODE_TOP, T_MOVE_COUNT, 32'hFFFF_FFFF, 0, "core reset procedure: MOVE_COUNT after the core reset");
+        gen_hot_pct[destination] = 0;
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 0;
+        drain(3000, "core reset procedure");
+    endtask
+
+    // One host write per slice, with its completion due at a different
+    // time after a core reset that starts while all are in flight. Writes
+    // after the reset hold their entries for 600 cycles, so a completion
+    // from before the reset that freed one would let the entry be given
+    // twice, which the tracker entry check sees.
+    task automatic review_stale_completions();
+        int latency[CHANNELS] = '{40, 170, 300, 430, 560, 690, 820, 950};
+        int entries[CHANNELS];
+        int stale_before;
+        int waited;
+        for (int round = 0; round < 2; round++) begin
+            drain(3000, "completions from before a core reset");
+            for (int c = 0; c < CHANNELS; c++) begin
+                write_latency[c] = round == 0 ? latency[c] : latency[CHANNELS - 1 - c];
+                gen_mode[c]      = GEN_RANDOM;
+                gen_rate[c]      = 100;
+                gen_write_pct[c] = 100;
+                gen_count[c]     = 1;
+            end
+            waited = 0;
+            while (waited < 200) begin
+                bit all_out;
+                all_out = 1;
+                for (int c = 0; c < CHANNELS; c++) begin
+                    if (gen_count[c] != 0 || host_valid_q[c] || model.pending[c].size() != 0) all_out = 0;
+                end
+                if (all_out) break;
+                @(posedge clk);
+                waited++;
+            end
+            for (int c = 0; c < CHANNELS; c++) begin
+                entries[c] = -1;
+                for (int e = 0; e < ENTRY_LIMIT; e++) if (model.tracked[c][e].used) entries[c] = e;
+            end
+            $display("completions from before a core reset, round %0d: entries %0d %0d %0d %0d %0d %0d %0d %0d", round,
+                     entries[0], entries[1], entries[2], entries[3], entries[4], entries[5], entries[6], entries[7]);
+            stale_before = stale_completions;
+            core_reset_pulse(50.0);
+            for (int c = 0; c < CHANNELS; c++) begin
+                gen_count[c]     = -1;
+                gen_write_pct[c] = 60;
+                write_latency[c] = 600;
+            end
+            wait_ready(4000, "completions from before a core reset");
+            wait_cycles(1200);
+            if (stale_completions - stale_before != CHANNELS) begin
+                model.fail($sformatf("completions from before a core reset: %0d of %0d arrived after the reset",
+                                     stale_completions - stale_before, CHANNELS));
+            end
+            for (int c = 0; c < CHANNELS; c++) gen_mode[c] = GEN_OFF;
+        end
+        for (int c = 0; c < CHANNELS; c++) write_latency[c] = 48;
+        drain(3000, "completions from before a core reset");
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
+    task automatic run_review();
+        int errors_before;
+        if (!$value$plusargs("case=%s", review_only)) review_only = "";
+        wait_cycles(2);
+        if (review_selected("unfrozen_loss")) begin
+            errors_before = model.errors;
+            review_unfrozen_loss();
+            review_verdict("power loss without a freeze", errors_before);
+        end
+        if (review_selected("ack_off")) begin
+            errors_before = model.errors;
+            review_ack_off();
+            review_verdict("MOVE_ACK while the region is off", errors_before);
+        end
+        if (review_selected("spare_reuse")) begin
+            errors_before = model.errors;
+            review_spare_reuse();
+            review_verdict("used spare never proposed again", errors_before);
+        end
+        if (review_selected("bist_race")) begin
+            errors_before = model.errors;
+            review_bist_race();
+            review_verdict("BIST request and move start together", errors_before);
+        end
+        if (review_selected("reset_procedure")) begin
+            errors_before = model.errors;
+            review_reset_procedure();
+            review_verdict("core reset procedure", errors_before);
+        end
+        if (review_selected("old_completions")) begin
+            errors_before = model.errors;
+            review_stale_completions();
+            review_verdict("completions from before a core reset", errors_before);
         end
     endtask
 
@@ -2275,6 +3034,7 @@ module tisza_rbl_tb;
             "tracker":     run_tracker();
             "counters":    run_counters();
             "copystress":  run_copystress();
+            "review":      run_review();
             default:       model.fail($sformatf("no run named %s", test_name));
         endcase
 
