@@ -511,8 +511,8 @@ M7     0.544       19.2         one strap each 8.6 um at 6.128 um in
                                 the period, VDD and VSS in turn, clear
                                 of the chip's bands; joins the slices'
                                 M6 pins by via stacks
-M8     1.6         10.0         straps, a pair a pitch
-M9     1.6         10.0         straps, a pair a pitch; supply pins
+M8     1.6         5.2          straps, a pair a pitch
+M9     1.6         5.2          straps, a pair a pitch; supply pins
 =====  ==========  ===========  ========================================
 
 The core's straps below M7 stop 1.08 um short of the slices' north and
@@ -522,9 +522,20 @@ spacing of the wires that turn into the slice pins there.
 The region's straps stand on the same tracks, with VDD_RB where the core
 has VDD. pdngen joins neither grid to the other, so the 28 VSS strap ends
 that face each other on M8 and M9 across the region's edge are joined by
-the flow. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and the M8
-to M9 vias 0.114 um. M8 and M9 take the extraction rules' resistance
-(8.4 and 8.9 mohm a square).
+the flow. M8 and M9 take the extraction rules' resistance (8.4 and 8.9
+mohm a square).
+
+Sign-off draws each slice's current from the middle of each of its M6
+supply pins, so every slice column has a VDD and a VSS strap on M7 next
+to its centre line, besides the regular straps. Where the centre line
+falls in one of the chip's bands (the first and last columns), the pair
+stands just east of the band, 0.6 and 1.3 um from the centre line. A
+pair is one stripe at the deck's spacing of 0.072 um, and a single strap
+keeps 0.2 um from the regular straps, since pdngen drops a strap nearer
+than that to another stripe's. The M6 to M7 vias use a cut pitch of
+0.08 um both ways and the M8 to M9 vias 0.114 um. Pairs of 1.6 um
+straps every 5.2 um keep the 1.0 um spacing of wide metal on M8 and M9,
+below the 1.805 um width from which they ask for two cuts.
 
 Bumps stand at 50 um pitch, 15 across and 5 up, with the middle row on
 the region's centre line (y 153.36 um). In x the array stands a quarter
@@ -532,7 +543,9 @@ of the M9 pitch off a VDD strap (centre x 385.78 um), so that every
 16 um pad covers two M9 straps of its own net, VDD and VSS alike. VDD
 and VSS alternate. The two VDD bumps of the middle row next to the
 centre feed VDD_RB and lie over the region. This gives 36 VDD, 37 VSS
-and 2 VDD_RB bumps, and 72, 74 and 4 feed points, listed in
+and 2 VDD_RB bumps. A bump feeds every M9 strap of its net that lies
+wholly under its 16 um pad, at points 1.6 um apart along the pad, which
+gives 980 feed points on VDD, 1,010 on VSS and 60 on VDD_RB, listed in
 flow/top/bumps.toml for the sign-off configuration. With the array
 centred on the die instead, the 764 um outline left one strap under
 each pad, and half the feed points.

@@ -189,9 +189,9 @@ if {[llength $missing] > 0} {
 # Bump feed points
 # ------------------------------------------------------------------
 
-# Each feed point is a strap centre under a bump. The strap is fed over
-# the bump pad's length, since a single point on a thin M9 strap would
-# overstate the drop.
+# The feed points of a bump lie along each strap under its pad, one
+# feed step apart, so each feeds its own step of the strap and together
+# they cover the pad's length.
 set handle [open $bump_file]
 set points {}
 set inside 0
@@ -214,7 +214,7 @@ foreach {layer_name x y} $points {
     set layer [$tech findLayer $layer_name]
     set x_dbu [expr {round($x * $units)}]
     set y_dbu [expr {round($y * $units)}]
-    set half  [expr {round($bump_pad * $units / 2)}]
+    set half  [expr {round($feed_step * $units / 2)}]
     set found ""
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {

@@ -85,6 +85,114 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Slice clock arrival
+# ------------------------------------------------------------------
+
+# A slice's flops see the arrival at its clk pin plus its own tree,
+# which its view gives against the pin's slew as a minimum and a maximum
+# clock tree path. Midway between the two, each slice must arrive within
+# the allowance of the top registers' mean at the slow corner, as the
+# slice's port budgets assume. A slice that comes early gets delay
+# buffers on its own leaf, and one that comes late stops the flow.
+proc view_tree_delay {lib_file pin_name slew} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$pin_name\")" $text]
+    set next  [string first "pin(" $text [expr {$start + 1}]]
+    set body  [string range $text $start [expr {$next < 0 ? "end" : $next}]]
+    set delays {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path;" $body]
+        if {$start < 0 || $at < 0} {
+            error "cts: $lib_file gives no $kind clock tree path on $pin_name"
+        }
+        set template [text_between $body "cell_rise(" ")" $at]
+        set values   [text_between $body "values(\"" "\")" $at]
+        set index    [text_between $text "index_1(\"" "\")" [string first "lu_table_template($template)" $text]]
+        set index    [split [string map {" " ""} $index] ,]
+        set values   [split [string map {" " ""} $values] ,]
+        set delay    [lindex $values end]
+        for {set i 1} {$i < [llength $index]} {incr i} {
+            set x1 [lindex $index [expr {$i - 1}]]
+            set x2 [lindex $index $i]
+            if {$slew <= $x2} {
+                set y1 [lindex $values [expr {$i - 1}]]
+                set y2 [lindex $values $i]
+                set delay [expr {$y1 + ($y2 - $y1) * (max($slew, $x1) - $x1) / ($x2 - $x1)}]
+                break
+            }
+        }
+        lappend delays $delay
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+proc text_between {text opening closing from} {
+    set first [string first $opening $text $from]
+    set last  [string first $closing $text [expr {$first + [string length $opening]}]]
+    if {$from < 0 || $first < 0 || $last < 0} {
+        error "cts: no '$opening' in the slice view"
+    }
+    return [string range $text [expr {$first + [string length $opening]}] [expr {$last - 1}]]
+}
+
+proc clock_pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set head "(clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "cts: no clk arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+set slice_allowance 30.0
+set slice_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_names [$inst getName]
+    }
+}
+set slice_names [lsort $slice_names]
+set delay_buffers 0
+foreach round {1 2 3 4} {
+    set mean_ps [mean_clock_arrival clk slow]
+    set early_slices {}
+    set late_slices {}
+    foreach slice $slice_names {
+        set pin   [get_pins $slice/clk]
+        set slew  [get_property $pin slew_max]
+        set tree  [view_tree_delay $::env(SLICE_LIB) clk $slew]
+        set flops [expr {[clock_pin_arrival $pin slow] + $tree}]
+        set offset($slice) [expr {$flops - $mean_ps}]
+        if {$offset($slice) < -$slice_allowance} {
+            lappend early_slices $slice
+        } elseif {$offset($slice) > $slice_allowance} {
+            lappend late_slices $slice
+        }
+    }
+    puts [format "cts: slice flops against the top mean of %.1f ps: %s" $mean_ps \
+        [join [lmap slice $slice_names {format "%s %+.1f" $slice $offset($slice)}] ", "]]
+    if {[llength $early_slices] == 0} {
+        break
+    }
+    foreach slice $early_slices {
+        lassign [[[$block findInst $slice] findITerm clk] getAvgXY] found pin_x pin_y
+        insert_buffer -buffer_cell [lindex $clock_buffer_cells 0] -load_pins [get_pins $slice/clk] \
+            -location [list [dbu_to_um $pin_x] [dbu_to_um $pin_y]] \
+            -buffer_name slice_clock_delay -net_name slice_clock_delay
+        incr delay_buffers
+    }
+    settle_domains
+    estimate_parasitics -placement
+}
+if {[llength $late_slices] > 0} {
+    error "cts: [join $late_slices {, }] reach their flops more than $slice_allowance ps after the top registers"
+}
+puts "cts: $delay_buffers delay buffers on slice clock leaves"
+
 file delete $reports_dir/5_cts_skew.rpt
 report_clock_latency > $reports_dir/5_cts_latency.rpt
 foreach corner {slow fast} {

@@ -85,6 +85,54 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} $name]
 }
 
+# Registers that another group holds, within a few gates upstream of the
+# clamp band's gate inputs. The clamp enable register is one of them and
+# belongs beside its gates.
+proc clamp_enable_registers {band_name from_name {depth 4}} {
+    set block [top_block]
+    set band  [$block findGroup $band_name]
+    set from  [$block findGroup $from_name]
+    set found [dict create]
+    set pending {}
+    foreach inst [$band getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pending [list [$iterm getNet] 1]
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] net level
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]] || $level > $depth} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+                if {[$inst getGroup] eq $from} {
+                    dict set found [$inst getName] $inst
+                }
+                continue
+            }
+            if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne $from} {
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend pending [list [$input getNet] [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 # ------------------------------------------------------------------
 # Repair buffers
 # ------------------------------------------------------------------
@@ -127,12 +175,15 @@ proc adopt_region_buffers {region_name} {
 
 # Repair gives a new buffer its driver's group. In the always-on groups
 # that would pin a long-wire repeater to the clamp band or the west end,
-# far from the loads it serves, so cells that the group's patterns do not
-# name are let go.
+# far from the loads it serves, so buffers that the group's patterns do
+# not name are let go. Registers moved into a group stay.
 proc release_repair_buffers {group_name patterns} {
     set group [[top_block] findGroup $group_name]
     set released 0
     foreach inst [$group getInsts] {
+        if {![is_buffer $inst]} {
+            continue
+        }
         set named 0
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {

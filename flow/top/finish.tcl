@@ -52,6 +52,49 @@ if {$gap_fill > 0} {
 check_placement -verbose
 
 # ------------------------------------------------------------------
+# Row index for OpenROAD's legal check
+# ------------------------------------------------------------------
+
+# OpenROAD's check_placement numbers the rows by the row positions that
+# exist, but maps each group's box onto rows by row height. Every row
+# position that has no row below the spine (margins, slices, channel
+# ends) shifted the boxes 39 um off their cells, and all 5,054 group
+# members read as outside. A row of one site is therefore added at each
+# empty position, under a slice where one covers it. They come after
+# fill, so that no cell or filler stands in them.
+set core_box   [$block getCoreArea]
+set row_site   [[lindex [$block getRows] 0] getSite]
+set row_dbu    [$row_site getHeight]
+set site_dbu   [$row_site getWidth]
+set row_ys     [dict create]
+foreach row [$block getRows] {
+    dict set row_ys [[$row getBBox] yMin] 1
+}
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_boxes [$inst getBBox]
+    }
+}
+set index_rows 0
+for {set y [$core_box yMin]} {$y + $row_dbu <= [$core_box yMax]} {incr y $row_dbu} {
+    if {[dict exists $row_ys $y]} {
+        continue
+    }
+    set x [expr {[$core_box xMin] + [um_to_dbu $side_margin]}]
+    foreach box $slice_boxes {
+        if {$y >= [$box yMin] && $y + $row_dbu <= [$box yMax]} {
+            set x [expr {([$box xCenter] / $site_dbu) * $site_dbu}]
+            break
+        }
+    }
+    set orient [expr {(($y - [$core_box yMin]) / $row_dbu) % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block "ROW_INDEX_$index_rows" $row_site $x $y $orient HORIZONTAL 1 $site_dbu
+    incr index_rows
+}
+puts "finish: $index_rows one-site rows fill the row positions without a row"
+
+# ------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------
 

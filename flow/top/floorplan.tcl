@@ -6,7 +6,7 @@ source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/domains.tcl
 set build_dir $::env(TOP_DIR)
-set_thread_count 4
+set_thread_count $layout_threads
 
 read_views SS
 read_lef $::env(SLICE_LEF)
@@ -269,6 +269,16 @@ foreach pattern $west_patterns {
     }
 }
 puts "floorplan: $band_count cells in the clamp band, $west_count cells at the west end"
+
+# The registers behind the band's enables (the clamp enable and the
+# region's clock enable) join the band. Held at the west end with the
+# power controller, the clamp enable's tree crossed 255 um of spine to
+# 212 gates and set the slowest path into the slices.
+foreach inst [clamp_enable_registers CLAMP_BAND WEST_END] {
+    $west_group removeInst $inst
+    $band_group addInst $inst
+    puts "floorplan: [$inst getName] moves from the west end into the clamp band"
+}
 
 # Port buffers of the north and south edges stand in the rows along
 # those edges. On the south edge, where about 700 ports of a column

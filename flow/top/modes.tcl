@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 set build_dir   $::env(TOP_DIR)
 set reports_dir $build_dir/reports
 set mode        $::env(TOP_MODE)
-set_thread_count 4
+set_thread_count $layout_threads
 
 read_views SS
 read_lef $::env(SLICE_LEF)

@@ -6,7 +6,7 @@ source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/domains.tcl
 set build_dir $::env(TOP_DIR)
-set_thread_count 4
+set_thread_count $layout_threads
 
 read_views SS
 read_lef $::env(SLICE_LEF)
@@ -59,6 +59,110 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
     -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing \
     -pitch $m7_pitch -offset $m7_offset
+
+# Sign-off feeds each slice at the middle of its M6 supply pins. With
+# the nearest strap of a net 9.6 um away, the pin alone dropped 35 mV,
+# so each slice column gets a strap of each net next to its centre
+# line, clear of the chip's bands and of the regular straps.
+set m7_band_clear  0.1
+set m7_clear       0.2
+set m7_pair_spacing 0.072
+set m7_taken {}
+set regular_straps {}
+set die_width_um [dbu_to_um [[$block getDieArea] xMax]]
+for {set period 0} {$period * $m7_period < $die_width_um} {incr period} {
+    set band_x [expr {$period * $m7_period + $m7_reserved_at}]
+    lappend m7_taken [list [expr {$band_x - $m7_band_clear}] [expr {$band_x + $m7_reserved + $m7_band_clear}]]
+    set strap_x [expr {$period * $m7_period + $m7_strap_offset}]
+    lappend m7_taken [list [expr {$strap_x - $m7_strap_width / 2.0 - $m7_clear}] \
+                           [expr {$strap_x + $m7_strap_width / 2.0 + $m7_clear}]]
+    lappend regular_straps [list $strap_x [expr {$period % 2 ? "VSS" : "VDD"}]]
+}
+
+proc m7_free {x} {
+    global m7_taken centre_strap_width
+    foreach span $m7_taken {
+        lassign $span x1 x2
+        if {$x + $centre_strap_width / 2.0 > $x1 && $x - $centre_strap_width / 2.0 < $x2} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set column_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend column_centres [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+set column_centres [lsort -real -unique $column_centres]
+
+set centre_strap_list {}
+set column 0
+foreach centre $column_centres {
+    set needed {}
+    foreach net_name {VDD VSS} {
+        set nearest 1e9
+        foreach strap $regular_straps {
+            lassign $strap strap_x strap_net
+            if {$strap_net eq $net_name} {
+                set nearest [expr {min($nearest, abs($strap_x - $centre))}]
+            }
+        }
+        if {$nearest > $centre_strap_reach} {
+            lappend needed $net_name
+        }
+    }
+    # Two straps go as one pair at the deck's spacing, which pdngen keeps
+    # only within one stripe; the nearer place goes to VDD and VSS in turn
+    # from column to column
+    if {$column % 2} {
+        set needed [lreverse $needed]
+    }
+    set pair_width [expr {[llength $needed] * $centre_strap_width + ([llength $needed] - 1) * $m7_pair_spacing}]
+    set first_x ""
+    for {set step 0} {$step < 500 && $first_x eq "" && [llength $needed] > 0} {incr step} {
+        foreach candidate [list [expr {$centre + $step * 0.008}] [expr {$centre - $step * 0.008}]] {
+            set left [expr {$candidate - $pair_width / 2.0 + $centre_strap_width / 2.0}]
+            set right [expr {$left + $pair_width - $centre_strap_width}]
+            if {[m7_free $left] && [m7_free $right]} {
+                set first_x [expr {round($left * 1000) / 1000.0}]
+                break
+            }
+        }
+    }
+    if {[llength $needed] == 0} {
+        incr column
+        continue
+    }
+    if {$first_x eq "" || abs($first_x - $centre) > $centre_strap_reach + $pair_width} {
+        error [format "pdn: no free M7 place for %s near the slice centre at %.3f" $needed $centre]
+    }
+    set pitch [expr {$centre_strap_width + $m7_pair_spacing}]
+    set nearest_first [expr {abs($first_x - $centre) <= abs($first_x + $pitch - $centre)}]
+    if {[llength $needed] == 2 && !$nearest_first} {
+        set needed [lreverse $needed]
+    }
+    if {[llength $needed] == 2} {
+        add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -spacing $m7_pair_spacing \
+            -starts_with [expr {[lindex $needed 0] eq "VDD" ? "POWER" : "GROUND"}] \
+            -pitch [expr {2 * $die_width_um}] -offset [expr {$first_x - $core_margin}]
+    } else {
+        add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -nets $needed \
+            -pitch [expr {2 * $die_width_um}] -offset [expr {$first_x - $core_margin}]
+    }
+    set strap_x $first_x
+    foreach net_name $needed {
+        lappend m7_taken [list [expr {$strap_x - $centre_strap_width / 2.0 - $m7_clear}] \
+                               [expr {$strap_x + $centre_strap_width / 2.0 + $m7_clear}]]
+        puts [format "pdn: %s strap at x %.3f, %.3f um from the slice centre" $net_name $strap_x [expr {$strap_x - $centre}]]
+        lappend centre_strap_list [list $net_name $strap_x]
+        set strap_x [expr {$strap_x + $pitch}]
+    }
+    incr column
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -119,6 +223,26 @@ define_pdn_grid -macro -cells $slice_master -name slices -voltage_domains CORE \
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen -failed_via_report $build_dir/pdn_failed_vias.rpt
+
+# pdngen drops a strap that it finds too near another shape, without a
+# word, so each centre strap is looked for
+set m7_layer [[ord::get_db_tech] findLayer M7]
+foreach strap $centre_strap_list {
+    lassign $strap net_name strap_x
+    set found 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m7_layer
+                && abs([dbu_to_um [expr {([$wire xMin] + [$wire xMax]) / 2}]] - $strap_x) < 0.002} {
+                set found 1
+            }
+        }
+    }
+    if {!$found} {
+        error [format "pdn: the %s strap at x %.3f next to a slice centre is missing" $net_name $strap_x]
+    }
+}
+puts "pdn: [llength $centre_strap_list] straps next to the slice centres"
 
 # ------------------------------------------------------------------
 # Ground joins at the region edge
@@ -280,9 +404,12 @@ for {set row 0} {$row < $bump_rows} {incr row} {
     }
 }
 
-# A bump feeds every M9 strap of its net under its pad, at the bump's y
+# A bump feeds every M9 strap of its net that lies wholly under its pad,
+# along the whole length under the pad. One point a strap at the bump's
+# centre put all of a bump's current into a few um of thin M9.
 set m9 [[ord::get_db_tech] findLayer M9]
 array set points {VDD {} VSS {} VDD_RB {}}
+set feed_reach [expr {$bump_pad / 2.0 - $m9_strap_width / 2.0}]
 foreach bump $bumps {
     lassign $bump net x y
     set found 0
@@ -292,10 +419,15 @@ foreach bump $bumps {
                 continue
             }
             set strap_x [dbu_to_um [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-            if {abs($strap_x - $x) <= $bump_pad / 2.0
-                && [dbu_to_um [$wire yMin]] <= $y && [dbu_to_um [$wire yMax]] >= $y} {
-                lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $y]
-                incr found
+            if {abs($strap_x - $x) > $feed_reach} {
+                continue
+            }
+            for {set offset -$feed_reach} {$offset <= $feed_reach + 1e-6} {set offset [expr {$offset + $feed_step}]} {
+                set feed_y [expr {$y + $offset}]
+                if {[dbu_to_um [$wire yMin]] <= $feed_y && [dbu_to_um [$wire yMax]] >= $feed_y} {
+                    lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+                    incr found
+                }
             }
         }
     }

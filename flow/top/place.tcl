@@ -108,6 +108,18 @@ foreach inst [$block getInsts] {
 }
 puts "place: $spine_buffers slice outputs buffered at the spine's edge"
 
+# The buffer that now drives a load pin
+proc column_buffer {load} {
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "place: no driver on [[$load getNet] getName]"
+}
+
+set crossing_drivers {}
+
 # Inputs on a slice's far edge that are driven from the spine get their
 # own buffer at the spine's edge above the pin. The clocks are left to
 # the clock tree, and tied inputs need none.
@@ -147,10 +159,133 @@ foreach inst [$block getInsts] {
         set edge_y [expr {$far_south ? $spine_bottom + $spine_edge_gap : $spine_top - $spine_edge_gap}]
         insert_buffer -buffer_cell $spine_buffer_cell -load_pins [get_pins [$iterm getName]] \
             -location [list [dbu_to_um $x] [dbu_to_um $edge_y]] -buffer_name spine_edge -net_name spine_edge
+        lappend crossing_drivers [[column_buffer $iterm] getName]
         incr input_buffers
     }
 }
 puts "place: $input_buffers slice inputs buffered at the spine's edge"
+
+# ------------------------------------------------------------------
+# Broadcast from the clamps
+# ------------------------------------------------------------------
+
+# The copy bus and move data leave the clamps at the spine's centre for
+# slices in all four columns. Left to repair, each bit became a chain of
+# small buffers along the spine, 590 ps from clamp to the far column.
+# Each such net gets a strong buffer for each column, above the column's
+# pins, and one for each side of the band, which feeds the columns of
+# that side.
+set column_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend column_spans [list [$box xMin] [$box xMax]]
+    }
+}
+set column_spans [lsort -unique -integer -index 0 $column_spans]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+proc column_of {x column_spans} {
+    set best 0
+    set best_gap ""
+    set index 0
+    foreach span $column_spans {
+        lassign $span x1 x2
+        set gap [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+        if {$best_gap eq "" || $gap < $best_gap} {
+            set best $index
+            set best_gap $gap
+        }
+        incr index
+    }
+    return $best
+}
+
+# A place in the region's box or the band round it moves to the free rows
+# just outside the band, on the same side of the spine's centre line
+set band_xs {}
+set band_ys {}
+foreach box [[[$block findGroup CLAMP_BAND] getRegion] getBoundaries] {
+    lappend band_xs [$box xMin] [$box xMax]
+    lappend band_ys [$box yMin] [$box yMax]
+}
+set band_x1 [tcl::mathfunc::min {*}$band_xs]
+set band_x2 [tcl::mathfunc::max {*}$band_xs]
+set band_y1 [tcl::mathfunc::min {*}$band_ys]
+set band_y2 [tcl::mathfunc::max {*}$band_ys]
+
+proc clear_of_band {x y} {
+    global band_x1 band_y1 band_x2 band_y2 spine_middle
+    if {$x >= $band_x1 && $x <= $band_x2 && $y >= $band_y1 && $y <= $band_y2} {
+        set y [expr {$y < $spine_middle ? $band_y1 - [um_to_dbu 1.08] : $band_y2 + [um_to_dbu 1.08]}]
+    }
+    return [list [dbu_to_um $x] [dbu_to_um $y]]
+}
+
+set band_group [$block findGroup CLAMP_BAND]
+set broadcast_nets 0
+set broadcast_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [[$driver getInst] getGroup] ne $band_group
+        || ![string match u_clamp* [[$driver getInst] getName]]} {
+        continue
+    }
+    set by_column [dict create]
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        dict lappend by_column [column_of $x $column_spans] $load
+    }
+    if {[dict size $by_column] < 2} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sides [dict create]
+    dict for {column pins} $by_column {
+        set x_sum 0
+        foreach pin $pins {
+            incr x_sum [lindex [$pin getAvgXY] 1]
+        }
+        set x [expr {$x_sum / [llength $pins]}]
+        insert_buffer -buffer_cell $spine_buffer_cell \
+            -load_pins [get_pins [lmap pin $pins {$pin getName}]] \
+            -location [clear_of_band $x $spine_middle] \
+            -buffer_name broadcast -net_name broadcast
+        set buffer [column_buffer [lindex $pins 0]]
+        dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [[$buffer findITerm A] getName]
+        incr broadcast_buffers
+    }
+    dict for {side pins} $sides {
+        set x [expr {$side eq "west" ? $driver_x - [um_to_dbu 6.0] : $driver_x + [um_to_dbu 6.0]}]
+        insert_buffer -buffer_cell $spine_buffer_cell -load_pins [get_pins $pins] \
+            -location [clear_of_band $x $driver_y] \
+            -buffer_name broadcast_trunk -net_name broadcast_trunk
+        incr broadcast_buffers
+    }
+    incr broadcast_nets
+}
+puts "place: $broadcast_nets clamp outputs reach several columns, $broadcast_buffers buffers added"
+
+# Repair sized most of the spine's edge buffers down to BUFx2 by the
+# placement's wire estimate. The crossings that they drive into the far
+# slice pins are kept from repair, and routed on lower layers than
+# estimated they reached slews of 625 ps. These buffers and those of the
+# broadcast keep their size. The buffers on slice outputs stay free, so
+# that repair can still drive their long wires along the spine.
+set kept_buffers [concat [get_cells $crossing_drivers] [get_cells -quiet broadcast*]]
+set_dont_touch $kept_buffers
+puts "place: [llength $kept_buffers] buffers on crossings and on the broadcast keep their size"
 detailed_placement
 estimate_parasitics -placement
 
@@ -294,6 +429,26 @@ puts "place: [dict size $port_buffers] port buffers"
 detailed_placement
 estimate_parasitics -placement
 keep_crossings $port_buffers
+
+# Hold repair sized port buffers down to BUFx2 to win delay, and those
+# that drive a kept crossing then broke the slew limit at the far slice
+# pin. They take a stronger buffer and keep it, and hold is mended
+# ahead of them.
+set crossing_ports {}
+foreach name [dict keys $port_buffers] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+            replace_cell [get_cells $name] $crossing_port_cell
+            lappend crossing_ports $name
+        }
+    }
+}
+if {[llength $crossing_ports] > 0} {
+    set_dont_touch [get_cells $crossing_ports]
+    detailed_placement
+}
+puts "place: [llength $crossing_ports] port buffers on crossings keep their size"
 
 optimize_mirroring
 check_placement -verbose

@@ -29,6 +29,11 @@ set block [ord::get_db_block]
 # never reach M8 or M9
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Hold repair here had taken the thin delay cells, whose 78 ps at the
+# slow corner ate the setup of the port paths into the slices
+set_dont_use $top_dont_use
+
 file delete $reports_dir/6_route_congestion.rpt
 global_route -guide_file $build_dir/route.guide \
     -congestion_report_file $reports_dir/6_route_congestion.rpt -allow_congestion -verbose

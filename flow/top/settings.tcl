@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 set design_name  tisza_rbl
-set layout_threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
+set layout_threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 8}]
 set slice_master rbl_slice
 
 # ------------------------------------------------------------------
@@ -106,17 +106,27 @@ set m6_strap_offset   1.5
 # One M7 strap in the free part of every period, VDD and VSS in turn
 set m7_strap_width    0.544
 set m7_strap_offset   6.128
+
+# M8 and M9 carry power alone. A pair of 1.6 um straps every 5.2 um
+# keeps the 1.0 um spacing of wide metal and stays under the 1.805 um
+# width from which both layers ask for two cuts.
 set m8_strap_width    1.6
-set m8_strap_pitch    10.0
+set m8_strap_pitch    5.2
 set m8_strap_offset   2.2
 set m9_strap_width    1.6
-set m9_strap_pitch    10.0
+set m9_strap_pitch    5.2
 set m9_strap_offset   2.2
+
+# Sign-off draws each slice's current from the middle of each of its M6
+# supply pins, so a strap of each net stands within this distance of
+# every slice's centre line
+set centre_strap_reach 0.7
+set centre_strap_width 0.544
 
 set slice_strap_keepout 1.08
 
 # Cut pitches that keep the stacked vias to the deck's spacing
-set m6_m7_cut_pitch   {0.34 0.08}
+set m6_m7_cut_pitch   {0.08 0.08}
 set m8_m9_cut_pitch   {0.114 0.114}
 
 # M8 and M9 take the extraction rules' values, which the platform lacks
@@ -127,6 +137,7 @@ set m9_resistance     8.9e-3
 # region's centre line
 set bump_pitch        50.0
 set bump_pad          16.0
+set feed_step         1.6
 set bump_columns      15
 set bump_rows         5
 
@@ -140,8 +151,9 @@ set slew_margin      0
 set feedthrough_slew 288
 
 # Buffers at the spine's edge for slice outputs, inside its outer rows
-set spine_buffer_cell BUFx12f_ASAP7_75t_R
-set port_buffer_cell  BUFx4f_ASAP7_75t_R
+set spine_buffer_cell  BUFx12f_ASAP7_75t_R
+set port_buffer_cell   BUFx4f_ASAP7_75t_R
+set crossing_port_cell BUFx6f_ASAP7_75t_R
 set spine_edge_gap    0.54
 set route_adjustment 0.25
 set wns_target       -0.056

@@ -2,7 +2,7 @@
 # top.mk: top layout from floorplan to GDS
 # ------------------------------------------------------------------
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish top-modes top-picture
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish top-views top-modes top-picture
 
 SLICE_LEF    ?= $(SLICE_DIR)/abstract/rbl_slice.lef
 SLICE_LIB_FF ?= $(SLICE_LIB:.lib=_ff.lib)
@@ -88,7 +88,7 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/place.tcl,$(TOP_DIR)/4_place.log)
 
-$(TOP_DIR)/4_place.def: $(TOP_DIR)/4_place.odb
+$(TOP_DIR)/4_place.def: $(TOP_DIR)/4_place.odb ;
 
 # The layout is kept when placed timing misses, and this target fails
 top-place: $(TOP_DIR)/4_place.odb
@@ -134,7 +134,7 @@ $(TOP_DIR)/finish.stamp: $(TOP_DIR)/6_route.odb FORCE
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/finish.tcl,$(TOP_DIR)/7_finish.log)
 
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
 
 # Standard cells and the slice take their drawn layouts. The slice's
 # GDS must be that of the LEF that the top was laid out with.
@@ -158,6 +158,32 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_SLICE_GDS) flow/top/merge_gds.p
 
 top-finish: $(TOP_DIR)/final.gds
 	@cat $(TOP_DIR)/reports/7_finish_figures.txt
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The top's abstract and a timing view for each corner, each corner in a
+# session of its own, from the routed database and its extraction under
+# the main functional mode
+TOP_VIEW_DIR  := $(TOP_DIR)/views
+TOP_VIEW_SDC  := $(TOP_MODE_SDC) $(TOP_SDC)
+TOP_VIEW_LIBS := $(TOP_VIEW_DIR)/tisza_rbl.lib $(TOP_VIEW_DIR)/tisza_rbl_tt.lib $(TOP_VIEW_DIR)/tisza_rbl_ff.lib
+view_corner    = $(if $(findstring _ff.lib,$(1)),FF,$(if $(findstring _tt.lib,$(1)),TT,SS))
+view_slice_lib = $(if $(filter FF,$(1)),$(TOP_SLICE_FF),$(if $(filter TT,$(1)),$(TOP_SLICE_TT),$(TOP_SLICE_LIB)))
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/final.spef $(TOP_VIEW_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SLICE_TT) $(TOP_FLOW) flow/top/views.tcl)
+
+$(TOP_VIEW_LIBS): $(TOP_DIR)/views.stamp
+	@mkdir -p $(TOP_VIEW_DIR)
+	VIEW_CORNER=$(call view_corner,$@) VIEW_SLICE_LIB=$(call view_slice_lib,$(call view_corner,$@)) \
+	VIEW_SDC="$(TOP_VIEW_SDC)" $(TOP_LAYOUT_ENV) \
+	    $(call run_layout,flow/top/views.tcl,$(TOP_VIEW_DIR)/$(call view_corner,$@).log)
+
+$(TOP_VIEW_DIR)/tisza_rbl.lef: $(TOP_VIEW_DIR)/tisza_rbl.lib
+
+top-views: $(TOP_VIEW_LIBS) $(TOP_VIEW_DIR)/tisza_rbl.lef
 
 # ------------------------------------------------------------------
 # Placed timing by mode
