@@ -421,8 +421,9 @@ PD_RB (exclusive)   140.4 x 28.08 um at the      every cell of u_region, the
                                                  driven from it, on VDD_RB
 gap                 1.08 um rows cut on the      nothing, so the n-wells of the
                     east and west sides          two supplies never meet
-clamp band          4.32 um round the gap        u_clamp* and the region's clock
-                                                 gate, on VDD
+clamp band          4.32 um round the gap        u_clamp*, the region's clock
+                                                 gate and the registers that
+                                                 drive their enables, on VDD
 west end            x to 96.8, the spine less    u_ring_ctrl, u_power_ctrl,
                     8.1 um at each edge          reset synchronizers
 spine edges         8.1 um rows above and below  one buffer for each wire that
@@ -483,7 +484,7 @@ move them out.
 -------------------
 
 A third of the M7 tracks over the whole outline is kept for the chip's
-own wires. Every 8.6 um (150 tracks) a band of 3.2 um (50 tracks) is an
+own wires. Every 9.6 um (150 tracks) a band of 3.2 um (50 tracks) is an
 M7 routing obstruction. The bands start at the die's west edge. On the
 764 um outline that gives 80 bands and 4,000 of the 11,938 tracks
 (33.5%), which the DEF carries and the floorplan checks. The top's own
@@ -581,15 +582,28 @@ that the turns into the pins overflowed. The port buffers are added
 after the placement's repairs, so that no repair repeater stands in the
 edge rows.
 
+The clamp outputs that reach slices in several columns (the copy bus and
+move data) get a BUFx12f over each column and one on each side of the
+band, so that no bit runs the spine on repair's small buffers. The
+buffers that drive crossings into far slice pins, those of the broadcast
+and the port buffers on crossings (BUFx6f) keep their size through every
+repair, since hold repair had sized them down to BUFx2 and the crossings
+they drive are kept from repair. Repair after routing uses no thin cell
+or delay cell.
+
 8.9 Clock trees
 ---------------
 
 clk is balanced to the slices' clock pins with the insertion delay that
-the slice's slow view gives (286 ps), so the top's registers, the
+the slice's slow view gives (271 ps), so the top's registers, the
 region's clock gate and its flops arrive with the slices' own flops.
 The tree is held to a skew of 30 ps at the registers. ring_clk has a
 tree of its own, and scan_en the buffer tree that the placement's design
-repair builds. The tree buffers under the region's clock gate that feed
+repair builds. After the tree, each slice's arrival at its clk pin plus
+its own tree, midway between the view's minimum and maximum clock tree
+paths at the pin's slew, is held within 30 ps of the top registers' mean
+at the slow corner. A slice that comes earlier gets delay buffers on its
+own leaf, and one that comes later stops the flow. The tree buffers under the region's clock gate that feed
 only region flops join the region on VDD_RB. Hold is repaired at the
 fast corner with test_mode and scan_en free, so that the shift paths are
 held as well, and setup at the slow corner under the case analysis of
