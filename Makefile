@@ -253,7 +253,7 @@ ci:
 # From a clean checkout: both levels to GDS, the sign-off command on the
 # slice and then the top, and the project's own checks. Every step runs
 # even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top own-checks
+SIGNOFF_STEPS := signoff-slice signoff-top top-views own-checks
 
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

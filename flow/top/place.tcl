@@ -238,8 +238,10 @@ foreach net [$block getNets] {
             lappend loads $iterm
         }
     }
+    # Only the clamp gates' outputs leave the band. The enable nets of the
+    # groups stay inside it, although the band straddles two columns.
     if {$driver eq "" || [[$driver getInst] getGroup] ne $band_group
-        || ![string match u_clamp* [[$driver getInst] getName]]} {
+        || ![string match u_clamp*.g_bit*.u_and [[$driver getInst] getName]]} {
         continue
     }
     set by_column [dict create]

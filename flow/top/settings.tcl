@@ -165,14 +165,19 @@ set wns_target       -0.056
 # Repairs take no thin cells, flops, clock gates or latches
 set top_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 
-set clock_root_cell        BUFx24_ASAP7_75t_R
-set clock_buffer_cells     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The tree takes LVT buffers of x12 and x16 only. Its mean latency fell
+# from 796 to 649 ps, and with it the spread that the 5% derates put
+# between the launch and capture of port paths into the slices.
+set clock_root_cell        BUFx24_ASAP7_75t_L
+set clock_buffer_cells     {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size     24
-set clock_cluster_diameter 40
+set clock_cluster_diameter 60
 # Skew limit at the registers, for the router's own tree option
 set clock_max_skew         30
 set hold_margin            10
 set route_hold_margin      20
+# Sign-off read routed setup 16 ps below the flow's extraction
+set route_setup_margin     20
 
 # ------------------------------------------------------------------
 # Finish
