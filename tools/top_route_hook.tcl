@@ -5,7 +5,7 @@
 # laypnr repairs timing, hold and the slew and load limits on extracted
 # parasitics, and routes its repairs. Once extracted, hold into the
 # slices failed by 1 ps at the fast corner and 169 pins broke a limit.
-repair_routed_timing -hold_margin $route_hold_margin \
+repair_routed_timing -hold_margin $route_hold_margin -setup_margin $route_setup_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 # finish_route mends the markers that detailed routing leaves, and
