@@ -597,7 +597,10 @@ or delay cell.
 clk is balanced to the slices' clock pins with the insertion delay that
 the slice's slow view gives (271 ps), so the top's registers, the
 region's clock gate and its flops arrive with the slices' own flops.
-The tree is held to a skew of 30 ps at the registers. ring_clk has a
+The tree is held to a skew of 30 ps at the registers and is built of
+LVT x12 and x16 buffers, whose lower latency (a mean of 649 ps at the
+registers against 796 ps with RVT x4 to x12) leaves less to the 5%
+derates on the port paths into the slices. ring_clk has a
 tree of its own, and scan_en the buffer tree that the placement's design
 repair builds. After the tree, each slice's arrival at its clk pin plus
 its own tree, midway between the view's minimum and maximum clock tree
