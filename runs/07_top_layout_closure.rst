@@ -63,14 +63,14 @@ The table gives the changes to the grid, each measured on the routed
 layout of Run 06 with its grid replaced and the bump list that goes
 with it (sign-off's resistances, its slice and cell power).
 
-==========================================  ========  ========
-Grid                                        VDD %     VSS %
-==========================================  ========  ========
-Run 06 (sign-off)                           6.26      7.31
-Feed points along the straps under pads     n/k       5.19
-Centre straps, M8/M9 at 5.2 um, cuts 80 nm  2.35      2.20
-Centre straps of 0.288 um in place of 0.544 2.34      2.32
-==========================================  ========  ========
+============================================  ========  ========
+Grid                                          VDD %     VSS %
+============================================  ========  ========
+Run 06 (sign-off)                             6.26      7.31
+Feed points along the straps under pads       n/k       5.19
+Centre straps, M8/M9 at 5.2 um, cuts 80 nm    2.35      2.20
+Centre straps of 0.288 um in place of 0.544   2.34      2.32
+============================================  ========  ========
 
 A bump now feeds every M9 strap of its net that lies wholly under its
 16 um pad, at points 1.6 um apart along the pad's length (980 points on

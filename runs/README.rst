@@ -34,6 +34,14 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
                 (PASS)
 06   top    whole sign-off      -0.184     -3.849    -0.0004    --        0      6,381 synthesized   06_signoff_both_levels.rst
                 (OPEN)
+07   top    routed, sign-off    -0.039     --        -0.0010    5         0      20,910 after the    07_top_layout_closure.rst
+                slack only                                                       clock tree
+08   top    routed, sign-off    +0.003     0         +0.007     7         0      19,208 after the    08_top_timing_closure.rst
+                slack only                                                       clock tree
+09   slice  whole sign-off      +0.060     0         +0.006     0         0      21,111 synthesized  09_signoff_frozen_rtl.rst
+                (PASS)
+09   top    whole sign-off      +0.003     0         +0.007     7         0      6,678 synthesized   09_signoff_frozen_rtl.rst
+                (OPEN)
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
