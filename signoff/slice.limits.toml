@@ -53,3 +53,12 @@ name           = "ring_clk"
 modes          = ["func_on", "func_off", "shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 177.12 x 118.8 um: the frozen slice at 53% utilization and 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 21042.0

@@ -122,3 +122,13 @@ max    = 160.0
 figure = "stripe_cycles_less_stalls"
 value  = "bench_stripe_cycles - bench_stripe_stall_cycles"
 max    = 136.0
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 764 x 307 um: four slices of 177.12 um and three channels of at most
+# 12 um across, two slice rows of 118.8 um and the spine up
+[[goal]]
+figure = "die_area_um2"
+max    = 234550.0
