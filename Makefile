@@ -293,6 +293,7 @@ FORCE:
 
 include scripts/checks.mk
 -include scripts/signoff_checks.mk
+include scripts/handoff.mk
 
 OWN_CHECKS ?= region-off scan-shift-slice scan-shift-top floorplan-slice floorplan-top \
               flat-timing ir-region-off layout-targets

@@ -2,11 +2,132 @@
 Tisza-RBL Integration Notes
 ==========================================
 
-The rebalancer is handed to chip integration as a routed top with its
-eight slice instances, its UPF and timing constraints, and the IR results
-of both rails. These notes give what the expander around it must provide.
+The rebalancer is handed to chip integration as a routed top
+``tisza_rbl`` with its eight slice instances ``rbl_slice``, its UPF and
+timing constraints, and the IR results of both rails. These notes give
+what the expander around it must provide and what the views contain.
+Ports, registers and protocols are defined in the Tisza-RBL Interface
+Specification, which these notes do not repeat.
 
-1 Channel fabric
+Unless a figure names another run, figures come from the whole sign-off
+of de541d3 (``make signoff`` on a clean checkout of commit de541d3) and
+from ``make handoff`` on its outputs. Figures that include the SRAMs rest
+on their typical-only timing and power models, so they are estimates.
+
+1 Block outline and pins
+========================
+
+The block is 764 x 307 um, with its origin at the south-west corner. It
+holds eight slices of 177.12 x 118.8 um, four in a
+north row and four in a south row, with the spine and the switched
+region ``u_region`` between the rows. The slice instances are placed R0
+and are identical in timing and pins, so ``slice_id`` is tied at the top.
+
+Signal pins stand on the block edges. The table gives each port group
+with its edge, layer and the range of its pin centres along the edge,
+read from the hand-off LEF of the whole sign-off of de541d3. Positions
+are in um from the south-west corner, x along the north and south edges
+and y along the west edge.
+
+=====================  =====  =====  ======  ==================
+Port group             Edge   Layer  Pins    Position (um)
+=====================  =====  =====  ======  ==================
+host_req_valid         north  M5     8       x 134.7 to 701.1
+host_req_ready         north  M5     8       x 134.5 to 700.9
+host_req_data          north  M5     512     x 122.2 to 700.7
+chan_req_valid         south  M5     8       x 64.1 to 630.6
+chan_req_ready         south  M5     8       x 67.9 to 634.3
+chan_req_data          south  M5     512     x 65.4 to 646.6
+chan_req_side          south  M5     128     x 61.8 to 646.8
+chan_cpl_valid         south  M5     8       x 62.8 to 629.2
+chan_cpl_data          south  M5     64      x 70.9 to 643.2
+copy_rd_valid          south  M5     8       x 80.6 to 647.1
+copy_rd_data           south  M5     1024    x 84.4 to 734.3
+copy_wr_valid          south  M5     8       x 90.0 to 656.4
+copy_wr_ready          south  M5     8       x 95.4 to 661.9
+copy_wr_data           south  M5     1024    x 106.8 to 740.5
+clk                    west   M4     1       y 155.1
+ring_clk               west   M4     1       y 156.5
+rst_n                  west   M4     1       y 130.2
+ring_rst_n             west   M4     1       y 130.1
+pwr_good               west   M4     1       y 160.3
+test_mode              west   M4     1       y 133.2
+scan_en                west   M4     1       y 153.4
+scan_in                west   M4     18      y 128.6 to 178.7
+scan_out               west   M4     18      y 129.3 to 177.9
+ring_in_valid          west   M4     1       y 169.8
+ring_in_data           west   M4     48      y 157.7 to 170.1
+ring_out_valid         west   M4     1       y 153.7
+ring_out_data          west   M4     48      y 145.5 to 150.9
+=====================  =====  =====  ======  ==================
+
+The pins of channel c lie within the x range of slice c's column, which
+slices c and 7-c share (slices 0 to 3 in the north row from west to
+east, 4 to 7 in the south row from east to west). The supply pins VDD,
+VSS and VDD_RB are M9 straps. VDD and VSS run over the full height at a 5.2 um
+pitch, and VDD_RB covers the region only (x 314.5 to 451.3 um, y 139.2
+to 167.5 um).
+
+2 Clocks and port budgets
+=========================
+
+The block has two clocks, which are asynchronous to each other. The
+table gives them by mode.
+
+========  ==========  ==============  ===========================================
+Mode      Clock       Period          Use
+========  ==========  ==============  ===========================================
+func_on   clk         1.111 ns        core, 900 MHz at SS
+func_on   ring_clk    10 ns           register ring, 100 MHz
+func_off  clk         1.111 ns        as func_on, with ``u_region`` unpowered
+func_off  ring_clk    10 ns           as func_on
+shift     scan_clk    10 ns           on the ``clk`` port, even chains and
+                                      the core ports
+shift     ring_clk    10 ns           odd chains and the ring
+========  ==========  ==============  ===========================================
+
+In every mode the clocks carry 33 ps of setup and 8 ps of hold
+uncertainty, and cell and net delays are derated by 5% either way. The
+block's inputs are driven by a BUFx2_ASAP7_75t_R, each output sees a
+load of 3 fF, and every output has a slew limit of 320 ps.
+
+The port budgets are the external share of each clock period. They
+count from the mean arrival of the block's own clock tree at its
+registers, not from the clock port, and the Liberty views carry that
+tree's delay as their clock tree path (about 544 ps on ``clk`` at SS). The
+table gives the budgets of the functional modes, where the block's
+internal path has the rest of the period.
+
+============================================  =========  ==========  ========
+Ports                                         Clock      In (ps)     Out (ps)
+============================================  =========  ==========  ========
+host_req_valid, host_req_data                 clk        445
+host_req_ready                                clk                    555
+chan_req_ready, chan_cpl_valid,               clk        500
+chan_cpl_data, copy_rd_valid, copy_rd_data,
+copy_wr_ready
+chan_req_valid, chan_req_data,                clk                    555
+chan_req_side, copy_wr_valid, copy_wr_data
+scan_in, scan_out (even chains)               clk        500         555
+scan_in, scan_out (odd chains)                ring_clk   500         555
+ring_in_valid, ring_in_data, ring_out_valid,  ring_clk   4000        4000
+ring_out_data
+test_mode, scan_en                            clk        0 (static)
+============================================  =========  ==========  ========
+
+The resets and ``pwr_good`` are asynchronous. Each enters two-flop
+synchronizers only, and is bounded by 1,111 ps without clock latency and
+has no hold check. The same bound stands between ``clk`` and
+``ring_clk`` in both directions, where they meet only in two-flop
+handshakes. In ``func_off`` the enables of the region's clamps are held
+at 0.
+
+In the shift mode ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n``
+are held at 1, every core and scan port has 5,000 ps in and out on
+``scan_clk`` or ``ring_clk``, and the ring keeps 4,000 ps. The
+constraint sources give the reason for every exception.
+
+3 Channel fabric
 ================
 
 Every ``chan_req_`` port feeds the expander's channel fabric, not only its
@@ -36,7 +157,7 @@ own channel controller. The fabric must meet the rules in the table.
      - After a core reset the slice discards completions for that long, so
        no completion from before the reset frees a new tracker entry
 
-2 Management software
+4 Management software
 =====================
 
 The ring carries one request at a time: the next request may be sent only
@@ -58,19 +179,304 @@ acknowledged has every stripe at the new location. The configuration lock should
 interval and threshold are programmed. EXTENT_LOG2 must hold the same
 value in the top and in every slice.
 
-3 Board and power
-=================
+5 Board power and bumps
+=======================
 
-The board must drop pwr_good at least 10 clk cycles before VDD_RB leaves
-regulation, and may cut VDD_RB only after STATUS bit 1 (may cut rail) of
-the top is set or pwr_good is low. VDD, VDD_RB and VSS come from the
-package bumps at a 50 um pitch, with VDD_RB on at least two bumps over or
-beside u_region.
+VDD and VSS supply the always-on logic and the slices, and VDD_RB the
+region ``u_region`` alone. Both supplies run at the same voltage (0.70 V
+typical), so no level shifter is needed. The board must drop pwr_good at
+least 10 clk cycles (11.1 ns) before VDD_RB leaves regulation, and may
+cut VDD_RB only after STATUS bit 1 (may cut rail) of the top is set or
+pwr_good is low.
 
-4 Layout
+VDD, VDD_RB and VSS come from package bumps at a 50 um pitch, 15 across
+and 5 up, with the middle row on the region's centre line. Each 16 um pad
+covers two M9 straps of its own net. The bump map below is taken from
+the feed points of the power grid (flow/top/bumps.toml), north at the
+top, with the bump centres in um.
+
+=======  =====  =====  =====  =====  =====  =====  ======  =====  ======  =====  =====  =====  =====  =====  =====
+y \\ x   35.8   85.8   135.8  185.8  235.8  285.8  335.8   385.8  435.8   485.8  535.8  585.8  635.8  685.8  735.8
+=======  =====  =====  =====  =====  =====  =====  ======  =====  ======  =====  =====  =====  =====  =====  =====
+253.36   VDD    VSS    VDD    VSS    VDD    VSS    VDD     VSS    VDD     VSS    VDD    VSS    VDD    VSS    VDD
+203.36   VSS    VDD    VSS    VDD    VSS    VDD    VSS     VDD    VSS     VDD    VSS    VDD    VSS    VDD    VSS
+153.36   VDD    VSS    VDD    VSS    VDD    VSS    VDD_RB  VSS    VDD_RB  VSS    VDD    VSS    VDD    VSS    VDD
+103.36   VSS    VDD    VSS    VDD    VSS    VDD    VSS     VDD    VSS     VDD    VSS    VDD    VSS    VDD    VSS
+53.36    VDD    VSS    VDD    VSS    VDD    VSS    VDD     VSS    VDD     VSS    VDD    VSS    VDD    VSS    VDD
+=======  =====  =====  =====  =====  =====  =====  ======  =====  ======  =====  =====  =====  =====  =====  =====
+
+This gives 36 VDD, 37 VSS and 2 VDD_RB bumps, with 980, 1,010 and 60
+feed points on M9. The IR results of section 9 assume exactly this map.
+
+6 Power sequence
+================
+
+The power controller in the always-on part sequences the region on
+``clk``. It takes ``pwr_good`` through a two-flop synchronizer and
+reports its state in STATUS bits 6:4 of the top. The table gives the
+power-up sequence, with times counted in ``clk`` edges after
+``pwr_good`` rises.
+
+====  ==================================================  ===============
+Step  Action                                              Time
+====  ==================================================  ===============
+1     VDD is up and the core reset ``rst_n`` has been     before step 2
+      released; the controller stays off while the core
+      is in reset
+2     VDD_RB reaches regulation, then the board raises    edge 0
+      ``pwr_good``
+3     The synchronizer passes ``pwr_good``, and the       edges 1 to 2
+      controller leaves the off state (0)
+4     Region reset (state 1), with the region's clock     edges 2 to 17
+      running, 16 cycles
+5     Reload (state 2): configuration and move state      edges 18 to 19
+      are copied from the always-on shadow registers
+6     Ready (state 3): ``rb_ready`` rises and the clamps  edge 20
+      on every region output are released
+====  ==================================================  ===============
+
+The region is therefore usable about 21 ``clk`` cycles (23 ns) after
+``pwr_good`` rises, give or take one cycle of synchronizer uncertainty.
+A move that was active when power was lost resumes only when the region
+is ready and every slice reports ``slice_ready``.
+
+A planned power-down uses a freeze. Management sets CONTROL bit 1 of the
+top, the stripes in flight finish, the region is reset and clamped, and
+the controller passes through shutdown (state 5, 4 cycles) to off, where
+STATUS bit 1 (may cut rail) is set. The board may then cut VDD_RB. The
+freeze bit must be cleared before the next power-up, since the
+controller leaves the off state only with ``pwr_good`` high and no
+freeze.
+
+An unplanned loss starts when ``pwr_good`` falls. The clamps are set
+three ``clk`` cycles after the fall (two synchronizer stages and the
+clamp register), the region is held in reset through shutdown, and the
+slices finish or drop their stripes as the Interface Specification
+(section 9) describes. The 10-cycle lead of ``pwr_good`` over the rail
+covers the three cycles to the clamps with margin.
+
+7 Power intent
+==============
+
+The UPF (upf/tisza_rbl.upf) defines the domains in this table.
+
+=========  ==================  =========  =============================
+Domain     Elements            Supplies   States
+=========  ==================  =========  =============================
+PD_TOP     the top and slices  VDD, VSS   always on (0.70 V)
+PD_RB      ``u_region``        VDD_RB,    on (0.70 V) or off
+                               VSS
+=========  ==================  =========  =============================
+
+The power state table has FUNC_ON (both on) and FUNC_OFF (VDD_RB off).
+The library has no isolation cells, so every PD_RB output is clamped to
+0 by an AND gate written in the RTL (``rbl_clamp``), placed in the
+parent on VDD. Each clamp group has its own enable, a copy of
+``rb_ready`` or ``test_mode``. The UPF's isolation strategy records this
+intent with ``-location parent`` and clamp value 0, so that no isolation
+cell is to be inserted by a tool reading it. Inputs of PD_RB need no
+isolation, since they are driven from the powered side.
+
+8 Layout
 ========
 
 The top uses metal up to M7 for signals and M8 and M9 for power. One
 third of the M7 tracks across the outline is left free for the chip's own
-wires to far channels. The slice instances are placed R0 and are identical
-in timing and pins, so slice_id is tied at the top.
+wires to far channels. The bands follow the floorplan settings
+(flow/top/settings.tcl) of the whole sign-off of de541d3 and may change
+with them. The table gives the pattern.
+
+=============================  ================================
+Setting                        Value
+=============================  ================================
+Period, from the west edge     9.6 um (150 M7 tracks)
+Band at the start of a period  3.2 um wide (50 tracks)
+First band                     x 0 to 3.2 um
+Bands over the outline         80, the last ending at 761.6 um
+Share of the width kept        33.5%
+Extent in y                    the full height, 0 to 307 um
+=============================  ================================
+
+Band k spans x 9.6k to 9.6k + 3.2 um. The hand-off LEF carries no M7
+obstruction in any band, and the merged GDS has no M7 shape in one;
+``make handoff-readback`` checks both. The top's own M7 straps and
+wires lie in the other two thirds of each period.
+
+9 IR drop
+=========
+
+The rail budget is 3% at 1.25 times peak power, shared as 0.6% inside a
+slice and 1.8% in the top at the peak workload. A static drop is linear
+in current, so the figures at 1.25 times peak are those at the peak
+workload scaled by 1.25; no analysis was rerun at 1.25 times peak. The
+slice's drop is measured from its M6 pins and the top's drop reaches
+those pins, so the drops of a rail add.
+
+The table gives the worst drop of each rail at 1.25 times peak, from the
+whole sign-off of de541d3 (the region-on cases) and the own region-off
+analysis of the same run. All are estimates, since the SRAM power comes
+from typical-only models.
+
+==================  ==========  ==========  ==========  =========
+Rail and case       Slice       Top         Total       Budget
+==================  ==========  ==========  ==========  =========
+VDD, region on      0.568%      2.937%      3.505%      over 3%
+VSS, region on      0.525%      2.758%      3.283%      over 3%
+VDD_RB, region on   none        0.294%      0.294%      within
+VDD, region off     0.568%      2.114%      2.682%      within
+==================  ==========  ==========  ==========  =========
+
+At the peak workload the same cases read 0.454% (slice VDD), 0.420%
+(slice VSS), 2.349% (top VDD, 16.4 mV at u_slice4), 2.206% (top VSS),
+0.235% (top VDD_RB) and 1.691% (top VDD with the region off). The
+region-on cases are shares of 0.70 V at the typical power of the
+workload (426.8 mW at the top). The region-off case is a share of
+0.63 V, with the power of the func_off mode (269.8 mW), and its total
+takes the slice's region-on drop, which no region-off analysis of the
+slice replaces. The top's drop on VDD and VSS is open in
+signoff/pending.
+
+``make handoff`` writes these figures with the report excerpts to
+ir/ir_summary.txt, and a drop map of each case at the peak and at 1.25
+times peak.
+
+10 Memory BIST
+==============
+
+Each slice has a March C- controller for its eight SRAMs, reached
+through register BIST (0x07) of the slice on the ring. The ring packet
+names the slice by its ``slice_id`` in the node field. The counter SRAMs
+(256 words) are tested first and then the stripe SRAMs (128 words), four
+at a time, in about 3,900 ``clk`` cycles after the guard. Management runs
+it as follows:
+
+1. Make sure no move is active (STATUS bit 2 of the top reads 0).
+2. At each slice, write CONTROL (0x01) bit 0 to hold ingress, and wait
+   until STATUS (0x02) reads ``slice_ready`` 1, move active 0 and tracker
+   empty 1.
+3. Write BIST with any value. Status 0 means the request was taken and
+   the busy bit is set; ``slice_ready`` then falls for the test.
+4. Read BIST until bit 1 (done) is set. A pass reads done 1, pass 1 and
+   no failing macro (bits 3:0 = 1010, bits 15:8 = 0). Bits 8 to 11 name
+   failing counter SRAMs and bits 12 to 15 failing stripe SRAMs. A
+   request refused at the end of the 16-cycle guard shows only bit 2.
+5. Clear CONTROL bit 0. The test clears the counter banks, so TOTAL reads
+   0 afterwards.
+
+A start is refused (status 1 and the refused bit) during a move, with
+ingress not held, with writes in the tracker, or with requests in the
+ingress pipeline or the copy engine busy.
+
+The BIST case of the testbench passed on all 64 SRAMs with the routed
+top netlist and the routed slice netlist in all eight instances
+(``make bist-netlist`` on the netlists of the whole sign-off of de541d3,
+seeds 1, 2 and 3, four-state from X, about 25,770 ``clk`` cycles each).
+The SRAMs ran from their behavioural models, which hold no fault. With
+one stripe SRAM model's read bit 5 forced to 1 in every slice, every
+slice read BIST as 0x0000F002 (done, no pass, the four stripe SRAMs
+failing) and the run failed, so the check sees a faulty macro.
+
+11 Scan
+=======
+
+The block has 18 scan chains. Chains 2c and 2c+1 run through slice c,
+chain 16 holds the top's ``clk`` flops, the region's included, and chain
+17 its ``ring_clk`` flops. The table gives the lengths of the whole
+sign-off of de541d3, read from the chain order files that the layout
+writes.
+
+=======  ===========  ==========  =======
+Chains   Clock        Flops       Links
+=======  ===========  ==========  =======
+2c       clk          5,421       inverting
+2c+1     ring_clk     137         inverting
+16       clk          1,121       inverting
+17       ring_clk     252         inverting
+=======  ===========  ==========  =======
+
+Every scan flop is an SDFH cell with only QN, so each link inverts and a
+chain of odd length (all but chain 17) delivers the complement of what
+was shifted in. The shift protocol is as follows:
+
+1. Hold ``test_mode``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` at 1.
+   ``test_mode`` bypasses the reset synchronizers, passes the clamps and
+   opens the clock gates, so a reset edge during shift would corrupt
+   the chains.
+2. Drive ``clk`` and ``ring_clk`` at up to 100 MHz. Even chains shift on
+   ``clk`` and odd chains on ``ring_clk``.
+3. Drive ``scan_in`` within the shift budget of section 2 and sample
+   ``scan_out`` before each rising edge. The longest chain needs 5,421
+   shifts.
+
+Every chain shifted its exact length with the expected polarity on the
+routed netlists of the whole sign-off of de541d3 (own check
+scan-shift-top, 5,677 cycles). The chain order files are part of the
+hand-off.
+
+12 Hand-off views
+=================
+
+``make handoff`` builds the folder build/handoff/ from the signed-off
+databases and sign-off's outputs, and writes a MANIFEST with the source,
+size and SHA-256 of every file. It first checks that each layout equals
+the one that each level's sign-off read. The table gives each view with
+the corner and parasitics that it was made at.
+
+========================  ===================  =====================================
+View                      Corner               Made from
+========================  ===================  =====================================
+gds/tisza_rbl.gds         none                 routed top, slices merged in
+lef/tisza_rbl.lef         none                 routed top database, chip bands open
+lib/tisza_rbl.lib         SS, 0.63 V, 100 C    routed top, layout extraction,
+                                               func_on
+lib/tisza_rbl_tt.lib      TT, 0.70 V, 25 C     as above
+lib/tisza_rbl_ff.lib      FF, 0.77 V, 0 C      as above
+``lib/rbl_slice*.lib``,   SS, TT, FF           the slice views the top was laid
+lef/rbl_slice.lef                              out and signed off with
+``netlist/*.v``           none                 finish stage, after scan stitching
+``spef/*.spef``           SS, TT, FF           sign-off extraction of each level
+sdc/tisza_rbl_MODE.sdc    SS                   each mode's SDC resolved by the
+                                               timer on the routed top
+``sdc/source/*.sdc``      none                 the constraint sources
+ir/                       TT power             section 9
+scan/, upf/               none                 chain order files, power intent
+========================  ===================  =====================================
+
+The resolved SDC files name the register clock pin that each budget
+counts from and need nothing else. The source files read a procedure
+file of the sign-off command and are given for their reasons.
+
+``make handoff-readback`` reads each view once as the chip team would.
+On the hand-off of the whole sign-off of de541d3 the top netlist linked
+with the slice views, the SS SPEF (no unannotated driver) and each
+mode's resolved SDC, with a worst setup slack of +5.1 ps and hold of
++38.3 ps in func_on and func_off at SS. Each top Liberty view linked
+into a chip around the block, with all 3,469 netlist pins found in the
+view. KLayout read the LEF (764 x 307 um, 3,469 signal pins, VDD, VSS
+and VDD_RB, no M7 obstruction in a band) and the GDS (one top cell, 8
+slice instances of 8 SRAMs each, no M7 shape in a band). The read-back
+timed one corner with the netlist; the TT and FF SPEF and the slices'
+own netlist were not read back.
+
+13 Known limitations
+====================
+
+- The SRAMs have a typical timing and power view only, so every timing,
+  power and IR figure that includes them is an estimate.
+- The SRAM macros are abstract: their cells in the GDS are empty, and
+  the chip must merge the macros' own layout.
+- The three SPEF files of each level are one extraction (the same wire
+  capacitance, 254.7 pF at the top, at every corner).
+- The top's Liberty views model the func_on mode only, and were written
+  without the SDC's driving cells. Timing of func_off and shift at the
+  chip must use the netlist with its SPEF and the resolved SDC.
+- The IR figures at 1.25 times peak are scaled from the peak workload,
+  and VDD and VSS are over the 3% budget (section 9).
+- Only scan shift is constrained and simulated. No capture mode is
+  timed, and no test pattern has been run.
+- Open sign-off items stand in signoff/pending: top slew on 55 pins, top
+  IR drop, and flat hold at FF (-12.2 ps on copy read data into three
+  slices).
+- The top's own abstract written by the layout's view step blocks M7 as
+  a whole. The hand-off LEF is written from the routed database instead,
+  with the bands open.

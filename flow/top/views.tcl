@@ -32,6 +32,22 @@ read_spef $::env(TOP_DIR)/final.spef
 
 set suffix [dict get {SS "" FF _ff TT _tt} $corner]
 write_timing_model -library_name ${design_name}${suffix} $view_dir/${design_name}${suffix}.lib
+# The chip's M7 bands are obstructions of the top's own routing, and an
+# abstract would hand them on to the chip. They are dropped in this
+# session, and the abstract is written from the shapes, since a layer
+# blocked as a whole would close the bands too.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+    set block [ord::get_db_block]
+    set bands 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+            odb::dbObstruction_destroy $obstruction
+            incr bands
+        }
+    }
+    if {$bands == 0} {
+        error "views: the database holds no M7 band"
+    }
+    puts "views: $bands M7 bands left open in the abstract"
+    write_abstract_lef $view_dir/$design_name.lef
 }

@@ -1,0 +1,152 @@
+# ------------------------------------------------------------------
+# handoff.mk: hand-off views, their read-back and the netlist BIST
+# ------------------------------------------------------------------
+
+# Everything is taken from layouts and sign-off outputs as they stand,
+# and nothing is rebuilt from here. The source folders can be pointed
+# at another build, such as a release's.
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
+HANDOFF_TOP_DIR   ?= $(TOP_DIR)
+HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
+HANDOFF_OWN       ?= $(BUILD)/own-signoff
+HANDOFF_LOGS      := $(HANDOFF_DIR)/.logs
+HANDOFF_THREADS   ?= 2
+HANDOFF_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_STA       ?= sta
+
+HANDOFF_MODES := func_on func_off shift
+handoff_sdcs   = $(if $(filter shift,$(1)),constraints/top_shift.sdc,constraints/top_$(1).sdc constraints/top.sdc)
+
+.PHONY: handoff handoff-files handoff-lef handoff-sdc handoff-ir handoff-readback bist-netlist
+
+# ------------------------------------------------------------------
+# Hand-off folder
+# ------------------------------------------------------------------
+
+handoff: handoff-files handoff-lef handoff-sdc handoff-ir
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py manifest --folder $(HANDOFF_DIR) \
+	    --verdicts .verdicts $(foreach listing,.sources .sources_lef .sources_sdc .sources_ir,--sources $(listing))
+	@echo "hand-off: $(HANDOFF_DIR) complete; read it back with make handoff-readback"
+
+# The layouts must be the ones that sign-off read, so the copies are
+# compared with the inputs of each level's report before anything is
+# written
+handoff-files:
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py verify --out $(HANDOFF_DIR)/.verdicts \
+	    --report slice=$(HANDOFF_SIGNOFF)/slice/report.json --report top=$(HANDOFF_SIGNOFF)/top/report.json \
+	    --map build/slice=$(HANDOFF_SLICE_DIR) --map build/top=$(HANDOFF_TOP_DIR) --map constraints=constraints
+	HANDOFF_SLICE_DIR=$(HANDOFF_SLICE_DIR) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	    scripts/handoff_files.sh $(HANDOFF_DIR)
+
+# ------------------------------------------------------------------
+# Top abstract
+# ------------------------------------------------------------------
+
+handoff-lef: handoff-files
+	@test -s $(HANDOFF_TOP_DIR)/views/tisza_rbl.lef \
+	    || { echo "FAIL hand-off: $(HANDOFF_TOP_DIR)/views/tisza_rbl.lef is missing; run make top-views"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/lef
+	cp $(HANDOFF_TOP_DIR)/views/tisza_rbl.lef $(HANDOFF_DIR)/lef/tisza_rbl.lef
+	@printf 'lef/tisza_rbl.lef\tflow/top/views.tcl on %s with the chip bands open\n' \
+	    $(HANDOFF_TOP_DIR)/final.odb > $(HANDOFF_DIR)/.sources_lef
+
+# ------------------------------------------------------------------
+# Mode constraints
+# ------------------------------------------------------------------
+
+# Each mode's files are resolved by the timer on the routed top, so the
+# chip reads them without the sign-off command's SDC procedures
+define handoff_sdc_mode
+	HANDOFF_MODE=$(1) HANDOFF_SDC="$(call handoff_sdcs,$(1))" HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v \
+	HANDOFF_SLICE_LIB=$(HANDOFF_TOP_DIR)/slice/rbl_slice.lib HANDOFF_TOP_SPEF=$(HANDOFF_SIGNOFF)/top/parasitics/SS.spef \
+	HANDOFF_SDC_OUT=$(HANDOFF_DIR)/sdc/tisza_rbl_$(1).sdc \
+	    $(HANDOFF_STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_LOGS)/sdc_$(1).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(HANDOFF_LOGS)/sdc_$(1).log || tail -5 $(HANDOFF_LOGS)/sdc_$(1).log; exit 1; }
+	@grep '^hand-off SDC' $(HANDOFF_LOGS)/sdc_$(1).log
+	@printf 'sdc/tisza_rbl_$(1).sdc\tscripts/handoff_sdc.tcl from $(call handoff_sdcs,$(1)) at SS\n' \
+	    >> $(HANDOFF_DIR)/.sources_sdc
+
+endef
+
+handoff-sdc: handoff-files
+	@: > $(HANDOFF_DIR)/.sources_sdc
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_mode,$(mode)))
+
+# ------------------------------------------------------------------
+# IR results
+# ------------------------------------------------------------------
+
+# Sign-off's analyses of each level with the region on, and the own
+# region-off analysis of the top, at the peak workload
+HANDOFF_IR_CASES := \
+    slice_VDD:slice:$(HANDOFF_SIGNOFF)/slice/ir/VDD.log:$(HANDOFF_SIGNOFF)/slice/ir/VDD.voltage.csv \
+    slice_VSS:slice:$(HANDOFF_SIGNOFF)/slice/ir/VSS.log:$(HANDOFF_SIGNOFF)/slice/ir/VSS.voltage.csv \
+    top_VDD:top:$(HANDOFF_SIGNOFF)/top/ir/VDD.log:$(HANDOFF_SIGNOFF)/top/ir/VDD.voltage.csv \
+    top_VSS:top:$(HANDOFF_SIGNOFF)/top/ir/VSS.log:$(HANDOFF_SIGNOFF)/top/ir/VSS.voltage.csv \
+    top_VDD_RB:top:$(HANDOFF_SIGNOFF)/top/ir/VDD_RB.log:$(HANDOFF_SIGNOFF)/top/ir/VDD_RB.voltage.csv \
+    top_VDD_region_off:top:$(HANDOFF_OWN)/ir/ir.log:$(HANDOFF_OWN)/ir/VDD_region_off.csv
+
+handoff-ir: handoff-files
+	$(HANDOFF_PYTHON) scripts/handoff_ir.py --die slice:177.12:118.8 --die top:764:307 --budget-pct 3.0 \
+	    --out $(HANDOFF_DIR)/ir $(addprefix --case ,$(HANDOFF_IR_CASES)) > $(HANDOFF_LOGS)/ir.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/ir.log; exit 1; }
+	@sed -n '/^Slice plus top/,/^$$/p' $(HANDOFF_LOGS)/ir.log
+	@cd $(HANDOFF_DIR) && for file in ir/*; do \
+	    printf '%s\tscripts/handoff_ir.py from sign-off IR of both levels and the own region-off IR\n' $$file; \
+	done > .sources_ir
+
+# ------------------------------------------------------------------
+# Read-back
+# ------------------------------------------------------------------
+
+# Each view read once as the chip team would: the netlist with the
+# slice view, SPEF and an SDC, each top Liberty view linked into a chip,
+# and the LEF and GDS in KLayout
+# The band pattern is the floorplan's, read from the top's settings
+top_setting       = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' flow/top/settings.tcl)
+HANDOFF_M7_BANDS ?= $(call top_setting,m7_period):$(call top_setting,m7_reserved):$(call top_setting,m7_reserved_at)
+
+handoff-readback:
+	@test -s $(HANDOFF_DIR)/MANIFEST || { echo "FAIL read-back: no hand-off in $(HANDOFF_DIR); run make handoff"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/.readback
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    READBACK_VIEW=netlist READBACK_CORNER=SS READBACK_TOP_NETLIST=$(HANDOFF_DIR)/netlist/tisza_rbl.v \
+	    READBACK_SLICE_LIB=$(HANDOFF_DIR)/lib/rbl_slice.lib READBACK_SPEF=$(HANDOFF_DIR)/spef/tisza_rbl_SS.spef \
+	    READBACK_SDC=$(HANDOFF_DIR)/sdc/tisza_rbl_$$mode.sdc \
+	        $(HANDOFF_STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_readback.tcl \
+	        > $(HANDOFF_DIR)/.readback/netlist_$$mode.log 2>&1; \
+	    grep -E '^READBACK' $(HANDOFF_DIR)/.readback/netlist_$$mode.log | sed "s/netlist SS/netlist SS $$mode/" \
+	        || { tail -3 $(HANDOFF_DIR)/.readback/netlist_$$mode.log; status=1; }; \
+	    grep -q '^READBACK netlist' $(HANDOFF_DIR)/.readback/netlist_$$mode.log || status=1; \
+	done; \
+	for view in tisza_rbl tisza_rbl_tt tisza_rbl_ff; do \
+	    READBACK_VIEW=$(HANDOFF_DIR)/lib/$$view.lib READBACK_TOP_NETLIST=$(HANDOFF_DIR)/netlist/tisza_rbl.v \
+	    READBACK_OUT=$(HANDOFF_DIR)/.readback \
+	        $(HANDOFF_STA) -no_init -no_splash -exit scripts/handoff_readback.tcl \
+	        > $(HANDOFF_DIR)/.readback/$$view.log 2>&1; \
+	    grep -E '^READBACK' $(HANDOFF_DIR)/.readback/$$view.log || { tail -3 $(HANDOFF_DIR)/.readback/$$view.log; status=1; }; \
+	    grep -q "^READBACK $$view.lib" $(HANDOFF_DIR)/.readback/$$view.log || status=1; \
+	done; \
+	$(HANDOFF_PYTHON) scripts/handoff_readback.py --lef $(HANDOFF_DIR)/lef/tisza_rbl.lef \
+	    --gds $(HANDOFF_DIR)/gds/tisza_rbl.gds --size 764:307 --m7-bands $(HANDOFF_M7_BANDS) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
+# Memory BIST on the final netlists
+# ------------------------------------------------------------------
+
+# Sign-off's gate-level runs of the top keep the slices on their RTL,
+# so the BIST case is run here with the routed slice in all eight
+# instances of the routed top
+BIST_TOP_NETLIST   ?= $(TOP_DIR)/final.v
+BIST_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
+BIST_SEEDS         ?= 1 2 3
+
+bist-netlist:
+	SIM_COMMAND='$(SIM_GATE_COMMAND)' scripts/handoff_bist.sh --top-netlist $(BIST_TOP_NETLIST) \
+	    --slice-netlist $(BIST_SLICE_NETLIST) --seeds '$(BIST_SEEDS)' --out $(BUILD)/own-sims/bist_netlist
