@@ -34,7 +34,8 @@ flat_sdcs = $(if $(filter shift,$(1)),constraints/top_shift.sdc,constraints/top_
 # the copy, so that a layout rewritten during the sessions cannot mix two
 # versions. The timer keeps a '/' inside a flat name (u_region/_00001_)
 # only when the SPEF escapes it; otherwise it looks for a hierarchy and
-# leaves the net without parasitics.
+# leaves the net without parasitics. The power session of the IR check
+# reads the flow's own extraction.
 FLAT_TOP_SPEF   ?= $(TOP_DIR)/final.spef
 FLAT_SLICE_SPEF ?= $(SLICE_DIR)/final.spef
 
@@ -61,16 +62,38 @@ $(FLAT_DIR)/slice.v: $(FLAT_DIR)/slice.spef
 .PHONY: flat-layouts
 flat-layouts:
 
+# Timing reads each level's sign-off extraction at the session's corner,
+# so that it meets sign-off's view of the top on the same wires
+FLAT_TOP_PARASITICS   ?= $(BUILD)/signoff/top/parasitics
+FLAT_SLICE_PARASITICS ?= $(BUILD)/signoff/slice/parasitics
+
+$(FLAT_DIR)/top_%.spef: flat-layouts
+	$(call take_level,$(TOP_DIR)/final.v,$(FLAT_TOP_PARASITICS)/$*.spef,$@)
+
+$(FLAT_DIR)/slice_%.spef: flat-layouts
+	$(call take_level,$(SLICE_DIR)/final.v,$(FLAT_SLICE_PARASITICS)/$*.spef,$@)
+
+$(FLAT_DIR)/top_%.v: $(FLAT_DIR)/top_%.spef ;
+$(FLAT_DIR)/slice_%.v: $(FLAT_DIR)/slice_%.spef ;
+
+FLAT_LEVELS := $(foreach corner,$(FLAT_CORNERS),$(foreach level,top slice, \
+                   $(FLAT_DIR)/$(level)_$(corner).spef $(FLAT_DIR)/$(level)_$(corner).v))
+.SECONDARY: $(FLAT_LEVELS)
+
 # A session writes its line only when it ran to the end, so a missing
 # line fails here and a negative slack fails in the table below
-FLAT_INPUTS := $(FLAT_DIR)/top.spef $(FLAT_DIR)/slice.spef $(FLAT_DIR)/top.v $(FLAT_DIR)/slice.v \
-               $(wildcard constraints/top*.sdc) scripts/flat_timing.tcl
+FLAT_INPUTS := $(FLAT_LEVELS) $(wildcard constraints/top*.sdc) scripts/flat_timing.tcl
+
+flat_corner = $(lastword $(subst _, ,$(1)))
+flat_mode   = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
 
 $(FLAT_DIR)/%.txt: $(FLAT_INPUTS)
-	-FLAT_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-	FLAT_SDC="$(call flat_sdcs,$(patsubst %_$(lastword $(subst _, ,$*)),%,$*))" \
-	FLAT_TOP_NETLIST=$(FLAT_DIR)/top.v FLAT_SLICE_NETLIST=$(FLAT_DIR)/slice.v \
-	FLAT_TOP_SPEF=$(FLAT_DIR)/top.spef FLAT_SLICE_SPEF=$(FLAT_DIR)/slice.spef FLAT_OUT=$(FLAT_DIR) \
+	-FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
+	FLAT_SDC="$(call flat_sdcs,$(call flat_mode,$*))" \
+	FLAT_TOP_NETLIST=$(FLAT_DIR)/top_$(call flat_corner,$*).v \
+	FLAT_SLICE_NETLIST=$(FLAT_DIR)/slice_$(call flat_corner,$*).v \
+	FLAT_TOP_SPEF=$(FLAT_DIR)/top_$(call flat_corner,$*).spef \
+	FLAT_SLICE_SPEF=$(FLAT_DIR)/slice_$(call flat_corner,$*).spef FLAT_OUT=$(FLAT_DIR) \
 	    $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$*.log 2>&1
 	@test -s $@ || { grep -E '^(FAIL|Error)' $(FLAT_DIR)/$*.log || tail -5 $(FLAT_DIR)/$*.log; exit 1; }
