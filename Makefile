@@ -19,7 +19,7 @@ TOP_DIR   := $(BUILD)/top
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-route slice-finish \
+.PHONY: all slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-finish \
         slice-views slice-abstract slice-picture slice-equiv slice-equiv-final synth-top model ci \
         signoff signoff-slice signoff-top own-checks clean FORCE
 all: slice-views
@@ -118,8 +118,10 @@ slice-place: $(SLICE_DIR)/4_place.odb slice-picture
 # Slice clock tree
 # ------------------------------------------------------------------
 
+SLICE_ECO_HOOK   ?= tools/slice_eco_hook.tcl
 SLICE_LAYOUT_ENV = SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
-                   SLICE_CTS_HOOK=$(SLICE_CTS_HOOK) SLICE_ROUTE_HOOK=$(SLICE_ROUTE_HOOK)
+                   SLICE_CTS_HOOK=$(SLICE_CTS_HOOK) SLICE_ROUTE_HOOK=$(SLICE_ROUTE_HOOK) \
+                   SLICE_ECO_HOOK=$(SLICE_ECO_HOOK)
 
 $(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/4_place.odb FORCE
 	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_CTS_HOOK) flow/common/checks.tcl flow/slice/cts.tcl)
@@ -142,6 +144,19 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/route.stamp
 slice-route: $(SLICE_DIR)/6_route.odb
 
 # ------------------------------------------------------------------
+# Slice ECO on the extracted layout
+# ------------------------------------------------------------------
+
+$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_ECO_HOOK) flow/common/checks.tcl flow/slice/eco.tcl)
+
+$(SLICE_DIR)/7_eco.odb: $(SLICE_DIR)/eco.stamp
+	$(SLICE_LAYOUT_ENV) $(call run_layout,flow/slice/eco.tcl,$(SLICE_DIR)/7_eco.log)
+
+slice-eco: $(SLICE_DIR)/7_eco.odb
+	@cat $(SLICE_DIR)/reports/7_eco_summary.txt
+
+# ------------------------------------------------------------------
 # Slice final database, netlist and GDS
 # ------------------------------------------------------------------
 
@@ -153,7 +168,7 @@ SLICE_LEFS   := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 CELL_GDS     := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds \
                     asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-$(SLICE_DIR)/finish.stamp: $(SLICE_DIR)/6_route.odb FORCE
+$(SLICE_DIR)/finish.stamp: $(SLICE_DIR)/7_eco.odb FORCE
 	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/common/checks.tcl flow/slice/finish.tcl)
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/finish.stamp

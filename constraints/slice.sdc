@@ -47,7 +47,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {
     ring_in_valid ring_in_data
 }]
 
-set_load 3 [all_outputs]
+# Each output group carries the largest wire and pin load that the top
+# puts on it over the eight slices (run 12), so that the slice sizes its
+# drivers and counts the wire in its output budgets
+set_load 3  [all_outputs]
+set_load 61 [get_ports {cbus_out_valid cbus_out_data}]
+set_load 56 [get_ports {evt_valid evt_code evt_stripe}]
+set_load 49 [get_ports {stat_total stat_hot_extent stat_hot_count stat_spare_extent stat_spare_valid}]
+set_load 43 [get_ports {slice_ready ring_out_valid ring_out_data}]
+set_load 39 [get_ports {copy_wr_valid copy_wr_data}]
+set_load 32 [get_ports {scan_out}]
+set_load 9  [get_ports {chan_req_valid chan_req_data chan_req_side}]
+set_load 6  [get_ports {host_req_ready}]
 
 source /opt/signoff/sdc.tcl
 

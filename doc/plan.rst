@@ -177,13 +177,17 @@ in the always-on spine on the region's boundary.
 7.1 Outline
 -----------
 
-The slice outline is set from its synthesis at 53% utilization, counted
-as standard cells, taps and SRAMs over the core, at a width to height
-ratio of 1.5. The floorplan settings derive the outline from one figure,
-the standard cell area after the scan swap, and round the die up to the
-M5 pitch in x and to two rows in y. The table gives the areas at the
-first synthesis (tracker depth 32) and at the depth that the plan sets
-(48, section 2).
+The slice outline was derived from its synthesis at 53% utilization,
+counted as standard cells, taps and SRAMs over the core, at a width to
+height ratio of 1.5, with the die rounded up to the M5 pitch in x and to
+two rows in y. The table gives the areas at the first synthesis (tracker
+depth 32) and at the depth that the plan sets (48, section 2).
+
+The outline of the 48-entry column is now fixed at 177.12 x 118.8 um
+(21,041.9 um2, within the sign-off limit of 21,042 um2), and the top is
+laid out for it. The floorplan settings hold these figures, not a
+derivation, and the floorplan stops with an error where a netlist puts
+the utilization at floorplan more than 3 points from 53%.
 
 =========================  =====================  =====================
 Item                       32 entries             48 entries

@@ -42,6 +42,12 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
                 (PASS)
 09   top    whole sign-off      +0.003     0         +0.007     7         0      6,678 synthesized   09_signoff_frozen_rtl.rst
                 (OPEN)
+12   both   parasitics only     --         --        --         --        --     16,850 nets         12_parasitic_correlation.rst
+                                                                                 compared
+13   slice  ECO, sign-off       +0.051     0         +0.006     0         0      26,340 after the    13_eco_stage.rst
+                slack only                                                       ECO
+13   top    ECO, sign-off       +0.003     0         +0.014     3         0      22,273 after the    13_eco_stage.rst
+                slack only                                                       ECO
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures

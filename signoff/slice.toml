@@ -50,6 +50,40 @@ name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
+# Output loads: the largest wire and pin load that the top puts on each
+# group over the eight slices, from sign-off's extraction of the top
+[[timing.port]]
+name    = ["cbus_out_*"]
+load_ff = 61.0
+
+[[timing.port]]
+name    = ["evt_*"]
+load_ff = 56.0
+
+[[timing.port]]
+name    = ["stat_*"]
+load_ff = 49.0
+
+[[timing.port]]
+name    = ["slice_ready", "ring_out_*"]
+load_ff = 43.0
+
+[[timing.port]]
+name    = ["copy_wr_*"]
+load_ff = 39.0
+
+[[timing.port]]
+name    = ["scan_out*"]
+load_ff = 32.0
+
+[[timing.port]]
+name    = ["chan_req_*"]
+load_ff = 9.0
+
+[[timing.port]]
+name    = ["host_req_ready"]
+load_ff = 6.0
+
 # host ingress, 166 um from the top's north edge
 [[timing.port]]
 name      = ["host_req_*"]

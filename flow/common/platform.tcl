@@ -88,10 +88,28 @@ proc bar_cells {} {
 # Wires
 # ------------------------------------------------------------------
 
+# Layer values fitted to sign-off's extraction of both levels (run 12),
+# after the vias at the platform's values. The platform's layer values
+# read M2 resistance 55% and M2, M3 and M5 capacitance 21 to 39% above
+# sign-off's.
+set wire_layer_rc {
+    M2  2.98789E-02  1.52871E-01
+    M3  3.14667E-02  1.10499E-01
+    M4  1.81923E-02  1.65674E-01
+    M5  1.91201E-02  1.35856E-01
+    M6  1.19722E-02  1.99211E-01
+    M7  1.25376E-02  1.67659E-01
+}
+set wire_signal_rc {2.13540E-02 1.66492E-01}
+
 # The platform's clock wire value (51 ohm/um) is far above M5's, where
 # the tree is routed, so the clock is estimated on M5.
 proc set_wire_values {} {
-    global platform_dir
+    global platform_dir wire_layer_rc wire_signal_rc
     source $platform_dir/setRC.tcl
+    foreach {layer resistance capacitance} $wire_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -signal -resistance [lindex $wire_signal_rc 0] -capacitance [lindex $wire_signal_rc 1]
     set_wire_rc -clock -layer M5
 }

@@ -10,7 +10,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 read_corner_views $repair_corners 0
-read_db $build_dir/6_route.odb
+read_db $build_dir/7_eco.odb
 bar_cells
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)

@@ -152,7 +152,13 @@ set used_um2 [expr {$area(cells) + $area(taps) + $area(macros)}]
 puts [format "floorplan: die %s um, core %.1f um2" [lrange $die_area 2 3] $core_um2]
 puts [format "floorplan: standard cells %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.1f%%" \
     $area(cells) $area(taps) $area(macros) [expr {100.0 * $used_um2 / $core_um2}]]
-puts [format "floorplan: the outline is sized for %.1f um2 of standard cells and %.1f um2 of taps" \
-    $outline_cell_area $outline_tap_area]
+
+# A netlist that the fixed outline no longer fits at the plan's
+# utilization needs a new plan, not a quiet change of density
+set utilization [expr {$used_um2 / $core_um2}]
+if {abs($utilization - $target_utilization) > $utilization_band} {
+    error [format "floorplan: utilization %.1f%% is more than %.0f points from the plan's %.0f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $utilization_band}] [expr {100.0 * $target_utilization}]]
+}
 
 write_db $build_dir/2_floorplan.odb

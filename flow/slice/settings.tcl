@@ -8,23 +8,17 @@ set design_name rbl_slice
 # Floorplan
 # ------------------------------------------------------------------
 
-# The outline holds the netlist at 53% utilization (standard cells after
-# the scan swap, taps and SRAMs over the core) at a width to height
-# ratio of 1.5. The floorplan log prints the netlist's areas, and a new
-# cell area is the one figure to change.
-# The die is rounded up to the M5 pitch (0.432 um) in x and to two rows
-# (0.54 um) in y, with a margin for the end caps and edge pins.
-set outline_cell_area  3603.0
-set outline_tap_area   131.1
-set sram_area          [expr {4 * 16.72 * 84.0 + 4 * 16.72 * 21.6}]
-set target_utilization 0.53
-set aspect_ratio       1.5
+# The outline is fixed at 177.12 x 118.8 um, the size that the top is
+# laid out for, with the core 1.08 um inside for the end caps and edge
+# pins. It holds the netlist of the plan at 53% utilization (standard
+# cells after the scan swap, taps and SRAMs over the core). The
+# floorplan stops where a netlist would put it more than 3 points off.
+set die_width          177.120
+set die_height         118.800
 set edge_margin        1.08
+set target_utilization 0.53
+set utilization_band   0.03
 
-set core_needed [expr {($outline_cell_area + $outline_tap_area + $sram_area) / $target_utilization}]
-set core_height [expr {sqrt($core_needed / $aspect_ratio)}]
-set die_width   [expr {0.432 * ceil(($aspect_ratio * $core_height + 2 * $edge_margin) / 0.432 - 1e-6)}]
-set die_height  [expr {0.54 * ceil(($core_height + 2 * $edge_margin) / 0.54 - 1e-6)}]
 set die_area    [format "0.0 0.0 %.3f %.3f" $die_width $die_height]
 set core_area   [format "%.3f %.3f %.3f %.3f" $edge_margin $edge_margin \
                     [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]

@@ -2,7 +2,7 @@
 # top.mk: top layout from floorplan to GDS
 # ------------------------------------------------------------------
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish top-views top-modes top-picture
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-views top-modes top-picture
 
 SLICE_LEF    ?= $(SLICE_DIR)/abstract/rbl_slice.lef
 SLICE_LIB_FF ?= $(SLICE_LIB:.lib=_ff.lib)
@@ -28,6 +28,7 @@ TOP_MODE_SDC ?= constraints/top_func_on.sdc
 TOP_PLACE_HOOK ?= tools/top_place_hook.tcl
 TOP_CTS_HOOK   ?= tools/top_cts_hook.tcl
 TOP_ROUTE_HOOK ?= tools/top_route_hook.tcl
+TOP_ECO_HOOK   ?= tools/top_eco_hook.tcl
 
 TOP_FLOW := flow/common/platform.tcl flow/top/settings.tcl flow/top/domains.tcl
 
@@ -35,7 +36,7 @@ TOP_FLOW := flow/common/platform.tcl flow/top/settings.tcl flow/top/domains.tcl
 # stages point it at the top's own folder.
 TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_MODE_SDC=$(TOP_MODE_SDC) \
                  TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_CTS_HOOK=$(TOP_CTS_HOOK) \
-                 TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) SLICE_LEF=$(TOP_SLICE_LEF) \
+                 TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) SLICE_LEF=$(TOP_SLICE_LEF) \
                  SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FF) SLICE_DIR=$(TOP_DIR)
 
 # ------------------------------------------------------------------
@@ -125,10 +126,26 @@ top-route: $(TOP_DIR)/6_route.odb
 	@grep -qx 'verdict met' $(TOP_DIR)/reports/6_route_figures.txt
 
 # ------------------------------------------------------------------
+# ECO on the extracted layout
+# ------------------------------------------------------------------
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ECO_HOOK) $(TOP_FLOW) flow/top/eco.tcl)
+
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/eco.stamp
+	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco.tcl,$(TOP_DIR)/7_eco.log)
+
+# The repaired layout is kept when markers or antennas remain, and this
+# target fails
+top-eco: $(TOP_DIR)/7_eco.odb
+	@cat $(TOP_DIR)/reports/7_eco_figures.txt
+	@grep -qx 'verdict met' $(TOP_DIR)/reports/7_eco_figures.txt
+
+# ------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/6_route.odb FORCE
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/7_eco.odb FORCE
 	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/finish.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp

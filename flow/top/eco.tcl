@@ -1,0 +1,278 @@
+# ------------------------------------------------------------------
+# eco.tcl: top repairs on the routed, extracted layout
+# ------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+source flow/top/domains.tcl
+set build_dir   $::env(TOP_DIR)
+set reports_dir $build_dir/reports
+file mkdir $reports_dir
+set_thread_count $layout_threads
+
+read_corner_views
+read_db $build_dir/6_route.odb
+set ::clock_tree_built 1
+set_wire_values
+source $::env(TOP_PLACE_HOOK)
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $top_dont_use
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# ECO settings
+# ------------------------------------------------------------------
+
+# The flow's extraction reads the slew at the end of long wires down to
+# 0.80 of sign-off's (run 12), and the slew at the slice pins of port
+# paths lower still, which sign-off turns into a longer setup time in the
+# slice. So slew is repaired to 240 ps, capacitance to 90% of its limit
+# and setup to 40 ps, 20 ps above the route stage's margin. Hold keeps
+# the route stage's margin.
+set slew_limit_ps    320.0
+set eco_slew_ps      240.0
+set eco_cap_margin   10
+set eco_setup_margin 40
+set eco_rules        $platform_dir/rcx_patterns.rules
+
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] 1]
+
+# ------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------
+
+# Counts of limit misses, and the worst slew of any pin, from a report
+# of the violators and one of the worst pin
+proc limit_misses {violators worst} {
+    set counts [dict create slew 0 capacitance 0 fanout 0]
+    set kind ""
+    set handle [open $violators]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            continue
+        }
+        if {[regexp {^\S+\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line]} {
+            dict incr counts $kind
+        }
+    }
+    close $handle
+    set worst_slew ""
+    set handle [open $worst]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+            set worst_slew $value
+            set worst_pin  $pin
+            break
+        }
+    }
+    close $handle
+    if {$worst_slew eq ""} {
+        error "eco: no pin in the slew report $worst"
+    }
+    return [list {*}$counts worst_slew $worst_slew worst_pin $worst_pin]
+}
+
+# The main mode holds the test controls at 0, and the timer then gives
+# the scan enable tree no slew. Limits are read with them free, as in
+# shift, and setup and hold in the main mode.
+proc free_test_controls {{ports {test_mode scan_en}}} {
+    unset_case_analysis [get_ports $ports]
+}
+
+# Misses are counted against the library's slew limit, which the repair
+# aims below. The SDC is read again on the extracted wires, so that the
+# port budgets count from the mean clock arrival as sign-off's do.
+proc eco_figures {stage} {
+    global reports_dir
+    free_test_controls
+    set_max_transition $::slew_limit_ps [current_design]
+    set report $reports_dir/7_eco_limits_$stage.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow > $report
+    report_check_types -max_slew -corner slow > $reports_dir/7_eco_worst_slew_$stage.rpt
+    set misses [limit_misses $report $reports_dir/7_eco_worst_slew_$stage.rpt]
+    read_sdc $::env(TOP_MODE_SDC)
+    read_sdc $::env(TOP_SDC)
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_physical_only $inst] && ![[$inst getMaster] isBlock]} {
+            incr cells
+        }
+    }
+    set lines [list [format "%-6s cells %d" $stage $cells]]
+    lappend lines [format "%-6s slew_misses %d cap_misses %d fanout_misses %d worst_slew_ps %.1f at %s" $stage \
+        [dict get $misses slew] [dict get $misses capacitance] [dict get $misses fanout] \
+        [dict get $misses worst_slew] [dict get $misses worst_pin]]
+    foreach corner {slow fast} {
+        lappend lines [format "%-6s %-4s setup_wns_ps %.1f hold_wns_ps %.1f" $stage $corner \
+            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+    }
+    return $lines
+}
+
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# A net counts as rerouted where its wire length or its count of wire
+# records changed
+proc wire_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set shapes [$net getName] "[$wire getLength]/[$wire count]"
+        }
+    }
+    return $shapes
+}
+
+# ------------------------------------------------------------------
+# Before
+# ------------------------------------------------------------------
+
+read_sdc $::env(TOP_MODE_SDC)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $eco_rules -for_timing
+set before       [eco_figures before]
+set masters_from [cell_masters]
+set wires_from   [wire_shapes]
+foreach line $before {
+    puts "eco: $line"
+}
+
+# ------------------------------------------------------------------
+# Crossings kept whole
+# ------------------------------------------------------------------
+
+# Placement keeps crossings over the slices from repair where their
+# estimated slew was within the limit. Those that now break the ECO's
+# slew or setup aims are released with the buffers that drive them, so
+# that the repair can size the driver or buffer the wire where it leaves
+# the slice.
+
+proc crossing_worst {net property} {
+    set worst ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set value [get_property [get_pins [$iterm getName]] $property]
+        if {$value eq "" || $value eq "INF"} {
+            continue
+        }
+        if {$worst eq "" || ($property eq "slew_max" ? $value > $worst : $value < $worst)} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets $net
+    }
+}
+set late_slews [dict create]
+free_test_controls
+foreach net $kept_nets {
+    dict set late_slews [$net getName] [crossing_worst $net slew_max]
+}
+read_sdc $::env(TOP_MODE_SDC)
+
+set released_nets 0
+set released_cells 0
+foreach net $kept_nets {
+    set slew  [dict get $late_slews [$net getName]]
+    set slack [crossing_worst $net slack_max]
+    set slew_near  [expr {$slew ne "" && $slew > $eco_slew_ps}]
+    set setup_near [expr {$slack ne "" && $slack < $eco_setup_margin}]
+    if {!$slew_near && !$setup_near} {
+        continue
+    }
+    unset_dont_touch [get_nets [$net getName]]
+    incr released_nets
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst isDoNotTouch]} {
+            unset_dont_touch [get_cells [$inst getName]]
+            incr released_cells
+        }
+    }
+}
+puts "eco: $released_nets of [llength $kept_nets] kept crossings and $released_cells of their buffers released for repair"
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+source $::env(TOP_ECO_HOOK)
+
+# Repairs after routing are not fenced, so the supplies are joined and
+# counted again
+connect_supplies $region_name
+count_supplies $region_name $region_module
+set antenna_faults [check_antennas -report_file $reports_dir/7_eco_antenna.rpt]
+
+proc count_markers {report} {
+    set count 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        while {[gets $handle line] >= 0} {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr count
+            }
+        }
+        close $handle
+    }
+    return $count
+}
+set markers [count_markers $eco_markers_report]
+
+# The database is written before the last extraction
+write_db $build_dir/7_eco.odb
+
+# ------------------------------------------------------------------
+# After
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $eco_rules -for_timing
+set after [eco_figures after]
+
+set added 0
+set resized 0
+foreach {name master} [cell_masters] {
+    if {![dict exists $masters_from $name]} {
+        incr added
+    } elseif {[dict get $masters_from $name] ne $master} {
+        incr resized
+    }
+}
+set rerouted 0
+foreach {name shapes} [wire_shapes] {
+    if {![dict exists $wires_from $name] || [dict get $wires_from $name] ne $shapes} {
+        incr rerouted
+    }
+}
+
+set handle [open $reports_dir/7_eco_figures.txt w]
+foreach line [concat $before $after [list \
+    [format "released_nets   %d" $released_nets] \
+    [format "cells_added     %d" $added] \
+    [format "cells_resized   %d" $resized] \
+    [format "nets_rerouted   %d" $rerouted] \
+    [format "markers         %d" $markers] \
+    [format "antenna_faults  %d" $antenna_faults] \
+    "verdict [expr {$markers == 0 && $antenna_faults == 0 ? "met" : "missed"}]"]] {
+    puts "eco: $line"
+    puts $handle $line
+}
+close $handle
