@@ -153,12 +153,66 @@ setup at FF is +196.0 ps in the functional modes.
 The six flat sessions took 13 minutes with two at a time, of which
 about half a minute a session goes to joining the nets.
 
-4 Not run
+4 Region-off power and drop
+===========================
+
+The power session of the region-off IR check read the two levels in the
+same way, so each driver of a crossing net switched only its own side of
+the wire. A driver in the top lost the slice's port net behind the pin,
+and a driver inside a slice lost the whole top-side wire out of the
+slice. The joining now lives in ``scripts/spef_join.tcl``, which flat
+timing and the power session both source. The power session joins the
+nets of the flow's extraction, reads them again after the mode's SDC
+files, and prints the power of the crossing nets' drivers.
+
+Flat timing was checked unchanged by the move. The func_on session at
+FF on Run 09's layouts, with sign-off's extraction, joined 7,597
+nets at 7,744 slice pins before and after it, wrote the same joined
+SPEF byte for byte, and gave the same figures and reports::
+
+    flat timing: func_on   FF      196.0        0.0      0       4.4        0.0      0  pass
+
+The power session and the drop were run on Run 09's layouts. The power
+before the fix was taken by the same session with the joined nets left
+unread, and it repeated Run 09's own check exactly (261.9 and 7.9 mW).
+The table below gives the figures at the typical corner.
+
+==================================  ==========  ==========
+Figure                              Before      After
+==================================  ==========  ==========
+Drivers of crossing nets (7,597)    4.75 mW     5.53 mW
+Slices, cells and SRAMs             261.9 mW    262.5 mW
+Top always-on cells                 7.9 mW      8.2 mW
+Total on VDD                        269.8 mW    270.6 mW
+Drop at peak power                  10.65 mV    10.69 mV
+Drop at peak power, % of 0.63 V     1.691%      1.696%
+Drop at 1.25 times peak             2.114%      2.120%
+==================================  ==========  ==========
+
+The drivers gain 0.78 mW and the total 0.85 mW. The other 0.07 mW is
+in cells that drive no crossing net, most likely the loads behind each
+pin, which now see the slower edge of the whole wire. This was not
+broken down further. Each slice draws between 0.05 and 0.09 mW more. The drop stays within the top's 1.8%, with the worst point still
+at u_slice4. The figures remain estimates, since the activity is stated
+rather than taken from a workload and the SRAMs have typical views only.
+
+The power session was seen to stop with exit 1 on a slice SPEF cut off
+inside a net, where the timer's own reader refused it, and on a slice
+SPEF whose port lines were removed::
+
+    Error: 1670 build/scratch/slice_cut.spef line 900001, syntax error
+    FAIL region-off power: build/scratch/slice_noports.spef holds no port net
+
+The shared reader, run alone in tclsh on the cut SPEF, stopped with
+``ends inside a net``.
+
+5 Not run
 =========
 
 The top was not laid out again, because neither its flow nor the
 slice's views changed. Sign-off's top slack figures above are those of
 Run 09, and the flat sessions read Run 09's sign-off extraction of both
-levels. The power session of the IR check reads the flat netlists in the
-same way, so the wire of the crossing nets is missing from its power
-figures. It was not changed or run here.
+levels. After the move of the joining into its own file, only the
+func_on session at FF was run again, and the other five were not. The
+drop before the fix is that of Run 09's own check, and was not run
+again.

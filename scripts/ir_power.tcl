@@ -79,6 +79,16 @@ read_spef $top_spef
 foreach slice $slices {
     read_spef -path $slice $slice_spef
 }
+
+# A net across a slice pin is read as one network, or the wire on the
+# far side of the pin and its switching power are lost
+source [file join [file dirname [info script]] spef_join.tcl]
+set crossing_spef [file rootname $table]_crossings.spef
+lassign [spef_join::write_crossings $top_spef $slice_spef $slices $crossing_spef] \
+    joined_nets joined_pins open_ports
+puts "region-off power: $joined_nets nets joined at $joined_pins slice pins, $open_ports slice pins without a net inside"
+read_spef $crossing_spef
+
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
     stop "drivers without parasitics: $annotation"
@@ -93,6 +103,7 @@ foreach file $sdc_files {
     source $file
 }
 read_spef $top_spef
+read_spef $crossing_spef
 
 set_power_activity -input_ports [get_ports $core_ports] -activity $data_activity -duty 0.5 -clock clk
 set_power_activity -input_ports [get_ports $ring_ports] -activity $data_activity -duty 0.5 -clock ring_clk
@@ -113,6 +124,12 @@ set top_total    0.0
 set region_total 0.0
 set region_cells 0
 set slice_total  0.0
+set crossing_total   0.0
+set crossing_drivers 0
+set drivers [dict create]
+foreach driver [spef_join::crossing_drivers] {
+    dict set drivers $driver 1
+}
 foreach cell [get_cells *] {
     set name [plain_name $cell]
     if {[get_property $cell ref_name] eq $slice_module} {
@@ -124,7 +141,12 @@ foreach cell [get_cells *] {
                 set watts [expr {$watts + [dict get $macro_power $master]}]
                 incr macros
             } else {
-                set watts [expr {$watts + [lindex [sta::instance_power $leaf $scene] 3]}]
+                set leaf_watts [lindex [sta::instance_power $leaf $scene] 3]
+                set watts [expr {$watts + $leaf_watts}]
+                if {[dict exists $drivers [plain_name $leaf]]} {
+                    set crossing_total [expr {$crossing_total + $leaf_watts}]
+                    incr crossing_drivers
+                }
             }
         }
         puts [format "region-off power: %s %.2f mW with %d SRAMs" $name [expr {$watts * 1e3}] $macros]
@@ -137,6 +159,10 @@ foreach cell [get_cells *] {
             continue
         }
         set top_total [expr {$top_total + $watts}]
+        if {[dict exists $drivers $name]} {
+            set crossing_total [expr {$crossing_total + $watts}]
+            incr crossing_drivers
+        }
     }
     puts $handle "$name\t$watts"
 }
@@ -146,7 +172,12 @@ puts [format "region-off power: slices %.1f mW, top always-on cells %.1f mW" \
     [expr {$slice_total * 1e3}] [expr {$top_total * 1e3}]]
 puts [format "region-off power: %d region cells left out, %.2f mW if they were powered" \
     $region_cells [expr {$region_total * 1e3}]]
+puts [format "region-off power: %d drivers of crossing nets %.2f mW" \
+    $crossing_drivers [expr {$crossing_total * 1e3}]]
 if {$slice_total <= 0 || $top_total <= 0} {
     stop "no power found"
+}
+if {$crossing_drivers == 0} {
+    stop "no driver of a crossing net among the instances"
 }
 exit 0

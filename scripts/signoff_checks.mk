@@ -82,7 +82,7 @@ FLAT_LEVELS := $(foreach corner,$(FLAT_CORNERS),$(foreach level,top slice, \
 
 # A session writes its line only when it ran to the end, so a missing
 # line fails here and a negative slack fails in the table below
-FLAT_INPUTS := $(FLAT_LEVELS) $(wildcard constraints/top*.sdc) scripts/flat_timing.tcl
+FLAT_INPUTS := $(FLAT_LEVELS) $(wildcard constraints/top*.sdc) scripts/flat_timing.tcl scripts/spef_join.tcl
 
 flat_corner = $(lastword $(subst _, ,$(1)))
 flat_mode   = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
@@ -115,7 +115,7 @@ IR_POWER_CORNER ?= TT
 IR_SLICE_LEF    ?= $(TOP_DIR)/slice/rbl_slice.lef
 
 $(IR_DIR)/power.tsv: $(FLAT_DIR)/top.spef $(FLAT_DIR)/slice.spef $(FLAT_DIR)/top.v $(FLAT_DIR)/slice.v \
-                     constraints/top_func_off.sdc constraints/top.sdc scripts/ir_power.tcl
+                     constraints/top_func_off.sdc constraints/top.sdc scripts/ir_power.tcl scripts/spef_join.tcl
 	@mkdir -p $(IR_DIR)
 	IR_CORNER=$(IR_POWER_CORNER) IR_SDC="$(call flat_sdcs,func_off)" \
 	IR_TOP_NETLIST=$(FLAT_DIR)/top.v IR_SLICE_NETLIST=$(FLAT_DIR)/slice.v \
