@@ -183,12 +183,107 @@ Utilization                  55.6%               55.6%
 The output loads and the new wire values cost the slice 9.5 ps of setup
 and moved more of its cells to SLVT. Its hold slack is set by paths inside the slice, as before.
 
-5 Not run
+5 Long runs into slice inputs
+=============================
+
+After the ECO, sign-off's worst setup path was chan_req_ready[2] into
+u_slice2 at +3.0 ps, which the flow read at +26.0 ps. The 20 worst setup
+endpoints at SS fall into the classes of this table (func_on; func_off
+reads the same).
+
+=========================================  =====  ==============
+Class                                      Paths  Slack (ps)
+=========================================  =====  ==============
+Ports into slices (chan_req_ready,         13     +3.0 to +59.0
+copy_wr_ready, scan_in, copy_rd_data)
+Inside u_region (detector, sequencer)      7      +41.0 to +61.7
+Crossings between slices                   0      --
+=========================================  =====  ==============
+
+The port buffers of chan_req_ready and copy_wr_ready stand at the south
+edge, and for slices 0 to 3 their nets run about 174 um on M7 over the
+lower slice and the channel to pins on the slice's south edge. Sign-off's
+extraction keeps such a straight run as one resistor and lumps its
+couplings at one end. For chan_req_ready[2] it gives 2,171 ohm with
+5.8 fF to ground at each end and 21 fF of coupling at the slice's end,
+where the router's extraction cuts the run into pieces of 50 ohm with
+the capacitance spread along it. The totals agree (2,298 against
+2,293 ohm, 32.6 against 31.6 fF), but sign-off reads 51.1 ps of wire
+delay against 31.9 ps and a slew of 156 ps at the pin against 100 ps,
+which raises the slice's setup time from 176.3 to 182.7 ps. The clock
+arrivals at launch and capture differ by 8.1 and 9.1 ps and nearly
+cancel. On
+the router's extraction a buffer on the run gains nothing, so the
+repair, which ran only sizing rounds on the crowded wires, left it.
+
+The ECO now splits such runs before its repair. A net into a slice
+input that is within twice the setup aim (80 ps) on the router's
+extraction, and whose driver stands more than 120 um from the pin, gets
+a BUFx12f buffer at the midpoint, moved 2 um past the nearest edge of
+any block or region it falls in. The buffers are legalized, routed
+incrementally and kept from the repair. The rule names no nets, so it
+applies to the rebuilt top as well. In this layout it split 9 nets
+(chan_req_ready and copy_wr_ready of slices 0 to 3, and scan_in[0] of
+slice 4). Eight buffers stand on the north edge of the lower slices
+(y = 130.4 um) and one in the gap between slices 4 and 5. The run over
+the lower slice stays about 125 um long, because no rows lie under it.
+
+The setup slack of the port paths at sign-off (SS, func_on) before and
+after the split is given in this table (ps).
+
+==========================  ==========  ==========
+Endpoint                    Before      After
+==========================  ==========  ==========
+u_slice2/chan_req_ready     +3.0        +9.7
+u_slice3/chan_req_ready     +21.3       +19.9
+u_slice1/chan_req_ready     +22.0       +21.4
+u_slice0/chan_req_ready     +26.5       +20.8
+u_slice4/scan_in[0]         +27.5       +26.1
+u_slice0/copy_wr_ready      +28.4       +24.5
+u_slice2/copy_wr_ready      +30.1       +32.0
+u_slice1/copy_wr_ready      +33.4       +35.1
+u_slice3/copy_wr_ready      +39.9       +35.5
+==========================  ==========  ==========
+
+The split moved the slice pin's slew on chan_req_ready[2] from 156 to
+22 ps and its setup time from 182.7 to 163.0 ps, for 13 ps more delay
+on the path. On the other runs the gap was smaller, and the buffer
+costs up to 5.7 ps. Sign-off's ``--only slack,electrical`` on
+the top after finish printed::
+
+   PASS  slack        54 of 54 items passed
+   PASS  electrical   19 of 19 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.009697 hold_slack_ns=0.013937
+
+The top's figures before and after are given in this table.
+
+=============================  ==================  ==================
+Top figure                     Section 4           After the split
+=============================  ==================  ==================
+Setup slack (SS), sign-off     +3.0 ps             +9.7 ps
+Hold slack (FF), sign-off      +14.0 ps            +13.9 ps
+Slew misses SS / TT / FF       0 / 0 / 0           0 / 0 / 0
+Worst slew (SS)                295.7 ps            295.7 ps
+Capacitance misses             0 (worst 14.1 fF)   0 (worst 14.1 fF)
+Setup slack (SS), flow         +22.8 ps            +21.2 ps
+Cells added by the ECO         321                 330
+=============================  ==================  ==================
+
+Setup now clears the 3 ps run-to-run spread, but stays 0.3 ps under the
+10 ps aim. Two rebuilds of the same sources gave the same database and
+the same sign-off figures. A try that routed the driver's side of each
+split net at twice the spacing was dropped, because the router wrote the
+run over the slice as taper at the default rule, and the repair then
+left 302.8 ps of slew at u_slice5/rb_ready on its own extraction.
+Further gain on these ports must come from the floorplan, since the run
+over the lower slice cannot be broken.
+
+6 Not run
 =========
 
-Only the slack and electrical checks ran at the top, and slack,
-electrical and sdc at the slice. DRC, LVS, IR, power, the equivalence
-checks and the own checks (flat timing among them) were not run on this
-tree. The top's placement and global route left 2 and 3 overflowing
-edges (the placement target is none), which detailed routing cleared
-with no marker.
+Only the slack and electrical checks ran at the top, also after the
+split of section 5, and slack, electrical and sdc at the slice. DRC,
+LVS, IR, power, the equivalence checks and the own checks (flat timing
+among them) were not run on this tree. The top's placement and global
+route left 2 and 3 overflowing edges (the placement target is none),
+which detailed routing cleared with no marker.

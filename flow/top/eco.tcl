@@ -211,6 +211,110 @@ foreach net $kept_nets {
 puts "eco: $released_nets of [llength $kept_nets] kept crossings and $released_cells of their buffers released for repair"
 
 # ------------------------------------------------------------------
+# Long runs into slice inputs
+# ------------------------------------------------------------------
+
+# Sign-off's extraction takes each straight wire as one resistor with its
+# couplings at one end. Over a run of 170 um into a slice input it read
+# up to 24 ps more delay than the router's extraction, and the slower
+# edge lengthens the slice's setup time (run 13), where the router saw no
+# gain in a buffer. Nets into slice inputs that are within twice the
+# setup aim and run farther than split_length_um therefore get a buffer
+# half way, moved off blocks and regions. The buffers are kept from the
+# repair, which would take them out again on its own extraction.
+set split_length_um 120
+set split_slack_ps  [expr {2 * $eco_setup_margin}]
+set split_cell      BUFx12f_ASAP7_75t_SL
+set split_clearance [um_to_dbu 2]
+
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend obstacles [$inst getBBox]
+    }
+}
+foreach region [$block getRegions] {
+    lappend obstacles {*}[$region getBoundaries]
+}
+
+# Nearest point outside every obstacle, leaving each across its nearest edge
+proc clear_point {x y obstacles clearance} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach box $obstacles {
+            if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+                continue
+            }
+            set exits [list \
+                [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $y] \
+                [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y] \
+                [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance}]] \
+                [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]]]
+            lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
+            set moved 1
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    return [list $x $y]
+}
+
+set split_loads {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set slack [get_property [get_pins [$iterm getName]] slack_max]
+        if {$slack eq "" || $slack eq "INF" || $slack >= $split_slack_ps} {
+            continue
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found load_x load_y
+        set run [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+        if {$run <= [um_to_dbu $split_length_um]} {
+            continue
+        }
+        if {[$net isDoNotTouch]} {
+            unset_dont_touch [get_nets [$net getName]]
+        }
+        lappend split_loads [list [$iterm getName] [expr {($driver_x + $load_x) / 2}] \
+            [expr {($driver_y + $load_y) / 2}]]
+    }
+}
+
+global_route -start_incremental
+set split_count 0
+foreach load $split_loads {
+    lassign $load pin x y
+    lassign [clear_point $x $y $obstacles $split_clearance] x y
+    set buffer [insert_buffer -buffer_cell $split_cell -load_pins [get_pins $pin] \
+        -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name eco_split -net_name eco_split]
+    set_dont_touch $buffer
+    incr split_count
+}
+detailed_placement
+global_route -end_incremental
+if {$split_count > 0} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 0
+}
+puts "eco: $split_count long runs into slice inputs split"
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
@@ -266,6 +370,7 @@ foreach {name shapes} [wire_shapes] {
 set handle [open $reports_dir/7_eco_figures.txt w]
 foreach line [concat $before $after [list \
     [format "released_nets   %d" $released_nets] \
+    [format "split_runs      %d" $split_count] \
     [format "cells_added     %d" $added] \
     [format "cells_resized   %d" $resized] \
     [format "nets_rerouted   %d" $rerouted] \
