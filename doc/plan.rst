@@ -330,36 +330,41 @@ and from the SDC without its driving cells.
 8 Top floorplan
 ===============
 
-The top is a rectangle whose size follows from the slice. The eight
-slices stand in two rows of four, all in R0, with the spine between the
-rows. The spine holds the switched region at its centre and the
-always-on control at its west end. Slices route M1 to M6, the top routes
-signals on M2 to M7, and M8 and M9 carry only power.
+The top is a rectangle of fixed size. The eight slices stand in two rows
+of four, all in R0, with the spine between the rows. The spine holds the
+switched region at its centre and the always-on control at its west end.
+Slices route M1 to M6, the top routes signals on M2 to M7, and M8 and M9
+carry only power.
 
 8.1 Outline
 -----------
 
-The outline is derived from the slice's LEF each time the floorplan is
-built, so a new slice size gives a new outline without a change of
-script. Slice corners stand on a 0.432 um grid in x, which holds both
-the site (0.054 um) and the M5 track (0.048 um), so that the slice's M5
-pins meet the top's tracks. The widest channel on that grid within the
-12 um limit is 11.664 um. In y the corners stand on row pairs (0.54 um).
-Each side keeps a margin of 10 um, and the north and south edges about
-8.7 um, for the port buffers and the turns into the slice pins.
+The outline is fixed at 764 x 307 um, within the locked die area of
+234,550 um2. The top's settings give it as figures: the die, the column
+pitch and the lower left corners of the west column and of both rows.
+The floorplan stage stops when the slice's LEF is not the 177.12 x
+118.8 um slice that the outline was planned for, when a channel would
+exceed 12 um, or when a corner leaves its grid. Slice corners stand on a
+0.432 um grid in x, which holds both the site (0.054 um) and the M5
+track (0.048 um), so that the slice's M5 pins meet the top's tracks. The
+widest channel on that grid within the 12 um limit is 11.664 um, which
+gives a column pitch of 188.784 um (437 x 0.432 um). In y the corners
+stand on row pairs (0.54 um). Each side keeps a margin of about 10 um,
+and the north and south edges about 9.5 um, for the port buffers and the
+turns into the slice pins.
 
-The sizes for the slice of 177.12 x 118.8 um are derived in this table.
+The sizes are derived in this table.
 
 =====================  ==============================================  ==========
 Direction              Parts                                           Size (um)
 =====================  ==============================================  ==========
 Across                 4 slices of 177.12                              708.480
                        3 channels of 11.664                            34.992
-                       west and east margins, rounded up               10.368 + 10.160
+                       west and east margins                           10.368 + 10.160
                        total                                           764.000
 Up                     2 slice rows of 118.8                           237.600
                        spine                                           50.220
-                       south and north margins                         8.720 + 8.460
+                       south and north margins                         9.720 + 9.460
                        total                                           307.000
 =====================  ==============================================  ==========
 
@@ -383,10 +388,10 @@ u_slice0    north  0       10.368   178.74
 u_slice1    north  1       199.152  178.74
 u_slice2    north  2       387.936  178.74
 u_slice3    north  3       576.720  178.74
-u_slice7    south  0       10.368   8.72
-u_slice6    south  1       199.152  8.72
-u_slice5    south  2       387.936  8.72
-u_slice4    south  3       576.720  8.72
+u_slice7    south  0       10.368   9.72
+u_slice6    south  1       199.152  9.72
+u_slice5    south  2       387.936  9.72
+u_slice4    south  3       576.720  9.72
 ==========  =====  ======  =======  =======
 
 Every slice has its host ingress on its north edge and all other ports on
@@ -488,17 +493,29 @@ move them out.
 -------------------
 
 A third of the M7 tracks over the whole outline is kept for the chip's
-own wires. Every 9.6 um (150 tracks) a band of 3.2 um (50 tracks) is an
-M7 routing obstruction. The bands start at the die's west edge. On the
-764 um outline that gives 80 bands and 4,000 of the 11,938 tracks
-(33.5%), which the DEF carries and the floorplan checks. The top's own
-M7 power straps stand in the middle of the other 100 tracks of each
-period.
+own wires. Every 7.872 um (123 tracks of 0.064 um) a band of 2.624 um
+(41 tracks) is an M7 routing obstruction. The bands start at the die's
+west edge, on the platform's M7 track grid (offset 0.016 um), so that
+every band holds 41 whole tracks and the last, partial period ends in a
+band. On the 764 um outline that gives 98 bands and 3,984 of the 11,938
+tracks (33.4%), which the DEF carries and the floorplan checks.
 
-Over a slice this leaves about 1,730 of its 2,720 M7 tracks for signals.
-The busiest case is a south-row slice, which carries the north-row
-channel's 350 wires and its own spine wires (about 540), or about 52% of
-them.
+The period is chosen so that every slice column's centre line stands in
+the free part of its period, where the column's supply pair stands
+(section 8.6). The column pitch of 188.784 um is 24 periods less
+0.144 um, so the centre lines of the four columns (x 98.928, 287.712,
+476.496 and 665.280 um) fall 4.464, 4.320, 4.176 and 4.032 um into their
+periods, 1.41 to 1.84 um east of the nearest band. The floorplan stops
+when a centre line comes within 0.68 um of a band (the pair's half width
+and 0.1 um). With a period of 9.6 um the column pitch was 19 periods and
+6.384 um, so the four centre lines stood about 3.2 um apart in phase and
+any band of 3.2 um covered one of them.
+
+The top's own M7 power straps stand at 6.512 um in each period, east of
+the centre pairs. Over a slice this leaves about 1,620 of its 2,767 M7
+tracks for signals, as before within 1%. The busiest case is a south-row
+slice, which carries the north-row channel's 350 wires and its own spine
+wires (about 540), or about 55% of them.
 
 8.6 Power grid
 --------------
@@ -512,10 +529,10 @@ Layer  Width (um)  Pitch (um)   Use
 M1/M2  0.018       0.54         rails along the rows
 M5     0.12        2.16         straps, a pair a pitch
 M6     0.288       8.64         straps, a pair a pitch
-M7     0.544       19.2         one strap each 8.6 um at 6.128 um in
-                                the period, VDD and VSS in turn, clear
-                                of the chip's bands; joins the slices'
-                                M6 pins by via stacks
+M7     0.544       15.744       one strap each 7.872 um period at
+                                6.512 um in the period, VDD and VSS in
+                                turn, clear of the chip's bands; joins
+                                the slices' M6 pins by via stacks
 M8     1.6         5.2          straps, a pair a pitch
 M9     1.6         5.2          straps, a pair a pitch; supply pins
 =====  ==========  ===========  ========================================
@@ -531,29 +548,32 @@ the flow. M8 and M9 take the extraction rules' resistance (8.4 and 8.9
 mohm a square).
 
 Sign-off draws each slice's current from the middle of each of its M6
-supply pins, so every slice column has a VDD and a VSS strap on M7 next
-to its centre line, besides the regular straps. Where the centre line
-falls in one of the chip's bands (the first and last columns), the pair
-stands just east of the band, 0.6 and 1.3 um from the centre line. A
-pair is one stripe at the deck's spacing of 0.072 um, and a single strap
-keeps 0.2 um from the regular straps, since pdngen drops a strap nearer
-than that to another stripe's. The M6 to M7 vias use a cut pitch of
-0.08 um both ways and the M8 to M9 vias 0.114 um. Pairs of 1.6 um
-straps every 5.2 um keep the 1.0 um spacing of wide metal on M8 and M9,
-below the 1.805 um width from which they ask for two cuts.
+supply pins, so every slice column has a VDD and a VSS strap on M7
+centred on its centre line (0.308 um to each side), besides the regular
+straps. The stage stops when a pair would stand more than 0.7 um off
+the centre line. A pair is one stripe at the deck's spacing of
+0.072 um, since pdngen drops a strap nearer than 0.1 um to another
+stripe's, and it keeps 0.2 um from the regular straps. The M6 to M7 vias
+use a cut pitch of 0.08 um both ways and the M8 to M9 vias 0.114 um.
+Pairs of 1.6 um straps every 5.2 um keep the 1.0 um spacing of wide
+metal on M8 and M9, below the 1.805 um width from which they ask for two
+cuts.
 
 Bumps stand at 50 um pitch, 15 across and 5 up, with the middle row on
-the region's centre line (y 153.36 um). In x the array stands a quarter
-of the M9 pitch off a VDD strap (centre x 385.78 um), so that every
-16 um pad covers two M9 straps of its own net, VDD and VSS alike. VDD
-and VSS alternate. The two VDD bumps of the middle row next to the
-centre feed VDD_RB and lie over the region. This gives 36 VDD, 37 VSS
-and 2 VDD_RB bumps. A bump feeds every M9 strap of its net that lies
-wholly under its 16 um pad, at points 1.6 um apart along the pad, which
-gives 980 feed points on VDD, 1,010 on VSS and 60 on VDD_RB, listed in
-flow/top/bumps.toml for the sign-off configuration. With the array
-centred on the die instead, the 764 um outline left one strap under
-each pad, and half the feed points.
+the region's centre line (y 153.36 um). In x the array is placed so that
+the slice centre line farthest from a bump column is as near to one as
+the 50 um pitch allows, since a slice's drop grows with the M8 path from
+the nearest bump column to its centre line. The centre lines fall at
+48.928, 37.712, 26.496 and 15.280 um modulo 50 um, so the bump columns
+stand at 32.104 um modulo 50 um (centre x 382.104 um), and every centre
+line lies within 16.8 um of a bump column. The power grid stage derives
+this place from the slice positions. VDD and VSS alternate. The two VDD
+bumps of the middle row next to the centre feed VDD_RB and lie over the
+region. This gives 36 VDD, 37 VSS and 2 VDD_RB bumps. A bump feeds every
+M9 strap of its net that lies wholly under its 16 um pad, two or three
+at the 5.2 um pitch of each net, at points 1.6 um apart along the pad,
+which gives 990 feed points on VDD, 1,040 on VSS and 50 on VDD_RB,
+listed in flow/top/bumps.toml for the sign-off configuration.
 
 8.7 IR budget
 -------------

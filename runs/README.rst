@@ -54,5 +54,5 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 ==========
 
 slice_place.png and slice_route.png are the placed and routed slice,
-and top_place.png the top, each drawn by OpenROAD from the DEF of the
+and top_route.png the routed top, each drawn by OpenROAD from the DEF of the
 last run of its stage.

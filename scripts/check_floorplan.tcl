@@ -337,16 +337,78 @@ if {$wired == 0} {
 # A third of the M7 tracks over the whole outline stay free for the chip
 set reserve [dict get $target m7_reserved]
 if {$reserve > 0} {
-    set kept 0.0
+    set bands {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
-            set kept [expr {$kept + [um [$box getDX]]}]
+            lappend bands [list [$box xMin] [$box xMax]]
         }
+    }
+    set bands [lsort -integer -index 0 $bands]
+    set kept 0.0
+    foreach band $bands {
+        lassign $band x1 x2
+        set kept [expr {$kept + [um [expr {$x2 - $x1}]]}]
     }
     set share [expr {$kept / [um [$die dx]]}]
     result m7_reservation [expr {$share >= $reserve}] \
         [format "%.1f%% of the width kept on M7 over the full height, at least %.1f%%" [expr {100 * $share}] [expr {100 * $reserve}]]
+
+    # Bands of whole tracks at one period, with a third of every period
+    set m7       [[ord::get_db_tech] findLayer M7]
+    set grid_x   [[$block findTrackGrid $m7] getGridX]
+    set pitch    [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set edge     [expr {[lindex $grid_x 0] - [$m7 getWidth] / 2}]
+    set faults   {}
+    set widths   {}
+    set periods  {}
+    set previous ""
+    foreach band $bands {
+        lassign $band x1 x2
+        if {($x1 - $edge) % $pitch != 0 || (($x2 - $edge) % $pitch != 0 && $x2 != [$die xMax])} {
+            lappend faults [format "band %.3f-%.3f off the M7 tracks" [um $x1] [um $x2]]
+        }
+        if {$x2 != [$die xMax]} {
+            lappend widths [expr {$x2 - $x1}]
+        }
+        if {$previous ne ""} {
+            lappend periods [expr {$x1 - $previous}]
+        }
+        set previous $x1
+    }
+    set widths  [lsort -unique -integer $widths]
+    set periods [lsort -unique -integer $periods]
+    if {[llength $widths] != 1 || [llength $periods] != 1} {
+        lappend faults "band widths [join $widths /] and periods [join $periods /] dbu are not regular"
+    } elseif {3 * $widths < $periods} {
+        lappend faults "bands keep less than a third of each period"
+    } elseif {[lindex $bands 0 0] - $edge > $periods - $widths} {
+        lappend faults "the first band starts too far from the west edge"
+    }
+    set detail [expr {[llength $faults] ? [join $faults {; }] :
+        [format "%d bands of %.3f um every %.3f um, %d tracks of %d" [llength $bands] [um $widths] [um $periods] \
+            [expr {$widths / $pitch}] [expr {$periods / $pitch}]]}]
+    result m7_bands [expr {[llength $faults] == 0}] $detail
+
+    # Each slice column's supply straps stand on its centre line, clear
+    # of the bands
+    set blocked {}
+    set nearest 1e9
+    foreach inst $macros {
+        set box    [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach band $bands {
+            lassign $band x1 x2
+            set clearance [expr {$centre > $x1 && $centre < $x2 ? 0 : min(abs($centre - $x1), abs($centre - $x2))}]
+            set nearest [expr {min($nearest, $clearance)}]
+            if {[um $clearance] < $centre_clearance} {
+                lappend blocked [format "%s at x %.3f" [$inst getName] [um $centre]]
+            }
+        }
+    }
+    result m7_centre_lines [expr {[llength $blocked] == 0 && [llength $macros] > 0}] \
+        [format "%d slice centre lines, nearest %.3f um from a band, at least %.2f um%s" \
+            [llength $macros] [um $nearest] $centre_clearance [listed [lsort -unique $blocked]]]
 }
 
 # ------------------------------------------------------------------

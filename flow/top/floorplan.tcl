@@ -20,22 +20,37 @@ set_wire_values
 # Outline and rows
 # ------------------------------------------------------------------
 
-# The outline follows from the slice's LEF: four slices and three
-# channels across, two slice rows and the spine up, and the margins
+# The outline is fixed. A slice LEF of another size than planned, or a
+# column pitch off the grid or over the channel limit, stops the stage.
 set slice_lef    [[ord::get_db] findMaster $slice_master]
 set slice_width  [dbu_to_um [$slice_lef getWidth]]
 set slice_height [dbu_to_um [$slice_lef getHeight]]
+if {abs($slice_width - $planned_slice_width) > 0.0005 || abs($slice_height - $planned_slice_height) > 0.0005} {
+    error [format "floorplan: the slice LEF is %.3f x %.3f um, the outline was planned for %.3f x %.3f um" \
+        $slice_width $slice_height $planned_slice_width $planned_slice_height]
+}
 
 proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
 
-# The widest channel that keeps every slice corner on the grid
-set column_pitch [expr {floor(($slice_width + $channel_max) / $macro_grid_x + 1e-6) * $macro_grid_x}]
-set channel      [expr {$column_pitch - $slice_width}]
-set row_width    [expr {4 * $slice_width + 3 * $channel}]
-set die_width    [expr {ceil($row_width + 2 * $side_margin)}]
-set die_height   [expr {ceil(2 * $slice_height + $spine_target + 2 * $edge_margin)}]
+proc on_grid {value grid} {
+    return [expr {abs($value - [snap $value $grid]) < 0.0005}]
+}
+
+set channel   [expr {$column_pitch - $slice_width}]
+set row_width [expr {4 * $slice_width + 3 * $channel}]
+if {$channel > $channel_max + 0.0005 || ![on_grid $column_pitch $macro_grid_x] || ![on_grid $west_x $macro_grid_x]} {
+    error [format "floorplan: column pitch %.3f um and west edge %.3f um must lie on %.3f um with channels of at most %.1f um" \
+        $column_pitch $west_x $macro_grid_x $channel_max]
+}
+if {![on_grid [expr {$south_y - $core_margin}] $macro_grid_y] || ![on_grid [expr {$north_y - $core_margin}] $macro_grid_y]} {
+    error "floorplan: slice rows at y $south_y and $north_y are off the row pairs"
+}
+if {$west_x + $row_width > $die_width - $core_margin || $north_y + $slice_height > $die_height - $core_margin
+    || $south_y + $slice_height >= $north_y} {
+    error "floorplan: the slices do not fit the fixed outline"
+}
 
 set core_area [list $core_margin $core_margin \
     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -47,9 +62,6 @@ set block [ord::get_db_block]
 # Slices
 # ------------------------------------------------------------------
 
-set west_x  [snap [expr {($die_width - $row_width) / 2.0}] $macro_grid_x]
-set south_y [expr {$core_margin + [snap [expr {($die_height - 2 * $slice_height - $spine_target) / 2.0 - $core_margin}] $macro_grid_y]}]
-set north_y [expr {$south_y + $slice_height + [snap $spine_target $macro_grid_y]}]
 set spine_bottom [expr {$south_y + $slice_height}]
 set spine_top    $north_y
 
@@ -347,12 +359,20 @@ puts "floorplan: $added row pieces tapped by hand"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Obstructions over the whole height keep 50 of every 150 M7 tracks
+# Obstructions over the whole height keep a third of the M7 tracks
 # free for the chip. The bands start at the die's west edge, so that
 # the last, partial period still holds a whole band.
-set m7 [[ord::get_db_tech] findLayer M7]
-set m7_offset 0.016
-set m7_half   [expr {[dbu_to_um [$m7 getWidth]] / 2.0}]
+set m7          [[ord::get_db_tech] findLayer M7]
+set track_grid  [$block findTrackGrid $m7]
+set m7_half     [expr {[dbu_to_um [$m7 getWidth]] / 2.0}]
+set m7_offset   [dbu_to_um [lindex [$track_grid getGridX] 0]]
+set m7_pitch    [dbu_to_um [expr {[lindex [$track_grid getGridX] 1] - [lindex [$track_grid getGridX] 0]}]]
+set band_tracks [expr {round($m7_reserved / $m7_pitch)}]
+if {![on_grid $m7_reserved $m7_pitch] || ![on_grid $m7_reserved_at $m7_pitch]
+    || abs($m7_period - 3 * $m7_reserved) > 0.0005} {
+    error [format "floorplan: M7 bands of %.3f um every %.3f um at %.3f um are not a third of the %.3f um tracks" \
+        $m7_reserved $m7_period $m7_reserved_at $m7_pitch]
+}
 set bands {}
 for {set start 0.0} {$start + $m7_reserved_at < $die_width} {set start [expr {$start + $m7_period}]} {
     set x1 [expr {max($start + $m7_reserved_at + $m7_offset - $m7_half, 0.0)}]
@@ -362,7 +382,6 @@ for {set start 0.0} {$start + $m7_reserved_at < $die_width} {set start [expr {$s
 }
 
 # A track is kept when its whole wire lies in a band
-set track_grid [$block findTrackGrid $m7]
 set tracks [$track_grid getGridX]
 set kept_tracks 0
 set half_dbu [um_to_dbu $m7_half]
@@ -375,10 +394,32 @@ foreach x $tracks {
         }
     }
 }
-puts [format "floorplan: %d M7 bands keep %d of %d tracks for the chip (%.2f%%)" \
-    [llength $bands] $kept_tracks [llength $tracks] [expr {100.0 * $kept_tracks / [llength $tracks]}]]
+puts [format "floorplan: %d M7 bands of %d tracks keep %d of %d tracks for the chip (%.2f%%)" \
+    [llength $bands] $band_tracks $kept_tracks [llength $tracks] [expr {100.0 * $kept_tracks / [llength $tracks]}]]
 if {3 * $kept_tracks < [llength $tracks]} {
     error "floorplan: the chip's M7 bands keep fewer than a third of the tracks"
+}
+
+# The power grid puts a VDD and VSS strap pair on every column's centre
+# line, so each centre line must stand clear of the bands
+for {set column 0} {$column < 4} {incr column} {
+    set centre [expr {$west_x + $column * $column_pitch + $slice_width / 2.0}]
+    set clearance 1e9
+    foreach band $bands {
+        lassign $band x1 x2
+        set x1 [dbu_to_um $x1]
+        set x2 [dbu_to_um $x2]
+        if {$centre > $x1 && $centre < $x2} {
+            set clearance 0.0
+        } else {
+            set clearance [expr {min($clearance, abs($centre - $x1), abs($centre - $x2))}]
+        }
+    }
+    puts [format "floorplan: column %d centre line at x %.3f um, %.3f um from the nearest M7 band" $column $centre $clearance]
+    if {$clearance < $centre_clearance} {
+        error [format "floorplan: column %d's centre line at x %.3f um lies within %.3f um of an M7 band" \
+            $column $centre $centre_clearance]
+    }
 }
 
 # ------------------------------------------------------------------

@@ -66,7 +66,6 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing 
 # line, clear of the chip's bands and of the regular straps.
 set m7_band_clear  0.1
 set m7_clear       0.2
-set m7_pair_spacing 0.072
 set m7_taken {}
 set regular_straps {}
 set die_width_um [dbu_to_um [[$block getDieArea] xMax]]
@@ -115,46 +114,54 @@ foreach centre $column_centres {
             lappend needed $net_name
         }
     }
-    # Two straps go as one pair at the deck's spacing, which pdngen keeps
-    # only within one stripe; the nearer place goes to VDD and VSS in turn
-    # from column to column
+    # The straps go as one stripe at the deck's spacing, which pdngen keeps
+    # only within one stripe, VDD and VSS in turn, starting with each net
+    # in turn from column to column
     if {$column % 2} {
         set needed [lreverse $needed]
     }
-    set pair_width [expr {[llength $needed] * $centre_strap_width + ([llength $needed] - 1) * $m7_pair_spacing}]
+    if {[llength $needed] == 2} {
+        set group [lrepeat $centre_strap_pairs {*}$needed]
+    } else {
+        set group $needed
+    }
+    set pitch       [expr {$centre_strap_width + $m7_pair_spacing}]
+    set group_width [expr {[llength $group] * $pitch - $m7_pair_spacing}]
     set first_x ""
-    for {set step 0} {$step < 500 && $first_x eq "" && [llength $needed] > 0} {incr step} {
+    for {set step 0} {$step < 500 && $first_x eq "" && [llength $group] > 0} {incr step} {
         foreach candidate [list [expr {$centre + $step * 0.008}] [expr {$centre - $step * 0.008}]] {
-            set left [expr {$candidate - $pair_width / 2.0 + $centre_strap_width / 2.0}]
-            set right [expr {$left + $pair_width - $centre_strap_width}]
-            if {[m7_free $left] && [m7_free $right]} {
+            set left [expr {$candidate - $group_width / 2.0 + $centre_strap_width / 2.0}]
+            set free 1
+            for {set index 0} {$index < [llength $group]} {incr index} {
+                if {![m7_free [expr {$left + $index * $pitch}]]} {
+                    set free 0
+                }
+            }
+            if {$free} {
                 set first_x [expr {round($left * 1000) / 1000.0}]
                 break
             }
         }
     }
-    if {[llength $needed] == 0} {
+    if {[llength $group] == 0} {
         incr column
         continue
     }
-    if {$first_x eq "" || abs($first_x - $centre) > $centre_strap_reach + $pair_width} {
-        error [format "pdn: no free M7 place for %s near the slice centre at %.3f" $needed $centre]
-    }
-    set pitch [expr {$centre_strap_width + $m7_pair_spacing}]
-    set nearest_first [expr {abs($first_x - $centre) <= abs($first_x + $pitch - $centre)}]
-    if {[llength $needed] == 2 && !$nearest_first} {
-        set needed [lreverse $needed]
+    # The group must stand on the centre line; a pair pushed aside by a
+    # band raised the column's drop by about 6 mV
+    if {$first_x eq "" || abs($first_x + ($group_width - $centre_strap_width) / 2.0 - $centre) > $centre_strap_reach} {
+        error [format "pdn: no free M7 place for %s on the slice centre line at %.3f" $needed $centre]
     }
     if {[llength $needed] == 2} {
         add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -spacing $m7_pair_spacing \
-            -starts_with [expr {[lindex $needed 0] eq "VDD" ? "POWER" : "GROUND"}] \
-            -pitch [expr {2 * $die_width_um}] -offset [expr {$first_x - $core_margin}]
+            -starts_with [expr {[lindex $group 0] eq "VDD" ? "POWER" : "GROUND"}] \
+            -pitch [expr {2 * $pitch}] -number_of_straps $centre_strap_pairs -offset [expr {$first_x - $core_margin}]
     } else {
-        add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -nets $needed \
+        add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -nets $group \
             -pitch [expr {2 * $die_width_um}] -offset [expr {$first_x - $core_margin}]
     }
     set strap_x $first_x
-    foreach net_name $needed {
+    foreach net_name $group {
         lappend m7_taken [list [expr {$strap_x - $centre_strap_width / 2.0 - $m7_clear}] \
                                [expr {$strap_x + $centre_strap_width / 2.0 + $m7_clear}]]
         puts [format "pdn: %s strap at x %.3f, %.3f um from the slice centre" $net_name $strap_x [expr {$strap_x - $centre}]]
@@ -380,14 +387,35 @@ if {$m7_length < 0.95 * $expected} {
 # Bumps and feed points
 # ------------------------------------------------------------------
 
-# The bump array is centred on the die in x and has its middle row on
-# the spine's centre line. VDD and VSS alternate; the two VDD bumps of
-# the middle row nearest the die's centre feed VDD_RB instead.
-# The array stands a quarter of the M9 pitch off a VDD strap, so that
-# every 16 um pad covers two straps of its own net, VDD and VSS alike.
+# The bump array has its middle row on the spine's centre line. VDD and
+# VSS alternate; the two VDD bumps of the middle row nearest the die's
+# centre feed VDD_RB instead.
 set die_box  [$block getDieArea]
-set m9_first [expr {$core_margin + $m9_strap_offset + $m9_strap_pitch / 4.0}]
-set centre_x [expr {$m9_first + $m9_strap_pitch * round(([dbu_to_um [$die_box xMax]] / 2.0 - $m9_first) / $m9_strap_pitch)}]
+
+# In x the array stands nearest the die's centre at the phase, modulo
+# the bump pitch, that puts the slice centre line farthest from a bump
+# column as near to one as it can be. A slice's drop grows with the M8
+# path from the nearest bump column to its centre line (18.9 um took
+# column 3 to 12.8 mV on VSS). Every pad still covers at least two M9
+# straps of its own net, whose pitch is 5.2 um.
+set phases {}
+foreach centre $column_centres {
+    lappend phases [expr {fmod($centre, $bump_pitch)}]
+}
+set phases [lsort -real $phases]
+set widest_gap [expr {[lindex $phases 0] + $bump_pitch - [lindex $phases end]}]
+set span_start [lindex $phases 0]
+for {set index 1} {$index < [llength $phases]} {incr index} {
+    set gap [expr {[lindex $phases $index] - [lindex $phases [expr {$index - 1}]]}]
+    if {$gap > $widest_gap} {
+        set widest_gap $gap
+        set span_start [lindex $phases $index]
+    }
+}
+set bump_phase [expr {fmod($span_start + ($bump_pitch - $widest_gap) / 2.0, $bump_pitch)}]
+set centre_x   [expr {$bump_phase + $bump_pitch * round(([dbu_to_um [$die_box xMax]] / 2.0 - $bump_phase) / $bump_pitch)}]
+puts [format "pdn: bump array centred at x %.3f um, slice centre lines at most %.3f um from a bump column" \
+    $centre_x [expr {($bump_pitch - $widest_gap) / 2.0}]]
 set centre_y [expr {([dbu_to_um [$region_box_dbu yMin]] + [dbu_to_um [$region_box_dbu yMax]]) / 2.0}]
 set middle_row    [expr {$bump_rows / 2}]
 set middle_column [expr {$bump_columns / 2}]
@@ -441,6 +469,7 @@ if {[llength $points(VDD_RB)] < 2} {
 
 set handle [open $build_dir/bumps.toml w]
 puts $handle "# Feed points of the top's bumps: layer, x and y in um"
+puts $handle "# Generated by flow/top/pdn.tcl from the grid as built"
 puts $handle "\[power\]"
 foreach net {VDD VSS VDD_RB} {
     puts $handle "sources.$net = \["

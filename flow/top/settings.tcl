@@ -10,20 +10,29 @@ set slice_master rbl_slice
 # Floorplan
 # ------------------------------------------------------------------
 
-# Four slices and three channels across, two slice rows and the spine
-# up the middle. The slice size is read from its LEF, and the outline
-# is derived from it with these margins and limits.
-set side_margin   10.0
-set edge_margin   9.7
+# Fixed outline: four slices and three channels across, two slice rows
+# and the spine up the middle. The floorplan stops when the slice's LEF
+# is not the size these figures were planned for.
+set die_width     764.0
+set die_height    307.0
 set core_margin   1.08
+set side_margin   10.0
 set channel_max   12.0
-set spine_target  50.0
+
+set planned_slice_width  177.12
+set planned_slice_height 118.8
 
 # Slice corners stand on 0.432 um in x (sites and M5 tracks, so the
 # slice's M5 pins meet the top's tracks) and on row pairs in y.
 set macro_grid_x  0.432
 set macro_grid_y  0.54
 set macro_halo    1.08
+
+# Lower left corners of the west column and of both rows
+set column_pitch  188.784
+set west_x        10.368
+set south_y       9.72
+set north_y       178.74
 
 # Ring order runs east along the north row and back west along the
 # south row, so the ring closes at the controllers at the west end.
@@ -66,11 +75,12 @@ set tap_distance  25
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 
-# A third of M7 is kept for the chip: 50 of every 150 tracks, over the
-# whole outline, from the west edge. Own M7 straps stand in the other
-# 100, one in the middle of each free part.
-set m7_period      9.6
-set m7_reserved    3.2
+# A third of M7 is kept for the chip: 41 of every 123 tracks, over the
+# whole outline, from the west edge. The column pitch is 24 periods less
+# 0.144 um, so every slice centre line falls 1.4 to 1.8 um into the
+# free part of its period and the centre straps stand on it.
+set m7_period      7.872
+set m7_reserved    2.624
 set m7_reserved_at 0.0
 
 # ------------------------------------------------------------------
@@ -103,9 +113,10 @@ set m6_strap_spacing  0.096
 set m6_strap_pitch    8.64
 set m6_strap_offset   1.5
 
-# One M7 strap in the free part of every period, VDD and VSS in turn
+# One M7 strap in the free part of every period, VDD and VSS in turn,
+# east of the place that the slice centre straps take
 set m7_strap_width    0.544
-set m7_strap_offset   6.128
+set m7_strap_offset   6.512
 
 # M8 and M9 carry power alone. A pair of 1.6 um straps every 5.2 um
 # keeps the 1.0 um spacing of wide metal and stays under the 1.805 um
@@ -118,10 +129,14 @@ set m9_strap_pitch    5.2
 set m9_strap_offset   2.2
 
 # Sign-off draws each slice's current from the middle of each of its M6
-# supply pins, so a strap of each net stands within this distance of
-# every slice's centre line
+# supply pins, so a pair of VDD and VSS straps stands on every slice's
+# centre line, which must keep the pair's half width and 0.1 um clear of
+# the chip's bands
 set centre_strap_reach 0.7
 set centre_strap_width 0.544
+set centre_strap_pairs 1
+set m7_pair_spacing    0.072
+set centre_clearance   [expr {(2 * $centre_strap_pairs * ($centre_strap_width + $m7_pair_spacing) - $m7_pair_spacing) / 2.0 + 0.1}]
 
 set slice_strap_keepout 1.08
 

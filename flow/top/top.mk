@@ -2,7 +2,8 @@
 # top.mk: top layout from floorplan to GDS
 # ------------------------------------------------------------------
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-views top-modes top-picture
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-views top-modes top-picture \
+        top-ir-picture
 
 SLICE_LEF    ?= $(SLICE_DIR)/abstract/rbl_slice.lef
 SLICE_LIB_FF ?= $(SLICE_LIB:.lib=_ff.lib)
@@ -222,9 +223,18 @@ top-modes: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/4_place_$(mode).txt)
 # Picture
 # ------------------------------------------------------------------
 
-runs/top_place.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+runs/top_route.png: $(TOP_DIR)/final.def flow/top/picture.tcl
 	TOP_DIR=$(TOP_DIR) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
-top-picture: runs/top_place.png
+top-picture: runs/top_route.png
+
+# Drop map of VDD from sign-off's ir check of the top
+TOP_IR_DIR ?= $(BUILD)/signoff/top/ir
+
+runs/top_ir_vdd.png: $(TOP_IR_DIR)/VDD.voltage.csv $(TOP_DIR)/final.def flow/top/bumps.toml scripts/ir_drop_map.py
+	$(PYTHON_EXE) scripts/ir_drop_map.py --voltage $< --def $(TOP_DIR)/final.def \
+	    --sources flow/top/bumps.toml --net VDD --out $@
+
+top-ir-picture: runs/top_ir_vdd.png
