@@ -196,7 +196,7 @@ the feed points of the power grid (flow/top/bumps.toml), north at the
 top, with the bump centres in um.
 
 =======  =====  =====  =====  =====  =====  =====  ======  =====  ======  =====  =====  =====  =====  =====  =====
-y \\ x   35.8   85.8   135.8  185.8  235.8  285.8  335.8   385.8  435.8   485.8  535.8  585.8  635.8  685.8  735.8
+y \\ x   32.1   82.1   132.1  182.1  232.1  282.1  332.1   382.1  432.1   482.1  532.1  582.1  632.1  682.1  732.1
 =======  =====  =====  =====  =====  =====  =====  ======  =====  ======  =====  =====  =====  =====  =====  =====
 253.36   VDD    VSS    VDD    VSS    VDD    VSS    VDD     VSS    VDD     VSS    VDD    VSS    VDD    VSS    VDD
 203.36   VSS    VDD    VSS    VDD    VSS    VDD    VSS     VDD    VSS     VDD    VSS    VDD    VSS    VDD    VSS
@@ -205,7 +205,7 @@ y \\ x   35.8   85.8   135.8  185.8  235.8  285.8  335.8   385.8  435.8   485.8 
 53.36    VDD    VSS    VDD    VSS    VDD    VSS    VDD     VSS    VDD     VSS    VDD    VSS    VDD    VSS    VDD
 =======  =====  =====  =====  =====  =====  =====  ======  =====  ======  =====  =====  =====  =====  =====  =====
 
-This gives 36 VDD, 37 VSS and 2 VDD_RB bumps, with 980, 1,010 and 60
+This gives 36 VDD, 37 VSS and 2 VDD_RB bumps, with 990, 1,040 and 50
 feed points on M9. The IR results of section 9 assume exactly this map.
 
 6 Power sequence
@@ -282,24 +282,27 @@ isolation, since they are driven from the powered side.
 
 The top uses metal up to M7 for signals and M8 and M9 for power. One
 third of the M7 tracks across the outline is left free for the chip's own
-wires to far channels. The bands follow the floorplan settings
-(flow/top/settings.tcl) of the whole sign-off of de541d3 and may change
-with them. The table gives the pattern.
+wires to far channels. The bands are fixed by the floorplan settings
+(flow/top/settings.tcl) and stand on the platform's M7 track grid (pitch
+0.064 um, offset 0.016 um). The table gives the pattern.
 
 =============================  ================================
 Setting                        Value
 =============================  ================================
-Period, from the west edge     9.6 um (150 M7 tracks)
-Band at the start of a period  3.2 um wide (50 tracks)
-First band                     x 0 to 3.2 um
-Bands over the outline         80, the last ending at 761.6 um
-Share of the width kept        33.5%
+Period, from the west edge     7.872 um (123 M7 tracks)
+Band at the start of a period  2.624 um wide (41 tracks)
+First band                     x 0 to 2.624 um
+Bands over the outline         98, the last cut at 764 um
+Share of the tracks kept       33.4% (3,984 of 11,938)
 Extent in y                    the full height, 0 to 307 um
 =============================  ================================
 
-Band k spans x 9.6k to 9.6k + 3.2 um. The hand-off LEF carries no M7
-obstruction in any band, and the merged GDS has no M7 shape in one;
-``make handoff-readback`` checks both. The top's own M7 straps and
+Band k spans x 7.872k to 7.872k + 2.624 um. The column pitch of the
+slices (188.784 um) is 24 periods less 0.144 um, so every slice's
+centre line falls 1.4 to 1.8 um clear of a band, and the top's VDD and
+VSS strap pair over each slice stands on it. The hand-off LEF carries
+no M7 obstruction in any band, and the merged GDS has no M7 shape in
+one; ``make handoff-readback`` checks both. The top's own M7 straps and
 wires lie in the other two thirds of each period.
 
 9 IR drop

@@ -218,8 +218,10 @@ puts "eco: $released_nets of [llength $kept_nets] kept crossings and $released_c
 # couplings at one end. Over a run of 170 um into a slice input it read
 # up to 24 ps more delay than the router's extraction, and the slower
 # edge lengthens the slice's setup time (run 13), where the router saw no
-# gain in a buffer. Nets into slice inputs that are within twice the
-# setup aim and run farther than split_length_um therefore get a buffer
+# gain in a buffer. The far-end slew of such a run read up to 1.25 times
+# the router's, and the repair cannot buffer over a slice. Nets into
+# slice inputs that are within twice the setup aim or above the ECO's
+# slew aim, and run farther than split_length_um, therefore get a buffer
 # half way, moved off blocks and regions. The buffers are kept from the
 # repair, which would take them out again on its own extraction.
 set split_length_um 120
@@ -271,7 +273,10 @@ foreach inst [$block getInsts] {
             continue
         }
         set slack [get_property [get_pins [$iterm getName]] slack_max]
-        if {$slack eq "" || $slack eq "INF" || $slack >= $split_slack_ps} {
+        set slew  [get_property [get_pins [$iterm getName]] slew_max]
+        set setup_near [expr {$slack ne "" && $slack ne "INF" && $slack < $split_slack_ps}]
+        set slew_near  [expr {$slew ne "" && $slew ne "INF" && $slew > $eco_slew_ps}]
+        if {!$setup_near && !$slew_near} {
             continue
         }
         set driver ""
