@@ -10,7 +10,7 @@ Ports, registers and protocols are defined in the Tisza-RBL Interface
 Specification, which these notes do not repeat.
 
 Unless a figure names another run, figures come from the whole sign-off
-of de541d3 (``make signoff`` on a clean checkout of commit de541d3) and
+of acad837 (``make signoff`` on a clean checkout of commit acad837) and
 from ``make handoff`` on its outputs. Figures that include the SRAMs rest
 on their typical-only timing and power models, so they are estimates.
 
@@ -25,7 +25,7 @@ and are identical in timing and pins, so ``slice_id`` is tied at the top.
 
 Signal pins stand on the block edges. The table gives each port group
 with its edge, layer and the range of its pin centres along the edge,
-read from the hand-off LEF of the whole sign-off of de541d3. Positions
+read from the routed top of the whole sign-off of acad837. Positions
 are in um from the south-west corner, x along the north and south edges
 and y along the west edge.
 
@@ -35,30 +35,30 @@ Port group             Edge   Layer  Pins    Position (um)
 host_req_valid         north  M5     8       x 134.7 to 701.1
 host_req_ready         north  M5     8       x 134.5 to 700.9
 host_req_data          north  M5     512     x 122.2 to 700.7
-chan_req_valid         south  M5     8       x 64.1 to 630.6
-chan_req_ready         south  M5     8       x 67.9 to 634.3
-chan_req_data          south  M5     512     x 65.4 to 646.6
-chan_req_side          south  M5     128     x 61.8 to 646.8
-chan_cpl_valid         south  M5     8       x 62.8 to 629.2
-chan_cpl_data          south  M5     64      x 70.9 to 643.2
-copy_rd_valid          south  M5     8       x 80.6 to 647.1
-copy_rd_data           south  M5     1024    x 84.4 to 734.3
-copy_wr_valid          south  M5     8       x 90.0 to 656.4
-copy_wr_ready          south  M5     8       x 95.4 to 661.9
-copy_wr_data           south  M5     1024    x 106.8 to 740.5
-clk                    west   M4     1       y 155.1
-ring_clk               west   M4     1       y 156.5
+chan_req_valid         south  M5     8       x 64.0 to 630.6
+chan_req_ready         south  M5     8       x 68.7 to 635.1
+chan_req_data          south  M5     512     x 65.8 to 646.8
+chan_req_side          south  M5     128     x 61.0 to 635.2
+chan_cpl_valid         south  M5     8       x 71.2 to 637.8
+chan_cpl_data          south  M5     64      x 71.3 to 643.2
+copy_rd_valid          south  M5     8       x 83.1 to 649.6
+copy_rd_data           south  M5     1024    x 84.1 to 740.7
+copy_wr_valid          south  M5     8       x 106.6 to 673.0
+copy_wr_ready          south  M5     8       x 106.8 to 673.2
+copy_wr_data           south  M5     1024    x 112.8 to 742.8
+clk                    west   M4     1       y 155.5
+ring_clk               west   M4     1       y 155.9
 rst_n                  west   M4     1       y 130.2
 ring_rst_n             west   M4     1       y 130.1
-pwr_good               west   M4     1       y 160.3
-test_mode              west   M4     1       y 133.2
-scan_en                west   M4     1       y 153.4
+pwr_good               west   M4     1       y 167.9
+test_mode              west   M4     1       y 130.3
+scan_en                west   M4     1       y 153.5
 scan_in                west   M4     18      y 128.6 to 178.7
 scan_out               west   M4     18      y 129.3 to 177.9
 ring_in_valid          west   M4     1       y 169.8
-ring_in_data           west   M4     48      y 157.7 to 170.1
-ring_out_valid         west   M4     1       y 153.7
-ring_out_data          west   M4     48      y 145.5 to 150.9
+ring_in_data           west   M4     48      y 155.8 to 170.1
+ring_out_valid         west   M4     1       y 151.2
+ring_out_data          west   M4     48      y 143.8 to 150.2
 =====================  =====  =====  ======  ==================
 
 The pins of channel c lie within the x range of slice c's column, which
@@ -316,28 +316,27 @@ slice's drop is measured from its M6 pins and the top's drop reaches
 those pins, so the drops of a rail add.
 
 The table gives the worst drop of each rail at 1.25 times peak, from the
-whole sign-off of de541d3 (the region-on cases) and the own region-off
+whole sign-off of acad837 (the region-on cases) and the own region-off
 analysis of the same run. All are estimates, since the SRAM power comes
 from typical-only models.
 
 ==================  ==========  ==========  ==========  =========
 Rail and case       Slice       Top         Total       Budget
 ==================  ==========  ==========  ==========  =========
-VDD, region on      0.568%      2.937%      3.505%      over 3%
-VSS, region on      0.525%      2.758%      3.283%      over 3%
-VDD_RB, region on   none        0.294%      0.294%      within
-VDD, region off     0.568%      2.114%      2.682%      within
+VDD, region on      0.428%      2.185%      2.613%      within
+VSS, region on      0.428%      2.098%      2.526%      within
+VDD_RB, region on   none        0.273%      0.273%      within
+VDD, region off     0.428%      1.512%      1.939%      within
 ==================  ==========  ==========  ==========  =========
 
-At the peak workload the same cases read 0.454% (slice VDD), 0.420%
-(slice VSS), 2.349% (top VDD, 16.4 mV at u_slice4), 2.206% (top VSS),
-0.235% (top VDD_RB) and 1.691% (top VDD with the region off). The
+At the peak workload the same cases read 0.342% (slice, worst rail),
+1.748% (top VDD, 12.2 mV), 1.678% (top VSS), 0.218% (top VDD_RB) and
+1.210% (top VDD with the region off). The
 region-on cases are shares of 0.70 V at the typical power of the
-workload (426.8 mW at the top). The region-off case is a share of
-0.63 V, with the power of the func_off mode (269.8 mW), and its total
+workload (426.6 mW at the top). The region-off case is a share of
+0.63 V, with the power of the func_off mode (266.9 mW), and its total
 takes the slice's region-on drop, which no region-off analysis of the
-slice replaces. The top's drop on VDD and VSS is open in
-signoff/pending.
+slice replaces.
 
 ``make handoff`` writes these figures with the report excerpts to
 ir/ir_summary.txt, and a drop map of each case at the peak and at 1.25
@@ -372,7 +371,7 @@ ingress pipeline or the copy engine busy.
 
 The BIST case of the testbench passed on all 64 SRAMs with the routed
 top netlist and the routed slice netlist in all eight instances
-(``make bist-netlist`` on the netlists of the whole sign-off of de541d3,
+(``make bist-netlist`` on the netlists of the whole sign-off of acad837,
 seeds 1, 2 and 3, four-state from X, about 25,770 ``clk`` cycles each).
 The SRAMs ran from their behavioural models, which hold no fault. With
 one stripe SRAM model's read bit 5 forced to 1 in every slice, every
@@ -385,7 +384,7 @@ failing) and the run failed, so the check sees a faulty macro.
 The block has 18 scan chains. Chains 2c and 2c+1 run through slice c,
 chain 16 holds the top's ``clk`` flops, the region's included, and chain
 17 its ``ring_clk`` flops. The table gives the lengths of the whole
-sign-off of de541d3, read from the chain order files that the layout
+sign-off of acad837, read from the chain order files that the layout
 writes.
 
 =======  ===========  ==========  =======
@@ -412,7 +411,7 @@ was shifted in. The shift protocol is as follows:
    shifts.
 
 Every chain shifted its exact length with the expected polarity on the
-routed netlists of the whole sign-off of de541d3 (own check
+routed netlists of the whole sign-off of acad837 (own check
 scan-shift-top, 5,677 cycles). The chain order files are part of the
 hand-off.
 
@@ -450,10 +449,10 @@ counts from and need nothing else. The source files read a procedure
 file of the sign-off command and are given for their reasons.
 
 ``make handoff-readback`` reads each view once as the chip team would.
-On the hand-off of the whole sign-off of de541d3 the top netlist linked
+On the hand-off of the whole sign-off of acad837 the top netlist linked
 with the slice views, the SS SPEF (no unannotated driver) and each
-mode's resolved SDC, with a worst setup slack of +5.1 ps and hold of
-+38.3 ps in func_on and func_off at SS. Each top Liberty view linked
+mode's resolved SDC, with a worst setup slack of +12.5 ps and hold of
++49.8 ps in func_on and func_off at SS. Each top Liberty view linked
 into a chip around the block, with all 3,469 netlist pins found in the
 view. KLayout read the LEF (764 x 307 um, 3,469 signal pins, VDD, VSS
 and VDD_RB, no M7 obstruction in a band) and the GDS (one top cell, 8
@@ -469,17 +468,14 @@ own netlist were not read back.
 - The SRAM macros are abstract: their cells in the GDS are empty, and
   the chip must merge the macros' own layout.
 - The three SPEF files of each level are one extraction (the same wire
-  capacitance, 254.7 pF at the top, at every corner).
+  capacitance, 250.7 pF at the top, at every corner).
 - The top's Liberty views model the func_on mode only, and were written
   without the SDC's driving cells. Timing of func_off and shift at the
   chip must use the netlist with its SPEF and the resolved SDC.
-- The IR figures at 1.25 times peak are scaled from the peak workload,
-  and VDD and VSS are over the 3% budget (section 9).
+- The IR figures at 1.25 times peak are scaled from the peak workload
+  (section 9). The top's VDD drop at the workload (1.75%) leaves 0.05
+  points to its 1.8% share.
 - Only scan shift is constrained and simulated. No capture mode is
   timed, and no test pattern has been run.
-- Open sign-off items stand in signoff/pending: top slew on 55 pins, top
-  IR drop, and flat hold at FF (-12.2 ps on copy read data into three
-  slices).
-- The top's own abstract written by the layout's view step blocks M7 as
-  a whole. The hand-off LEF is written from the routed database instead,
-  with the bands open.
+- The top's setup slack at SS is +8.8 ps, on a port path into u_slice0
+  over a long run.

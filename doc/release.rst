@@ -58,38 +58,33 @@ Target                      Result
                             slice netlists, all 64 SRAMs
 ==========================  ================================================
 
-On the outputs of the whole sign-off of de541d3, ``make handoff`` took
-1.5 minutes, ``make handoff-readback`` 1.5 minutes and
-``make bist-netlist`` 20 seconds.
+On the outputs of the whole sign-off of acad837, ``make handoff`` took
+1.5 minutes, ``make handoff-readback`` 1.3 minutes and
+``make bist-netlist`` 19 seconds.
 
 3 Closed and open
 =================
 
-The open sign-off items are listed with their figures in
-signoff/pending, and the release is signed off only when that file holds
-none. At the whole sign-off of de541d3 the slice gave SIGNOFF PASS in
-all three modes and the top gave SIGNOFF OPEN. The table gives what was
-closed and what was open at that run.
+The release was built from one ``make signoff`` on a clean checkout of
+commit acad837. The sign-off command gave SIGNOFF PASS at the slice (28
+checks) and at the top (29 checks) in func_on, func_off and shift, and
+signoff/pending holds no row. The table gives the release's state.
 
 =========================================  ========================================
-Closed                                     Open
+Closed                                     Not done or not run
 =========================================  ========================================
-Slice: SIGNOFF PASS in all three modes     Top slew: 55 pins over 320 ps at SS
-                                           (worst 420 ps)
-Top: setup, hold, clocks, placement,       Top IR drop: VDD 2.35% and VSS 2.21%
-routing, DRC, LVS, equivalence and         at the peak workload, against 1.8%
-crossings at sign-off
-Testbench, coverage and mutant bars at     Flat timing: hold at FF misses by
-both levels                                12.2 ps on the copy read data into
-                                           three slices
-Scan chains flushed on the final           IR at 1.25 times peak, slice and top
-netlists, region-off four-state run        together: VDD 3.51% and VSS 3.28%
-                                           against 3%
-VDD drop with the region off (1.69%
-against 1.8%), VDD_RB drop (0.23%)
-Memory BIST on all 64 SRAMs with the
-final netlists of both levels
-(``make bist-netlist``)
+Slice and top: SIGNOFF PASS in all three   ``signoff run --release`` at either
+modes                                      level
+Every own check (four-state region-off,    Capture mode, which no SDC times and
+scan shift, floorplan, flat timing,        no testbench run simulates
+region-off drop, layout targets)
+Memory BIST on all 64 SRAMs with the       IR drop, timing and power with SRAM
+final netlists of both levels              models of more than the typical
+(``make bist-netlist``)                    corner
+IR at 1.25 times peak, slice and top
+together, within 3% on every rail
+(VDD 2.61%, VSS 2.53%, VDD_RB 0.27%,
+VDD with the region off 1.94%)
 =========================================  ========================================
 
 The figures rest on the SRAMs' typical-only models, so every timing,
