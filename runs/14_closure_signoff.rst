@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 14: the closed layout and its whole sign-off
-===============================================
+================================================
 
 Runs 10 to 13 each changed one part of the flow on the layouts of Run
 09: flat timing's crossing nets (Run 10), the chip's M7 bands and the

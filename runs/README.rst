@@ -43,7 +43,7 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 09   top    whole sign-off      +0.003     0         +0.007     7         0      6,678 synthesized   09_signoff_frozen_rtl.rst
                 (OPEN)
 10   both   flat timing only    +0.005     0         +0.004     --        --     layouts of run 09   10_view_correlation.rst
-                (run 09 layouts)
+                (run 09)
 11   top    routed, sign-off    -0.020     --        +0.008     3         0      layouts before the  11_top_ir_third_attempt.rst
                 ir and slack                                                     ECO stage
 12   both   parasitics only     --         --        --         --        --     16,850 nets         12_parasitic_correlation.rst
@@ -53,9 +53,9 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 13   top    ECO, sign-off       +0.003     0         +0.014     3         0      22,273 after the    13_eco_stage.rst
                 slack only                                                       ECO
 13   top    ECO with split      +0.010     0         +0.014     3         0      9 runs split        13_eco_stage.rst
-                runs, slack only
+                (slack only)
 14   top    trial, sign-off     +0.009     0         +0.019     0         0      22,585 after the    14_closure_signoff.rst
-                slack, electrical                                                ECO
+                (slack, slew)                                                    ECO
 14   slice  whole sign-off      +0.051     0         +0.006     0         0      21,092 synthesized  14_closure_signoff.rst
                 (PASS)
 14   top    whole sign-off      +0.009     0         +0.019     0         0      6,672 synthesized   14_closure_signoff.rst
