@@ -73,8 +73,9 @@ signoff/pending holds no row. The table gives the release's state.
 =========================================  ========================================
 Closed                                     Not done or not run
 =========================================  ========================================
-Slice and top: SIGNOFF PASS in all three   ``signoff run --release`` at either
-modes                                      level
+Slice and top: SIGNOFF PASS in all three   ``signoff run --release`` at the top
+modes; the slice also passes               (not run)
+``signoff run --release``
 Every own check (four-state region-off,    Capture mode, which no SDC times and
 scan shift, floorplan, flat timing,        no testbench run simulates
 region-off drop, layout targets)

@@ -104,6 +104,8 @@ on VDD_RB and 1.939% on VDD with the region off, against 3%.
 4 Not run
 =========
 
-``signoff run --release`` was not run at either level, since the
-whole sign-off left no time for it. The ir figures of the trial builds
+``signoff run --release`` ran at the slice on the same checkout after
+the whole sign-off and gave SIGNOFF PASS (29 checks, its record of 19
+figures equal to runs/signoff.csv). It was not run at the top, whose
+whole run takes an hour. The ir figures of the trial builds
 (section 1) are no results.
