@@ -73,11 +73,11 @@ signoff/pending holds no row. The table gives the release's state.
 =========================================  ========================================
 Closed                                     Not done or not run
 =========================================  ========================================
-Slice and top: SIGNOFF PASS in all three   ``signoff run --release`` at the top
-modes; the slice also passes               (not run)
-``signoff run --release``
-Every own check (four-state region-off,    Capture mode, which no SDC times and
-scan shift, floorplan, flat timing,        no testbench run simulates
+Slice and top: SIGNOFF PASS in all three   Capture mode, which no SDC times and
+modes, and with ``signoff run --release``  no testbench run simulates
+(29 and 30 checks)
+Every own check (four-state region-off,
+scan shift, floorplan, flat timing,
 region-off drop, layout targets)
 Memory BIST on all 64 SRAMs with the       IR drop, timing and power with SRAM
 final netlists of both levels              models of more than the typical

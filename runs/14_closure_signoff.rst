@@ -101,11 +101,10 @@ After the run, ``make bist-netlist``, ``make handoff`` and
 together at 1.25 times peak read 2.613% on VDD, 2.526% on VSS, 0.273%
 on VDD_RB and 1.939% on VDD with the region off, against 3%.
 
-4 Not run
-=========
+4 Release bars
+==============
 
 ``signoff run --release`` ran at the slice on the same checkout after
 the whole sign-off and gave SIGNOFF PASS (29 checks, its record of 19
-figures equal to runs/signoff.csv). It was not run at the top, whose
-whole run takes an hour. The ir figures of the trial builds
-(section 1) are no results.
+figures equal to runs/signoff.csv), and then at the top, which gave
+SIGNOFF PASS (30 checks, its record of 20 figures equal).
