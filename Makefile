@@ -309,6 +309,7 @@ FORCE:
 include scripts/checks.mk
 -include scripts/signoff_checks.mk
 include scripts/handoff.mk
+include scripts/eco.mk
 
 OWN_CHECKS ?= region-off scan-shift-slice scan-shift-top floorplan-slice floorplan-top \
               flat-timing ir-region-off layout-targets
