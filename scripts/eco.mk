@@ -9,8 +9,9 @@ ECO_TOP_DIR   := $(ECO_DIR)/top
 ECO_PATCHES   := eco/rtl.patch $(sort $(wildcard eco/test*.patch))
 ECO_SOURCES   := $(shell find rtl tb model -type f -not -path 'model/murphi/*' 2>/dev/null | sort)
 
-.PHONY: eco-src eco-slice-synth eco-slice eco-slice-finish eco-slice-views eco-top eco \
-        eco-signoff-slice eco-signoff-top eco-signoff eco-equiv
+.PHONY: eco-src eco-slice-synth eco-slice eco-slice-finish eco-slice-views eco-top eco-top-views eco \
+        eco-signoff-slice eco-signoff-top eco-signoff eco-equiv eco-own-checks eco-handoff \
+        eco-handoff-readback
 
 # ------------------------------------------------------------------
 # Patched sources
@@ -128,8 +129,19 @@ $(ECO_TOP_SLICE)/rbl_slice.lib: $(ECO_SLICE_DIR)/abstract/rbl_slice.lib $(TOP_SL
 	cp $(ECO_SLICE_DIR)/abstract/rbl_slice_tt.lib $(ECO_TOP_SLICE)/rbl_slice_tt.lib
 	cp $(ECO_SLICE_DIR)/abstract/rbl_slice.lib $@
 
-$(ECO_TOP_DIR)/final.def: $(TOP_DIR)/final.def
+# The released top's database, DEF, netlist, extraction and chains,
+# copied with their dates so that they still read as one finish run
+ECO_TOP_TAKEN := $(addprefix $(ECO_TOP_DIR)/,final.odb final.def final.v final.spef scan_chains.txt)
+
+$(ECO_TOP_DIR)/final.def: $(TOP_DIR)/final.def $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
 	@mkdir -p $(dir $@)
+	cp -p $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+	    $(TOP_DIR)/scan_chains.txt $(ECO_TOP_DIR)/
+
+$(filter-out %/final.def,$(ECO_TOP_TAKEN)): $(ECO_TOP_DIR)/final.def
+
+# The patch adds no flop, so the slice keeps its chains
+$(ECO_SLICE_DIR)/scan_chains.txt: $(SLICE_DIR)/scan_chains.txt $(ECO_SLICE_DIR)/final.odb
 	cp $< $@
 
 ECO_TOP_GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
@@ -142,9 +154,20 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_TOP_SLICE)/rbl_slice.li
 	    $(addprefix --gds ,$(ECO_TOP_GDS_CELLS)) --out $@ > $(ECO_TOP_DIR)/8_gds.log 2>&1 \
 	    || { tail -20 $(ECO_TOP_DIR)/8_gds.log; rm -f $@; exit 1; }
 
-eco-top: $(ECO_TOP_DIR)/final.gds
+# The top's views in one session a corner, with the patched slice's
+ECO_TOP_VIEW_LIBS := $(patsubst $(TOP_VIEW_DIR)/%,$(ECO_TOP_DIR)/views/%,$(TOP_VIEW_LIBS))
+eco_slice_lib      = $(ECO_TOP_SLICE)/$(notdir $(call view_slice_lib,$(1)))
 
-eco: eco-slice-synth eco-slice-views eco-top
+$(ECO_TOP_VIEW_LIBS): $(ECO_TOP_DIR)/final.def $(ECO_TOP_SLICE)/rbl_slice.lib flow/top/views.tcl
+	@mkdir -p $(ECO_TOP_DIR)/views
+	VIEW_CORNER=$(call view_corner,$@) VIEW_SLICE_LIB=$(call eco_slice_lib,$(call view_corner,$@)) \
+	VIEW_SDC="$(TOP_VIEW_SDC)" $(TOP_LAYOUT_ENV) TOP_DIR=$(ECO_TOP_DIR) SLICE_LEF=$(ECO_TOP_SLICE)/rbl_slice.lef \
+	    $(call run_layout,flow/top/views.tcl,$(ECO_TOP_DIR)/views/$(call view_corner,$@).log)
+
+eco-top: $(ECO_TOP_DIR)/final.gds $(ECO_TOP_TAKEN) $(ECO_SLICE_DIR)/scan_chains.txt
+eco-top-views: $(ECO_TOP_VIEW_LIBS)
+
+eco: eco-slice-synth eco-slice-views eco-top eco-top-views
 
 # ------------------------------------------------------------------
 # Sign-off of the patch
@@ -165,3 +188,33 @@ eco-signoff:
 # equivalence run, ahead of sign-off
 eco-equiv: $(ECO_SLICE_DIR)/final.v $(ECO_SLICE_DIR)/1_synth.v
 	$(call run_equiv,rbl_slice,$(ECO_SLICE_DIR)/final.v,$(ECO_DIR)/synth/slice_stages,$(ECO_SLICE_DIR)/equiv,$(ECO_SLICE_RTL))
+
+# ------------------------------------------------------------------
+# Own checks and hand-off of the patched design
+# ------------------------------------------------------------------
+
+# The own checks that the patch can change, on the patched slice in the
+# released top, each in folders of its own
+ECO_OWN_CHECKS ?= region-off region-off-netlist scan-shift-slice scan-shift-top flat-timing ir-region-off \
+                  layout-targets
+ECO_CHECK_VARS  = SLICE_DIR=$(ECO_SLICE_DIR) REGION_OFF_RTL=$(ECO_SRC)/rtl \
+                  REGION_OFF_DATABASE=$(ECO_TOP_DIR)/final.odb REGION_OFF_NETLIST=$(ECO_TOP_DIR)/final.v \
+                  OWN_SIGNOFF_DIR=$(BUILD)/own-signoff-eco CHECKS_DIR=$(BUILD)/own-sims-eco \
+                  FLAT_SLICE_PARASITICS=$(BUILD)/signoff/slice_eco/parasitics \
+                  FLAT_TOP_PARASITICS=$(BUILD)/signoff/top_eco/parasitics
+
+eco-own-checks:
+	@status=0; for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
+	done; exit $$status
+
+ECO_HANDOFF_VARS = HANDOFF_DIR=$(BUILD)/handoff-1.1 HANDOFF_SLICE_DIR=$(ECO_SLICE_DIR) \
+                   HANDOFF_TOP_DIR=$(ECO_TOP_DIR) HANDOFF_OWN=$(BUILD)/own-signoff-eco \
+                   HANDOFF_SIGNOFF_SLICE=$(BUILD)/signoff/slice_eco HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/top_eco \
+                   HANDOFF_MAPS="build/eco/slice=$(ECO_SLICE_DIR) build/eco/top=$(ECO_TOP_DIR) constraints=constraints"
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-readback:
+	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF_VARS)

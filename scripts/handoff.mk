@@ -9,6 +9,9 @@ HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_SLICE_DIR ?= $(SLICE_DIR)
 HANDOFF_TOP_DIR   ?= $(TOP_DIR)
 HANDOFF_SIGNOFF   ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF_SLICE ?= $(HANDOFF_SIGNOFF)/slice
+HANDOFF_SIGNOFF_TOP   ?= $(HANDOFF_SIGNOFF)/top
+HANDOFF_MAPS      ?= build/slice=$(HANDOFF_SLICE_DIR) build/top=$(HANDOFF_TOP_DIR) constraints=constraints
 HANDOFF_OWN       ?= $(BUILD)/own-signoff
 HANDOFF_LOGS      := $(HANDOFF_DIR)/.logs
 HANDOFF_THREADS   ?= 2
@@ -36,9 +39,10 @@ handoff-files:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_LOGS)
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py verify --out $(HANDOFF_DIR)/.verdicts \
-	    --report slice=$(HANDOFF_SIGNOFF)/slice/report.json --report top=$(HANDOFF_SIGNOFF)/top/report.json \
-	    --map build/slice=$(HANDOFF_SLICE_DIR) --map build/top=$(HANDOFF_TOP_DIR) --map constraints=constraints
-	HANDOFF_SLICE_DIR=$(HANDOFF_SLICE_DIR) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	    --report slice=$(HANDOFF_SIGNOFF_SLICE)/report.json --report top=$(HANDOFF_SIGNOFF_TOP)/report.json \
+	    $(addprefix --map ,$(HANDOFF_MAPS))
+	HANDOFF_SLICE_DIR=$(HANDOFF_SLICE_DIR) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) \
+	HANDOFF_SIGNOFF_SLICE=$(HANDOFF_SIGNOFF_SLICE) HANDOFF_SIGNOFF_TOP=$(HANDOFF_SIGNOFF_TOP) \
 	    scripts/handoff_files.sh $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------
@@ -61,7 +65,7 @@ handoff-lef: handoff-files
 # chip reads them without the sign-off command's SDC procedures
 define handoff_sdc_mode
 	HANDOFF_MODE=$(1) HANDOFF_SDC="$(call handoff_sdcs,$(1))" HANDOFF_TOP_NETLIST=$(HANDOFF_TOP_DIR)/final.v \
-	HANDOFF_SLICE_LIB=$(HANDOFF_TOP_DIR)/slice/rbl_slice.lib HANDOFF_TOP_SPEF=$(HANDOFF_SIGNOFF)/top/parasitics/SS.spef \
+	HANDOFF_SLICE_LIB=$(HANDOFF_TOP_DIR)/slice/rbl_slice.lib HANDOFF_TOP_SPEF=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef \
 	HANDOFF_SDC_OUT=$(HANDOFF_DIR)/sdc/tisza_rbl_$(1).sdc \
 	    $(HANDOFF_STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_LOGS)/sdc_$(1).log 2>&1 \
@@ -83,11 +87,11 @@ handoff-sdc: handoff-files
 # Sign-off's analyses of each level with the region on, and the own
 # region-off analysis of the top, at the peak workload
 HANDOFF_IR_CASES := \
-    slice_VDD:slice:$(HANDOFF_SIGNOFF)/slice/ir/VDD.log:$(HANDOFF_SIGNOFF)/slice/ir/VDD.voltage.csv \
-    slice_VSS:slice:$(HANDOFF_SIGNOFF)/slice/ir/VSS.log:$(HANDOFF_SIGNOFF)/slice/ir/VSS.voltage.csv \
-    top_VDD:top:$(HANDOFF_SIGNOFF)/top/ir/VDD.log:$(HANDOFF_SIGNOFF)/top/ir/VDD.voltage.csv \
-    top_VSS:top:$(HANDOFF_SIGNOFF)/top/ir/VSS.log:$(HANDOFF_SIGNOFF)/top/ir/VSS.voltage.csv \
-    top_VDD_RB:top:$(HANDOFF_SIGNOFF)/top/ir/VDD_RB.log:$(HANDOFF_SIGNOFF)/top/ir/VDD_RB.voltage.csv \
+    slice_VDD:slice:$(HANDOFF_SIGNOFF_SLICE)/ir/VDD.log:$(HANDOFF_SIGNOFF_SLICE)/ir/VDD.voltage.csv \
+    slice_VSS:slice:$(HANDOFF_SIGNOFF_SLICE)/ir/VSS.log:$(HANDOFF_SIGNOFF_SLICE)/ir/VSS.voltage.csv \
+    top_VDD:top:$(HANDOFF_SIGNOFF_TOP)/ir/VDD.log:$(HANDOFF_SIGNOFF_TOP)/ir/VDD.voltage.csv \
+    top_VSS:top:$(HANDOFF_SIGNOFF_TOP)/ir/VSS.log:$(HANDOFF_SIGNOFF_TOP)/ir/VSS.voltage.csv \
+    top_VDD_RB:top:$(HANDOFF_SIGNOFF_TOP)/ir/VDD_RB.log:$(HANDOFF_SIGNOFF_TOP)/ir/VDD_RB.voltage.csv \
     top_VDD_region_off:top:$(HANDOFF_OWN)/ir/ir.log:$(HANDOFF_OWN)/ir/VDD_region_off.csv
 
 handoff-ir: handoff-files

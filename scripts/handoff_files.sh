@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${1:?usage: $0 HANDOFF_DIR}
-for name in HANDOFF_SLICE_DIR HANDOFF_TOP_DIR HANDOFF_SIGNOFF; do
+for name in HANDOFF_SLICE_DIR HANDOFF_TOP_DIR HANDOFF_SIGNOFF_SLICE HANDOFF_SIGNOFF_TOP; do
     if [[ -z ${!name:-} ]]; then
         echo "FAIL hand-off: $name is not set"
         exit 1
@@ -15,7 +15,8 @@ for name in HANDOFF_SLICE_DIR HANDOFF_TOP_DIR HANDOFF_SIGNOFF; do
 done
 slice=$HANDOFF_SLICE_DIR
 top=$HANDOFF_TOP_DIR
-signoff=$HANDOFF_SIGNOFF
+signoff_slice=$HANDOFF_SIGNOFF_SLICE
+signoff_top=$HANDOFF_SIGNOFF_TOP
 
 mkdir -p "$out"
 sources=$out/.sources
@@ -82,8 +83,8 @@ take lib/rbl_slice_ff.lib "$top/slice/rbl_slice_ff.lib"
 take netlist/tisza_rbl.v "$top/final.v"
 take netlist/rbl_slice.v "$slice/final.v"
 for corner in SS TT FF; do
-    take "spef/tisza_rbl_$corner.spef" "$signoff/top/parasitics/$corner.spef"
-    take "spef/rbl_slice_$corner.spef" "$signoff/slice/parasitics/$corner.spef"
+    take "spef/tisza_rbl_$corner.spef" "$signoff_top/parasitics/$corner.spef"
+    take "spef/rbl_slice_$corner.spef" "$signoff_slice/parasitics/$corner.spef"
 done
 take scan/tisza_rbl_chains.txt "$top/scan_chains.txt"
 take scan/rbl_slice_chains.txt "$slice/scan_chains.txt"

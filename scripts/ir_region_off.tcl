@@ -8,7 +8,10 @@
 set supply_net   VDD
 set region_net   VDD_RB
 set region       u_region
-set supply_volts 0.63
+
+# The analysis runs at the nominal 0.70 V, as sign-off's does, and gives
+# its percentage of that voltage, so that the two figures can be added
+set supply_volts 0.70
 set peak_scale   1.25
 
 proc stop {message} {
