@@ -71,7 +71,7 @@
       "+test=resets",
       "+test=registers",
       "+test=tracker",
-      "+test=counters",
+      "+test=counters +counting",
       "+test=copystress",
       "+test=review"
     ]

@@ -291,6 +291,15 @@ ready, and ``host_req_ready`` stays low until then.
 Merged accesses lose no count. Ingress stalls only when the merge table is
 full and the access names none of its extents.
 
+Counting is closed while the banks clear, while the BIST owns the counter
+SRAMs and, from release 1.1, in the BIST's release cycle, at whose end the
+merge table is flushed. A request that meets closed counting waits in the
+decode stage and counts when counting opens again, so every accepted
+request counts once, also when ingress is released during a BIST. In
+release 1.0 the release cycle was open, and the flush dropped the
+increment of a request waiting there, which left TOTAL and its counter
+one low.
+
 5.3 Move protocol
 -----------------
 
@@ -428,7 +437,8 @@ Address  Name              Type  Reset        Fields
 0x00     ID                RO    0x52420008
 0x01     CONFIG_LOCK       RW    0            [0] lock; writing 0 has no effect
 0x02     DETECT_INTERVAL   RW    4096         [31:0] cycles between compares
-0x03     DETECT_THRESHOLD  RW    1024         [31:0] least spread for a move
+0x03     DETECT_THRESHOLD  RW    1024         [31:0] spread that a move must
+                                              exceed
 0x04     CONTROL           RW    0            [0] detector enable, [1] freeze
 0x05     STATUS            RO    --           [0] region ready, [1] may cut
                                               rail, [2] move active,
@@ -448,6 +458,13 @@ Address  Name              Type  Reset        Fields
 Writes to 0x02, 0x03, 0x04 and 0x0A go to the always-on shadow registers,
 which the region copies in every cycle in which it is ready. A write during
 a reload therefore reaches the region after the reload.
+
+Every DETECT_INTERVAL cycles the detector takes the spread, the highest
+TOTAL of the eight slices less the lowest. It proposes a move of the
+hottest extent of the highest channel to the spare of the lowest only when
+the spread is strictly greater than DETECT_THRESHOLD, the extent's count
+is below the spread and that spare is valid. A spread equal to
+DETECT_THRESHOLD proposes no move.
 
 The power state in STATUS [6:4] is 0 off, 1 region reset, 2 reload, 3
 ready, 4 freezing and 5 shutdown. STATUS bit 1 is set in the off state.
@@ -486,6 +503,9 @@ Request compared in the cycle the pointer        It uses the pointer before the 
 advances                                         lock still holds that stripe in that cycle
 Host read of a locked stripe                     Old location, no wait
 Two accesses to one counter word                 Both counted; the merge table adds them
+Host request accepted after ingress is released  Waits in the decode stage through the
+during a BIST                                    release cycle and the bank clear, then
+                                                 counts once
 Counter at 65535                                 Stays at 65535
 Ring write during a reload                       Updates the shadow, reaches the region after
                                                  the reload

@@ -108,8 +108,9 @@ logic on VDD. The table gives the units.
 Unit                     Domain    Function
 =======================  ========  ================================================
 Imbalance detector       VDD_RB    Compares the slices' totals at an interval and
-                                   proposes a move when the spread exceeds the
-                                   threshold and the extent's count is below it
+                                   proposes a move when the spread is strictly
+                                   greater than the threshold (equal gives none)
+                                   and the extent's count is below the spread
 Move sequencer           VDD_RB    Starts a move only with the region and every
                                    slice ready, hands out stripe commands with
                                    credits, advances and broadcasts the pointer
