@@ -151,6 +151,15 @@ BIST_TOP_NETLIST   ?= $(TOP_DIR)/final.v
 BIST_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
 BIST_SEEDS         ?= 1 2 3
 
+# BIST_SOURCES holds the bench and the SRAM models (build/eco/src for the
+# ECO's test patch). BIST_FAULT plants one fault through the models'
+# plusargs, for example '+sram_fault=stuck1
+# +sram_fault_at=u_slice2.u_counter_banks.g_bank[1] +sram_fault_word=9
+# +sram_fault_bit=3', and the run must then fail.
+BIST_SOURCES       ?= .
+BIST_FAULT         ?=
+
 bist-netlist:
 	SIM_COMMAND='$(SIM_GATE_COMMAND)' scripts/handoff_bist.sh --top-netlist $(BIST_TOP_NETLIST) \
-	    --slice-netlist $(BIST_SLICE_NETLIST) --seeds '$(BIST_SEEDS)' --out $(BUILD)/own-sims/bist_netlist
+	    --slice-netlist $(BIST_SLICE_NETLIST) --seeds '$(BIST_SEEDS)' --sources $(BIST_SOURCES) \
+	    --fault '$(BIST_FAULT)' --out $(BUILD)/own-sims/bist_netlist

@@ -8,13 +8,15 @@ cd "$(dirname "$0")/.."
 
 usage() {
     echo "usage: SIM_COMMAND='...' $0 --top-netlist FILE --slice-netlist FILE [--seeds 'N ...']" >&2
-    echo "       [--macro-models DIR] [--out DIR] [--time-limit SECONDS]" >&2
+    echo "       [--sources DIR] [--macro-models DIR] [--fault 'PLUSARGS'] [--out DIR] [--time-limit SECONDS]" >&2
     exit 2
 }
 
 top_netlist=build/top/final.v
 slice_netlist=build/slice/final.v
-macro_models=model/macros
+sources=.
+macro_models=
+fault=
 seeds="1 2 3"
 out_dir=build/own-sims/bist_netlist
 time_limit=1800
@@ -22,7 +24,9 @@ while (($# > 0)); do
     case $1 in
         --top-netlist)   top_netlist=$2; shift 2 ;;
         --slice-netlist) slice_netlist=$2; shift 2 ;;
+        --sources)       sources=$2; shift 2 ;;
         --macro-models)  macro_models=$2; shift 2 ;;
+        --fault)         fault=$2; shift 2 ;;
         --seeds)         seeds=$2; shift 2 ;;
         --out)           out_dir=$2; shift 2 ;;
         --time-limit)    time_limit=$2; shift 2 ;;
@@ -37,7 +41,13 @@ fail() {
 
 [[ -n ${SIM_COMMAND:-} ]] || fail "SIM_COMMAND is not set; run 'make bist-netlist'"
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set, so the cell models cannot be found"
-for file in "$top_netlist" "$slice_netlist" "$macro_models/fakeram_256x128.v" "$macro_models/fakeram7_128x64.v"; do
+root=${sources%/}/
+[[ $root == ./ ]] && root=
+macro_models=${macro_models:-${root}model/macros}
+bench=${root}tb/tisza_rbl_tb.sv
+reference=${root}model/rbl_ref_pkg.sv
+for file in "$top_netlist" "$slice_netlist" "$macro_models/fakeram_256x128.v" "$macro_models/fakeram7_128x64.v" \
+    "$bench" "$reference"; do
     [[ -s $file ]] || fail "missing input $file"
 done
 
@@ -79,29 +89,36 @@ file_list=$out_dir/run.f
     printf '%s\n' "${models[@]}"
     echo "$top_netlist"
     echo "$slice_netlist"
-    echo "model/rbl_ref_pkg.sv"
-    echo "tb/tisza_rbl_tb.sv"
+    echo "$reference"
+    echo "$bench"
 } > "$file_list"
 
 # ------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------
 
+# A planted fault needs SRAM models with the fault option, and the run
+# must then fail on the slice that holds it
+read -r -a fault_args <<< "$fault"
 echo "Memory BIST on $top_netlist with $slice_netlist in all eight slices"
+[[ -z $fault ]] || echo "Planted SRAM fault: $fault"
 status=0
 for seed in $seeds; do
     command_line=${SIM_COMMAND//\{files\}/$file_list}
     command_line=${command_line//\{top\}/tisza_rbl_tb}
     command_line=${command_line//\{seed\}/$seed}
     log=$out_dir/bist_seed$seed.log
-    echo "$command_line +test=bist +seed=$seed" > "$out_dir/bist_seed$seed.cmd"
+    echo "$command_line +test=bist +seed=$seed${fault:+ $fault}" > "$out_dir/bist_seed$seed.cmd"
     start=$SECONDS
-    timeout "$time_limit" $command_line +test=bist +seed="$seed" > "$log" 2>&1
+    timeout "$time_limit" $command_line +test=bist +seed="$seed" "${fault_args[@]}" > "$log" 2>&1
     result=$?
     seconds=$((SECONDS - start))
     summary=$(grep -m1 '^run bist:' "$log")
     if ((result == 124)); then
         echo "  seed $seed: FAIL, time-out after $time_limit s ($log)"
+        status=1
+    elif [[ -n $fault ]] && ! grep -q '^sram fault: ' "$log"; then
+        echo "  seed $seed: FAIL, the models in $macro_models planted no fault ($log)"
         status=1
     elif ((result != 0)) || ! grep -q '^BENCH PASS' "$log"; then
         echo "  seed $seed: FAIL, simulator exit $result ($log)"
