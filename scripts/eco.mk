@@ -11,7 +11,7 @@ ECO_SOURCES   := $(shell find rtl tb model -type f -not -path 'model/murphi/*' 2
 
 .PHONY: eco-src eco-slice-synth eco-slice eco-slice-finish eco-slice-views eco-top eco-top-views eco \
         eco-signoff-slice eco-signoff-top eco-signoff eco-equiv eco-own-checks eco-handoff \
-        eco-handoff-readback
+        eco-handoff-readback eco-bist-netlist
 
 # ------------------------------------------------------------------
 # Patched sources
@@ -212,6 +212,15 @@ ECO_HANDOFF_VARS = HANDOFF_DIR=$(BUILD)/handoff-1.1 HANDOFF_SLICE_DIR=$(ECO_SLIC
                    HANDOFF_TOP_DIR=$(ECO_TOP_DIR) HANDOFF_OWN=$(BUILD)/own-signoff-eco \
                    HANDOFF_SIGNOFF_SLICE=$(BUILD)/signoff/slice_eco HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/top_eco \
                    HANDOFF_MAPS="build/eco/slice=$(ECO_SLICE_DIR) build/eco/top=$(ECO_TOP_DIR) constraints=constraints"
+
+# The BIST case with the patched slice in all eight instances; with
+# ECO_BIST_FAULT set it plants that fault and must fail
+ECO_BIST_FAULT ?=
+
+eco-bist-netlist:
+	$(MAKE) --no-print-directory bist-netlist BIST_SOURCES=$(ECO_SRC) BIST_TOP_NETLIST=$(ECO_TOP_DIR)/final.v \
+	    BIST_SLICE_NETLIST=$(ECO_SLICE_DIR)/final.v BIST_FAULT='$(ECO_BIST_FAULT)' \
+	    BIST_OUT=$(BUILD)/own-sims-eco/bist_netlist$(if $(ECO_BIST_FAULT),_fault)
 
 eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)

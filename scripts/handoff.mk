@@ -158,8 +158,9 @@ BIST_SEEDS         ?= 1 2 3
 # +sram_fault_bit=3', and the run must then fail.
 BIST_SOURCES       ?= .
 BIST_FAULT         ?=
+BIST_OUT           ?= $(BUILD)/own-sims/bist_netlist
 
 bist-netlist:
 	SIM_COMMAND='$(SIM_GATE_COMMAND)' scripts/handoff_bist.sh --top-netlist $(BIST_TOP_NETLIST) \
 	    --slice-netlist $(BIST_SLICE_NETLIST) --seeds '$(BIST_SEEDS)' --sources $(BIST_SOURCES) \
-	    --fault '$(BIST_FAULT)' --out $(BUILD)/own-sims/bist_netlist
+	    --fault '$(BIST_FAULT)' --out $(BIST_OUT)
