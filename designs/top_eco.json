@@ -59,13 +59,13 @@
       "build/eco/src/tb/tisza_rbl_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["build/eco/src/tb/sram_faults.txt"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=hazards",
       "+test=power",
-      "+test=bist",
+      "+test=bist +bist_faults +sram_fault_list=build/eco/src/tb/sram_faults.txt",
       "+test=aligned",
       "+test=detector",
       "+test=resets",

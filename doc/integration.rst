@@ -369,14 +369,126 @@ A start is refused (status 1 and the refused bit) during a move, with
 ingress not held, with writes in the tracker, or with requests in the
 ingress pipeline or the copy engine busy.
 
+The march writes and reads whole words of one value (all 0 or all 1).
+The table gives the fault classes of an SRAM that it detects.
+
+==========================================  ========  ===========================================
+Fault class                                 Detected  Reason
+==========================================  ========  ===========================================
+Stuck-at 0 or 1                             yes       every bit is read as 0 and as 1
+Transition fault (no rise, no fall)         yes       every bit is written up and down, and read
+                                                      after each write
+Address decoder fault                       yes       an address that reaches no word, the wrong
+                                                      word or two words is found by the ascending
+                                                      and descending elements together
+Coupling between words (inversion,          yes       each pair of words is walked in both orders
+idempotent, state)                                    with both values, for every bit position
+Coupling between bits of one word           no        the bits of a word always hold the same
+                                                      value, so a victim is never tested against
+                                                      an aggressor of the other value
+Data-dependent faults                       no        these need checkerboard or other data
+                                                      backgrounds
+Data retention                              no        the march has no pause
+==========================================  ========  ===========================================
+
+Some coupling and decoder faults show only in the descending elements,
+for example a bit of the top word whose rise sets the same bit of word 0.
+A march whose descending elements started low or stopped early would still
+pass a healthy SRAM, so faults of this sort are planted in the testbench
+to check the controller.
+
+The bench's SRAM models take a planted fault for simulation only. It
+comes with the test patch of release 1.1 (eco/test_bist_faults.patch),
+is off unless a plusarg names it, and is set by the plusargs in this
+table. An instance holds the fault when the names of the given path stand
+in a row in its own path. Both are compared without escapes, spaces and
+the ``u_`` prefixes of instance names, so the same path works on the RTL
+and on a netlist.
+
+==========================  ================================================
+Plusarg                     Meaning
+==========================  ================================================
++sram_fault=KIND            Kind of fault, from the table below
++sram_fault_at=PATH         Part of the SRAM's instance path, for example
+                            ``u_slice3.u_counter_banks.g_bank[2]`` or
+                            ``u_slice5.u_copy_engine.u_buffer1.u_low``
++sram_fault_word=N          Word of the fault, default 0
++sram_fault_bit=N           Bit of the fault, default 0
++sram_fault_other=N         Second word of a decoder or coupling fault
++sram_fault_list=FILE       Several faults, one a line: kind, path, word,
+                            bit and second word
++bist_faults                Holds the faults of the list until the bench
+                            arms them, after a clean BIST and a core reset
+==========================  ================================================
+
+The kinds are given in this table.
+
+==============  ============================================================
+Kind            Behaviour
+==============  ============================================================
+stuck0, stuck1  The bit reads 0 (1) whatever was written
+no_rise         A write leaves the bit at 0 where it held 0
+no_fall         A write leaves the bit at 1 where it held 1
+decoder_alias   The word's address reaches the second word instead
+decoder_multi   A write to the word writes the second word too
+couple_flip     A write that changes the bit inverts that bit of the
+                second word
+couple_force    A write that changes the bit sets that bit of the second
+                word to the new value
+==============  ============================================================
+
+In the release 1.1 bench the fault cases run inside the bist entry
+(``+test=bist +bist_faults +sram_fault_list=tb/sram_faults.txt``), since
+sign-off takes at most twelve runs. The clean BIST runs first with the
+faults held, then a core reset, then the faults are armed and the checks
+below run. Run ``bist_faults`` of the testbench holds ingress at every
+slice, starts the BIST at all eight at once and requires each slice to
+end done, with pass only where nothing is planted and with exactly the
+failing-macro bits of its planted SRAMs. With ``+sram_fault_list=tb/sram_faults.txt``
+it plants one fault in each slice. The table gives the faults and what
+each slice read, on the RTL of acad837 with the test patch applied, in
+sign-off's bench check (Verilator, seed 1, 11,366 ``clk`` cycles).
+
+=====  ===============  ==============================  =================  ==========
+Slice  Kind             SRAM (BIST bit)                 Word, bit, second  BIST reads
+=====  ===============  ==============================  =================  ==========
+0      couple_force     counter bank 2 (bit 10)         255, 100, 0        0x00000402
+1      decoder_multi    buffer 1 high (bit 15)          127, 0, 0          0x00008002
+2      stuck0           counter bank 1 (bit 9)          200, 77            0x00000202
+3      stuck1           buffer 0 high (bit 13)          5, 63              0x00002002
+4      no_rise          counter bank 3 (bit 11)         255, 0             0x00000802
+5      no_fall          buffer 1 low (bit 14)           0, 31              0x00004002
+6      decoder_alias    counter bank 0 (bit 8)          0, 0, 64           0x00000102
+7      couple_flip      buffer 0 low (bit 12)           17, 9, 100         0x00001002
+=====  ===============  ==============================  =================  ==========
+
+The decoder faults sit at the first address (slice 6) and at the last
+(slice 1). Slices 0 and 1 hold faults that only the descending elements
+find, with the aggressor or written address at the top word and the
+victim at word 0. The mutant check of release 1.0 drew one BIST mutant
+that no run caught, bits 6:0 of the descending start address stuck at 0
+in ``u_slice1``, so that the counter SRAMs were walked down from word 128
+and the stripe SRAMs from word 0 alone. Sign-off's mutant check of the
+top, with the test patch and this run added to the bench, drew the same
+mutants and caught this one with bist_faults, and all 30 of the main
+draw. On a copy of the RTL with that change in ``u_slice1`` alone the clean
+BIST still passed and bist_faults failed at slice 1 (BIST read
+0x0000000A, done and pass). With the change in every slice, the clean
+BIST of the combined entry failed too.
+With the descending start one word low, or the descending elements
+stopping at word 1, in every slice, bist passed and bist_faults failed
+at slices 0 and 1 only.
+
 The BIST case of the testbench passed on all 64 SRAMs with the routed
 top netlist and the routed slice netlist in all eight instances
 (``make bist-netlist`` on the netlists of the whole sign-off of acad837,
 seeds 1, 2 and 3, four-state from X, about 25,770 ``clk`` cycles each).
-The SRAMs ran from their behavioural models, which hold no fault. With
-one stripe SRAM model's read bit 5 forced to 1 in every slice, every
-slice read BIST as 0x0000F002 (done, no pass, the four stripe SRAMs
-failing) and the run failed, so the check sees a faulty macro.
+``BIST_FAULT`` plants one fault through the plusargs above, with the
+patched models taken from ``BIST_SOURCES``. On the same netlists, with
+``couple_force`` in the low SRAM of buffer 0 of slice 5 (word 127, bit 9,
+second word 0), the run failed with the line ``slice 5: bist reads
+00001002, expected done and pass with no failing macro``, and it passed
+with the patched models and no fault planted.
 
 11 Scan
 =======
