@@ -165,7 +165,65 @@ fix and the fix. All six pass on the RTL from commit 1e20254 on.
        only after END has reached the slices
      - ``ack_off``; every run's move end
 
-3 Lesser findings
+3 Reading of release 1.0
+========================
+
+A reading of the released RTL against doc/interface.rst found one
+functional defect, and a reading of the verification found three gaps.
+The defect is fixed in release 1.1 as an ECO on the released databases
+(eco/README.rst). The table gives each item, its outcome on release 1.0,
+the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 26 16
+
+   * - Item
+     - Case
+     - Release 1.0
+     - Fix
+     - Cover
+   * - RL-01
+     - Ingress is released while a BIST marches. A request accepted then
+       waits in decode, and in the BIST's release cycle ``count_open`` is
+       high for one cycle, so its increment enters the merge table just
+       before the flush drops it.
+     - Failed: slices 0 to 4 each one count low in TOTAL and
+       COUNTER_VALUE (slice 0: 3595 against 3596). The other moments at
+       which counting reopens (end of a bank clear, end of a core reset,
+       halving) lose no count.
+     - ``count_open`` closed while ``restart_clear`` is high
+       (eco/rtl.patch); one OR gate added to the released slice layout
+     - ``+counting`` (cases bist, reset, halve) in the release 1.1 bench;
+       sign-off of slice_eco.toml and top_eco.toml
+   * - RL-02
+     - The SRAM models never fail, so no run showed the BIST flagging a
+       faulty macro, and the mutant that shortens the descending march
+       survived.
+     - Not tested
+     - A simulation-only fault option in the bench's SRAM models, and a
+       BIST case for each fault kind
+     - ``+test=bist +bist_faults`` (one planted fault in each slice, each
+       read as exactly its macro's bit); ``make bist-netlist`` with
+       ``BIST_FAULT``; the mutant check catches the shortened march
+   * - RL-03
+     - The region-off run forces the outputs of ``u_region`` in the RTL, so
+       a cell that the layout powers from VDD_RB between a clamp and a
+       slice, or a restructured clamp, is not seen.
+     - Not tested
+     - A run of the unpowered case on the routed top netlist, with every
+       cell on VDD_RB read from the layout and its outputs forced to X
+     - ``make region-off-netlist``; fails on a bypassed clamp and on a
+       buffer moved onto VDD_RB
+   * - RL-04
+     - The detector proposes a move only when the spread is strictly
+       greater than DETECT_THRESHOLD, while the plan said "exceeds" and
+       the register table "least spread for a move".
+     - The RTL was right, and no run tested the boundary
+     - doc/plan.rst and doc/interface.rst say what the RTL does
+     - ``+counting`` (case threshold: 40 gives no move, 41 gives one)
+
+4 Lesser findings
 =================
 
 These findings were taken into the plan without a test of their own. The
