@@ -158,7 +158,7 @@ class Netlist:
     def simulate(self, randoms, overrides=None, base=None, cone=None):
         values = dict(base) if base is not None else {}
         if base is None:
-            for net in set(self.drivers) | set(self.loads):
+            for net in sorted(set(self.drivers) | set(self.loads)):
                 driver = self.drivers.get(net)
                 if driver and self.combinational(driver[0]):
                     continue
