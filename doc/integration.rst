@@ -316,9 +316,9 @@ slice's drop is measured from its M6 pins and the top's drop reaches
 those pins, so the drops of a rail add.
 
 The table gives the worst drop of each rail at 1.25 times peak, from the
-whole sign-off of acad837 (the region-on cases) and the own region-off
-analysis of the same run. All are estimates, since the SRAM power comes
-from typical-only models.
+sign-off of release 1.1 in run 15 (the region-on cases) and the own
+region-off analysis of the same run. All are estimates, since the SRAM
+power comes from typical-only models.
 
 ==================  ==========  ==========  ==========  =========
 Rail and case       Slice       Top         Total       Budget
@@ -326,17 +326,19 @@ Rail and case       Slice       Top         Total       Budget
 VDD, region on      0.428%      2.185%      2.613%      within
 VSS, region on      0.428%      2.098%      2.526%      within
 VDD_RB, region on   none        0.273%      0.273%      within
-VDD, region off     0.428%      1.512%      1.939%      within
+VDD, region off     0.428%      1.225%      1.653%      within
 ==================  ==========  ==========  ==========  =========
 
 At the peak workload the same cases read 0.342% (slice, worst rail),
 1.748% (top VDD, 12.2 mV), 1.678% (top VSS), 0.218% (top VDD_RB) and
-1.210% (top VDD with the region off). The
-region-on cases are shares of 0.70 V at the typical power of the
-workload (426.6 mW at the top). The region-off case is a share of
-0.63 V, with the power of the func_off mode (266.9 mW), and its total
-takes the slice's region-on drop, which no region-off analysis of the
-slice replaces.
+0.980% (top VDD with the region off, 6.86 mV). Every case is a share of
+the nominal 0.70 V, at which both sign-off's ir check and the own
+region-off analysis run. The region-on cases take the typical power of
+the workload (426.6 mW at the top), the region-off case the power of
+the func_off mode (266.9 mW). The region-off total takes the slice's
+region-on drop, which no region-off analysis of the slice replaces.
+Release 1.0's figure for the region-off case, 1.210%, was a share of
+0.63 V at currents drawn at 0.63 V, and is not comparable.
 
 ``make handoff`` writes these figures with the report excerpts to
 ir/ir_summary.txt, and a drop map of each case at the peak and at 1.25

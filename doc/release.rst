@@ -1,14 +1,70 @@
 ==========================================
-Tisza-RBL Release 1.0
+Tisza-RBL Releases
 ==========================================
 
-Release 1.0 hands the rebalancer top ``tisza_rbl``, with its eight
-channel slices, to chip integration. It is built from the frozen RTL of
-commit 1e20254 in ASAP7 for 900 MHz at SS. The Tisza-RBL Integration
-Notes describe how the views are used.
+A release hands the rebalancer top ``tisza_rbl``, with its eight channel
+slices, to chip integration, in ASAP7 for 900 MHz at SS. Release 1.0 is
+built from the frozen RTL of commit 1e20254. Release 1.1 is release 1.0
+with one functional fix, made as an ECO on release 1.0's databases. The
+Tisza-RBL Integration Notes describe how the views are used.
 
-1 Contents
-==========
+1 Release 1.1
+=============
+
+Release 1.1 closes counting in the BIST's release cycle, so that a host
+request accepted while a BIST marches counts once (RL-01 in
+doc/design_review.rst). The patch adds one OR gate to the released
+slice layout and moves no cell; the top keeps its released netlist and
+layout. eco/README.rst describes the patch and its steps.
+
+1.1 Contents
+------------
+
+The release is the folder build/handoff-1.1/ that ``make eco-handoff``
+writes. It holds the same views as release 1.0 (section 2.1), taken from
+the patched slice and from the top with the patched slice's views: the
+slice's GDS, netlist, SPEF and Liberty views are new, the top's GDS holds
+the patched slices, and the top's Liberty views are written again with
+them. The slice's LEF and the top's LEF, netlist, SPEF and SDC equal
+those of release 1.0. Its MANIFEST lists every file and the sign-off verdict of
+slice_eco.toml and top_eco.toml.
+
+1.2 Building
+------------
+
+From a clean checkout of the release commit, release 1.1 is built and
+checked by these targets, in this order.
+
+=============================  ================================================
+Target                         Result
+=============================  ================================================
+``make signoff``               release 1.0 from the sources, signed off, with
+                               the own checks
+``make eco``                   the patched sources, the reference netlist of
+                               the patched RTL, the patched slice and its
+                               views, and the top's views with them
+``make eco-signoff``           the sign-off command on slice_eco.toml, then
+                               top_eco.toml
+``make eco-own-checks``        region-off on the RTL and on the routed top
+                               netlist, scan shift, flat timing, region-off
+                               drop and layout targets on the patched design
+``make eco-bist-netlist``      the BIST case with the patched slice in all
+                               eight instances of the released top
+``make eco-handoff``           build/handoff-1.1/ and its MANIFEST
+``make eco-handoff-readback``  each view read once in the timer and in
+                               KLayout
+=============================  ================================================
+
+1.3 Closed and open
+-------------------
+
+RELEASE_11_STATE
+
+2 Release 1.0
+=============
+
+2.1 Contents
+------------
 
 The release is the folder build/handoff/ that ``make handoff`` writes.
 Its MANIFEST lists every file with its size, SHA-256 and source, and the
@@ -37,8 +93,8 @@ scan/                      scan chain order files of both levels
 None of it is committed. The folder is rebuilt from the signed-off
 layouts and sign-off's outputs whenever it is needed.
 
-2 Building
-==========
+2.2 Building
+------------
 
 From a clean checkout of the release commit, with the tools named in
 tools/README.rst, the release is built and checked by these targets, in
@@ -62,8 +118,8 @@ On the outputs of the whole sign-off of acad837, ``make handoff`` took
 1.5 minutes, ``make handoff-readback`` 1.3 minutes and
 ``make bist-netlist`` 19 seconds.
 
-3 Closed and open
-=================
+2.3 Closed and open
+-------------------
 
 The release was built from one ``make signoff`` on a clean checkout of
 commit acad837. The sign-off command gave SIGNOFF PASS at the slice (28

@@ -60,6 +60,11 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
                 (PASS)
 14   top    whole sign-off      +0.009     0         +0.019     0         0      6,672 synthesized   14_closure_signoff.rst
                 (PASS)
+15   slice  release 1.1 patch,  +0.051     0         +0.006     0         0      1 cell added,       15_release_1_1_eco.rst
+                whole sign-off                                                   26,341 placed
+                (PASS)
+15   top    release 1.1, whole  +0.009     0         +0.019     0         0      released layout,    15_release_1_1_eco.rst
+                sign-off (PASS)                                                  0 cells changed
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
