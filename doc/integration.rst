@@ -326,12 +326,12 @@ Rail and case       Slice       Top         Total       Budget
 VDD, region on      0.428%      2.185%      2.613%      within
 VSS, region on      0.428%      2.098%      2.526%      within
 VDD_RB, region on   none        0.273%      0.273%      within
-VDD, region off     0.428%      1.225%      1.653%      within
+VDD, region off     0.428%      1.223%      1.650%      within
 ==================  ==========  ==========  ==========  =========
 
 At the peak workload the same cases read 0.342% (slice, worst rail),
 1.748% (top VDD, 12.2 mV), 1.678% (top VSS), 0.218% (top VDD_RB) and
-0.980% (top VDD with the region off, 6.86 mV). Every case is a share of
+0.978% (top VDD with the region off, 6.85 mV). Every case is a share of
 the nominal 0.70 V, at which both sign-off's ir check and the own
 region-off analysis run. The region-on cases take the typical power of
 the workload (426.6 mW at the top), the region-off case the power of

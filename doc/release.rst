@@ -58,7 +58,33 @@ Target                         Result
 1.3 Closed and open
 -------------------
 
-RELEASE_11_STATE
+Release 1.1 was built on one clean checkout, which first rebuilt and
+signed off release 1.0 at commit 1b8b7b3 with its record unchanged, and
+was then brought to commit c0e3dca for the patch (run 15). The sign-off command gave SIGNOFF PASS for slice_eco.toml (29
+checks) and top_eco.toml (30 checks) in func_on, func_off and shift,
+and signoff/pending holds no row. The table gives the release's state.
+
+=========================================  ========================================
+Closed                                     Not done or not run
+=========================================  ========================================
+Count lost at the end of a BIST (RL-01):   Capture mode, which no SDC times and
+fixed, one cell added, no cell moved       no testbench run simulates
+BIST seen to fail on planted SRAM faults   Coupling between bits of one word and
+of five classes, at RTL and on the final   data-dependent SRAM faults, which March
+netlist (RL-02)                            C- with solid data cannot find
+Region-off run on the routed top netlist   IR drop, timing and power with SRAM
+(RL-03), for release 1.0 and 1.1           models of more than the typical corner
+Threshold rule stated as the RTL has it,   The top's placement and wiring are held
+and its boundary tested (RL-04)            by a byte comparison of its DEF, since
+                                           sign-off cannot freeze a layout against
+                                           itself
+Every own check on the patched design
+Memory BIST on all 64 SRAMs with the
+patched slice (``make eco-bist-netlist``)
+=========================================  ========================================
+
+The figures rest on the SRAMs' typical-only models, so every timing,
+power and IR figure that includes them is an estimate.
 
 2 Release 1.0
 =============

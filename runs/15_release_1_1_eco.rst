@@ -82,15 +82,26 @@ timing views moved by at most 0.01 ps.
 3 Sign-off
 ==========
 
-On a clean checkout of c0e3dca, ``make signoff`` rebuilt release 1.0 in
-114 minutes, gave SIGNOFF PASS at the slice (28 checks) and at the top
-(29 checks), and left runs/signoff.csv unchanged. Every own check
-passed, the new region-off run on the routed top netlist among them.
-Then ``make eco`` built the patch in 3 minutes, and the sign-off command
-ran on both patch configurations::
+On a clean checkout of 1b8b7b3, with build/ empty, ``make signoff``
+rebuilt release 1.0 in 114 minutes, gave SIGNOFF PASS at the slice (28
+checks) and at the top (29 checks), left runs/signoff.csv unchanged, and
+passed every own check. The same checkout was then brought to c0e3dca,
+whose commits add the patch and its checks and change no input of
+release 1.0's build, so make redid no stage. ``make own-checks`` passed
+again, with the new region-off run on the routed top netlist (4,848
+cells on VDD_RB, 6 runs) and the region-off drop on the 0.70 V basis
+(0.980%). Then ``make eco`` built the patch in 3 minutes, and the sign-off command
+ran on both patch configurations (23 and 41 minutes)::
 
-    SLICE_VERDICT
-    TOP_VERDICT
+    SIGNOFF PASS slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's mutant check caught all 30 mutants of the main draw, against
+29 in release 1.0: the BIST mutant that starts the descending march at
+word 0 in ``u_slice1`` now fails the bist entry, whose planted decoder
+fault in slice 1 only the descending elements find. In control 19 of 20
+were caught, as before. The slice's figures (90% and 80%) and the
+coverage of both levels equal release 1.0's.
 
 [frozen] kept ports, pins, pin order, outline, placement and the clock
 tree of the slice against its released DEF, and ports, the netlist and
@@ -99,7 +110,24 @@ the released one byte for byte, and sign-off refuses a start equal to
 the final layout ("frozen.start is the final layout itself"), so the
 top's placement and wiring are held by that identity, not by sign-off.
 
-OWN_CHECKS_LINE
+``make eco-own-checks`` then ran the own checks that the patch can
+change on the patched design, and all passed: the region-off runs on
+the patched RTL and on the routed top netlist (4,848 cells on VDD_RB,
+6 runs each), scan shift through 2 and 18 chains, flat timing (setup
++22.6 ps at SS, hold +6.4 ps at FF in every mode, against +23.6 ps and
++6.4 ps for release 1.0), the region-off drop (0.978%, 6.85 mV) and the
+layout targets.
+
+
+``make eco-bist-netlist`` passed with the patched slice in all eight
+instances (seeds 1, 2 and 3, about 25,770 cycles each), and with a
+coupling fault planted in one SRAM of slice 5 it failed every seed
+(``ERROR cycle 19578: slice 5: bist reads 00001002, expected done and
+pass with no failing macro``). ``make eco-handoff`` wrote
+build/handoff-1.1 in 2 minutes, with both levels' inputs equal to those
+that their sign-off read, and ``make eco-handoff-readback`` passed. Slice
+and top together at 1.25 times peak read 2.613% on VDD, 2.526% on VSS,
+0.273% on VDD_RB and 1.650% on VDD with the region off, against 3%.
 
 4 What failed or went unchecked
 ===============================
