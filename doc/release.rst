@@ -62,7 +62,8 @@ Release 1.1 was built on one clean checkout, which first rebuilt and
 signed off release 1.0 at commit 1b8b7b3 with its record unchanged, and
 was then brought to commit c0e3dca for the patch (run 15). The sign-off command gave SIGNOFF PASS for slice_eco.toml (29
 checks) and top_eco.toml (30 checks) in func_on, func_off and shift,
-and signoff/pending holds no row. The table gives the release's state.
+and ``signoff run --release`` on the same checkout gave SIGNOFF PASS at
+both (30 and 31 checks). signoff/pending holds no row. The table gives the release's state.
 
 =========================================  ========================================
 Closed                                     Not done or not run

@@ -96,6 +96,10 @@ ran on both patch configurations (23 and 41 minutes)::
     SIGNOFF PASS slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+``signoff run --release`` then ran on the same checkout, each level in
+a folder of its own, and gave SIGNOFF PASS for slice_eco (30 checks)
+and top_eco (31 checks), each with its record equal to runs/signoff.csv.
+
 The top's mutant check caught all 30 mutants of the main draw, against
 29 in release 1.0: the BIST mutant that starts the descending march at
 word 0 in ``u_slice1`` now fails the bist entry, whose planted decoder
@@ -131,6 +135,12 @@ and top together at 1.25 times peak read 2.613% on VDD, 2.526% on VSS,
 
 4 What failed or went unchecked
 ===============================
+
+Commit 468c7ce, after c0e3dca, fixed the order in which the patch search
+draws its random values, so that its report repeats exactly (the count
+of differing points had moved between 449 and 507 from run to run; the
+two loads never did). ``make eco`` on the same checkout at 1f98de0
+wrote a byte-identical patch list and redid no layout stage.
 
 A trial sign-off of the patch on another build stopped at the record
 (no row for the new configurations, which the release run writes) and,
