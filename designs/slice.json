@@ -43,20 +43,20 @@
       "tb/tisza_rbl_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tb/sram_faults.txt"],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=hazards",
       "+test=power",
-      "+test=bist",
+      "+test=bist +bist_faults +sram_fault_list=tb/sram_faults.txt",
       "+test=aligned",
       "+test=detector",
       "+test=resets",
       "+test=registers",
       "+test=tracker",
-      "+test=counters",
+      "+test=counters +counting",
       "+test=copystress",
       "+test=review"
     ]

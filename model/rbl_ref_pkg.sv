@@ -27,6 +27,14 @@ package rbl_ref_pkg;
     localparam longint POINTER_SLACK = 64;
 
     // ------------------------------------------------------------------
+    // Planted SRAM faults
+    // ------------------------------------------------------------------
+
+    // Faults planted with +bist_faults act in the SRAM models only once the
+    // bench sets this
+    bit sram_faults_armed = 1'b0;
+
+    // ------------------------------------------------------------------
     // Hashing of location contents
     // ------------------------------------------------------------------
 

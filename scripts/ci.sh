@@ -60,12 +60,6 @@ finish() {
 start slice-bench signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants --out "$ci_dir/slice-bench"
 start top-bench   signoff run signoff/top.toml   --only lock,design,bench,coverage,mutants --out "$ci_dir/top-bench"
 
-# Release 1.1: the patched sources, and the bench with the new cases on
-# both levels' patch configurations
-step eco-src make eco-src
-start slice-eco-bench signoff run signoff/slice_eco.toml --only lock,design,bench --out "$ci_dir/slice-eco-bench"
-start top-eco-bench   signoff run signoff/top_eco.toml   --only lock,design,bench --out "$ci_dir/top-eco-bench"
-
 # ------------------------------------------------------------------
 # Slice flow through placement, equivalence and floorplan targets
 # ------------------------------------------------------------------
@@ -84,8 +78,6 @@ step top-early   signoff run signoff/top.toml --early build/top/1_synth.v --out 
 
 finish slice-bench
 finish top-bench
-finish slice-eco-bench
-finish top-eco-bench
 
 # ------------------------------------------------------------------
 # Result

@@ -1,12 +1,22 @@
 # ------------------------------------------------------------------
-# eco.mk: release 1.1 patch on the released databases
+# eco.mk: a functional patch on the released databases
 # ------------------------------------------------------------------
+
+# Release 1.1 was made this way (at commit 8922966, with its patches in
+# eco/). A later patch puts its RTL and test patches and its .locate file
+# in ECO_PATCH_DIR and its sign-off configurations in ECO_SLICE_TOML and
+# ECO_TOP_TOML; main holds no patch, so these targets stop until one is
+# given.
+ECO_PATCH_DIR  ?= eco
+ECO_SLICE_TOML ?= signoff/slice_eco.toml
+ECO_TOP_TOML   ?= signoff/top_eco.toml
+ECO_RELEASE    ?= eco
 
 ECO_DIR       := $(BUILD)/eco
 ECO_SRC       := $(ECO_DIR)/src
 ECO_SLICE_DIR := $(ECO_DIR)/slice
 ECO_TOP_DIR   := $(ECO_DIR)/top
-ECO_PATCHES   := eco/rtl.patch $(sort $(wildcard eco/test*.patch))
+ECO_PATCHES   := $(wildcard $(ECO_PATCH_DIR)/rtl.patch) $(sort $(wildcard $(ECO_PATCH_DIR)/test*.patch))
 ECO_SOURCES   := $(shell find rtl tb model -type f -not -path 'model/murphi/*' 2>/dev/null | sort)
 
 .PHONY: eco-src eco-slice-synth eco-slice eco-slice-finish eco-slice-views eco-top eco-top-views eco \
@@ -23,6 +33,7 @@ $(ECO_SRC)/stamp: FORCE
 	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/stamp
+	@test -f $(ECO_PATCH_DIR)/rtl.patch || { echo "eco: no $(ECO_PATCH_DIR)/rtl.patch to apply"; exit 1; }
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
@@ -54,10 +65,10 @@ eco-slice-synth: $(ECO_SLICE_DIR)/1_synth.v
 
 # The patch's loads are found by simulation of the released netlist
 # against the patched RTL's
-$(ECO_SLICE_DIR)/locate.tcl: $(SLICE_DIR)/final.v $(ECO_SLICE_DIR)/1_synth.v eco/slice.locate scripts/eco_locate.py
+$(ECO_SLICE_DIR)/locate.tcl: $(SLICE_DIR)/final.v $(ECO_SLICE_DIR)/1_synth.v $(ECO_PATCH_DIR)/slice.locate scripts/eco_locate.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/eco_locate.py --netlist $< --reference $(ECO_SLICE_DIR)/1_synth.v \
-	    --spec eco/slice.locate --liberty '$(PLATFORM_DIR)/lib/NLDM/*_TT_*' --ignore 'scan_out*' \
+	    --spec $(ECO_PATCH_DIR)/slice.locate --liberty '$(PLATFORM_DIR)/lib/NLDM/*_TT_*' --ignore 'scan_out*' \
 	    --out $@ > $(ECO_SLICE_DIR)/locate.log 2>&1 || { cat $(ECO_SLICE_DIR)/locate.log; exit 1; }
 	@cat $(ECO_SLICE_DIR)/locate.log
 
@@ -174,10 +185,10 @@ eco: eco-slice-synth eco-slice-views eco-top eco-top-views
 # ------------------------------------------------------------------
 
 eco-signoff-slice: eco-slice-synth eco-slice-views
-	signoff run signoff/slice_eco.toml --record
+	signoff run $(ECO_SLICE_TOML) --record
 
 eco-signoff-top: eco-top
-	signoff run signoff/top_eco.toml --record
+	signoff run $(ECO_TOP_TOML) --record
 
 eco-signoff:
 	@status=0; for step in eco-signoff-slice eco-signoff-top; do \
@@ -200,17 +211,17 @@ ECO_OWN_CHECKS ?= region-off region-off-netlist scan-shift-slice scan-shift-top 
 ECO_CHECK_VARS  = SLICE_DIR=$(ECO_SLICE_DIR) REGION_OFF_RTL=$(ECO_SRC)/rtl \
                   REGION_OFF_DATABASE=$(ECO_TOP_DIR)/final.odb REGION_OFF_NETLIST=$(ECO_TOP_DIR)/final.v \
                   OWN_SIGNOFF_DIR=$(BUILD)/own-signoff-eco CHECKS_DIR=$(BUILD)/own-sims-eco \
-                  FLAT_SLICE_PARASITICS=$(BUILD)/signoff/slice_eco/parasitics \
-                  FLAT_TOP_PARASITICS=$(BUILD)/signoff/top_eco/parasitics
+                  FLAT_SLICE_PARASITICS=$(BUILD)/signoff/$(basename $(notdir $(ECO_SLICE_TOML)))/parasitics \
+                  FLAT_TOP_PARASITICS=$(BUILD)/signoff/$(basename $(notdir $(ECO_TOP_TOML)))/parasitics
 
 eco-own-checks:
 	@status=0; for check in $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; exit $$status
 
-ECO_HANDOFF_VARS = HANDOFF_DIR=$(BUILD)/handoff-1.1 HANDOFF_SLICE_DIR=$(ECO_SLICE_DIR) \
+ECO_HANDOFF_VARS = HANDOFF_DIR=$(BUILD)/handoff-$(ECO_RELEASE) HANDOFF_SLICE_DIR=$(ECO_SLICE_DIR) \
                    HANDOFF_TOP_DIR=$(ECO_TOP_DIR) HANDOFF_OWN=$(BUILD)/own-signoff-eco \
-                   HANDOFF_SIGNOFF_SLICE=$(BUILD)/signoff/slice_eco HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/top_eco \
+                   HANDOFF_SIGNOFF_SLICE=$(BUILD)/signoff/$(basename $(notdir $(ECO_SLICE_TOML))) HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/$(basename $(notdir $(ECO_TOP_TOML))) \
                    HANDOFF_MAPS="build/eco/slice=$(ECO_SLICE_DIR) build/eco/top=$(ECO_TOP_DIR) constraints=constraints"
 
 # The BIST case with the patched slice in all eight instances; with
