@@ -104,7 +104,7 @@ slice-floorplan: $(SLICE_DIR)/3_pdn.odb
 # ------------------------------------------------------------------
 
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/slice/place.tcl flow/scan/stitch.tcl)
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) flow/slice/place.tcl flow/scan/stitch.tcl flow/common/spares.tcl)
 
 $(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/place.stamp
 	SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \

@@ -856,3 +856,94 @@ Own scripts cover what it does not measure: the protocol models
 (``make slice-equiv``), the floorplan and scan targets
 (scripts/check_floorplan.tcl), and the items listed as the project's own
 in signoff/pending.
+
+12 Spare cells
+==============
+
+From release 2.0 both levels hold spare cells, so that a later fix of a
+few gates can be made in the metal layers alone. The released layouts of
+1.0 and 1.1 held none, and the fix of release 1.1 needed a new gate in
+the base layers.
+
+12.1 What a fix touches
+-----------------------
+
+A fix of a few gates changes the next state, enable or output of
+registers: it lands in a register's input cone or beside the register
+itself. The fix of release 1.1 is the example: one OR gate at two loads
+of ``count_open``, next to the counter banks' registers. So spare cells
+are wanted where registers and the gates that feed them are dense, and
+every register needs spare cells within a short wire.
+
+12.2 Island mix
+---------------
+
+Spare cells stand in islands of one fixed mix of 18 RVT cells. The
+library has no 2:1 multiplexer cell, so the island's multiplexer is an
+AO22x1 with an inverter of its own for the select.
+
+==============  =========================  =====  ==========================
+Role            Cell                       Count  Inputs tied to
+==============  =========================  =====  ==========================
+inverter        INVx1_ASAP7_75t_R          2      TIELO
+buffer          BUFx2_ASAP7_75t_R          2      TIELO
+NAND2           NAND2x1_ASAP7_75t_R        2      TIEHI
+NOR2            NOR2x1_ASAP7_75t_R         2      TIELO
+AOI21, OAI21    AOI21x1, OAI21x1           1 + 1  TIELO, TIEHI
+AOI22, OAI22    AOI22x1, OAI22x1           1 + 1  TIELO, TIEHI
+XOR2            XOR2x1_ASAP7_75t_R         1      TIELO
+multiplexer     AO22x1 and INVx1 (select)  1 + 1  TIELO
+flip-flop       DFFHQNx1_ASAP7_75t_R       1      TIELO (D and CLK)
+tie cells       TIELOx1, TIEHIx1           1 + 1  (drive the island's inputs)
+==============  =========================  =====  ==========================
+
+Every input is tied through the island's own tie cells and every output
+is left open. The gates and tie cells are dont_touch, so that no repair
+sizes, buffers or removes them, and the tie nets are dont_touch, so that
+no repair buffers them. The flip-flop is not dont_touch, since the clock
+tree builder stops on a dont_touch flop. Its clock pin is tied low, which
+keeps it off the clock tree, and it is a plain DFFHQNx1 that the scan
+swap never sees (the swap runs at the floorplan, before the islands
+exist), so it is on no scan chain.
+
+12.3 Count and reach
+--------------------
+
+The stage (flow/common/spares.tcl) runs after global placement, in
+flow/slice/place.tcl and flow/top/place.tcl. It weighs the globally
+placed registers and gates (buffers, inverters, ties and clock cells
+left out) and finds centres by Lloyd steps from a farthest-register
+start:
+
+* Count: enough islands for one percent of the side's cells at global
+  placement, and more, one at the farthest register each time, until
+  every register lies within the reach of a centre.
+* Reach: 40 um, Manhattan, from a register's centre to the centre of an
+  island on its own supply. 40 um on M2 to M4 adds about 7 fF and a few
+  ps at SS, well inside the slice's setup margin, and a slice of
+  177 x 119 um with eight SRAMs is covered by 15 islands.
+* Place: each centre moves, by a query of the rows, the macros with
+  their halos and the exclusive fences, to the nearest free two-row
+  place for its 18 cells, clear of the islands already placed. A
+  register that the move leaves beyond the reach gets an island of its
+  own. Detailed placement then legalizes the islands with the rest.
+
+At the top the region and the always-on logic are two sides. The
+region's islands stand inside PD_RB (they join its group and take
+VDD_RB, as the flow's supply count checks) and serve the registers of
+u_region; the always-on islands stand outside PD_RB and the south port
+fence, on VDD, and serve every other register of the top. A fix on
+either side of the clamps then needs no cell from the other side. The
+region-off runs count the region's spare cells among the cells on
+VDD_RB, since they read that set from the layout.
+
+The layout targets script (scripts/layout_targets.tcl, ``make
+layout-targets``) checks each level's final database: the mix of every
+island, every input tied by its own island's tie cells and every output
+open, dont_touch on the gates and not on the flip-flops, the supply of
+every island, and every register within 40 um of an island of its own
+side. On the layout of release 1.0, which has no islands, it fails.
+
+Spare cells are not part of the planned size. The README gives each
+level's cells with and without them, and none are added to come nearer
+the estimate. Their figures are in section 12.4.

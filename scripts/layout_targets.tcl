@@ -1,9 +1,11 @@
 # ------------------------------------------------------------------
-# layout_targets.tcl: utilization, channels, SLVT share, clock slew
+# layout_targets.tcl: utilization, channels, SLVT share, clock slew,
+# spare cells
 # ------------------------------------------------------------------
 
 # Run from the project root in openroad, with FLOW_HOME, TARGET_LEVEL
-# (slice or top), TARGET_DEF and, at the top, TARGET_SLICE_LEF set.
+# (slice or top) and TARGET_DB (the final database) set. The spare
+# check reads what only the database holds (dont_touch, supply nets).
 
 # The specification's targets. The slice outline is derived from the
 # scan netlist at 53%. The tree, hold and repair buffers of a layout
@@ -13,6 +15,16 @@
 set utilization_target    53.0
 set utilization_tolerance 3.0
 set channel_max_um        12.0
+# Spare cells (doc/plan.rst, spare cells): every register within this
+# Manhattan distance of the centre of an island on its own supply
+set spare_reach_um        40.0
+set spare_mix {
+    inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R buf0 BUFx2_ASAP7_75t_R buf1 BUFx2_ASAP7_75t_R
+    nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+    xor XOR2x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R mux_inv INVx1_ASAP7_75t_R dff DFFHQNx1_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R
+}
 set slvt_max_pct          25.0
 set slice_master          rbl_slice
 
@@ -48,7 +60,7 @@ proc result {name ok detail} {
 }
 
 set level    [setting TARGET_LEVEL]
-set def_file [input_file [setting TARGET_DEF]]
+set def_file [input_file [setting TARGET_DB]]
 if {$level ni {slice top}} {
     stop "level '$level' is neither slice nor top"
 }
@@ -60,20 +72,7 @@ if {[info exists ::env(TARGET_OUT)]} {
 # Layout
 # ------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef \
-                    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-if {$level eq "slice"} {
-    lappend lef_files $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram7_128x64.lef
-} else {
-    lappend lef_files [setting TARGET_SLICE_LEF]
-}
-foreach file $lef_files {
-    read_lef [input_file $file]
-}
-read_def $def_file
+read_db $def_file
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -204,6 +203,183 @@ if {[llength $limiting] > 0} {
     lappend lines "SKIP clock_slew: no $level SDC sets set_max_transition -clock_path"
     puts [lindex $lines end]
 }
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Islands are found by name: spare_<n>_<role> at the slice,
+# u_region/spare_rb<n>_<role> on VDD_RB and spare_aon<n>_<role> on VDD
+# at the top.
+proc spare_island_of {name} {
+    if {[regexp {^(?:u_region[/.])?(spare_(?:rb|aon)?[0-9]+)_([a-z0-9_]+)$} $name -> island role]} {
+        return [list $island $role]
+    }
+    return {}
+}
+
+proc inst_middle {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc supply_of {inst} {
+    set iterm [$inst findITerm VDD]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return [[$iterm getNet] getName]
+}
+
+set islands [dict create]
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set parts [spare_island_of [$inst getName]]
+    if {$parts eq ""} {
+        continue
+    }
+    lassign $parts island role
+    if {[string match u_region* [$inst getName]]} {
+        set island "u_region/$island"
+    }
+    dict lappend islands $island [list $role $inst]
+}
+set mix_faults {}
+set tie_faults {}
+set touch_faults {}
+set supply_faults {}
+set spare_cells 0
+set island_xy [dict create]
+dict for {island cells} $islands {
+    set roles [dict create]
+    set sx 0
+    set sy 0
+    set supplies {}
+    foreach cell $cells {
+        lassign $cell role inst
+        dict set roles $role $inst
+        lassign [inst_middle $inst] x y
+        incr sx $x
+        incr sy $y
+        incr spare_cells
+        lappend supplies [supply_of $inst]
+    }
+    dict set island_xy $island [list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]]
+    set want_supply [expr {[string match u_region/* $island] ? "VDD_RB" : "VDD"}]
+    foreach supply [lsort -unique $supplies] {
+        if {$supply ne $want_supply} {
+            lappend supply_faults "$island on '$supply'"
+        }
+    }
+    # the mix: each role once, with its master
+    foreach {role master} $spare_mix {
+        if {![dict exists $roles $role]} {
+            lappend mix_faults "$island lacks $role"
+        } elseif {[[[dict get $roles $role] getMaster] getName] ne $master} {
+            lappend mix_faults "$island $role is [[[dict get $roles $role] getMaster] getName]"
+        }
+    }
+    if {[dict size $roles] != [llength $spare_mix] / 2} {
+        lappend mix_faults "$island holds [dict size $roles] roles"
+    }
+    # inputs tied by the island's own ties, outputs open, gates kept
+    foreach cell $cells {
+        lassign $cell role inst
+        set tie [string match TIE* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [$other getInst]
+                        }
+                    }
+                }
+                if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]
+                    || ![dict exists $roles tielo] || ($driver ne [dict get $roles tielo]
+                    && (![dict exists $roles tiehi] || $driver ne [dict get $roles tiehi]))} {
+                    lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] not tied in its island"
+                }
+            } elseif {[$iterm isOutputSignal] && !$tie && $net ne "NULL"} {
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+                }
+            }
+        }
+        set flop [string match DFF* [[$inst getMaster] getName]]
+        if {$flop && [$inst isDoNotTouch]} {
+            lappend touch_faults "[$inst getName] is dont_touch"
+        } elseif {!$flop && ![$inst isDoNotTouch]} {
+            lappend touch_faults "[$inst getName] is not dont_touch"
+        }
+    }
+}
+result spare_mix [expr {[dict size $islands] > 0 && [llength $mix_faults] == 0}] \
+    [expr {[dict size $islands] == 0 ? "no spare island in the layout" :
+           [format "%d islands of %d cells (%d spare cells)%s" [dict size $islands] [expr {[llength $spare_mix] / 2}] \
+               $spare_cells [expr {[llength $mix_faults] ? ", faults: [lrange $mix_faults 0 4]" : ""}]]}]
+result spare_ties [expr {[dict size $islands] > 0 && [llength $tie_faults] == 0}] \
+    [expr {[dict size $islands] == 0 ? "no spare island in the layout" : [llength $tie_faults] ? "[llength $tie_faults] faults, first: [lrange $tie_faults 0 4]" :
+           "every input tied by its island's tie cells, every output open"}]
+result spare_dont_touch [expr {[dict size $islands] > 0 && [llength $touch_faults] == 0}] \
+    [expr {[dict size $islands] == 0 ? "no spare island in the layout" : [llength $touch_faults] ? "[llength $touch_faults] faults, first: [lrange $touch_faults 0 4]" :
+           "gates and ties dont_touch, flip-flops not"}]
+result spare_supply [expr {[dict size $islands] > 0 && [llength $supply_faults] == 0}] \
+    [expr {[dict size $islands] == 0 ? "no spare island in the layout" : [llength $supply_faults] ? "faults: [lrange $supply_faults 0 4]" :
+           "region islands on VDD_RB, the others on VDD"}]
+
+# Reach: every register (flip-flops, latches; spare flops aside) to the
+# nearest island of its own side
+set worst [dict create]
+set far_regs 0
+set regs 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF|DHL|DLL)} $master] || [spare_island_of [$inst getName]] ne ""} {
+        continue
+    }
+    set region [expr {[string match u_region/* [$inst getName]] || [string match u_region.* [$inst getName]]}]
+    set side [expr {$level eq "slice" ? "slice" : ($region ? "VDD_RB" : "VDD")}]
+    lassign [inst_middle $inst] x y
+    set best ""
+    dict for {island xy} $island_xy {
+        set island_side [expr {$level eq "slice" ? "slice" : ([string match u_region/* $island] ? "VDD_RB" : "VDD")}]
+        if {$island_side ne $side} {
+            continue
+        }
+        lassign $xy ix iy
+        set d [expr {double(abs($x - $ix) + abs($y - $iy)) / $units}]
+        if {$best eq "" || $d < $best} {
+            set best $d
+        }
+    }
+    incr regs
+    if {$best eq "" || $best > $spare_reach_um} {
+        incr far_regs
+    }
+    if {$best eq ""} {
+        set best 1e9
+    }
+    if {![dict exists $worst $side] || $best > [lindex [dict get $worst $side] 0]} {
+        dict set worst $side [list $best [$inst getName]]
+    }
+}
+set reach_words {}
+dict for {side w} $worst {
+    lassign $w d name
+    lappend reach_words [format "%s %s" $side [expr {$d >= 1e9 ? "no island" : [format "%.1f um (%s)" $d $name]}]]
+}
+result spare_reach [expr {$regs > 0 && $far_regs == 0}] \
+    [format "%d of %d registers beyond %.0f um of an island on their supply; worst: %s" \
+        $far_regs $regs $spare_reach_um [join $reach_words "; "]]
+lappend lines [format "FIGURE spare_cells: %d of %d logic cells (%.2f%%)" $spare_cells $logic_cells \
+    [expr {100.0 * $spare_cells / $logic_cells}]]
+puts [lindex $lines end]
 
 # ------------------------------------------------------------------
 # Summary

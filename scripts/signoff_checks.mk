@@ -144,9 +144,9 @@ layout-targets:
 	@mkdir -p $(TARGET_DIR)
 	@status=0; for level in slice:$(SLICE_DIR) top:$(TOP_DIR); do \
 	    folder=$${level#*:}; level=$${level%%:*}; \
-	    TARGET_LEVEL=$$level TARGET_DEF=$$folder/final.def TARGET_SLICE_LEF=$(IR_SLICE_LEF) \
+	    TARGET_LEVEL=$$level TARGET_DB=$$folder/final.odb \
 	    TARGET_OUT=$(TARGET_DIR)/$$level.txt \
-	        $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/layout_targets.tcl \
+	        $(LAYOUT_TOOL) -exit -no_init -no_splash -threads 1 scripts/layout_targets.tcl \
 	        > $(TARGET_DIR)/$$level.log 2>&1 || status=1; \
 	    cat $(TARGET_DIR)/$$level.txt 2>/dev/null || { grep -E '^(FAIL|Error)' $(TARGET_DIR)/$$level.log || tail -5 $(TARGET_DIR)/$$level.log; }; \
 	done; exit $$status

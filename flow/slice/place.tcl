@@ -90,6 +90,22 @@ foreach name $port_buffers {
 global_placement -timing_driven -density $place_density -incremental
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Islands where registers and logic are dense, clear of the SRAMs and
+# their halos, so that a later fix can be made in the metal layers
+source flow/common/spares.tcl
+set spare_core [$block getCoreArea]
+set spare_rows {}
+foreach island [spare_islands spare_ [$block getInsts] \
+                    [list [$spare_core xMin] [$spare_core yMin] [$spare_core xMax] [$spare_core yMax]] \
+                    [spare_macro_boxes $macro_halo] $spare_share $spare_reach_um NULL] {
+    lappend spare_rows [concat $island VDD]
+}
+spare_write_report $report_dir/spares.txt $spare_rows
+
+# ------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------
 
@@ -137,12 +153,20 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]
+set spare_cells 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+    }
+}
 
 set summary [open $report_dir/place_summary.txt w]
 foreach line [list \
     [format "wns_ns              %.3f" [expr {$wns / 1000.0}]] \
     [format "tns_ns              %.3f" [expr {$tns / 1000.0}]] \
     [format "cells               %d" $cell_count] \
+    [format "spare_cells         %d" $spare_cells] \
+    [format "cells_without_spares %d" [expr {$cell_count - $spare_cells}]] \
     [format "slvt_pct            %.1f" [expr {100.0 * $slvt_count / $cell_count}]] \
     [format "utilization_pct     %.1f" $utilization] \
     [format "scan_en_tree_cells  %d" $scan_buffers] \

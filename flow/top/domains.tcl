@@ -346,12 +346,20 @@ proc connect_supplies {region_name} {
         if {$iterm eq "NULL"} {
             continue
         }
+        # dont_touch cells (the spare cells) take their supply too
+        set kept [$inst isDoNotTouch]
+        if {$kept} {
+            $inst setDoNotTouch 0
+        }
         if {[on_region_supply $inst $group $box]} {
             $iterm connect $vdd_rb
         } else {
             $iterm connect $vdd
         }
         $iterm setSpecial
+        if {$kept} {
+            $inst setDoNotTouch 1
+        }
     }
 }
 

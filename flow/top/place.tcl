@@ -45,6 +45,44 @@ source flow/scan/stitch.tcl
 global_placement -incremental -timing_driven -density $place_density -skip_io
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# The region's islands stand inside PD_RB on VDD_RB and serve its
+# registers; the always-on islands stand outside it on VDD and serve the
+# rest, so that a fix on either side of the clamps takes no cell from
+# the other. Islands keep clear of the slices and the exclusive fences.
+source flow/common/spares.tcl
+set spare_region_box [region_box $region_name]
+set spare_region_members [insts_under $region_module]
+set spare_aon_members {}
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne [$block findGroup $region_name]} {
+        lappend spare_aon_members $inst
+    }
+}
+set spare_forbidden [spare_macro_boxes $spare_macro_margin]
+set spare_rows {}
+foreach island [spare_islands ${region_module}/spare_rb $spare_region_members \
+                    [list [$spare_region_box xMin] [$spare_region_box yMin] \
+                          [$spare_region_box xMax] [$spare_region_box yMax]] \
+                    $spare_forbidden $spare_share $spare_reach_um [$block findGroup $region_name]] {
+    lappend spare_rows [concat $island VDD_RB]
+}
+foreach name [list $region_name PORT_SOUTH] {
+    foreach box [[[$block findGroup $name] getRegion] getBoundaries] {
+        lappend spare_forbidden [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set spare_core [$block getCoreArea]
+foreach island [spare_islands spare_aon $spare_aon_members \
+                    [list [$spare_core xMin] [$spare_core yMin] [$spare_core xMax] [$spare_core yMax]] \
+                    $spare_forbidden $spare_share $spare_reach_um NULL] {
+    lappend spare_rows [concat $island VDD]
+}
+spare_write_report $reports_dir/spares.txt $spare_rows
+
+# ------------------------------------------------------------------
 # Feedthroughs over the slices
 # ------------------------------------------------------------------
 

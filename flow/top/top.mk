@@ -85,7 +85,7 @@ top-pdn: $(TOP_DIR)/3_pdn.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_FLOW) flow/top/place.tcl flow/scan/stitch.tcl)
+	$(call stamp,$< $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_FLOW) flow/top/place.tcl flow/scan/stitch.tcl flow/common/spares.tcl)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/place.tcl,$(TOP_DIR)/4_place.log)
