@@ -312,7 +312,7 @@ include scripts/handoff.mk
 include scripts/eco.mk
 
 OWN_CHECKS ?= region-off region-off-netlist scan-shift-slice scan-shift-top floorplan-slice floorplan-top \
-              flat-timing ir-region-off layout-targets
+              flat-timing ir-region-off layout-targets bist-netlist bist-netlist-fault
 
 floorplan-slice floorplan-top: floorplan-%:
 	CHECK_LEVEL=$* openroad -exit -no_init scripts/check_floorplan.tcl

@@ -171,7 +171,7 @@ fix and the fix. All six pass on the RTL from commit 1e20254 on.
 A reading of the released RTL against doc/interface.rst found one
 functional defect, and a reading of the verification found three gaps.
 The defect is fixed in release 1.1 as an ECO on the released databases
-(eco/README.rst). The table gives each item, its outcome on release 1.0,
+(eco/README.rst at commit 8922966), and in the RTL from release 2.0. The table gives each item, its outcome on release 1.0,
 the fix and the test or run that covers it.
 
 .. list-table::
@@ -192,10 +192,11 @@ the fix and the test or run that covers it.
        COUNTER_VALUE (slice 0: 3595 against 3596). The other moments at
        which counting reopens (end of a bank clear, end of a core reset,
        halving) lose no count.
-     - ``count_open`` closed while ``restart_clear`` is high
-       (eco/rtl.patch); one OR gate added to the released slice layout
-     - ``+counting`` (cases bist, reset, halve) in the release 1.1 bench;
-       sign-off of slice_eco.toml and top_eco.toml
+     - ``count_open`` closed while ``restart_clear`` is high: in release
+       1.1 a patch with one OR gate added to the released slice layout;
+       from release 2.0 in rtl/slice/rbl_counter_banks.v
+     - ``+counting`` (cases bist, reset, halve) after the counters run,
+       in the bench of both levels' sign-off
    * - RL-02
      - The SRAM models never fail, so no run showed the BIST flagging a
        faulty macro, and the mutant that shortens the descending march
@@ -223,7 +224,57 @@ the fix and the test or run that covers it.
      - doc/plan.rst and doc/interface.rst say what the RTL does
      - ``+counting`` (case threshold: 40 gives no move, 41 gives one)
 
-4 Lesser findings
+4 Reading of release 1.1
+========================
+
+Two findings came from release 1.1: one from the four-state netlist run
+of the BIST case, and one from the way the release 1.1 fix had to be
+made. Both are closed in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 26 16
+
+   * - Item
+     - Case
+     - Release 1.1
+     - Fix
+     - Cover
+   * - RL-05
+     - Under the four-state simulator with the netlists, ``host_req_ready``
+       was still high at the fourth ``clk`` edge after ``rst_n`` fell, at
+       the core reset before the fault part of the BIST case, while RTL
+       and sign-off's gate simulation passed.
+     - Failed once a run: "host_req_ready 11111111 during core reset"
+       (released top netlist, patched slice netlist, seed 1)
+     - Cause: a race in the bench. ``fresh_counters`` comes to the reset
+       straight from ``@(posedge clk)``, so ``rst_n`` fell in the same
+       time step as a rising edge. The bench counted that edge as a reset
+       cycle, and whether the design's first reset stage took the new
+       level at that edge depended on the simulator's process order; with
+       the netlists it took it one edge later. The netlist's reset path is
+       the RTL's (two synchronizer stages, then the synchronous clear of
+       the ready register, three edges in both), and no port takes a
+       transfer in reset once the edges are counted alike. The bench now
+       changes ``rst_n`` on a falling ``clk`` edge, with the reason in a
+       comment (``core_reset_pulse``). No RTL change.
+     - ``make bist-netlist`` (bist entry with ``+bist_faults``, as the
+       design descriptions run it): the old bench fails on the release
+       1.1 netlists, the new bench passes there with seeds 1 to 3 and on
+       the release 2.0 netlists (run 16)
+   * - RL-06
+     - The released layouts held no spare cells, so the fix of release
+       1.1 needed a new gate in the base layers.
+     - No spare cell
+     - Islands of spare cells at both levels, placed after global
+       placement by the density of registers and logic, every register
+       within 40 um of an island of its own supply (doc/plan.rst,
+       section 12)
+     - The spare table in doc/integration.rst; ``make layout-targets``
+       checks mix, ties, open outputs, dont_touch, supply and reach on
+       both final databases, and fails on release 1.0's
+
+5 Lesser findings
 =================
 
 These findings were taken into the plan without a test of their own. The

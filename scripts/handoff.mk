@@ -21,7 +21,7 @@ HANDOFF_STA       ?= sta
 HANDOFF_MODES := func_on func_off shift
 handoff_sdcs   = $(if $(filter shift,$(1)),constraints/top_shift.sdc,constraints/top_$(1).sdc constraints/top.sdc)
 
-.PHONY: handoff handoff-files handoff-lef handoff-sdc handoff-ir handoff-readback bist-netlist
+.PHONY: handoff handoff-files handoff-lef handoff-sdc handoff-ir handoff-readback bist-netlist bist-netlist-fault
 
 # ------------------------------------------------------------------
 # Hand-off folder
@@ -151,16 +151,39 @@ BIST_TOP_NETLIST   ?= $(TOP_DIR)/final.v
 BIST_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
 BIST_SEEDS         ?= 1 2 3
 
-# BIST_SOURCES holds the bench and the SRAM models (build/eco/src for the
-# ECO's test patch). BIST_FAULT plants one fault through the models'
+# BIST_SOURCES holds the bench and the SRAM models (a patched copy for a
+# later patch's tests). BIST_FAULT plants one fault through the models'
 # plusargs, for example '+sram_fault=stuck1
 # +sram_fault_at=u_slice2.u_counter_banks.g_bank[1] +sram_fault_word=9
 # +sram_fault_bit=3', and the run must then fail.
 BIST_SOURCES       ?= .
 BIST_FAULT         ?=
+# The bist entry as the design descriptions run it: the clean march, then
+# one planted fault a slice from the list, each read at its own macro
+BIST_PLUSARGS      ?= +bist_faults +sram_fault_list=$(BIST_SOURCES)/tb/sram_faults.txt
 BIST_OUT           ?= $(BUILD)/own-sims/bist_netlist
+
+# The bist run with one fault planted from time 0 must fail, and at the
+# slice that holds it. It runs without +bist_faults, which would hold the
+# fault back until the fault part arms it.
+BIST_PLANTED       ?= +sram_fault=stuck1 +sram_fault_at=u_slice2.u_counter_banks.g_bank[1] \
+                      +sram_fault_word=9 +sram_fault_bit=3
+BIST_PLANTED_SLICE ?= 2
 
 bist-netlist:
 	SIM_COMMAND='$(SIM_GATE_COMMAND)' scripts/handoff_bist.sh --top-netlist $(BIST_TOP_NETLIST) \
 	    --slice-netlist $(BIST_SLICE_NETLIST) --seeds '$(BIST_SEEDS)' --sources $(BIST_SOURCES) \
-	    --fault '$(BIST_FAULT)' --out $(BIST_OUT)
+	    --plusargs '$(BIST_PLUSARGS)' --fault '$(BIST_FAULT)' --out $(BIST_OUT)
+
+bist-netlist-fault:
+	@mkdir -p $(BIST_OUT)_fault
+	@if $(MAKE) --no-print-directory bist-netlist BIST_FAULT='$(BIST_PLANTED)' BIST_PLUSARGS= BIST_SEEDS=1 \
+	        BIST_OUT=$(BIST_OUT)_fault > $(BIST_OUT)_fault/make.log 2>&1; then \
+	    echo "BIST-NETLIST-FAULT FAIL: the run passed with $(BIST_PLANTED)"; exit 1; \
+	elif grep -q 'slice $(BIST_PLANTED_SLICE): bist reads' $(BIST_OUT)_fault/bist_seed1.log; then \
+	    grep -m1 'slice $(BIST_PLANTED_SLICE): bist reads' $(BIST_OUT)_fault/bist_seed1.log; \
+	    echo "BIST-NETLIST-FAULT PASS: the planted fault fails the run at slice $(BIST_PLANTED_SLICE)"; \
+	else \
+	    tail -5 $(BIST_OUT)_fault/make.log; \
+	    echo "BIST-NETLIST-FAULT FAIL: the run failed, but not at slice $(BIST_PLANTED_SLICE)"; exit 1; \
+	fi

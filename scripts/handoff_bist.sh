@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 
 usage() {
     echo "usage: SIM_COMMAND='...' $0 --top-netlist FILE --slice-netlist FILE [--seeds 'N ...']" >&2
-    echo "       [--sources DIR] [--macro-models DIR] [--fault 'PLUSARGS'] [--out DIR] [--time-limit SECONDS]" >&2
+    echo "       [--sources DIR] [--macro-models DIR] [--plusargs 'PLUSARGS'] [--fault 'PLUSARGS']" >&2
+    echo "       [--out DIR] [--time-limit SECONDS]" >&2
     exit 2
 }
 
@@ -17,6 +18,7 @@ slice_netlist=build/slice/final.v
 sources=.
 macro_models=
 fault=
+plusargs=
 seeds="1 2 3"
 out_dir=build/own-sims/bist_netlist
 time_limit=1800
@@ -26,6 +28,7 @@ while (($# > 0)); do
         --slice-netlist) slice_netlist=$2; shift 2 ;;
         --sources)       sources=$2; shift 2 ;;
         --macro-models)  macro_models=$2; shift 2 ;;
+        --plusargs)      plusargs=$2; shift 2 ;;
         --fault)         fault=$2; shift 2 ;;
         --seeds)         seeds=$2; shift 2 ;;
         --out)           out_dir=$2; shift 2 ;;
@@ -100,7 +103,8 @@ file_list=$out_dir/run.f
 # A planted fault needs SRAM models with the fault option, and the run
 # must then fail on the slice that holds it
 read -r -a fault_args <<< "$fault"
-echo "Memory BIST on $top_netlist with $slice_netlist in all eight slices"
+read -r -a entry_args <<< "$plusargs"
+echo "Memory BIST on $top_netlist with $slice_netlist in all eight slices${plusargs:+ ($plusargs)}"
 [[ -z $fault ]] || echo "Planted SRAM fault: $fault"
 status=0
 for seed in $seeds; do
@@ -108,9 +112,9 @@ for seed in $seeds; do
     command_line=${command_line//\{top\}/tisza_rbl_tb}
     command_line=${command_line//\{seed\}/$seed}
     log=$out_dir/bist_seed$seed.log
-    echo "$command_line +test=bist +seed=$seed${fault:+ $fault}" > "$out_dir/bist_seed$seed.cmd"
+    echo "$command_line +test=bist +seed=$seed${plusargs:+ $plusargs}${fault:+ $fault}" > "$out_dir/bist_seed$seed.cmd"
     start=$SECONDS
-    timeout "$time_limit" $command_line +test=bist +seed="$seed" "${fault_args[@]}" > "$log" 2>&1
+    timeout "$time_limit" $command_line +test=bist +seed="$seed" "${entry_args[@]}" "${fault_args[@]}" > "$log" 2>&1
     result=$?
     seconds=$((SECONDS - start))
     summary=$(grep -m1 '^run bist:' "$log")

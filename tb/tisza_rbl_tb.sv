@@ -1209,9 +1209,19 @@ module tisza_rbl_tb;
     // Resets and power
     // ------------------------------------------------------------------
 
+    // rst_n changes half a cycle away from a rising clk edge. Callers come
+    // here straight from @(posedge clk); a fall in that same time step
+    // raced the design's first reset stage against this bench's count of
+    // reset cycles, and which of them saw the new level first depended on
+    // the simulator's process order. Under the four-state simulator with
+    // the netlists the first stage took rst_n one edge after the bench had
+    // counted it, so host_req_ready was still high at the fourth edge that
+    // the bench counted (RL-05 in doc/design_review.rst).
     task automatic core_reset_pulse(input real length_ns);
+        @(negedge clk);
         rst_n = 1'b0;
         #(length_ns);
+        @(negedge clk);
         rst_n = 1'b1;
         core_reset_seen = 1;
         @(posedge clk);
