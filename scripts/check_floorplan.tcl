@@ -479,19 +479,42 @@ proc chain_loads {net {depth 0}} {
     return $found
 }
 
+# A spare flip-flop (doc/plan.rst, section 12) stays off the chains: it
+# is one only if its island names it and a tie cell holds its clock
+proc is_tied_spare {inst} {
+    if {![regexp {^(u_region[/.])?spare_(rb|aon)?[0-9]+_dff$} [$inst getName]]} {
+        return 0
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_pattern [dict get $target scan_master]
 set scan_flops   [dict create]
 set plain_flops  {}
+set spare_flops  0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match $scan_pattern $master]} {
         dict set scan_flops [$inst getName] ""
     } elseif {[regexp [dict get $target flop_master] $master]} {
-        lappend plain_flops [$inst getName]
+        if {[is_tied_spare $inst]} {
+            incr spare_flops
+        } else {
+            lappend plain_flops [$inst getName]
+        }
     }
 }
 result scan/swapped [expr {[llength $plain_flops] == 0}] \
-    "[dict size $scan_flops] scan flops, [llength $plain_flops] flops left without scan[listed $plain_flops]"
+    "[dict size $scan_flops] scan flops, [llength $plain_flops] flops left without scan[listed $plain_flops]; $spare_flops spare flip-flops with their clock tied, off the chains"
 
 set unshifted {}
 dict for {name unused} $scan_flops {

@@ -97,6 +97,7 @@ file_list=$out_dir/run.f
     echo "-y model/macros"
     echo "+libext+.v"
     printf '%s\n' "${models[@]}"
+    echo "model/rbl_ref_pkg.sv"
     echo "$top_copy"
     echo "$slice_netlist"
     echo "tests/region_off_netlist/netlist_shell.sv"

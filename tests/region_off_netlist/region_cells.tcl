@@ -112,8 +112,17 @@ foreach name [lsort [dict keys $on_supply]] {
 }
 close $file
 
+# Spare cells (doc/plan.rst, section 12) on the supply are among the
+# cells above; their outputs are open, and their tie cells' are forced
+set spares 0
+foreach name [dict keys $on_supply] {
+    if {[regexp {spare_(rb|aon)?[0-9]+_[a-z0-9_]+$} $name]} {
+        incr spares
+    }
+}
 puts "region_cells: $logic_cells cells with outputs and $physical physical cells on $supply,\
-      $grouped of them in a group, $output_pins outputs, $crossing_nets nets leave $supply"
+      $grouped of them in a group, $output_pins outputs, $crossing_nets nets leave $supply,\
+      $spares spare cells among them"
 if {$logic_cells == 0} {
     error "region_cells: no cell of $database is on $supply"
 }
