@@ -114,6 +114,14 @@ set repair_corners    {SS FF}
 set setup_margin      10
 set hold_margin       6
 
+# The routed repair of the ECO stage keeps the setup margin that release
+# 1.1 signed off (+50 ps at SS): a path below it is sized or swapped to
+# a faster flavor on the routed database. With the spare islands in, the
+# tree's leaves put the halving carry chain of the counter banks 39 ps
+# later at launch than at capture, and the chain's 16 RVT majority gates
+# fell to +41 ps, above the earlier stages' 10 ps aim (run 16).
+set eco_setup_margin  50
+
 # ------------------------------------------------------------------
 # Routing and fill
 # ------------------------------------------------------------------
