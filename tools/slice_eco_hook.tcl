@@ -6,7 +6,7 @@
 # back once laypnr has routed them. finish_route then mends what the
 # fill and the repairs left.
 remove_fillers
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
     -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin] \
     -extract_args [list -ext_model_file $eco_rules -exact]
 detailed_placement
