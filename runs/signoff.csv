@@ -16,23 +16,6 @@ slice,setup_slack_ns,0.050523
 slice,synth_cells,21092
 slice,timed_endpoints,37410
 slice,wire_length_um,243044
-slice_eco,bench_accept_pct,99.8
-slice_eco,bench_cycles,2494
-slice_eco,bench_stripe_cycles,134.2
-slice_eco,bench_stripe_stall_cycles,0
-slice_eco,cell_area_um2,4159.12
-slice_eco,core_area_um2,20407.3
-slice_eco,die_area_um2,21041.9
-slice_eco,excepted_endpoints,3554
-slice_eco,exceptions,20
-slice_eco,hold_slack_ns,0.005759
-slice_eco,max_delays_ns,1.111
-slice_eco,period_ns,1.111
-slice_eco,power_mw,52.5346
-slice_eco,setup_slack_ns,0.050523
-slice_eco,synth_cells,21107
-slice_eco,timed_endpoints,37410
-slice_eco,wire_length_um,243065
 top,bench_accept_pct,99.8
 top,bench_cycles,2494
 top,bench_stripe_cycles,134.2
@@ -51,21 +34,3 @@ top,stripe_cycles_less_stalls,134.2
 top,synth_cells,6672
 top,timed_endpoints,23066
 top,wire_length_um,1.4924e+06
-top_eco,bench_accept_pct,99.8
-top_eco,bench_cycles,2494
-top_eco,bench_stripe_cycles,134.2
-top_eco,bench_stripe_stall_cycles,0
-top_eco,cell_area_um2,3106.58
-top_eco,core_area_um2,232229
-top_eco,die_area_um2,234548
-top_eco,excepted_endpoints,576
-top_eco,exceptions,21
-top_eco,hold_slack_ns,0.01889
-top_eco,max_delays_ns,1.111
-top_eco,period_ns,1.111
-top_eco,power_mw,426.601
-top_eco,setup_slack_ns,0.00879
-top_eco,stripe_cycles_less_stalls,134.2
-top_eco,synth_cells,6672
-top_eco,timed_endpoints,23066
-top_eco,wire_length_um,1.4924e+06
