@@ -131,10 +131,16 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     stop "no parasitic annotation report"
 }
-if {$unannotated > 0 || $partial > 0} {
-    report_parasitic_annotation -report_unannotated > $out/${session}_unannotated.txt
-    stop "$unannotated drivers without parasitics and $partial in part, see $out/${session}_unannotated.txt"
+# Every driver with a net must have all of its parasitics (open outputs
+# of spare cells have no wire to annotate)
+if {[catch {spef_join::unannotated $out/${session}_unannotated.txt} found]} {
+    stop $found
 }
+lassign $found open_outputs missing
+if {[llength $missing] > 0} {
+    stop "[llength $missing] drivers without parasitics or with part of them, first [lrange $missing 0 4], see $out/${session}_unannotated.txt"
+}
+puts "flat timing: $open_outputs output pins without a net (spare cells) carry no wire"
 
 # ------------------------------------------------------------------
 # Constraints

@@ -89,10 +89,16 @@ lassign [spef_join::write_crossings $top_spef $slice_spef $slices $crossing_spef
 puts "region-off power: $joined_nets nets joined at $joined_pins slice pins, $open_ports slice pins without a net inside"
 read_spef $crossing_spef
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
-    stop "drivers without parasitics: $annotation"
+# Every driver with a net must have all of its parasitics (open outputs
+# of spare cells have no wire to annotate)
+if {[catch {spef_join::unannotated ${table}.unannotated.txt} found]} {
+    stop $found
 }
+lassign $found open_outputs missing
+if {[llength $missing] > 0} {
+    stop "[llength $missing] drivers without parasitics or with part of them, first [lrange $missing 0 4]"
+}
+puts "region-off power: $open_outputs output pins without a net (spare cells) carry no wire"
 
 # ------------------------------------------------------------------
 # Mode and activity

@@ -293,3 +293,43 @@ proc spef_join::crossing_drivers {} {
     variable drivers
     return [dict keys $drivers]
 }
+
+# Drivers that the timer reports without parasitics. An output pin
+# without a net (the open outputs of spare cells) drives no wire and has
+# nothing to annotate; every other driver must have all of its
+# parasitics. Writes the timer's list to FILE and returns the count of
+# open outputs and the list of the others; fails if the list and the
+# report's counts disagree.
+proc spef_join::unannotated {file} {
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> whole]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "spef_join: no parasitic annotation report"
+    }
+    report_parasitic_annotation -report_unannotated > $file
+    set handle [open $file]
+    set open_outputs 0
+    set missing {}
+    set section ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> part]} {
+            set section [expr {$part ne "" ? "partial" : "whole"}]
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq "" || $section eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$section eq "whole" && $pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+            incr open_outputs
+        } else {
+            lappend missing $name
+        }
+    }
+    close $handle
+    if {$open_outputs + [llength $missing] != $whole + $partial} {
+        error "spef_join: $file lists [expr {$open_outputs + [llength $missing]}] drivers, the report counts [expr {$whole + $partial}]"
+    }
+    return [list $open_outputs $missing]
+}
