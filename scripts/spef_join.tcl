@@ -320,8 +320,10 @@ proc spef_join::unannotated {file} {
         if {$name eq "" || $section eq ""} {
             continue
         }
+        # the timer gives a pin without a net the net NULL
         set pin [get_pins -quiet $name]
-        if {$section eq "whole" && $pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+        set nets [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {$section eq "whole" && $pin ne "" && ($nets eq "" || $nets eq "NULL")} {
             incr open_outputs
         } else {
             lappend missing $name
