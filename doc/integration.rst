@@ -305,6 +305,53 @@ no M7 obstruction in any band, and the merged GDS has no M7 shape in
 one; ``make handoff-readback`` checks both. The top's own M7 straps and
 wires lie in the other two thirds of each period.
 
+Spare cells
+-----------
+
+From release 2.0 both levels hold islands of spare cells for a later fix
+in the metal layers alone. Each island is the same mix of 18 RVT cells:
+two INVx1, two BUFx2, two NAND2x1, two NOR2x1, AOI21x1, OAI21x1, AOI22x1,
+OAI22x1, XOR2x1, a 2:1 multiplexer made of AO22x1 and an INVx1 for its
+select (the library has no multiplexer cell), one DFFHQNx1 and the
+island's TIELOx1 and TIEHIx1. Every input is tied by the island's own tie
+cells, every output is open, the gates and ties are dont_touch, and the
+flip-flop has its clock tied low and is on no scan chain. Cell names are
+``spare_<n>_<role>`` in the slice, ``u_region/spare_rb<n>_<role>`` and
+``spare_aon<n>_<role>`` at the top (role as in doc/plan.rst, section
+12.2). The table gives the islands of release 2.0 (run 16).
+
+=======  ===========  =======  =====  ========  ===========================
+Level    Side         Islands  Cells  Supply    Serves
+=======  ===========  =======  =====  ========  ===========================
+slice    whole slice  15       270    VDD       every register of the slice
+top      u_region     3        54     VDD_RB    the registers of u_region
+top      always-on    10       180    VDD       the other registers of the
+                                                top
+=======  ===========  =======  =====  ========  ===========================
+
+The eight slices hold 2,160 spare cells and the top 234, 2,394 in all.
+Every register lies within 40 um (Manhattan) of an island on its own
+supply; ``make layout-targets`` checks that and the rest of the table on
+the final databases.
+
+A metal-only change uses them in this way:
+
+1. A patch script reads the released database (the level's final.odb)
+   and rewires the chosen spare cells: it disconnects their inputs from
+   the tie nets, connects them and their outputs to the nets of the fix,
+   and places no cell and moves none. scripts/eco_locate.py finds, by
+   simulation against the resynthesized patched RTL, which loads must
+   take the new function; flow/eco/slice.tcl is the stage that release
+   1.1 used, with its routed repair hook.
+2. The touched nets are routed again incrementally and the layout is
+   written out as a new final database, DEF, netlist and GDS.
+3. A sign-off configuration of the patch names the resynthesized RTL as
+   ``files.synth`` and holds a ``[frozen]`` table against the released
+   DEF with ``keep = ["base_layers", "placement", "ports", "pins",
+   "outline"]``: the same cells in the same places, fill too, so only
+   metal and vias may differ. The clock tree is not kept, since a fix
+   that takes a spare flip-flop joins it to a clock net.
+
 9 IR drop
 =========
 
@@ -316,26 +363,27 @@ slice's drop is measured from its M6 pins and the top's drop reaches
 those pins, so the drops of a rail add.
 
 The table gives the worst drop of each rail at 1.25 times peak, from the
-sign-off of release 1.1 in run 15 (the region-on cases) and the own
+sign-off of release 2.0 in run 16 (the region-on cases) and the own
 region-off analysis of the same run. All are estimates, since the SRAM
 power comes from typical-only models.
 
 ==================  ==========  ==========  ==========  =========
 Rail and case       Slice       Top         Total       Budget
 ==================  ==========  ==========  ==========  =========
-VDD, region on      0.428%      2.185%      2.613%      within
-VSS, region on      0.428%      2.098%      2.526%      within
-VDD_RB, region on   none        0.273%      0.273%      within
-VDD, region off     0.428%      1.223%      1.650%      within
+VDD, region on      0.428%      2.176%      2.603%      within
+VSS, region on      0.428%      2.088%      2.516%      within
+VDD_RB, region on   none        0.269%      0.269%      within
+VDD, region off     0.428%      1.206%      1.633%      within
 ==================  ==========  ==========  ==========  =========
 
 At the peak workload the same cases read 0.342% (slice, worst rail),
-1.748% (top VDD, 12.2 mV), 1.678% (top VSS), 0.218% (top VDD_RB) and
-0.978% (top VDD with the region off, 6.85 mV). Every case is a share of
+1.740% (top VDD, 12.18 mV), 1.670% (top VSS), 0.215% (top VDD_RB) and
+0.965% (top VDD with the region off, 6.75 mV); release 1.1 read 1.748%,
+1.678%, 0.218% and 0.978%. Every case is a share of
 the nominal 0.70 V, at which both sign-off's ir check and the own
 region-off analysis run. The region-on cases take the typical power of
-the workload (426.6 mW at the top), the region-off case the power of
-the func_off mode (266.9 mW). The region-off total takes the slice's
+the workload (423.0 mW at the top), the region-off case the power of
+the func_off mode (263.0 mW). The region-off total takes the slice's
 region-on drop, which no region-off analysis of the slice replaces.
 Release 1.0's figure for the region-off case, 1.210%, was a share of
 0.63 V at currents drawn at 0.63 V, and is not comparable.
@@ -400,8 +448,8 @@ pass a healthy SRAM, so faults of this sort are planted in the testbench
 to check the controller.
 
 The bench's SRAM models take a planted fault for simulation only. It
-comes with the test patch of release 1.1 (eco/test_bist_faults.patch),
-is off unless a plusarg names it, and is set by the plusargs in this
+came with the test patch of release 1.1 and is part of the models from
+release 2.0, is off unless a plusarg names it, and is set by the plusargs in this
 table. An instance holds the fault when the names of the given path stand
 in a row in its own path. Both are compared without escapes, spaces and
 the ``u_`` prefixes of instance names, so the same path works on the RTL
@@ -587,9 +635,13 @@ own netlist were not read back.
   without the SDC's driving cells. Timing of func_off and shift at the
   chip must use the netlist with its SPEF and the resolved SDC.
 - The IR figures at 1.25 times peak are scaled from the peak workload
-  (section 9). The top's VDD drop at the workload (1.75%) leaves 0.05
-  points to its 1.8% share.
+  (section 9). The top's VDD drop at the workload (1.740% in release
+  2.0) leaves 0.06 points to its 1.8% share.
 - Only scan shift is constrained and simulated. No capture mode is
   timed, and no test pattern has been run.
-- The top's setup slack at SS is +8.8 ps, on a port path into u_slice0
-  over a long run.
+- Release 2.0's smallest margins: the top's hold at FF is +13.9 ps and
+  flat hold +3.4 ps, both on ``copy_rd_data`` into u_slice5, where the
+  slice's FF view reads hold 8 to 10 ps better than flat timing with
+  sign-off's extraction; the top's worst slew is 310.9 ps against
+  320 ps, at the far end of a kept crossing (run 16). The top's setup
+  slack at SS is +18.3 ps (+8.8 ps in releases 1.0 and 1.1).

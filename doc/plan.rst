@@ -202,7 +202,9 @@ Utilization at floorplan   52.8%                  52.9%
 
 The core lies 1.08 um inside the die on every side, for the end caps and
 the edge pins. The clock tree, the hold buffers and the port buffers
-raise the utilization of the routed slice to 55.6%.
+raise the utilization of the routed slice to 55.6% (release 1.0), and
+with the spare cells and the ECO stage's setup repair of release 2.0 to
+55.7% (run 16).
 
 7.2 SRAM placement
 ------------------
@@ -854,8 +856,15 @@ signoff/slice.toml and signoff/top.toml, which include the locked limits.
 Own scripts cover what it does not measure: the protocol models
 (``make model``), the equivalence of the placed netlist
 (``make slice-equiv``), the floorplan and scan targets
-(scripts/check_floorplan.tcl), and the items listed as the project's own
-in signoff/pending.
+(scripts/check_floorplan.tcl), and the own checks that ``make signoff``
+runs after sign-off (``make own-checks``): the four-state region-off
+runs on the RTL and on the routed top netlist, the scan shift through
+every chain of both levels, the floorplan checks, flat timing across
+both levels, the drop with the region off, the layout targets
+(utilization, channels, SLVT share, clock-pin slew where an SDC limits
+it, and the spare cells of section 12), and the memory BIST on the final
+netlists with its fault part, and once more with a planted fault that
+must fail it.
 
 12 Spare cells
 ==============
@@ -947,3 +956,25 @@ side. On the layout of release 1.0, which has no islands, it fails.
 Spare cells are not part of the planned size. The README gives each
 level's cells with and without them, and none are added to come nearer
 the estimate. Their figures are in section 12.4.
+
+12.4 Figures of release 2.0
+---------------------------
+
+The table gives the islands of run 16 (the clean rebuild of release
+2.0). Cells are counted in the final layouts, fill and taps aside.
+
+=======  ==========  =======  ============  ======================  ===========
+Level    Side        Islands  Spare cells   Cells without spares    Worst reach
+=======  ==========  =======  ============  ======================  ===========
+slice    slice       15       270 (1.02%)   26,242                  36.0 um
+top      u_region    3        54            \-                      33.7 um
+top      always-on   10       180           \-                      34.3 um
+top      both        13       234 (1.03%)   22,574                  \-
+=======  ==========  =======  ============  ======================  ===========
+
+One percent of the cells at global placement asked for 14 slice
+islands, 3 region islands and 2 always-on islands; the reach added one
+at the slice and eight on the always-on side, whose registers lie along
+363 um of the spine and the clamp band. The slice's SLVT share fell from
+4.2% to 1.9% and the top's from 6.3% to 5.6%; the slice's IR drop
+(0.342%) and the top's (VDD 1.740%) stayed where they were.

@@ -5,23 +5,101 @@ Tisza-RBL Releases
 A release hands the rebalancer top ``tisza_rbl``, with its eight channel
 slices, to chip integration, in ASAP7 for 900 MHz at SS. Release 1.0 is
 built from the frozen RTL of commit 1e20254. Release 1.1 is release 1.0
-with one functional fix, made as an ECO on release 1.0's databases. The
-Tisza-RBL Integration Notes describe how the views are used.
+with one functional fix, made as an ECO on release 1.0's databases.
+Release 2.0 is a base-layer respin with that fix in the RTL and spare
+cells at both levels. The Tisza-RBL Integration Notes describe how the
+views are used.
 
-1 Release 1.1
+=======  ==========  =====================================================
+Release  Commit      Rebuilt from a clean checkout by
+=======  ==========  =====================================================
+1.0      acad837     ``make signoff``, then ``make handoff``
+1.1      8922966     ``make signoff`` (release 1.0), then ``make eco``,
+                     ``make eco-signoff`` and ``make eco-handoff``
+2.0      c5cf644     ``make signoff``, then ``make handoff``
+=======  ==========  =====================================================
+
+1 Release 2.0
+=============
+
+Release 2.0 keeps the boundary of release 1.1: ports, pin plan,
+outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
+constraints and the locked limits. Its views are those of release 1.0
+(section 3.1), built from the new layouts.
+
+1.1 Changes
+-----------
+
+* RTL: ``count_open`` closed while ``restart_clear`` is high (RL-01),
+  the fix that release 1.1 made by a patch. The bench runs the counting
+  cases and the SRAM fault cases of release 1.1 with no patch step.
+* Spare cells: islands of 18 cells (doc/plan.rst, section 12;
+  doc/integration.rst, spare cells), 15 in each slice and 13 at the top
+  (3 on VDD_RB inside the region, 10 always-on), every register within
+  40 um of an island on its own supply.
+* The slice's ECO stage repairs setup to +50 ps on the routed database.
+* The bench changes ``rst_n`` away from the rising ``clk`` edge (RL-05),
+  and ``make bist-netlist`` runs the bist entry with its fault part;
+  ``make bist-netlist-fault`` must fail at the slice of a planted fault.
+
+1.2 Building
+------------
+
+From a clean checkout of the release commit, ``make signoff`` builds and
+signs off both levels and runs the own checks, ``make handoff`` writes
+build/handoff/ with its MANIFEST, and ``make handoff-readback`` reads
+each view once. ``signoff run --release`` at each level gives the
+release bar.
+
+1.3 Closed and open
+-------------------
+
+Release 2.0 was built on one clean checkout of af0a325 (run 16). The
+sign-off command gave SIGNOFF PASS at the slice (28 checks) and at the
+top (29 checks) in func_on, func_off and shift. The flat timing and
+region-off drop checks failed there on the spare cells' open outputs;
+brought to c5cf644, which changes only those checks, they passed with no
+stage redone. ``signoff run --release`` then gave SIGNOFF PASS at the
+slice (29 checks) and at the top (30 checks). signoff/pending holds no
+row.
+
+=========================================  ========================================
+Closed                                     Not done or not run
+=========================================  ========================================
+Count fix in the RTL (RL-01)               Capture mode, which no SDC times and
+                                           no testbench run simulates
+Spare cells at both levels, checked by     No metal-only change has yet been made
+the layout targets (RL-06)                 with the spare cells
+Cause of the late core reset on the        Top hold (+13.9 ps), flat hold
+netlists stated and fixed in the bench     (+3.4 ps) and top worst slew (310.9 ps)
+(RL-05)                                    lost margin against release 1.1; causes
+                                           in run 16, fixes not made
+Every own check on the clean rebuild       IR drop, timing and power with SRAM
+                                           models of more than the typical corner
+Memory BIST with its fault part on all
+64 SRAMs of the final netlists, and a
+planted fault caught
+=========================================  ========================================
+
+The figures rest on the SRAMs' typical-only models, so every timing,
+power and IR figure that includes them is an estimate.
+
+
+2 Release 1.1
 =============
 
 Release 1.1 closes counting in the BIST's release cycle, so that a host
 request accepted while a BIST marches counts once (RL-01 in
 doc/design_review.rst). The patch adds one OR gate to the released
 slice layout and moves no cell; the top keeps its released netlist and
-layout. eco/README.rst describes the patch and its steps.
+layout. eco/README.rst at commit 8922966 describes the patch and its
+steps; the patch files left main with release 2.0.
 
-1.1 Contents
+2.1 Contents
 ------------
 
 The release is the folder build/handoff-1.1/ that ``make eco-handoff``
-writes. It holds the same views as release 1.0 (section 2.1), taken from
+writes. It holds the same views as release 1.0 (section 3.1), taken from
 the patched slice and from the top with the patched slice's views: the
 slice's GDS, netlist, SPEF and Liberty views are new, the top's GDS holds
 the patched slices, and the top's Liberty views are written again with
@@ -29,11 +107,11 @@ them. The slice's LEF and the top's LEF, netlist, SPEF and SDC equal
 those of release 1.0. Its MANIFEST lists every file and the sign-off verdict of
 slice_eco.toml and top_eco.toml.
 
-1.2 Building
+2.2 Building
 ------------
 
-From a clean checkout of the release commit, release 1.1 is built and
-checked by these targets, in this order.
+From a clean checkout of the release commit, 8922966, release 1.1 is
+built and checked by these targets, in this order.
 
 =============================  ================================================
 Target                         Result
@@ -55,7 +133,7 @@ Target                         Result
                                KLayout
 =============================  ================================================
 
-1.3 Closed and open
+2.3 Closed and open
 -------------------
 
 Release 1.1 was built on one clean checkout, which first rebuilt and
@@ -87,10 +165,10 @@ patched slice (``make eco-bist-netlist``)
 The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release is the folder build/handoff/ that ``make handoff`` writes.
@@ -120,7 +198,7 @@ scan/                      scan chain order files of both levels
 None of it is committed. The folder is rebuilt from the signed-off
 layouts and sign-off's outputs whenever it is needed.
 
-2.2 Building
+3.2 Building
 ------------
 
 From a clean checkout of the release commit, with the tools named in
@@ -145,7 +223,7 @@ On the outputs of the whole sign-off of acad837, ``make handoff`` took
 1.5 minutes, ``make handoff-readback`` 1.3 minutes and
 ``make bist-netlist`` 19 seconds.
 
-2.3 Closed and open
+3.3 Closed and open
 -------------------
 
 The release was built from one ``make signoff`` on a clean checkout of

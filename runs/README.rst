@@ -64,12 +64,18 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
                 whole sign-off                                                   26,341 placed
                 (PASS)
 15   top    release 1.1, whole  +0.009     0         +0.019     0         0      released layout,    15_release_1_1_eco.rst
-                sign-off (PASS)                                                  0 cells changed
+            sign-off (PASS)                                                      0 cells changed
+16   slice  release 2.0, whole  +0.048     0         +0.011     0         0      270 spare cells,    16_release_2_0_respin.rst
+            sign-off (PASS)                                                      26,512 final
+16   top    release 2.0, whole  +0.018     0         +0.014     4         0      234 spare cells,    16_release_2_0_respin.rst
+            sign-off (PASS)                                                      22,808 final
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
 ==========
 
 slice_place.png and slice_route.png are the placed and routed slice,
-and top_route.png the routed top, each drawn by OpenROAD from the DEF of the
-last run of its stage.
+and top_route.png the routed top, each drawn by OpenROAD from a DEF.
+slice_route.png and top_route.png come from the final DEFs of run 16
+(release 2.0, with spare cells); slice_place.png was not drawn again
+there and shows an earlier placement without them.
