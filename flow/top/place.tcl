@@ -490,6 +490,29 @@ if {[llength $crossing_ports] > 0} {
 }
 puts "place: [llength $crossing_ports] port buffers on crossings keep their size"
 
+# A slice output's buffer at the spine's edge stays free while its net
+# may still take repeaters. Once its net is a kept crossing, the clock
+# tree stage's repair sized it down by its placement estimate (BUFx12f
+# to BUFx2 on 619 of 1,674 kept crossings in release 2.0), and the far
+# end's slew then rose past what keep_crossings had checked. The driver
+# of every kept crossing keeps the size it was checked with.
+set kept_drivers {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && [string match spine_edge* [$inst getName]]} {
+            lappend kept_drivers [$inst getName]
+        }
+    }
+}
+if {[llength $kept_drivers] > 0} {
+    set_dont_touch [get_cells $kept_drivers]
+}
+puts "place: [llength $kept_drivers] buffers at the spine's edge that drive kept crossings keep their size"
+
 optimize_mirroring
 check_placement -verbose
 

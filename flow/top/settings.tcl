@@ -197,7 +197,14 @@ set clock_cluster_size     24
 set clock_cluster_diameter 60
 # Skew limit at the registers, for the router's own tree option
 set clock_max_skew         30
-set hold_margin            10
+# Hold is repaired at the clock tree stage to the routed aim. The port
+# paths into the slices (copy_rd_data into u_slice5 worst) take their
+# hold buffers beside the port buffers, in the south edge rows, which
+# are full there once routed. In release 2.0, with 10 ps here, the
+# routed repair's hold rounds there were undone, a buffer put on such a
+# path of the routed layout was legalized 83 um away, and those ports
+# kept 13.9 ps at sign-off (run 17).
+set hold_margin            20
 set route_hold_margin      20
 # Sign-off read routed setup 16 ps below the flow's extraction
 set route_setup_margin     20
