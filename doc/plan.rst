@@ -615,8 +615,11 @@ band, so that no bit runs the spine on repair's small buffers. The
 buffers that drive crossings into far slice pins, those of the broadcast
 and the port buffers on crossings (BUFx6f) keep their size through every
 repair, since hold repair had sized them down to BUFx2 and the crossings
-they drive are kept from repair. Repair after routing uses no thin cell
-or delay cell.
+they drive are kept from repair. From release 2.0 as rebuilt in run 17,
+so does the spine-edge buffer of a slice output once its net is a kept
+crossing (712 buffers), which the clock tree stage's repair had sized
+from BUFx12f to BUFx2 in run 16 (310.9 ps at the far end). Repair
+after routing uses no thin cell or delay cell.
 
 8.9 Clock trees
 ---------------
@@ -637,7 +640,9 @@ own leaf, and one that comes later stops the flow. The tree buffers under the re
 only region flops join the region on VDD_RB. Hold is repaired at the
 fast corner with test_mode and scan_en free, so that the shift paths are
 held as well, and setup at the slow corner under the case analysis of
-func_on.
+func_on. Hold is repaired there to 20 ps, the aim of the routed repair,
+since the port paths into the slices take their hold buffers beside the
+port buffers, in edge rows that are full once routed (run 17).
 
 9 Timing constraints
 ====================
@@ -960,8 +965,9 @@ the estimate. Their figures are in section 12.4.
 12.4 Figures of release 2.0
 ---------------------------
 
-The table gives the islands of run 16 (the clean rebuild of release
-2.0). Cells are counted in the final layouts, fill and taps aside.
+The table gives the islands of run 17 (the clean rebuild of release
+2.0; run 16 placed the same islands). Cells are counted in the final
+layouts, fill and taps aside.
 
 =======  ==========  =======  ============  ======================  ===========
 Level    Side        Islands  Spare cells   Cells without spares    Worst reach
@@ -969,12 +975,13 @@ Level    Side        Islands  Spare cells   Cells without spares    Worst reach
 slice    slice       15       270 (1.02%)   26,242                  36.0 um
 top      u_region    3        54            \-                      33.7 um
 top      always-on   10       180           \-                      34.3 um
-top      both        13       234 (1.03%)   22,574                  \-
+top      both        13       234 (1.03%)   22,436                  \-
 =======  ==========  =======  ============  ======================  ===========
 
 One percent of the cells at global placement asked for 14 slice
 islands, 3 region islands and 2 always-on islands; the reach added one
 at the slice and eight on the always-on side, whose registers lie along
 363 um of the spine and the clamp band. The slice's SLVT share fell from
-4.2% to 1.9% and the top's from 6.3% to 5.6%; the slice's IR drop
-(0.342%) and the top's (VDD 1.740%) stayed where they were.
+4.2% to 1.9% and the top's from 6.3% to 3.6% (5.6% in run 16); the
+slice's IR drop (0.342%) and the top's (VDD 1.740%) stayed where they
+were.

@@ -16,7 +16,7 @@ Release  Commit      Rebuilt from a clean checkout by
 1.0      acad837     ``make signoff``, then ``make handoff``
 1.1      8922966     ``make signoff`` (release 1.0), then ``make eco``,
                      ``make eco-signoff`` and ``make eco-handoff``
-2.0      c5cf644     ``make signoff``, then ``make handoff``
+2.0      d45208b     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
 1 Release 2.0
@@ -38,6 +38,10 @@ constraints and the locked limits. Its views are those of release 1.0
   (3 on VDD_RB inside the region, 10 always-on), every register within
   40 um of an island on its own supply.
 * The slice's ECO stage repairs setup to +50 ps on the routed database.
+* The top's placement keeps the size of the spine-edge buffers that
+  drive kept crossings, and its clock tree stage repairs hold to the
+  routed aim of 20 ps (run 17), recovering the top's setup, hold and
+  slew margins that the first build of release 2.0 (run 16) lost.
 * The bench changes ``rst_n`` away from the rising ``clk`` edge (RL-05),
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
@@ -54,14 +58,15 @@ release bar.
 1.3 Closed and open
 -------------------
 
-Release 2.0 was built on one clean checkout of af0a325 (run 16). The
-sign-off command gave SIGNOFF PASS at the slice (28 checks) and at the
-top (29 checks) in func_on, func_off and shift. The flat timing and
-region-off drop checks failed there on the spare cells' open outputs;
-brought to c5cf644, which changes only those checks, they passed with no
-stage redone. ``signoff run --release`` then gave SIGNOFF PASS at the
-slice (29 checks) and at the top (30 checks). signoff/pending holds no
-row.
+Release 2.0 was first built on a clean checkout of af0a325 (run 16,
+brought to c5cf644 for two own checks' scripts) and built again, with
+the two changes to the top's layout flow, on one clean checkout of
+d45208b (run 17), whose figures stand. There ``make signoff`` gave
+SIGNOFF PASS at the slice (28 checks) and at the top (29 checks) in
+func_on, func_off and shift, and every own check passed; ``signoff run
+--release`` then gave SIGNOFF PASS at the slice (29 checks) and at the
+top (30 checks), and ``make handoff`` and its read-back passed. The
+slice's layout is the same in both runs. signoff/pending holds no row.
 
 =========================================  ========================================
 Closed                                     Not done or not run
@@ -70,12 +75,17 @@ Count fix in the RTL (RL-01)               Capture mode, which no SDC times and
                                            no testbench run simulates
 Spare cells at both levels, checked by     No metal-only change has yet been made
 the layout targets (RL-06)                 with the spare cells
-Cause of the late core reset on the        Top hold (+13.9 ps), flat hold
-netlists stated and fixed in the bench     (+3.4 ps) and top worst slew (310.9 ps)
-(RL-05)                                    lost margin against release 1.1; causes
-                                           in run 16, fixes not made
-Every own check on the clean rebuild       IR drop, timing and power with SRAM
-                                           models of more than the typical corner
+Cause of the late core reset on the        Against release 1.1, top hold
+netlists stated and fixed in the bench     (+17.6 ps, was +18.9), flat hold
+(RL-05)                                    (+5.5 ps, was +6.4) and top worst slew
+                                           (302.3 ps, was 297.4) still fall
+                                           short; causes in run 17, section 4
+Top setup +21.9 ps, top hold and slew      IR drop, timing and power with SRAM
+margins of run 16 recovered in part at     models of more than the typical corner
+their causes (run 17)
+Every own check on the clean rebuild       The top's global route leaves 4
+                                           overflowing M7 edges, which detailed
+                                           routing clears
 Memory BIST with its fault part on all
 64 SRAMs of the final netlists, and a
 planted fault caught

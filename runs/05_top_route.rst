@@ -85,10 +85,9 @@ extraction's result reaches the timer only through SPEF, and showed a
 false hold miss of 49 ps. Read through SPEF, hold into the slices failed
 by 0.9 ps at 15 endpoints, and 169 pins broke a slew or load limit. The
 router's own repair on extracted parasitics now runs after detailed
-routing, and its three rounds left 17 pins at a limit::
-
-    [INFO RCX-0910] Routed: setup slack -122.645, total -659.947, hold slack 6.297, pins at or over limits 170.
-    [INFO RCX-0911] Round 3 kept: setup slack -23.974, total -96.398, hold slack 3.961, pins at or over limits 17.
+routing, and its three rounds took the pins at a limit from 170 to 17,
+setup from -122.6 ps to -24.0 ps and hold from +6.3 ps to +4.0 ps
+(the router's lines are in tools/log_excerpts.rst, section 6).
 
 OpenROAD's placement check, which sign-off runs, stopped with an index
 out of range on the fence of the north port rows::

@@ -207,3 +207,15 @@ design's first reset stage took the new level there depended on the
 simulator's process order. The bench now changes ``rst_n`` on a falling
 edge, and the same netlists pass, seeds 1 to 3. The netlist's reset path
 is the RTL's, and no port takes a transfer while its logic is in reset.
+
+6 Correction (run 17)
+=====================
+
+Run 17 (17_release_2_0_margins.rst, section 2) found the cause given
+above for the top's hold wrong: the slice's FF view gives the same
+required time at ``u_slice5/copy_rd_data[75]`` as flat timing within
+0.1 ps. The top's hold there was left at the clock tree stage's 10 ps
+margin, and routed repair could not add to it; flat timing reads
+10.9 ps less than the top's sign-off on these ports because its port
+budgets count from a slice register. The cause given for the slew held,
+and both were fixed in run 17.

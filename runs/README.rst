@@ -69,6 +69,14 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
             sign-off (PASS)                                                      26,512 final
 16   top    release 2.0, whole  +0.018     0         +0.014     4         0      234 spare cells,    16_release_2_0_respin.rst
             sign-off (PASS)                                                      22,808 final
+17   top    trial, sign-off     +0.022     0         +0.018     4         0      22,670 after the    17_release_2_0_margins.rst
+            (slack, slew)                                                        ECO
+17   slice  release 2.0 again,  +0.048     0         +0.011     0         0      layout of run 16,   17_release_2_0_margins.rst
+            whole sign-off                                                       26,512 final
+            (PASS)
+17   top    release 2.0 again,  +0.022     0         +0.018     4         0      234 spare cells,    17_release_2_0_margins.rst
+            whole sign-off                                                       22,670 final
+            (PASS)
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
@@ -76,6 +84,7 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 
 slice_place.png and slice_route.png are the placed and routed slice,
 and top_route.png the routed top, each drawn by OpenROAD from a DEF.
-slice_route.png and top_route.png come from the final DEFs of run 16
-(release 2.0, with spare cells); slice_place.png was not drawn again
-there and shows an earlier placement without them.
+slice_route.png comes from the final DEF of run 16 and top_route.png
+from that of run 17 (release 2.0, with spare cells; the slice's DEF of
+run 17 equals run 16's); slice_place.png was not drawn again there and
+shows an earlier placement without them.
