@@ -165,32 +165,34 @@ workload. Figures that include the SRAMs rest on their typical-only
 models and are estimates. The slice is the same layout in runs 16 and
 17.
 
-======================================  ============  ============  ============
-Figure                                  Release 1.1   Run 16        Run 17
-======================================  ============  ============  ============
-Slice setup (SS) / hold (FF)            +50.5 / +5.8  +48.0 / +11.4 +48.0 / +11.4
-                                        ps            ps            ps
-Slice IR drop (VDD)                     0.342%        0.342%        0.342%
-Top cells final (spares)                22,585 (0)    22,808 (234)  22,670 (234)
-Top SLVT share                          6.3%          5.6%          3.6%
-Top setup (SS)                          +8.8 ps       +18.3 ps      +21.9 ps
-Top hold (FF)                           +18.9 ps      +13.9 ps      +17.6 ps
-Top worst slew (SS, limit 320 ps)       297.4 ps      310.9 ps      302.3 ps
-Top IR drop, VDD / VSS / VDD_RB         1.748% /      1.740% /      1.740% /
-                                        1.678% /      1.670% /      1.670% /
-                                        0.219%        0.215%        0.214%
-Top global route overflow (route        0             4             4
-stage)
-Flat setup (SS) / hold (FF)             +22.6 / +6.4  +33.2 / +3.4  +34.6 / +5.5
-                                        ps            ps
-Region-off drop (own check)             0.978%        0.965%        0.964%
-Power at the workload, top (TT)         426.6 mW      424.9 mW      424.9 mW
-Mutants caught, top (all / control)     100% / 95%    100% / 95%    100% / 95%
-======================================  ============  ============  ============
+======================================  ==============  ==============  ==============
+Figure                                  Release 1.1     Run 16          Run 17
+======================================  ==============  ==============  ==============
+Slice setup (SS) / hold (FF)            +50.5 / +5.8    +48.0 / +11.4   +48.0 / +11.4
+                                        ps              ps              ps
+Slice IR drop (VDD)                     0.342%          0.342%          0.342%
+Top cells final (spares)                22,585 (0)      22,808 (234)    22,670 (234)
+Top SLVT share                          6.3%            5.6%            3.6%
+Top setup (SS)                          +8.8 ps         +18.3 ps        +21.9 ps
+Top hold (FF)                           +18.9 ps        +13.9 ps        +17.6 ps
+Top worst slew (SS, limit 320 ps)       297.4 ps        310.9 ps        302.3 ps
+Top IR drop, VDD / VSS / VDD_RB         1.748% /        1.740% /        1.740% /
+                                        1.678% /        1.670% /        1.670% /
+                                        0.219%          0.215%          0.214%
+Top global route overflow               0               4               4
+Flat setup (SS) / hold (FF)             +22.6 / +6.4    +33.2 / +3.4    +34.6 / +5.5
+                                        ps              ps              ps
+Region-off drop (own check)             0.978%          0.965%          0.964%
+Power at the workload, top (TT)         426.6 mW        424.9 mW        424.9 mW
+Mutants caught, top (all / control)     100% / 95%      100% / 95%      100% / 95%
+======================================  ==============  ==============  ==============
 
 Against run 16, top setup gained 3.6 ps, top hold 3.7 ps and the worst
 slew 8.6 ps; the pin of run 16's worst slew, ``output17446/A``, reads
-278.5 ps. Against release 1.1 two figures still fall short:
+278.5 ps. Against release 1.1 three figures still fall short: flat
+hold (+5.5 ps against +6.4 ps), which follows the top's hold on the same
+port (12.1 ps below it, 10.9 ps of them from the port budgets of section
+2), and these two:
 
 * **Top hold**, +17.6 ps against +18.9 ps, now at ``chan_cpl_valid[5]``
   into u_slice5, then ports of ``chan_req_ready`` and ``copy_rd_data``
