@@ -208,9 +208,13 @@ port (12.1 ps below it, 10.9 ps of them from the port budgets of section
   35 fF, and the layout tool's timer reads its far-end slew at 218 ps,
   below the ECO stage's aim of 240 ps, where sign-off reads 302.3 ps
   (1.38 times; the aim allows for 1.33). The top can neither size its
-  driver, which is inside the slice, nor buffer it over the slice. Not
-  fixed in this run; the fix would go at the crossing's routing (keep
-  kept crossings on M5 and above) or at the slice's output buffer.
+  driver, which is inside the slice, nor buffer it over the slice, and
+  the slew is set by the wire (4.9 kohm times 35 fF), so a stronger
+  output buffer in the slice would gain little. Not fixed in this run;
+  the fix would go at the crossing's routing, keeping kept crossings off
+  M2 to M4 in the channels. The router takes no layer range for one net,
+  so the nearest means is a cut of M2 to M4 capacity in the channels'
+  regions at global routing, which was not tried.
 
 
 5 What failed or went unchecked
