@@ -240,8 +240,8 @@ port (12.1 ps below it, 10.9 ps of them from the port budgets of section
   stays 0.9 ps below release 1.1's +6.4 ps; section 2 gives the 10.9 ps
   by which flat timing's port budgets are stricter than the top's.
 * Top hold and worst slew stay below release 1.1's margins (section 4).
-  The slew's fix (the routing of kept crossings, or the slice's output
-  buffer) was not tried in this run.
+  The slew's fix (the routing of kept crossings in the channels) was
+  not tried in this run.
 * The global route overflow of 4 edges was read but not changed; why
   run 16's route of ``u_slice6/cbus_out_data[10]`` went on M5 and this
   run's on M3 was not read further than the congestion report.
