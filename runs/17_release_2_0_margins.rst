@@ -83,7 +83,7 @@ Flat hold (+3.4 ps in run 16)
 The same ports set the flat figure, and the table shows that the
 difference of 10.7 ps to the top's sign-off lies in the launch, not in
 the slice: the port budgets count from the register nearest the mean
-clock arrival (sign-off's helper in the SDC), which at the top's
+clock arrival (at_mean_arrival, which the SDC sources), which at the top's
 sign-off, where the slices are views, is a top register
 (``u_region/u_sequencer.move_ptr[9]``, early arrival 383.3 ps), and in
 the flat session, where the slices' registers count too, a slice
