@@ -57,3 +57,6 @@ endef
 # routing stages; empty for none
 SLICE_CTS_HOOK   ?=
 SLICE_ROUTE_HOOK ?=
+
+# The extraction that the ECO stages time with, as a Tcl procedure
+TIMER_EXTRACT ?= tools/timer_extract.tcl
