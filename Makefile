@@ -121,7 +121,7 @@ slice-place: $(SLICE_DIR)/4_place.odb slice-picture
 SLICE_ECO_HOOK   ?= tools/slice_eco_hook.tcl
 SLICE_LAYOUT_ENV = SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) \
                    SLICE_CTS_HOOK=$(SLICE_CTS_HOOK) SLICE_ROUTE_HOOK=$(SLICE_ROUTE_HOOK) \
-                   SLICE_ECO_HOOK=$(SLICE_ECO_HOOK)
+                   SLICE_ECO_HOOK=$(SLICE_ECO_HOOK) TIMER_EXTRACT=$(TIMER_EXTRACT)
 
 $(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/4_place.odb FORCE
 	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_CTS_HOOK) flow/common/checks.tcl flow/slice/cts.tcl)
@@ -148,7 +148,7 @@ slice-route: $(SLICE_DIR)/6_route.odb
 # ------------------------------------------------------------------
 
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_ECO_HOOK) flow/common/checks.tcl flow/slice/eco.tcl)
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_ECO_HOOK) $(TIMER_EXTRACT) flow/common/checks.tcl flow/slice/eco.tcl)
 
 $(SLICE_DIR)/7_eco.odb: $(SLICE_DIR)/eco.stamp
 	$(SLICE_LAYOUT_ENV) $(call run_layout,flow/slice/eco.tcl,$(SLICE_DIR)/7_eco.log)

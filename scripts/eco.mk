@@ -75,10 +75,10 @@ $(ECO_SLICE_DIR)/locate.tcl: $(SLICE_DIR)/final.v $(ECO_SLICE_DIR)/1_synth.v $(E
 ECO_REPAIR_HOOK ?= tools/eco_repair_hook.tcl
 ECO_SLICE_ENV    = ECO_START_DIR=$(SLICE_DIR) ECO_SLICE_DIR=$(ECO_SLICE_DIR) \
                    ECO_LOCATE=$(ECO_SLICE_DIR)/locate.tcl ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
-                   SLICE_SDC=$(SLICE_SDC)
+                   SLICE_SDC=$(SLICE_SDC) TIMER_EXTRACT=$(TIMER_EXTRACT)
 
 $(ECO_SLICE_DIR)/eco.stamp: $(SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/locate.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SDC) $(COMMON_FLOW) $(ECO_REPAIR_HOOK) flow/common/checks.tcl \
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SDC) $(COMMON_FLOW) $(ECO_REPAIR_HOOK) $(TIMER_EXTRACT) flow/common/checks.tcl \
 	    flow/eco/common.tcl flow/eco/slice.tcl)
 
 $(ECO_SLICE_DIR)/7_eco.odb: $(ECO_SLICE_DIR)/eco.stamp

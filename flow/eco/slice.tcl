@@ -6,6 +6,7 @@ source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/slice/settings.tcl
 source flow/eco/common.tcl
+source $::env(TIMER_EXTRACT)
 set start_dir  $::env(ECO_START_DIR)
 set build_dir  $::env(ECO_SLICE_DIR)
 set report_dir $build_dir/reports
@@ -27,7 +28,7 @@ set eco_rules $platform_dir/rcx_patterns.rules
 # Start
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $eco_rules -for_timing
+extract_for_timer $eco_rules
 set before      [eco_timing before $repair_corners]
 set eco_start_slack [start_slack $repair_corners]
 set start_cells [placed_cells]
@@ -106,13 +107,13 @@ global_connect
 # Repair
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $eco_rules -for_timing
+extract_for_timer $eco_rules
 set patched [eco_timing patched $repair_corners]
 set eco_slew_margin 20
 set eco_cap_margin  10
 if {[eco_needs_repair $repair_corners $setup_margin $hold_margin]} {
     source $::env(ECO_REPAIR_HOOK)
-    extract_parasitics -ext_model_file $eco_rules -for_timing
+    extract_for_timer $eco_rules
 } else {
     puts "eco: setup, hold, slew and capacitance meet the ECO stage's aims; no repair"
 }

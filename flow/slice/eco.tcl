@@ -5,6 +5,7 @@
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/slice/settings.tcl
+source $::env(TIMER_EXTRACT)
 set build_dir  $::env(SLICE_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -116,7 +117,7 @@ proc wire_shapes {} {
 # Before
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $eco_rules -for_timing
+extract_for_timer $eco_rules
 set before       [eco_figures before]
 set masters_from [cell_masters]
 set wires_from   [wire_shapes]
@@ -145,7 +146,7 @@ set markers [$category getMarkerCount]
 # router's patches
 write_db $build_dir/7_eco.odb
 
-extract_parasitics -ext_model_file $eco_rules -for_timing
+extract_for_timer $eco_rules
 set after [eco_figures after]
 
 set added 0

@@ -5,6 +5,7 @@
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/domains.tcl
+source $::env(TIMER_EXTRACT)
 set build_dir   $::env(TOP_DIR)
 set reports_dir $build_dir/reports
 file mkdir $reports_dir
@@ -140,7 +141,7 @@ proc wire_shapes {} {
 read_sdc $::env(TOP_MODE_SDC)
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $eco_rules -for_timing
+extract_for_timer $eco_rules
 set before       [eco_figures before]
 set masters_from [cell_masters]
 set wires_from   [wire_shapes]
@@ -353,7 +354,7 @@ write_db $build_dir/7_eco.odb
 # After
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $eco_rules -for_timing
+extract_for_timer $eco_rules
 set after [eco_figures after]
 
 set added 0

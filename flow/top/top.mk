@@ -37,7 +37,8 @@ TOP_FLOW := flow/common/platform.tcl flow/top/settings.tcl flow/top/domains.tcl
 # stages point it at the top's own folder.
 TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_MODE_SDC=$(TOP_MODE_SDC) \
                  TOP_PLACE_HOOK=$(TOP_PLACE_HOOK) TOP_CTS_HOOK=$(TOP_CTS_HOOK) \
-                 TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) SLICE_LEF=$(TOP_SLICE_LEF) \
+                 TOP_ROUTE_HOOK=$(TOP_ROUTE_HOOK) TOP_ECO_HOOK=$(TOP_ECO_HOOK) TIMER_EXTRACT=$(TIMER_EXTRACT) \
+                 SLICE_LEF=$(TOP_SLICE_LEF) \
                  SLICE_LIB=$(TOP_SLICE_LIB) SLICE_LIB_FF=$(TOP_SLICE_FF) SLICE_DIR=$(TOP_DIR)
 
 # ------------------------------------------------------------------
@@ -131,7 +132,7 @@ top-route: $(TOP_DIR)/6_route.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ECO_HOOK) $(TOP_FLOW) flow/top/eco.tcl)
+	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ECO_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco.tcl)
 
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco.tcl,$(TOP_DIR)/7_eco.log)
