@@ -6,9 +6,15 @@
 include = ["signoff/top.limits.toml", "flow/top/bumps.toml"]
 design  = "designs/top.json"
 
+# The layout's DEF. The flow's last ECO stage times the ECO stage's
+# layout on sign-off's own extraction of it, with -D layout=7_eco and
+# --only parasitics; sign-off itself reads the final DEF.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/top/1_synth.v"
-def   = "build/top/final.def"
+def   = "build/top/$layout.def"
 gds   = "build/top/final.gds"
 
 # ------------------------------------------------------------------

@@ -5,6 +5,7 @@
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/domains.tcl
+source flow/top/eco_common.tcl
 source $::env(TIMER_EXTRACT)
 set build_dir   $::env(TOP_DIR)
 set reports_dir $build_dir/reports
@@ -74,13 +75,6 @@ proc limit_misses {violators worst} {
         error "eco: no pin in the slew report $worst"
     }
     return [list {*}$counts worst_slew $worst_slew worst_pin $worst_pin]
-}
-
-# The main mode holds the test controls at 0, and the timer then gives
-# the scan enable tree no slew. Limits are read with them free, as in
-# shift, and setup and hold in the main mode.
-proc free_test_controls {{ports {test_mode scan_en}}} {
-    unset_case_analysis [get_ports $ports]
 }
 
 # Misses are counted against the library's slew limit, which the repair
@@ -230,38 +224,7 @@ set split_slack_ps  [expr {2 * $eco_setup_margin}]
 set split_cell      BUFx12f_ASAP7_75t_SL
 set split_clearance [um_to_dbu 2]
 
-set obstacles {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend obstacles [$inst getBBox]
-    }
-}
-foreach region [$block getRegions] {
-    lappend obstacles {*}[$region getBoundaries]
-}
-
-# Nearest point outside every obstacle, leaving each across its nearest edge
-proc clear_point {x y obstacles clearance} {
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set moved 0
-        foreach box $obstacles {
-            if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
-                continue
-            }
-            set exits [list \
-                [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $y] \
-                [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y] \
-                [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance}]] \
-                [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]]]
-            lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
-            set moved 1
-        }
-        if {!$moved} {
-            break
-        }
-    }
-    return [list $x $y]
-}
+set obstacles [eco_obstacles]
 
 set split_loads {}
 foreach inst [$block getInsts] {
@@ -332,23 +295,12 @@ connect_supplies $region_name
 count_supplies $region_name $region_module
 set antenna_faults [check_antennas -report_file $reports_dir/7_eco_antenna.rpt]
 
-proc count_markers {report} {
-    set count 0
-    if {[file exists $report]} {
-        set handle [open $report]
-        while {[gets $handle line] >= 0} {
-            if {[string match "violation type:*" [string trim $line]]} {
-                incr count
-            }
-        }
-        close $handle
-    }
-    return $count
-}
 set markers [count_markers $eco_markers_report]
 
-# The database is written before the last extraction
+# The database is written before the last extraction, and the DEF
+# for sign-off's extraction of it (the next stage)
 write_db $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
 
 # ------------------------------------------------------------------
 # After

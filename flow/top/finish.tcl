@@ -11,7 +11,7 @@ file mkdir $reports_dir
 set_thread_count $layout_threads
 
 read_corner_views
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_rc.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # top.mk: top layout from floorplan to GDS
 # ------------------------------------------------------------------
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top-views top-modes top-picture \
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-eco-rc top-finish top-views top-modes top-picture \
         top-ir-picture
 
 SLICE_LEF    ?= $(SLICE_DIR)/abstract/rbl_slice.lef
@@ -132,7 +132,7 @@ top-route: $(TOP_DIR)/6_route.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ECO_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco.tcl)
+	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ECO_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco_common.tcl flow/top/eco.tcl)
 
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco.tcl,$(TOP_DIR)/7_eco.log)
@@ -143,11 +143,43 @@ top-eco: $(TOP_DIR)/7_eco.odb
 	@cat $(TOP_DIR)/reports/7_eco_figures.txt
 	@grep -qx 'verdict met' $(TOP_DIR)/reports/7_eco_figures.txt
 
+$(TOP_DIR)/7_eco.def: $(TOP_DIR)/7_eco.odb ;
+
+# ------------------------------------------------------------------
+# Last ECO on sign-off's extraction
+# ------------------------------------------------------------------
+
+# Sign-off extracts the ECO stage's layout (its parasitics check alone,
+# on its own folder), and the stage times that layout on the result
+TOP_RC_DIR  := $(TOP_DIR)/eco_rc
+TOP_RC_SPEF := $(TOP_RC_DIR)/parasitics/SS.spef
+
+$(TOP_DIR)/rc_parasitics.stamp: $(TOP_DIR)/7_eco.def FORCE
+	$(call stamp,$< signoff/top.toml signoff/top.limits.toml flow/top/bumps.toml)
+
+$(TOP_RC_SPEF): $(TOP_DIR)/rc_parasitics.stamp
+	signoff run signoff/top.toml --only parasitics -D layout=7_eco -j 8 --out $(TOP_RC_DIR) \
+	    > $(TOP_DIR)/7_rc_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/7_rc_parasitics.log; exit 1; }
+	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
+
+$(TOP_DIR)/rc.stamp: $(TOP_DIR)/7_eco.odb $(TOP_RC_SPEF) FORCE
+	$(call stamp,$< $(TOP_RC_SPEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) constraints/top_func_off.sdc \
+	    constraints/top_shift.sdc $(TOP_PLACE_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco_common.tcl flow/top/eco_rc.tcl)
+
+$(TOP_DIR)/7_rc.odb: $(TOP_DIR)/rc.stamp
+	TOP_RC_SPEF=$(TOP_RC_SPEF) $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco_rc.tcl,$(TOP_DIR)/7_rc.log)
+
+# The layout is kept when markers or antennas remain, and this target
+# fails
+top-eco-rc: $(TOP_DIR)/7_rc.odb
+	@cat $(TOP_DIR)/reports/7_rc_figures.txt
+	@grep -qx 'verdict met' $(TOP_DIR)/reports/7_rc_figures.txt
+
 # ------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/7_eco.odb FORCE
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/7_rc.odb FORCE
 	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/finish.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
