@@ -67,9 +67,34 @@ if {$view eq "netlist"} {
     read_spef [input_file [setting READBACK_SPEF]]
     read_sdc [input_file [setting READBACK_SDC]]
 
-    with_output_to_variable annotation {report_parasitic_annotation}
+    # Every driver must carry parasitics, save the open outputs of the
+    # spare cells, which have no net; each unannotated driver is listed
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         stop "no parasitic annotation report"
+    }
+    set listed 0
+    set spare_outputs 0
+    set others {}
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match "Found *" $pin]} {
+            continue
+        }
+        incr listed
+        puts "unannotated driver: $pin"
+        set leaf [lindex [split $pin "/"] end-1]
+        if {[string match spare_* $leaf]} {
+            incr spare_outputs
+        } else {
+            lappend others $pin
+        }
+    }
+    if {$listed != $unannotated} {
+        stop "$unannotated unannotated drivers reported, $listed listed"
+    }
+    if {[llength $others] > 0} {
+        stop "[llength $others] unannotated drivers that are no spare cell's open output: [lrange $others 0 9]"
     }
     path_slack -path_delay max
     path_slack -path_delay min
@@ -78,7 +103,7 @@ if {$view eq "netlist"} {
     if {![regexp {worst slack (?:max |min )?(-?[0-9.]+)} $setup -> setup] || ![regexp {worst slack (?:max |min )?(-?[0-9.]+)} $hold -> hold]} {
         stop "no worst slack reported ([string trim $setup] / [string trim $hold])"
     }
-    puts [format "READBACK netlist %s: 8 slices linked, %d unannotated drivers, %d clocks, worst setup %s ps, worst hold %s ps" \
+    puts [format "READBACK netlist %s: 8 slices linked, %d unannotated drivers (all open outputs of spare cells), %d clocks, worst setup %s ps, worst hold %s ps" \
         $corner $unannotated [llength [all_clocks]] $setup $hold]
     exit 0
 }
