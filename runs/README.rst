@@ -77,6 +77,14 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 17   top    release 2.0 again,  +0.022     0         +0.018     4         0      234 spare cells,    17_release_2_0_margins.rst
             whole sign-off                                                       22,670 final
             (PASS)
+18   top    trial, sign-off     +0.022     0         +0.020     4         0      22,937 after the    18_release_2_0_signoff_rc_eco.rst
+            (slack, slew)                                                        last ECO
+18   slice  release 2.0 third,  +0.048     0         +0.011     0         0      26,512 final, as    18_release_2_0_signoff_rc_eco.rst
+            whole sign-off                                                       in run 17
+            (PASS)
+18   top    release 2.0 third,  +0.022     0         +0.020     4         0      234 spare cells,    18_release_2_0_signoff_rc_eco.rst
+            whole sign-off                                                       22,937 final
+            (PASS)
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
@@ -85,6 +93,7 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 slice_place.png and slice_route.png are the placed and routed slice,
 and top_route.png the routed top, each drawn by OpenROAD from a DEF.
 slice_route.png comes from the final DEF of run 16 and top_route.png
-from that of run 17 (release 2.0, with spare cells; the slice's DEF of
-run 17 equals run 16's); slice_place.png was not drawn again there and
-shows an earlier placement without them.
+from that of run 18 (release 2.0, with spare cells; the slice's DEF of
+run 17 equals run 16's, and run 18's slice gives the same sign-off
+figures); slice_place.png was not drawn again there and shows an
+earlier placement without them.
