@@ -318,7 +318,7 @@ cells, every output is open, the gates and ties are dont_touch, and the
 flip-flop has its clock tied low and is on no scan chain. Cell names are
 ``spare_<n>_<role>`` in the slice, ``u_region/spare_rb<n>_<role>`` and
 ``spare_aon<n>_<role>`` at the top (role as in doc/plan.rst, section
-12.2). The table gives the islands of release 2.0 (runs 16 and 17).
+12.2). The table gives the islands of release 2.0 (runs 16 to 18).
 
 =======  ===========  =======  =====  ========  ===========================
 Level    Side         Islands  Cells  Supply    Serves
@@ -363,7 +363,7 @@ slice's drop is measured from its M6 pins and the top's drop reaches
 those pins, so the drops of a rail add.
 
 The table gives the worst drop of each rail at 1.25 times peak, from the
-sign-off of release 2.0 in run 17 (the region-on cases) and the own
+sign-off of release 2.0 in run 18 (the region-on cases) and the own
 region-off analysis of the same run. All are estimates, since the SRAM
 power comes from typical-only models.
 
@@ -373,12 +373,12 @@ Rail and case       Slice       Top         Total       Budget
 VDD, region on      0.428%      2.175%      2.603%      within
 VSS, region on      0.428%      2.088%      2.516%      within
 VDD_RB, region on   none        0.268%      0.268%      within
-VDD, region off     0.428%      1.206%      1.633%      within
+VDD, region off     0.428%      1.206%      1.634%      within
 ==================  ==========  ==========  ==========  =========
 
 At the peak workload the same cases read 0.342% (slice, worst rail),
 1.740% (top VDD, 12.18 mV), 1.670% (top VSS), 0.214% (top VDD_RB) and
-0.964% (top VDD with the region off, 6.75 mV); release 1.1 read 1.748%,
+0.965% (top VDD with the region off, 6.75 mV); release 1.1 read 1.748%,
 1.678%, 0.218% and 0.978%. Every case is a share of
 the nominal 0.70 V, at which both sign-off's ir check and the own
 region-off analysis run. The region-on cases take the typical power of
@@ -639,12 +639,10 @@ own netlist were not read back.
   2.0) leaves 0.06 points to its 1.8% share.
 - Only scan shift is constrained and simulated. No capture mode is
   timed, and no test pattern has been run.
-- Release 2.0's smallest margins (run 17): the top's hold at FF is
-  +17.6 ps, on ``chan_cpl_valid[5]`` into u_slice5 (release 1.1:
-  +18.9 ps); flat hold is +5.5 ps on the same port (+6.4 ps), since the
-  flat check's port budgets count from a slice register 10.9 ps earlier
-  than the top register that the top's sign-off takes; the top's worst
-  slew is 302.3 ps against 320 ps (297.4 ps), at the far end of the
-  kept crossing from ``u_slice6/cbus_out_data[10]``, which the router
-  took along a channel on M3. The top's setup slack at SS is +21.9 ps
-  (+8.8 ps in releases 1.0 and 1.1).
+- Release 2.0's smallest margins (run 18): the top's hold at FF is
+  +19.8 ps, on a scan path inside the region (release 1.1: +18.9 ps);
+  flat hold is +9.3 ps (+6.4 ps), since the flat check's port budgets
+  count from a slice register 10.9 ps earlier than the top register that
+  the top's sign-off takes; the top's worst slew is 259.6 ps against
+  320 ps (297.4 ps), at ``u_slice3/copy_rd_data[19]``. The top's setup
+  slack at SS is +21.9 ps (+8.8 ps in releases 1.0 and 1.1).

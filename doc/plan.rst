@@ -621,6 +621,15 @@ crossing (712 buffers), which the clock tree stage's repair had sized
 from BUFx12f to BUFx2 in run 16 (310.9 ps at the far end). Repair
 after routing uses no thin cell or delay cell.
 
+The flow's extraction spreads a wire's resistance and coupling along
+it, where sign-off's takes each straight wire as one resistor with its
+coupling at one node, and on straight runs of 120 to 175 um sign-off
+reads the far-end slew up to 1.5 times higher (run 18). From run 18 a
+last ECO stage therefore times the routed top on sign-off's own
+extraction of it and puts a BUFx12f half way, off the slices and the
+region, on each net with a pin above 260 ps; on a net that crosses a
+whole slice that point is the spine's edge.
+
 8.9 Clock trees
 ---------------
 
@@ -642,7 +651,11 @@ fast corner with test_mode and scan_en free, so that the shift paths are
 held as well, and setup at the slow corner under the case analysis of
 func_on. Hold is repaired there to 20 ps, the aim of the routed repair,
 since the port paths into the slices take their hold buffers beside the
-port buffers, in edge rows that are full once routed (run 17).
+port buffers, in edge rows that are full once routed (run 17). The
+routed repairs still stop short of that aim, so the last ECO stage puts
+a BUFx2 before each endpoint that reads below 22 ps at FF on sign-off's
+extraction in any mode and has 60 ps of setup in every mode, save the
+endpoints of region cells (run 18).
 
 9 Timing constraints
 ====================
@@ -965,9 +978,9 @@ the estimate. Their figures are in section 12.4.
 12.4 Figures of release 2.0
 ---------------------------
 
-The table gives the islands of run 17 (the clean rebuild of release
-2.0; run 16 placed the same islands). Cells are counted in the final
-layouts, fill and taps aside.
+The table gives the islands of run 18 (the last clean rebuild of
+release 2.0; runs 16 and 17 placed the same islands). Cells are counted
+in the final layouts, fill and taps aside.
 
 =======  ==========  =======  ============  ======================  ===========
 Level    Side        Islands  Spare cells   Cells without spares    Worst reach
@@ -975,13 +988,13 @@ Level    Side        Islands  Spare cells   Cells without spares    Worst reach
 slice    slice       15       270 (1.02%)   26,242                  36.0 um
 top      u_region    3        54            \-                      33.7 um
 top      always-on   10       180           \-                      34.3 um
-top      both        13       234 (1.03%)   22,436                  \-
+top      both        13       234 (1.02%)   22,703                  \-
 =======  ==========  =======  ============  ======================  ===========
 
 One percent of the cells at global placement asked for 14 slice
 islands, 3 region islands and 2 always-on islands; the reach added one
 at the slice and eight on the always-on side, whose registers lie along
 363 um of the spine and the clamp band. The slice's SLVT share fell from
-4.2% to 1.9% and the top's from 6.3% to 3.6% (5.6% in run 16); the
-slice's IR drop (0.342%) and the top's (VDD 1.740%) stayed where they
-were.
+4.2% to 1.9% and the top's from 6.3% to 3.7% (5.6% in run 16, 3.6% in
+run 17); the slice's IR drop (0.342%) and the top's (VDD 1.740%) stayed
+where they were.

@@ -16,7 +16,7 @@ Release  Commit      Rebuilt from a clean checkout by
 1.0      acad837     ``make signoff``, then ``make handoff``
 1.1      8922966     ``make signoff`` (release 1.0), then ``make eco``,
                      ``make eco-signoff`` and ``make eco-handoff``
-2.0      d45208b     ``make signoff``, then ``make handoff``
+2.0      e133a3b     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
 1 Release 2.0
@@ -42,6 +42,10 @@ constraints and the locked limits. Its views are those of release 1.0
   drive kept crossings, and its clock tree stage repairs hold to the
   routed aim of 20 ps (run 17), recovering the top's setup, hold and
   slew margins that the first build of release 2.0 (run 16) lost.
+* A last ECO stage of the top times the layout on sign-off's own
+  extraction of it and buffers the nets whose slew it reads above 260 ps
+  and the endpoints whose hold it reads below 22 ps (run 18: 36 nets
+  split, 231 hold buffers), which the flow's extraction had not shown.
 * The bench changes ``rst_n`` away from the rising ``clk`` edge (RL-05),
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
@@ -59,14 +63,18 @@ release bar.
 -------------------
 
 Release 2.0 was first built on a clean checkout of af0a325 (run 16,
-brought to c5cf644 for two own checks' scripts) and built again, with
-the two changes to the top's layout flow, on one clean checkout of
-d45208b (run 17), whose figures stand. There ``make signoff`` gave
-SIGNOFF PASS at the slice (28 checks) and at the top (29 checks) in
-func_on, func_off and shift, and every own check passed; ``signoff run
---release`` then gave SIGNOFF PASS at the slice (29 checks) and at the
-top (30 checks), and ``make handoff`` and its read-back passed. The
-slice's layout is the same in both runs. signoff/pending holds no row.
+brought to c5cf644 for two own checks' scripts), built again with two
+changes to the top's layout flow on a clean checkout of d45208b (run
+17), and a third time with the top's last ECO stage on one clean
+checkout of e133a3b (run 18), whose figures stand. There ``make
+signoff`` gave SIGNOFF PASS at the slice (27 checks) and at the top (28
+checks) in func_on, func_off and shift, the lock check not applicable
+for want of the lock beside the clone (``signoff lock`` passed on the
+same checkout), and every own check passed; ``signoff run --release``
+then gave SIGNOFF PASS at the slice (29 checks) and at the top (30
+checks), the lock compared, and ``make handoff`` and its read-back passed.
+The slice's sign-off figures are the same in all three runs.
+signoff/pending holds no row.
 
 =========================================  ========================================
 Closed                                     Not done or not run
@@ -75,19 +83,18 @@ Count fix in the RTL (RL-01)               Capture mode, which no SDC times and
                                            no testbench run simulates
 Spare cells at both levels, checked by     No metal-only change has yet been made
 the layout targets (RL-06)                 with the spare cells
-Cause of the late core reset on the        Against release 1.1, top hold
-netlists stated and fixed in the bench     (+17.6 ps, was +18.9), flat hold
-(RL-05)                                    (+5.5 ps, was +6.4) and top worst slew
-                                           (302.3 ps, was 297.4) still fall
-                                           short; causes in run 17, section 4
-Top setup +21.9 ps, top hold and slew      IR drop, timing and power with SRAM
-margins of run 16 recovered in part at     models of more than the typical corner
-their causes (run 17)
+Cause of the late core reset on the        The slice's setup, +48.0 ps, stays
+netlists stated and fixed in the bench     2.5 ps below release 1.1's (run 16)
+(RL-05)
+Top and flat margins at or above release   IR drop, timing and power with SRAM
+1.1's: top setup +21.9 ps, hold +19.8 ps,  models of more than the typical corner
+worst slew 259.6 ps; flat setup +33.4 ps,
+hold +9.3 ps (run 18)
 Every own check on the clean rebuild       The top's global route leaves 4
                                            overflowing M7 edges, which detailed
                                            routing clears
-Memory BIST with its fault part on all
-64 SRAMs of the final netlists, and a
+Memory BIST with its fault part on all     The last ECO stage leaves the region's
+64 SRAMs of the final netlists, and a      endpoints (worst hold +19.8 ps)
 planted fault caught
 =========================================  ========================================
 
