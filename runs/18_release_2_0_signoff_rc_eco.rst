@@ -220,7 +220,14 @@ register (+33.4 ps). Top VDD drop stays 1.740% against 1.8%.
   Its cause is run 16's (a ``scan_in`` port path into ``u_ring_node``
   whose capture leaf is 12 ps earlier in the rebuilt tree); this run
   kept the slice's flow unchanged, so that the top's new stage was
-  judged on the same slice, and made no attempt at that path.
+  judged on the same slice, and made no attempt at that path. Its
+  sign-off report (func_on, SS) reads the capture clock at the flop
+  (``u_ring_node.core_state[0]``, leaf ``clkbuf_leaf_52_clk``) 207.7 ps
+  after the edge, against 249.5 ps for the register that the port's
+  budget counts from, and the path carries three hold buffers (113 ps)
+  that the slice's hold repair put on the same port. A fix would go at
+  the capture flop's leaf or at those hold buffers, and needs a new
+  slice and with it a new top.
 * The own checks all passed in the one ``make signoff``: region-off on
   the RTL and on the routed netlist (4,988 cells on VDD_RB forced, 54 of
   them spare cells; run 17 forced 4,984, and 3 of the 4 more are hold
