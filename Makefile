@@ -148,7 +148,7 @@ slice-route: $(SLICE_DIR)/6_route.odb
 # ------------------------------------------------------------------
 
 $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_ECO_HOOK) $(TIMER_EXTRACT) flow/common/checks.tcl flow/slice/eco.tcl)
+	$(call stamp,$< $(SLICE_SDC) $(COMMON_FLOW) $(SLICE_ECO_HOOK) $(TIMER_EXTRACT) flow/common/checks.tcl flow/common/vt_swap.tcl flow/slice/eco.tcl)
 
 $(SLICE_DIR)/7_eco.odb: $(SLICE_DIR)/eco.stamp
 	$(SLICE_LAYOUT_ENV) $(call run_layout,flow/slice/eco.tcl,$(SLICE_DIR)/7_eco.log)

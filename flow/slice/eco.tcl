@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/vt_swap.tcl
 source flow/slice/settings.tcl
 source $::env(TIMER_EXTRACT)
 set build_dir  $::env(SLICE_DIR)
@@ -128,6 +129,10 @@ set wires_from   [wire_shapes]
 
 source $::env(SLICE_ECO_HOOK)
 
+# What the repair leaves below the setup aim on paths of hold padding
+extract_for_timer $eco_rules
+set vt_swaps [swap_hold_padding ss ff $eco_setup_margin $hold_margin $report_dir/7_eco_vt_swaps.txt]
+
 # ------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------
@@ -169,6 +174,7 @@ set summary [open $report_dir/7_eco_summary.txt w]
 foreach line [concat $before $after [list \
     [format "cells_added         %d" $added] \
     [format "cells_resized       %d" $resized] \
+    [format "cells_vt_swapped    %d" $vt_swaps] \
     [format "nets_rerouted       %d" $rerouted] \
     [format "router_markers      %d" $markers]]] {
     puts "eco: $line"
