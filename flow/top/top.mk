@@ -21,6 +21,11 @@ TOP_SLICE_FF  := $(TOP_SLICE)/rbl_slice_ff.lib
 TOP_SLICE_TT  := $(TOP_SLICE)/rbl_slice_tt.lib
 TOP_SLICE_GDS := $(TOP_SLICE)/rbl_slice.gds
 
+# Every layout stage reads the slice's LEF and its SS view, and those
+# that time both corners its FF view too. The abstract stage writes the
+# three together, and each stage's stamp holds all three.
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FF)
+
 # Setup is repaired in the main functional mode, whose case analysis
 # the placement reads after its design repairs
 TOP_MODE_SDC ?= constraints/top_func_on.sdc
@@ -62,7 +67,7 @@ $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SLICE_TT): $(TOP_SLICE_LEF)
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) FORCE
-	$(call stamp,$(TOP_DIR)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SDC) $(TOP_FLOW) flow/top/floorplan.tcl flow/scan/swap.tcl)
+	$(call stamp,$(TOP_DIR)/1_synth.v $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_FLOW) flow/top/floorplan.tcl flow/scan/swap.tcl)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
@@ -74,7 +79,7 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/pdn.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< $(TOP_FLOW) flow/top/pdn.tcl flow/top/bumps.toml)
+	$(call stamp,$< $(TOP_SLICE_VIEWS) $(TOP_FLOW) flow/top/pdn.tcl flow/top/bumps.toml)
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/pdn.tcl,$(TOP_DIR)/3_pdn.log)
@@ -86,7 +91,7 @@ top-pdn: $(TOP_DIR)/3_pdn.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_FLOW) flow/top/place.tcl flow/scan/stitch.tcl flow/common/spares.tcl)
+	$(call stamp,$< $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_FLOW) flow/top/place.tcl flow/scan/stitch.tcl flow/common/spares.tcl)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/place.tcl,$(TOP_DIR)/4_place.log)
@@ -103,7 +108,7 @@ top-place: $(TOP_DIR)/4_place.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/4_place.odb FORCE
-	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_CTS_HOOK) $(TOP_FLOW) flow/top/cts.tcl)
+	$(call stamp,$< $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_CTS_HOOK) $(TOP_FLOW) flow/top/cts.tcl)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/5_cts.log)
@@ -116,7 +121,7 @@ top-cts: $(TOP_DIR)/5_cts.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/5_cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ROUTE_HOOK) $(TOP_FLOW) flow/top/route.tcl)
+	$(call stamp,$< $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ROUTE_HOOK) $(TOP_FLOW) flow/top/route.tcl)
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/6_route.log)
@@ -132,7 +137,7 @@ top-route: $(TOP_DIR)/6_route.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ECO_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco_common.tcl flow/top/eco.tcl)
+	$(call stamp,$< $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_PLACE_HOOK) $(TOP_ECO_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco_common.tcl flow/top/eco.tcl)
 
 $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/eco.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco.tcl,$(TOP_DIR)/7_eco.log)
@@ -163,7 +168,7 @@ $(TOP_RC_SPEF): $(TOP_DIR)/rc_parasitics.stamp
 	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
 
 $(TOP_DIR)/rc.stamp: $(TOP_DIR)/7_eco.odb $(TOP_RC_SPEF) FORCE
-	$(call stamp,$< $(TOP_RC_SPEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) constraints/top_func_off.sdc \
+	$(call stamp,$< $(TOP_RC_SPEF) $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_MODE_SDC) constraints/top_func_off.sdc \
 	    constraints/top_shift.sdc $(TOP_PLACE_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco_common.tcl flow/top/eco_rc.tcl)
 
 $(TOP_DIR)/7_rc.odb: $(TOP_DIR)/rc.stamp
@@ -180,7 +185,7 @@ top-eco-rc: $(TOP_DIR)/7_rc.odb
 # ------------------------------------------------------------------
 
 $(TOP_DIR)/finish.stamp: $(TOP_DIR)/7_rc.odb FORCE
-	$(call stamp,$< $(TOP_SLICE_LIB) $(TOP_SLICE_FF) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/finish.tcl)
+	$(call stamp,$< $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_MODE_SDC) $(TOP_FLOW) flow/top/finish.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
 	$(TOP_LAYOUT_ENV) $(call run_layout,flow/top/finish.tcl,$(TOP_DIR)/7_finish.log)
