@@ -17,7 +17,10 @@
 #   drives those pins;
 # - an endpoint below rc_hold_ps at the fast corner in any mode, with
 #   rc_setup_room_ps of setup left in every mode, gets a buffer in front
-#   of it.
+#   of it;
+# - an endpoint below rc_setup_ps at the slow corner in func_on has the
+#   buffers on its path swapped to faster flavors, and where that is not
+#   enough, hold pads that hold can spare are taken out.
 # Nets and endpoints of the switched region, and ports, are left and
 # listed. Only the new cells' nets are routed again.
 
@@ -25,6 +28,7 @@ source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/domains.tcl
 source flow/top/eco_common.tcl
+source flow/common/vt_swap.tcl
 source $::env(TIMER_EXTRACT)
 set build_dir   $::env(TOP_DIR)
 set reports_dir $build_dir/reports
@@ -54,6 +58,12 @@ set block [ord::get_db_block]
 set rc_slew_ps       260.0
 set rc_hold_ps       [expr {$route_hold_margin + 2.0}]
 set rc_setup_room_ps 60.0
+
+# Setup on sign-off's extraction: the route stage's aim. A pad comes out
+# only where hold keeps rc_pad_room_ps over its floor beyond the pad's
+# delay, for the wire that joins its two nets.
+set rc_setup_ps      $route_setup_margin
+set rc_pad_room_ps   20.0
 set rc_split_cell    BUFx12f_ASAP7_75t_SL
 set rc_hold_cell     BUFx2_ASAP7_75t_R
 set rc_clearance     [um_to_dbu 2]
@@ -151,6 +161,31 @@ puts "eco_rc: before, worst slew $before_slew, [dict size $over] pins above $rc_
 foreach line $before_modes {
     puts "eco_rc: before, $line"
 }
+
+# ------------------------------------------------------------------
+# Setup on sign-off's extraction
+# ------------------------------------------------------------------
+
+# Sign-off's extraction lumps a long run's resistance and reads less
+# setup than the flow's on port paths into the slices whose input buffer
+# drives a long run into hold pads (run 19: copy_rd_data[558] to
+# u_slice4/copy_rd_data[46], +27.9 ps on the flow's extraction, -22.0 ps
+# at sign-off). The route stage's hold repair on global routes put those
+# pads in; on the routed layout the same endpoints keep 170 to 210 ps of
+# hold at FF. Swaps change no wire and are timed here on sign-off's
+# extraction; pads are taken out with the edits below. func_off times
+# the same paths as func_on.
+read_mode [dict get $rc_modes func_on]
+set vt_swaps [swap_hold_padding slow fast $rc_setup_ps $rc_hold_ps $reports_dir/7_rc_vt_swaps.txt]
+set swapped_modes [mode_slacks]
+foreach line $swapped_modes {
+    puts "eco_rc: after swaps, $line"
+}
+read_mode [dict get $rc_modes func_on]
+set pad_plans [padding_to_remove slow fast $rc_setup_ps $rc_hold_ps $rc_pad_room_ps]
+
+# Slew again, after the swaps
+set over [slew_over $rc_slew_ps]
 
 # Group the pins by net; a port, a net of the region and a net without a
 # placed driver are listed and left
@@ -274,6 +309,38 @@ proc release_net {net} {
     return $held
 }
 
+# A pad's loads go over to the net that drives it, and the pad and its
+# output net go. The tool's own buffer removal refuses a buffer on a path
+# from a port to a slice pin.
+proc take_out_pad {cell} {
+    set inst [[ord::get_db_block] findInst $cell]
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        } elseif {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        }
+    }
+    set input_name  [$input getName]
+    set output_name [$output getName]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    foreach pin $loads {
+        disconnect_pin $output_name $pin
+    }
+    delete_instance $cell
+    delete_net $output_name
+    foreach pin $loads {
+        connect_pin $input_name $pin
+    }
+}
+
 proc hold_again {held} {
     foreach name $held {
         set_dont_touch [get_cells $name]
@@ -282,6 +349,37 @@ proc hold_again {held} {
 
 set obstacles [eco_obstacles]
 global_route -start_incremental
+
+# Pads out first, except where a net to split holds them; the tool's
+# router takes the joined nets again
+set pads_removed 0
+foreach cell $pad_plans {
+    set inst [$block findInst $cell]
+    set on_split 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $split_nets [$net getName]]} {
+            set on_split 1
+        }
+    }
+    if {$on_split} {
+        lappend left "$cell (hold pad on a net to split; kept)"
+        continue
+    }
+    if {[in_region $inst]} {
+        lappend left "$cell (hold pad in the region; kept)"
+        continue
+    }
+    set held [release_net [[$block findITerm $cell/Y] getNet]]
+    take_out_pad $cell
+    hold_again $held
+    if {[$block findInst $cell] ne "NULL"} {
+        error "eco_rc: the hold pad $cell was not taken out"
+    }
+    puts "eco_rc: hold pad $cell taken out"
+    incr pads_removed
+}
+
 set split_count 0
 foreach plan $split_plans {
     lassign $plan net_name pins x y
@@ -340,7 +438,12 @@ lappend lines "after  worst_slew_ps $after_slew (flow's extraction)"
 foreach line $after_modes {
     lappend lines "after  $line (flow's extraction)"
 }
-lappend lines [format "pins_over_aim   %d" [dict size $over]] \
+foreach line $swapped_modes {
+    lappend lines "swapped $line (sign-off's extraction)"
+}
+lappend lines [format "vt_swaps        %d" $vt_swaps] \
+    [format "pads_removed    %d" $pads_removed] \
+    [format "pins_over_aim   %d" [dict size $over]] \
     [format "hold_ends       %d" [dict size $hold_ends]] \
     [format "nets_split      %d" $split_count] \
     [format "hold_buffers    %d" $hold_count] \

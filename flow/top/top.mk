@@ -169,7 +169,7 @@ $(TOP_RC_SPEF): $(TOP_DIR)/rc_parasitics.stamp
 
 $(TOP_DIR)/rc.stamp: $(TOP_DIR)/7_eco.odb $(TOP_RC_SPEF) FORCE
 	$(call stamp,$< $(TOP_RC_SPEF) $(TOP_SLICE_VIEWS) $(TOP_SDC) $(TOP_MODE_SDC) constraints/top_func_off.sdc \
-	    constraints/top_shift.sdc $(TOP_PLACE_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco_common.tcl flow/top/eco_rc.tcl)
+	    constraints/top_shift.sdc $(TOP_PLACE_HOOK) $(TIMER_EXTRACT) $(TOP_FLOW) flow/top/eco_common.tcl flow/common/vt_swap.tcl flow/top/eco_rc.tcl)
 
 $(TOP_DIR)/7_rc.odb: $(TOP_DIR)/rc.stamp
 	TOP_RC_SPEF=$(TOP_RC_SPEF) $(TOP_LAYOUT_ENV) $(call run_layout,flow/top/eco_rc.tcl,$(TOP_DIR)/7_rc.log)
