@@ -363,27 +363,27 @@ slice's drop is measured from its M6 pins and the top's drop reaches
 those pins, so the drops of a rail add.
 
 The table gives the worst drop of each rail at 1.25 times peak, from the
-sign-off of release 2.0 in run 18 (the region-on cases) and the own
+sign-off of release 2.0 in run 19 (the region-on cases) and the own
 region-off analysis of the same run. All are estimates, since the SRAM
 power comes from typical-only models.
 
 ==================  ==========  ==========  ==========  =========
 Rail and case       Slice       Top         Total       Budget
 ==================  ==========  ==========  ==========  =========
-VDD, region on      0.428%      2.175%      2.603%      within
+VDD, region on      0.428%      2.176%      2.603%      within
 VSS, region on      0.428%      2.088%      2.516%      within
-VDD_RB, region on   none        0.268%      0.268%      within
-VDD, region off     0.428%      1.206%      1.634%      within
+VDD_RB, region on   none        0.282%      0.282%      within
+VDD, region off     0.428%      1.210%      1.637%      within
 ==================  ==========  ==========  ==========  =========
 
 At the peak workload the same cases read 0.342% (slice, worst rail),
-1.740% (top VDD, 12.18 mV), 1.670% (top VSS), 0.214% (top VDD_RB) and
-0.965% (top VDD with the region off, 6.75 mV); release 1.1 read 1.748%,
+1.741% (top VDD, 12.18 mV), 1.671% (top VSS), 0.226% (top VDD_RB) and
+0.968% (top VDD with the region off, 6.77 mV); release 1.1 read 1.748%,
 1.678%, 0.218% and 0.978%. Every case is a share of
 the nominal 0.70 V, at which both sign-off's ir check and the own
 region-off analysis run. The region-on cases take the typical power of
 the workload (423.0 mW at the top), the region-off case the power of
-the func_off mode (263.0 mW). The region-off total takes the slice's
+the func_off mode (263.4 mW). The region-off total takes the slice's
 region-on drop, which no region-off analysis of the slice replaces.
 Release 1.0's figure for the region-off case, 1.210%, was a share of
 0.63 V at currents drawn at 0.63 V, and is not comparable.
@@ -635,14 +635,18 @@ own netlist were not read back.
   without the SDC's driving cells. Timing of func_off and shift at the
   chip must use the netlist with its SPEF and the resolved SDC.
 - The IR figures at 1.25 times peak are scaled from the peak workload
-  (section 9). The top's VDD drop at the workload (1.740% in release
+  (section 9). The top's VDD drop at the workload (1.741% in release
   2.0) leaves 0.06 points to its 1.8% share.
 - Only scan shift is constrained and simulated. No capture mode is
   timed, and no test pattern has been run.
-- Release 2.0's smallest margins (run 18): the top's hold at FF is
-  +19.8 ps, on a scan path inside the region (release 1.1: +18.9 ps);
-  flat hold is +9.3 ps (+6.4 ps), since the flat check's port budgets
-  count from a slice register 10.9 ps earlier than the top register that
-  the top's sign-off takes; the top's worst slew is 259.6 ps against
-  320 ps (297.4 ps), at ``u_slice3/copy_rd_data[19]``. The top's setup
-  slack at SS is +21.9 ps (+8.8 ps in releases 1.0 and 1.1).
+- Release 2.0's smallest margins (run 19): the top's setup at SS is
+  +8.2 ps (+8.8 ps in releases 1.0 and 1.1), on the port path
+  ``chan_req_ready[1]`` into u_slice1; the top's hold at FF is +19.3 ps
+  (+18.9 ps); flat hold is +1.6 ps (+6.4 ps), on the port path
+  ``host_req_data[102]`` into u_slice1, since the flat check's port
+  budgets count from a slice register 10.9 ps earlier than the top
+  register that the top's sign-off takes; the top's worst slew is
+  289.6 ps against 320 ps (297.4 ps), at ``u_slice5/move_desc_data[8]``.
+  A chip whose ``chan_req_ready`` arrives later than its budget, or whose
+  ``host_req_data`` changes earlier than its minimum, has these few ps
+  in hand and no more.

@@ -204,7 +204,14 @@ The core lies 1.08 um inside the die on every side, for the end caps and
 the edge pins. The clock tree, the hold buffers and the port buffers
 raise the utilization of the routed slice to 55.6% (release 1.0), and
 with the spare cells and the ECO stage's setup repair of release 2.0 to
-55.7% (run 16).
+55.7% (run 16). The routed repair leaves hold buffers in place, and an
+RVT hold buffer costs about 2.4 times at SS what it gives at FF. From
+run 19 the ECO stage therefore swaps the RVT buffers of each path still
+below its +50 ps aim, one at a time, to the LVT flavor of the same size
+(same outline, no wire change), where hold through the cell stays at or
+above the slice's worst hold before the swaps; on the rebuilt slice one
+swap took ``scan_in[0]`` to ``u_ring_node.core_state[0]`` from +46.7 ps
+to +53.7 ps.
 
 7.2 SRAM placement
 ------------------
@@ -630,6 +637,20 @@ extraction of it and puts a BUFx12f half way, off the slices and the
 region, on each net with a pin above 260 ps; on a net that crosses a
 whole slice that point is the spine's edge.
 
+The same lumping reads setup on a port path into a slice up to 50 ps
+worse than the flow's extraction where the port's input buffer drives a
+long run into hold buffers (run 19: ``copy_rd_data[558]`` into
+u_slice4, +27.9 ps in the flow, -22.0 ps at sign-off), and those hold
+buffers, put in by the route stage's hold repair on global routes, are
+not needed on the routed layout (that endpoint keeps 208 ps of hold at
+FF). From run 19 the last ECO stage therefore also takes each endpoint
+below the route stage's setup aim of 20 ps in func_on on sign-off's
+extraction: the buffers and inverters on its path go one flavor faster
+(RVT to LVT, LVT to SLVT) where hold through them stays at or above
+22 ps, and hold buffers that keep 20 ps over that beyond their own
+delay are taken out. Port buffers, buffers in the region and those on
+nets that the stage splits stay.
+
 8.9 Clock trees
 ---------------
 
@@ -978,17 +999,19 @@ the estimate. Their figures are in section 12.4.
 12.4 Figures of release 2.0
 ---------------------------
 
-The table gives the islands of run 18 (the last clean rebuild of
-release 2.0; runs 16 and 17 placed the same islands). Cells are counted
-in the final layouts, fill and taps aside.
+The table gives the islands of run 19 (the last clean rebuild of
+release 2.0; its slice islands are those of runs 16 to 18, and its top
+was placed anew, with the same counts and a worst reach that moved by
+under 1 um). Cells are counted in the final layouts, fill and taps
+aside.
 
 =======  ==========  =======  ============  ======================  ===========
 Level    Side        Islands  Spare cells   Cells without spares    Worst reach
 =======  ==========  =======  ============  ======================  ===========
 slice    slice       15       270 (1.02%)   26,242                  36.0 um
-top      u_region    3        54            \-                      33.7 um
-top      always-on   10       180           \-                      34.3 um
-top      both        13       234 (1.02%)   22,703                  \-
+top      u_region    3        54            \-                      33.9 um
+top      always-on   10       180           \-                      33.6 um
+top      both        13       234 (1.01%)   23,008                  \-
 =======  ==========  =======  ============  ======================  ===========
 
 One percent of the cells at global placement asked for 14 slice
@@ -996,5 +1019,6 @@ islands, 3 region islands and 2 always-on islands; the reach added one
 at the slice and eight on the always-on side, whose registers lie along
 363 um of the spine and the clamp band. The slice's SLVT share fell from
 4.2% to 1.9% and the top's from 6.3% to 3.7% (5.6% in run 16, 3.6% in
-run 17); the slice's IR drop (0.342%) and the top's (VDD 1.740%) stayed
-where they were.
+run 17, 4.8% in run 19 after the last ECO stage's swaps); the slice's IR
+drop (0.342%) and the top's (VDD 1.740%, 1.741% in run 19) stayed where
+they were.

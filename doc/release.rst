@@ -16,7 +16,7 @@ Release  Commit      Rebuilt from a clean checkout by
 1.0      acad837     ``make signoff``, then ``make handoff``
 1.1      8922966     ``make signoff`` (release 1.0), then ``make eco``,
                      ``make eco-signoff`` and ``make eco-handoff``
-2.0      e133a3b     ``make signoff``, then ``make handoff``
+2.0      3c161a3     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
 1 Release 2.0
@@ -37,7 +37,9 @@ constraints and the locked limits. Its views are those of release 1.0
   doc/integration.rst, spare cells), 15 in each slice and 13 at the top
   (3 on VDD_RB inside the region, 10 always-on), every register within
   40 um of an island on its own supply.
-* The slice's ECO stage repairs setup to +50 ps on the routed database.
+* The slice's ECO stage repairs setup to +50 ps on the routed database,
+  and swaps the RVT hold buffers of a path still below that to LVT
+  (run 19).
 * The top's placement keeps the size of the spine-edge buffers that
   drive kept crossings, and its clock tree stage repairs hold to the
   routed aim of 20 ps (run 17), recovering the top's setup, hold and
@@ -46,6 +48,11 @@ constraints and the locked limits. Its views are those of release 1.0
   extraction of it and buffers the nets whose slew it reads above 260 ps
   and the endpoints whose hold it reads below 22 ps (run 18: 36 nets
   split, 231 hold buffers), which the flow's extraction had not shown.
+  From run 19 it also takes the endpoints below 20 ps of setup on that
+  extraction: faster flavors on their paths, and hold buffers that hold
+  can spare taken out.
+* Every stage of the top's layout redoes when the slice's views change
+  (run 19).
 * The bench changes ``rst_n`` away from the rising ``clk`` edge (RL-05),
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
@@ -65,15 +72,13 @@ release bar.
 Release 2.0 was first built on a clean checkout of af0a325 (run 16,
 brought to c5cf644 for two own checks' scripts), built again with two
 changes to the top's layout flow on a clean checkout of d45208b (run
-17), and a third time with the top's last ECO stage on one clean
-checkout of e133a3b (run 18), whose figures stand. There ``make
-signoff`` gave SIGNOFF PASS at the slice (27 checks) and at the top (28
-checks) in func_on, func_off and shift, the lock check not applicable
-for want of the lock beside the clone (``signoff lock`` passed on the
-same checkout), and every own check passed; ``signoff run --release``
-then gave SIGNOFF PASS at the slice (29 checks) and at the top (30
-checks), the lock compared, and ``make handoff`` and its read-back passed.
-The slice's sign-off figures are the same in all three runs.
+17), a third time with the top's last ECO stage on e133a3b (run 18),
+and a fourth time on one clean checkout of 3c161a3 (run 19), whose
+figures stand. There ``make signoff`` gave SIGNOFF PASS at the slice
+(28 checks) and at the top (29 checks) in func_on, func_off and shift,
+the lock compared, and every own check passed; ``signoff run
+--release`` then gave SIGNOFF PASS at the slice (29 checks) and at the
+top (30 checks), and ``make handoff`` and its read-back passed.
 signoff/pending holds no row.
 
 =========================================  ========================================
@@ -83,19 +88,21 @@ Count fix in the RTL (RL-01)               Capture mode, which no SDC times and
                                            no testbench run simulates
 Spare cells at both levels, checked by     No metal-only change has yet been made
 the layout targets (RL-06)                 with the spare cells
-Cause of the late core reset on the        The slice's setup, +48.0 ps, stays
-netlists stated and fixed in the bench     2.5 ps below release 1.1's (run 16)
-(RL-05)
-Top and flat margins at or above release   IR drop, timing and power with SRAM
-1.1's: top setup +21.9 ps, hold +19.8 ps,  models of more than the typical corner
-worst slew 259.6 ps; flat setup +33.4 ps,
-hold +9.3 ps (run 18)
-Every own check on the clean rebuild       The top's global route leaves 4
-                                           overflowing M7 edges, which detailed
+Cause of the late core reset on the        The top's setup, +8.2 ps, is 0.6 ps
+netlists stated and fixed in the bench     below release 1.1's, and flat hold,
+(RL-05)                                    +1.6 ps, 4.8 ps below; causes in run
+                                           19, section 5, fixes not made
+Slice setup +55.0 ps, hold +11.4 ps; top   IR drop, timing and power with SRAM
+hold +19.3 ps, worst slew 289.6 ps; flat   models of more than the typical corner
+setup +27.2 ps, all at or above release
+1.1's (run 19)
+Every own check on the clean rebuild       The top's global route leaves 6
+                                           overflowing edges, which detailed
                                            routing clears
 Memory BIST with its fault part on all     The last ECO stage leaves the region's
-64 SRAMs of the final netlists, and a      endpoints (worst hold +19.8 ps)
-planted fault caught
+64 SRAMs of the final netlists, and a      endpoints; the route stage puts in
+planted fault caught                       hold buffers that the routed top does
+                                           not need
 =========================================  ========================================
 
 The figures rest on the SRAMs' typical-only models, so every timing,

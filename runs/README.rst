@@ -85,6 +85,19 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 18   top    release 2.0 third,  +0.022     0         +0.020     4         0      234 spare cells,    18_release_2_0_signoff_rc_eco.rst
             whole sign-off                                                       22,937 final
             (PASS)
+19   slice  trial, slack only   +0.055     0         +0.011     0         0      1 LVT swap in the   19_release_2_0_slice_setup.rst
+                                                                                 ECO stage
+19   top    release 2.0 on the  -0.022     -0.042    +0.019     6         0      new placement,      19_release_2_0_slice_setup.rst
+            new slice, whole                                                     stopped during
+            sign-off (FAIL)                                                      sign-off
+19   top    trial, sign-off     +0.008     0         +0.019     6         0      62 swaps, 5 pads    19_release_2_0_slice_setup.rst
+            (slack, slew)                                                        out
+19   slice  release 2.0 fourth  +0.055     0         +0.011     0         0      26,512 final        19_release_2_0_slice_setup.rst
+            whole sign-off
+            (PASS)
+19   top    release 2.0 fourth  +0.008     0         +0.019     6         0      234 spare cells,    19_release_2_0_slice_setup.rst
+            whole sign-off                                                       23,242 final
+            (PASS)
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
@@ -92,8 +105,7 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 
 slice_place.png and slice_route.png are the placed and routed slice,
 and top_route.png the routed top, each drawn by OpenROAD from a DEF.
-slice_route.png comes from the final DEF of run 16 and top_route.png
-from that of run 18 (release 2.0, with spare cells; the slice's DEF of
-run 17 equals run 16's, and run 18's slice gives the same sign-off
-figures); slice_place.png was not drawn again there and shows an
-earlier placement without them.
+slice_route.png and top_route.png come from the final DEFs of run 19
+(release 2.0, with spare cells; the slice's picture came out byte for
+byte as that of run 16); slice_place.png was not drawn again there and
+shows an earlier placement without them.
