@@ -499,6 +499,16 @@ blockages are removed when the port buffers come. Without the blockage
 global placement spread cells into the empty fences and then had to
 move them out.
 
+The slices' tied inputs (slice_id) sit on the south edge of the south
+row. With the edge rows fenced, global placement put their tie cells in
+the nearest free rows: the gaps between the columns, about 45 um along
+the edge, and for the west column the spine, 120 um round the slice,
+where repair gave each run a BUFx8 and the ECO stages could split it
+only from the spine (312.9 ps at u_slice7/slice_id[0] in a trial of run
+20, the top's worst slew). When the port buffers come, each such pin
+gets a tie cell of its own in the fenced rows below it, kept from later
+repairs, and the old tie and its buffers go.
+
 8.5 M7 for the chip
 -------------------
 
@@ -664,9 +674,17 @@ derates on the port paths into the slices. ring_clk has a
 tree of its own, and scan_en the buffer tree that the placement's design
 repair builds. After the tree, each slice's arrival at its clk pin plus
 its own tree, midway between the view's minimum and maximum clock tree
-paths at the pin's slew, is held within 30 ps of the top registers' mean
-at the slow corner. A slice that comes earlier gets delay buffers on its
-own leaf, and one that comes later stops the flow. The tree buffers under the region's clock gate that feed
+paths at the pin's slew, must lie within the 30 ps allowance of the top
+registers' mean at the slow corner, and one that comes later stops the
+flow. The tree aims closer: a slice more than 8 ps before the mean gets
+delay buffers on its own leaf, one at a time (about 15 ps each). Run 19
+held the slices only within the allowance, and they came 15 to 29 ps
+early. That cost the port paths into them setup at the top, whose port
+budgets count from a top register near the mean (u_slice1 set the top's
+worst setup, +8.2 ps). It also hid hold from the top's repair that flat
+timing sees, since flat timing's budgets count from a register near the
+mean of all registers, the slices' included: that reference was 20.4 ps
+earlier at FF, and flat hold came to +1.6 ps at u_slice1 (run 20). The tree buffers under the region's clock gate that feed
 only region flops join the region on VDD_RB. Hold is repaired at the
 fast corner with test_mode and scan_en free, so that the shift paths are
 held as well, and setup at the slow corner under the case analysis of

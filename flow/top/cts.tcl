@@ -93,8 +93,14 @@ estimate_parasitics -placement
 # which its view gives against the pin's slew as a minimum and a maximum
 # clock tree path. Midway between the two, each slice must arrive within
 # the allowance of the top registers' mean at the slow corner, as the
-# slice's port budgets assume. A slice that comes early gets delay
-# buffers on its own leaf, and one that comes late stops the flow.
+# slice's port budgets assume; one that comes later stops the flow. The
+# tree aims closer than that: a slice more than slice_early_aim before
+# the mean gets delay buffers on its own leaf. Slices left up to 30 ps
+# early (run 19: 15 to 29 ps) cost the port paths into them setup at the
+# top, whose budgets count from a top register near the mean, and hid
+# from the top's hold repair what flat timing sees, whose budgets count
+# from a register near the mean of all registers, the slices' included
+# (run 19: 20.4 ps earlier at FF, flat hold +1.6 ps at u_slice1).
 proc view_tree_delay {lib_file pin_name slew} {
     set handle [open $lib_file]
     set text [read $handle]
@@ -149,6 +155,7 @@ proc clock_pin_arrival {pin corner} {
 }
 
 set slice_allowance 30.0
+set slice_early_aim 8.0
 set slice_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -167,7 +174,7 @@ foreach round {1 2 3 4} {
         set tree  [view_tree_delay $::env(SLICE_LIB) clk $slew]
         set flops [expr {[clock_pin_arrival $pin slow] + $tree}]
         set offset($slice) [expr {$flops - $mean_ps}]
-        if {$offset($slice) < -$slice_allowance} {
+        if {$offset($slice) < -$slice_early_aim} {
             lappend early_slices $slice
         } elseif {$offset($slice) > $slice_allowance} {
             lappend late_slices $slice

@@ -466,6 +466,147 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "place: [dict size $port_buffers] port buffers"
+
+# Tied inputs on the south edge of the south-row slices. The edge rows
+# there are fenced for the port buffers, so global placement put the
+# tie cells in the nearest free rows: the column gaps, 45 um along the
+# edge, and for the west column the spine, 120 um round the slice, where
+# repair gave each run a buffer and the ECO stages could split it only
+# from the spine (run 20: 312.9 ps at u_slice7/slice_id[0] in a trial,
+# the top's worst slew). Each such pin gets a tie cell of its own in the
+# fenced rows at its x, and the old chain, left without loads, goes.
+# Net and cell take different names: with one name for both, sign-off's
+# parasitics check found those nets without parasitics (trial of run 20).
+proc chain_root {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return ""
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+            return ""
+        }
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {![is_buffer $driver]} {
+            return ""
+        }
+        set net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "" || $net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A net without loads loses its driver, and a buffer's input net is
+# looked at in turn
+proc drop_dead_chain {net_name} {
+    set block [ord::get_db_block]
+    set dropped 0
+    while {$net_name ne ""} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            break
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            break
+        }
+        set next ""
+        if {![string match TIE* [[$driver getMaster] getName]]} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set next [[$iterm getNet] getName]
+                }
+            }
+        }
+        delete_instance [$driver getName]
+        delete_net $net_name
+        incr dropped
+        set net_name $next
+    }
+    return $dropped
+}
+
+set south_ties 0
+set dead_cells 0
+set south_tie_cells {}
+set south_tie_nets {}
+set south_slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend south_slices $inst
+    }
+}
+foreach inst $south_slices {
+    lassign [$inst getLocation] slice_x slice_y
+    if {$slice_y != $south_y} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {$y >= $south_y + [um_to_dbu 1.0]} {
+            continue
+        }
+        set root [chain_root $net]
+        if {$root eq ""} {
+            continue
+        }
+        set name     tie_south_$south_ties
+        set net_name tie_south_net_$south_ties
+        make_instance $name [[$root getMaster] getName]
+        make_net $net_name
+        set tie [$block findInst $name]
+        foreach tie_pin [$tie getITerms] {
+            if {[$tie_pin isOutputSignal]} {
+                connect_pin $net_name $name/[[$tie_pin getMTerm] getName]
+            }
+        }
+        set old_net [$net getName]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        disconnect_pin $old_net $pin_name
+        connect_pin $net_name $pin_name
+        lappend south_tie_cells $name
+        lappend south_tie_nets $net_name
+        incr dead_cells [drop_dead_chain $old_net]
+        set x [expr {max([$south_box xMin], min($x, [$south_box xMax] - [[$tie getMaster] getWidth]))}]
+        $tie setLocation $x [$south_box yMin]
+        $tie setPlacementStatus PLACED
+        $south_fence addInst $tie
+        incr south_ties
+    }
+}
+# Later repairs replace a tie cell whose load is a block pin by one in
+# the nearest free row, so these keep theirs
+if {$south_ties > 0} {
+    set_dont_touch [get_cells $south_tie_cells]
+    set_dont_touch [get_nets $south_tie_nets]
+}
+puts "place: $south_ties tied slice inputs on the south edge get a tie cell at their pin, $dead_cells cells of the old chains taken out"
 detailed_placement
 estimate_parasitics -placement
 keep_crossings $port_buffers
