@@ -363,7 +363,7 @@ slice's drop is measured from its M6 pins and the top's drop reaches
 those pins, so the drops of a rail add.
 
 The table gives the worst drop of each rail at 1.25 times peak, from the
-sign-off of release 2.0 in run 19 (the region-on cases) and the own
+sign-off of release 2.0 in run 20 (the region-on cases) and the own
 region-off analysis of the same run. All are estimates, since the SRAM
 power comes from typical-only models.
 
@@ -371,19 +371,19 @@ power comes from typical-only models.
 Rail and case       Slice       Top         Total       Budget
 ==================  ==========  ==========  ==========  =========
 VDD, region on      0.428%      2.176%      2.603%      within
-VSS, region on      0.428%      2.088%      2.516%      within
-VDD_RB, region on   none        0.282%      0.282%      within
-VDD, region off     0.428%      1.210%      1.637%      within
+VSS, region on      0.428%      2.089%      2.517%      within
+VDD_RB, region on   none        0.272%      0.272%      within
+VDD, region off     0.428%      1.207%      1.635%      within
 ==================  ==========  ==========  ==========  =========
 
 At the peak workload the same cases read 0.342% (slice, worst rail),
-1.741% (top VDD, 12.18 mV), 1.671% (top VSS), 0.226% (top VDD_RB) and
-0.968% (top VDD with the region off, 6.77 mV); release 1.1 read 1.748%,
+1.741% (top VDD, 12.19 mV), 1.671% (top VSS), 0.217% (top VDD_RB) and
+0.966% (top VDD with the region off, 6.76 mV); release 1.1 read 1.748%,
 1.678%, 0.218% and 0.978%. Every case is a share of
 the nominal 0.70 V, at which both sign-off's ir check and the own
 region-off analysis run. The region-on cases take the typical power of
 the workload (423.0 mW at the top), the region-off case the power of
-the func_off mode (263.4 mW). The region-off total takes the slice's
+the func_off mode (263.3 mW). The region-off total takes the slice's
 region-on drop, which no region-off analysis of the slice replaces.
 Release 1.0's figure for the region-off case, 1.210%, was a share of
 0.63 V at currents drawn at 0.63 V, and is not comparable.
@@ -630,7 +630,7 @@ own netlist were not read back.
 - The SRAM macros are abstract: their cells in the GDS are empty, and
   the chip must merge the macros' own layout.
 - The three SPEF files of each level are one extraction (the same wire
-  capacitance, 250.7 pF at the top, at every corner).
+  capacitance, 247.5 pF at the top in run 20, at every corner).
 - The top's Liberty views model the func_on mode only, and were written
   without the SDC's driving cells. Timing of func_off and shift at the
   chip must use the netlist with its SPEF and the resolved SDC.
@@ -639,14 +639,11 @@ own netlist were not read back.
   2.0) leaves 0.06 points to its 1.8% share.
 - Only scan shift is constrained and simulated. No capture mode is
   timed, and no test pattern has been run.
-- Release 2.0's smallest margins (run 19): the top's setup at SS is
-  +8.2 ps (+8.8 ps in releases 1.0 and 1.1), on the port path
-  ``chan_req_ready[1]`` into u_slice1; the top's hold at FF is +19.3 ps
-  (+18.9 ps); flat hold is +1.6 ps (+6.4 ps), on the port path
-  ``host_req_data[102]`` into u_slice1, since the flat check's port
-  budgets count from a slice register 10.9 ps earlier than the top
-  register that the top's sign-off takes; the top's worst slew is
-  289.6 ps against 320 ps (297.4 ps), at ``u_slice5/move_desc_data[8]``.
-  A chip whose ``chan_req_ready`` arrives later than its budget, or whose
-  ``host_req_data`` changes earlier than its minimum, has these few ps
-  in hand and no more.
+- Release 2.0's smallest margins (run 20): the top's setup at SS is
+  +26.9 ps (+8.8 ps in releases 1.0 and 1.1); the top's hold at FF is
+  +19.6 ps (+18.9 ps); flat timing reads setup +28.6 ps and hold
+  +13.6 ps (+22.6 ps and +6.4 ps), its worst hold on a scan input
+  inside a slice; the top's worst slew is 289.6 ps against 320 ps
+  (297.4 ps), at ``u_slice6/move_cmd_code[1]``. A chip whose port
+  signals arrive later than their budgets, or change earlier than their
+  minimums, has these few ps in hand and no more.

@@ -16,7 +16,7 @@ Release  Commit      Rebuilt from a clean checkout by
 1.0      acad837     ``make signoff``, then ``make handoff``
 1.1      8922966     ``make signoff`` (release 1.0), then ``make eco``,
                      ``make eco-signoff`` and ``make eco-handoff``
-2.0      3c161a3     ``make signoff``, then ``make handoff``
+2.0      e975b3b     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
 1 Release 2.0
@@ -53,6 +53,11 @@ constraints and the locked limits. Its views are those of release 1.0
   can spare taken out.
 * Every stage of the top's layout redoes when the slice's views change
   (run 19).
+* The top's clock tree aims the slices' flops within 8 ps of the top
+  registers' mean, by delay buffers on each slice's own leaf, where the
+  30 ps allowance of the slices' budgets had left them 15 to 29 ps
+  early; the tied inputs on the south edge of the south slices get their
+  tie cells in the edge rows below their pins (run 20).
 * The bench changes ``rst_n`` away from the rising ``clk`` edge (RL-05),
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
@@ -73,8 +78,9 @@ Release 2.0 was first built on a clean checkout of af0a325 (run 16,
 brought to c5cf644 for two own checks' scripts), built again with two
 changes to the top's layout flow on a clean checkout of d45208b (run
 17), a third time with the top's last ECO stage on e133a3b (run 18),
-and a fourth time on one clean checkout of 3c161a3 (run 19), whose
-figures stand. There ``make signoff`` gave SIGNOFF PASS at the slice
+a fourth time on one clean checkout of 3c161a3 (run 19), and a fifth
+time with the top's clock tree aim on one clean checkout of e975b3b
+(run 20), whose figures stand. There ``make signoff`` gave SIGNOFF PASS at the slice
 (28 checks) and at the top (29 checks) in func_on, func_off and shift,
 the lock compared, and every own check passed; ``signoff run
 --release`` then gave SIGNOFF PASS at the slice (29 checks) and at the
@@ -88,21 +94,21 @@ Count fix in the RTL (RL-01)               Capture mode, which no SDC times and
                                            no testbench run simulates
 Spare cells at both levels, checked by     No metal-only change has yet been made
 the layout targets (RL-06)                 with the spare cells
-Cause of the late core reset on the        The top's setup, +8.2 ps, is 0.6 ps
-netlists stated and fixed in the bench     below release 1.1's, and flat hold,
-(RL-05)                                    +1.6 ps, 4.8 ps below; causes in run
-                                           19, section 5, fixes not made
-Slice setup +55.0 ps, hold +11.4 ps; top   IR drop, timing and power with SRAM
-hold +19.3 ps, worst slew 289.6 ps; flat   models of more than the typical corner
-setup +27.2 ps, all at or above release
-1.1's (run 19)
-Every own check on the clean rebuild       The top's global route leaves 6
-                                           overflowing edges, which detailed
-                                           routing clears
-Memory BIST with its fault part on all     The last ECO stage leaves the region's
-64 SRAMs of the final netlists, and a      endpoints; the route stage puts in
-planted fault caught                       hold buffers that the routed top does
-                                           not need
+Cause of the late core reset on the        IR drop, timing and power with SRAM
+netlists stated and fixed in the bench     models of more than the typical corner
+(RL-05)
+Slice setup +55.0 ps, hold +11.4 ps; top   The top's global route leaves 5
+setup +26.9 ps, hold +19.6 ps, worst slew  overflowing edges, which detailed
+289.6 ps; flat setup +28.6 ps, hold        routing clears
++13.6 ps, all at or above release 1.1's
+(run 20)
+Every own check on the clean rebuild       The last ECO stage leaves the region's
+                                           endpoints; the flow pads output ports
+                                           that sign-off reads with 100 ps of
+                                           hold to spare (run 20, section 6)
+Memory BIST with its fault part on all
+64 SRAMs of the final netlists, and a
+planted fault caught
 =========================================  ========================================
 
 The figures rest on the SRAMs' typical-only models, so every timing,

@@ -98,6 +98,16 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 19   top    release 2.0 fourth  +0.008     0         +0.019     6         0      234 spare cells,    19_release_2_0_slice_setup.rst
             whole sign-off                                                       23,242 final
             (PASS)
+20   top    trial, sign-off     +0.026     0         +0.020     5         0      16 slice clock      20_release_2_0_slice_clock_aim.rst
+            (slack, slew)                                                        delay buffers
+20   top    trial, sign-off     +0.027     0         +0.020     5         0      12 edge ties at     20_release_2_0_slice_clock_aim.rst
+            (slack, slew)                                                        their pins
+20   slice  release 2.0 fifth   +0.055     0         +0.011     0         0      26,512 final, as    20_release_2_0_slice_clock_aim.rst
+            whole sign-off                                                       in run 19
+            (PASS)
+20   top    release 2.0 fifth   +0.027     0         +0.020     5         0      234 spare cells,    20_release_2_0_slice_clock_aim.rst
+            whole sign-off                                                       23,869 final
+            (PASS)
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
@@ -105,7 +115,7 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 
 slice_place.png and slice_route.png are the placed and routed slice,
 and top_route.png the routed top, each drawn by OpenROAD from a DEF.
-slice_route.png and top_route.png come from the final DEFs of run 19
-(release 2.0, with spare cells; the slice's picture came out byte for
-byte as that of run 16); slice_place.png was not drawn again there and
+slice_route.png comes from the final DEF of run 19 and top_route.png
+from that of run 20 (release 2.0, with spare cells; the slice's picture
+came out byte for byte as that of run 16); slice_place.png was not drawn again there and
 shows an earlier placement without them.

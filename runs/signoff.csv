@@ -20,17 +20,17 @@ top,bench_accept_pct,99.8
 top,bench_cycles,2494
 top,bench_stripe_cycles,134.2
 top,bench_stripe_stall_cycles,0
-top,cell_area_um2,3276.93
+top,cell_area_um2,3361.2
 top,core_area_um2,232229
 top,die_area_um2,234548
 top,excepted_endpoints,576
 top,exceptions,21
-top,hold_slack_ns,0.019336
+top,hold_slack_ns,0.019572
 top,max_delays_ns,1.111
 top,period_ns,1.111
-top,power_mw,424.894
-top,setup_slack_ns,0.008154
+top,power_mw,425.038
+top,setup_slack_ns,0.026867
 top,stripe_cycles_less_stalls,134.2
 top,synth_cells,6712
 top,timed_endpoints,23066
-top,wire_length_um,1.50265e+06
+top,wire_length_um,1.47912e+06
