@@ -117,11 +117,11 @@ min    = 95.0
 figure = "bench_stripe_cycles"
 max    = 160.0
 
-# 128 beats a stripe and 8 cycles of overhead, besides hazard stalls
+# 128 beats a stripe, besides hazard stalls
 [[goal]]
 figure = "stripe_cycles_less_stalls"
 value  = "bench_stripe_cycles - bench_stripe_stall_cycles"
-max    = 136.0
+max    = 128.0
 
 # ------------------------------------------------------------------
 # Outline, fixed at RTL freeze
