@@ -412,8 +412,8 @@ it as follows:
    no failing macro (bits 3:0 = 1010, bits 15:8 = 0). Bits 8 to 11 name
    failing counter SRAMs and bits 12 to 15 failing stripe SRAMs. A
    request refused at the end of the 16-cycle guard shows only bit 2.
-5. Clear CONTROL bit 0. The test clears the counter banks, so TOTAL reads
-   0 afterwards.
+5. Clear CONTROL bit 0. The test clears the counter banks, so TOTAL and
+   HOT read 0 afterwards.
 
 A start is refused (status 1 and the refused bit) during a move, with
 ingress not held, with writes in the tracker, or with requests in the

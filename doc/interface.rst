@@ -114,7 +114,7 @@ Bits       Field        Meaning
 The register ring carries one 48-bit packet per valid cycle of
 ``ring_clk``. A request has response 0. The node that it names answers with
 the same packet, response 1, the status, and the read data (for a write,
-the data as written).
+the request's data).
 
 =========  ==========  =====================================================
 Bits       Field       Meaning
@@ -277,12 +277,17 @@ On the channel port, stripe commands take priority over host requests.
 -----------------
 
 Every accepted host request counts once, at its host and extent index.
+A request enters the merge table from the decode stage, and TOTAL and its
+counter take it when its increment leaves the table. A request inside the
+slice when EXTENT_LOG2 changes may count under the old or the new value.
 Counters are 16 bits and saturate at 65535. A halving sweep, every
 HALVE_INTERVAL cycles, halves every counter (rounding down) and the hottest
 count (the hottest count becomes half the count held before the sweep).
+A sweep takes 1,024 cycles with no traffic and up to about 2,400 at one
+request a cycle.
 The running total is the sum of all counters. The hottest extent is
 the extent whose last update gave the largest sum of its eight host
-counters. When the move's source extent is cleared and it is the hottest,
+counters. A sum equal to the hottest count leaves the name unchanged. When the move's source extent is cleared and it is the hottest,
 the hottest count becomes 0 and the name is kept. Increments still waiting
 in the merge table are left out of a counter read and of a sweep that
 passes their word, and are added afterwards. After a reset the banks clear every word before the slice is
@@ -315,9 +320,12 @@ Code   Command   Effect
                  buffer with it and write it
 3      COMPLETE  source: clear the source extent's counters and total;
                  requests still inside the source slice may be counted
-                 after the clear
+                 after the clear, and one accepted up to two cycles after
+                 COMPLETE reaches the slice may be cleared with it
 4      END       every slice: the move is over
 =====  ========  ===========================================================
+
+No command comes in the cycle of a descriptor.
 
 =====  ========  ===========================================================
 Code   Event     Meaning
@@ -345,8 +353,8 @@ draining to the copy bus without stalls takes the next read once its
 remaining beats are no more than RD_LAT_MIN. Beats on ``copy_rd_`` with no
 read outstanding are dropped and counted in DISCARDS.
 
-Every event carries its stripe k in ``evt_stripe``. SENT is sent in
-the cycle the last beat is on the copy bus, and DRAINED after the 128th
+Every event carries its stripe k in ``evt_stripe``. SENT is on
+``evt_`` in the cycle after the last beat on ``cbus_out_``, and DRAINED after the 128th
 beat is transferred on ``copy_wr_``. A STREAM that finds no free
 destination buffer is ignored, and a move whose source and destination
 are the same channel is not supported. The first tracker check of a move
@@ -364,6 +372,9 @@ so at most two stripe writes of a slice are outstanding.
 6 Registers
 ===========
 
+Bits outside the listed fields read 0 and are ignored on a write, except in
+the slice's EXTENT_LOG2.
+
 6.1 Slice registers
 -------------------
 
@@ -379,10 +390,13 @@ Address  Name              Type  Reset        Fields
                                               [2] source, [3] destination,
                                               [4] tracker empty, [5] clearing,
                                               [6] BIST busy, [15:8] entries in use
-0x03     EXTENT_LOG2       RW    24           [4:0] L, 0 to 24; a larger value is refused
+0x03     EXTENT_LOG2       RW    24           [4:0] L, 0 to 24; a write whose
+                                              data is above 24, bits above 4
+                                              included, is refused
 0x04     RD_LAT_MIN        RW    32           [7:0] cycles
 0x05     HALVE_INTERVAL    RW    0            [31:0] cycles, 0 for none,
-                                              else at least 1024
+                                              else at least 4096; a smaller
+                                              value must not be written
 0x06     SPARE             RW    0            [9:0] extent, [16] valid; valid
                                               is set only by a write and cleared
                                               when a move to the spare starts
@@ -397,7 +411,8 @@ Address  Name              Type  Reset        Fields
 0x0B     COUNTER_SELECT    RW    0            [12:3] extent, [2:0] host; a
                                               write reads that counter
 0x0C     COUNTER_VALUE     RO    0            [15:0] value, [31] valid
-0x0D     MOVE_STATE        RO    0            [24:0] pointer P
+0x0D     MOVE_STATE        RO    0            [24:0] pointer P, 0 with no
+                                              move active
 =======  ================  ====  ===========  =================================
 
 An address above 0x0D answers status 2. A write to a read-only register
@@ -440,7 +455,8 @@ Address  Name              Type  Reset        Fields
 0x03     DETECT_THRESHOLD  RW    1024         [31:0] spread that a move must
                                               exceed
 0x04     CONTROL           RW    0            [0] detector enable, [1] freeze
-0x05     STATUS            RO    --           [0] region ready, [1] may cut
+0x05     STATUS            RO    --           [0] region ready, set in power
+                                              states 3 and 4, [1] may cut
                                               rail, [2] move active,
                                               [3] move complete, [6:4] power
                                               state, [9:7] source,
@@ -451,7 +467,8 @@ Address  Name              Type  Reset        Fields
 0x08     MOVE_COUNT        RO    0            [31:0] moves ended
 0x09     MOVE_REQUEST      WO    --           [25:0] a descriptor; refused
                                               while a move is active
-0x0A     EXTENT_LOG2       RW    24           [4:0] L, as in the slices
+0x0A     EXTENT_LOG2       RW    24           [4:0] L; a value above 24 is
+                                              taken and used as 24
 0x0B     MOVE_ACK          WO    --           any write ends a complete move
 =======  ================  ====  ===========  =================================
 
@@ -464,7 +481,8 @@ TOTAL of the eight slices less the lowest. It proposes a move of the
 hottest extent of the highest channel to the spare of the lowest only when
 the spread is strictly greater than DETECT_THRESHOLD, the extent's count
 is below the spread and that spare is valid. A spread equal to
-DETECT_THRESHOLD proposes no move.
+DETECT_THRESHOLD proposes no move. DETECT_INTERVAL 0 compares back to
+back.
 
 The power state in STATUS [6:4] is 0 off, 1 region reset, 2 reload, 3
 ready, 4 freezing and 5 shutdown. STATUS bit 1 is set in the off state.
@@ -480,7 +498,7 @@ sent END, with status 0, so the slices have dropped the move before the
 response leaves the ring. If the region leaves the ready state first, the
 MOVE_ACK is answered with status 1 and the move stays complete. A request from the ring takes priority over
 a proposal of the detector, and ties between channels in the detector go
-to the lower channel. The sequencer treats an EXTENT_LOG2 above 24 as 24.
+to the lower channel.
 Nodes 9 to 15, and top addresses above 0x0B, answer status 2 with read
 data 0. A packet from management
 with the response bit set is dropped.
