@@ -19,6 +19,7 @@ module rbl_ingress (
     input  wire [4:0]  shift,
     input  wire [23:0] stripe_mask,
     input  wire        move_source,
+    input  wire        move_end,
     input  wire [33:0] base_src,
     input  wire [33:0] base_dst,
     input  wire [2:0]  dst_channel,
@@ -38,7 +39,8 @@ module rbl_ingress (
     output wire        cmd_taken,
     output wire        stripe_write_sent,
     output wire        sent_buffer,
-    output wire        empty
+    output wire        empty,
+    output wire        retiring
 );
 
     // ------------------------------------------------------------------
@@ -151,15 +153,59 @@ module rbl_ingress (
     end
 
     // ------------------------------------------------------------------
+    // Retiring move: requests accepted before END
+    // ------------------------------------------------------------------
+
+    // END clears the move state while requests taken before it can still
+    // wait in capture and decode, and the next descriptor can arrive before
+    // they leave. The source counts those requests and steers exactly that
+    // many by a copy of the move's fields. The move was complete, so each of
+    // them in the source extent goes to the new location.
+    reg  [1:0]  retire_count;
+    wire        retire_start = move_end & move_source;
+    assign      retiring     = (retire_count != 2'd0);
+
+    wire        retired_clk;
+    reg  [33:0] retired_base_src;
+    reg  [33:0] retired_base_dst;
+    reg  [2:0]  retired_channel;
+
+    // Copy of the steering fields, frozen while requests retire
+    rbl_clock_gate u_retired_gate (
+        .clk       (clk),
+        .enable    (move_source & ~retiring),
+        .scan_en   (scan_en),
+        .gated_clk (retired_clk)
+    );
+
+    always @(posedge retired_clk) begin
+        retired_base_src <= base_src;
+        retired_base_dst <= base_dst;
+        retired_channel  <= dst_channel;
+    end
+
+    wire        head_in_retired = ~|((head_stripe ^ retired_base_src) & ~{10'd0, stripe_mask});
+    wire        held_in_retired = ~|((decode_stripe ^ retired_base_src) & ~{10'd0, stripe_mask});
+    reg         decode_in_retired;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            decode_in_retired <= 1'b0;
+        end else begin
+            decode_in_retired <= pop ? head_in_retired : held_in_retired;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Steer: decided again in every cycle from the current pointer and head
     // ------------------------------------------------------------------
 
     wire        decode_write  = decode_record[63];
 
-    wire moving    = move_source & decode_in_extent;
+    wire moving    = move_source & decode_in_extent & ~retiring;
     wire below_ptr = ({1'b0, decode_index} < pointer);
     wire below_top = ({1'b0, decode_index} < head);
-    wire to_new    = moving & below_ptr;
+    wire to_new    = (retiring & decode_in_retired) | (moving & below_ptr);
     wire locked    = moving & ~below_ptr & below_top;
     wire blocked   = decode_write & (locked | tracker_full);
 
@@ -184,6 +230,19 @@ module rbl_ingress (
         end
     end
 
+    // Requests in capture and decode at END, with the one taken in that cycle
+    wire [1:0] pending_now = queue_count + {1'b0, decode_valid} + {1'b0, push};
+    wire [1:0] retire_base = retire_start ? pending_now : retire_count;
+    wire       retire_step = decode_go & (retire_start | retiring);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            retire_count <= 2'd0;
+        end else begin
+            retire_count <= retire_base - {1'b0, retire_step};
+        end
+    end
+
     // Both locations are registered and the output register picks one, to
     // keep the wide select off the compare with the pointer
     wire        steer_clk;
@@ -191,6 +250,7 @@ module rbl_ingress (
     reg         steer_to_new;
     reg  [63:0] steer_record;
     reg  [33:0] steer_new_stripe;
+    reg  [2:0]  steer_new_channel;
     reg  [5:0]  steer_entry;
 
     rbl_clock_gate u_steer_gate (
@@ -201,15 +261,16 @@ module rbl_ingress (
     );
 
     always @(posedge steer_clk) begin
-        steer_to_new     <= to_new;
-        steer_record     <= decode_record;
-        steer_new_stripe <= base_dst | {10'd0, decode_index};
-        steer_entry      <= decode_write ? tracker_free_index : 6'd0;
+        steer_to_new      <= to_new;
+        steer_record      <= decode_record;
+        steer_new_stripe  <= (retiring ? retired_base_dst : base_dst) | {10'd0, decode_index};
+        steer_new_channel <= retiring ? retired_channel : dst_channel;
+        steer_entry       <= decode_write ? tracker_free_index : 6'd0;
     end
 
     wire [63:0] steer_out_record = steer_to_new ? {steer_record[63:45], steer_new_stripe, steer_record[10:0]}
                                                 : steer_record;
-    wire [10:0] steer_out_side   = {steer_entry, 1'b0, steer_record[63], (steer_to_new ? dst_channel : slice_id)};
+    wire [10:0] steer_out_side   = {steer_entry, 1'b0, steer_record[63], (steer_to_new ? steer_new_channel : slice_id)};
 
     // ------------------------------------------------------------------
     // Output register and skid entry: stripe commands ahead of host requests

@@ -35,7 +35,8 @@ module rbl_move_state (
     output wire        read_pending,
     output wire        stream_valid,
     output wire [23:0] stream_stripe,
-    output wire        complete_pulse
+    output wire        complete_pulse,
+    output wire        end_pulse
 );
 
     localparam CMD_READ     = 3'd1;
@@ -97,11 +98,11 @@ module rbl_move_state (
     // ------------------------------------------------------------------
 
     wire read_cmd  = cmd_strobe & (cmd_code == CMD_READ) & is_source;
-    wire end_pulse = cmd_strobe & (cmd_code == CMD_END) & active;
 
     assign stream_valid   = cmd_strobe & (cmd_code == CMD_STREAM) & active;
     assign stream_stripe  = cmd_stripe;
     assign complete_pulse = cmd_strobe & (cmd_code == CMD_COMPLETE) & active;
+    assign end_pulse      = cmd_strobe & (cmd_code == CMD_END) & active;
 
     // ------------------------------------------------------------------
     // Extent geometry

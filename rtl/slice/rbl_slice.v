@@ -281,6 +281,7 @@ module rbl_slice #(
     wire        stream_valid;
     wire [23:0] stream_stripe;
     wire        complete_pulse;
+    wire        move_end;
 
     rbl_move_state u_move_state (
         .clk             (clk),
@@ -315,7 +316,8 @@ module rbl_slice #(
         .read_pending    (read_pending),
         .stream_valid    (stream_valid),
         .stream_stripe   (stream_stripe),
-        .complete_pulse  (complete_pulse)
+        .complete_pulse  (complete_pulse),
+        .end_pulse       (move_end)
     );
 
     // The spare is taken when a descriptor names it, so that the detector
@@ -341,6 +343,7 @@ module rbl_slice #(
     wire        stripe_write_sent;
     wire        sent_buffer;
     wire        ingress_empty;
+    wire        retiring;
 
     rbl_ingress u_ingress (
         .clk                (clk),
@@ -359,6 +362,7 @@ module rbl_slice #(
         .shift              (shift),
         .stripe_mask        (stripe_mask),
         .move_source        (is_source),
+        .move_end           (move_end),
         .base_src           (base_src),
         .base_dst           (base_dst),
         .dst_channel        (dst_channel),
@@ -378,7 +382,8 @@ module rbl_slice #(
         .cmd_taken          (cmd_taken),
         .stripe_write_sent  (stripe_write_sent),
         .sent_buffer        (sent_buffer),
-        .empty              (ingress_empty)
+        .empty              (ingress_empty),
+        .retiring           (retiring)
     );
 
     // ------------------------------------------------------------------
@@ -543,6 +548,8 @@ module rbl_slice #(
     // Status outputs
     // ------------------------------------------------------------------
 
+    // slice_ready falls while requests taken before END wait to be steered,
+    // so that only a descriptor already under way can reach the slice then
     always @(posedge clk) begin
         if (reset) begin
             slice_ready       <= 1'b0;
@@ -552,7 +559,7 @@ module rbl_slice #(
             stat_spare_extent <= 10'd0;
             stat_spare_valid  <= 1'b0;
         end else begin
-            slice_ready       <= ~clearing & ~quiet_window & ~bist_busy & ~lost;
+            slice_ready       <= ~clearing & ~quiet_window & ~bist_busy & ~lost & ~retiring;
             stat_total        <= total;
             stat_hot_extent   <= hot_extent;
             stat_hot_count    <= hot_count;
