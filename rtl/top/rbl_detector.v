@@ -156,8 +156,11 @@ module rbl_detector (
     // ------------------------------------------------------------------
 
     // An extent whose count is not below the spread would only move the
-    // imbalance to the cold channel, so it is never proposed.
+    // imbalance to the cold channel, so it is never proposed. A count of 0
+    // names an extent that a move has cleared (or a sweep has emptied),
+    // which carries none of the channel's traffic.
     wire worth_moving = (spread > threshold)
+                      & (hot_count != 19'd0)
                       & ({13'd0, hot_count} < spread)
                       & spare_valid;
 

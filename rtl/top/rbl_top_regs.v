@@ -242,11 +242,11 @@ module rbl_top_regs (
         end
     end
 
+    // The results have no reset. The ring controller takes them two
+    // ring_clk edges after it first samples the acknowledge, which a core
+    // reset may already have dropped, so they must hold the last answer.
     always @(posedge clk) begin
-        if (reset) begin
-            register_status <= STATUS_DONE;
-            register_data   <= 32'd0;
-        end else if (access) begin
+        if (access) begin
             register_status <= access_status;
             register_data   <= write ? write_data : read_value;
         end else if (ack_answer) begin
