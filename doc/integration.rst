@@ -168,9 +168,11 @@ steps instead:
 
 1. Clear the detector enable (CONTROL bit 0 of the top), which the
    configuration lock does not guard, and send no MOVE_REQUEST.
-2. If a move is active, wait for STATUS bit 3 (move complete), update the
-   host map and write MOVE_ACK, which answers status 0 once the slices
-   have dropped the move.
+2. If a move is active, wait for STATUS bit 3 (move complete) and update
+   the host map. Write MOVE_ACK only after every host request sent under
+   the old host map has been accepted by the source slice, since a
+   request accepted after END leaves unchanged. MOVE_ACK answers status
+   0 once the slices have dropped the move.
 3. Wait until STATUS bits 2 (move active) and 13 (move request waiting)
    read 0, then reset the core.
 

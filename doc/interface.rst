@@ -267,6 +267,15 @@ current pointer and lock, so a request never leaves on a stale decision. A
 held write holds every request behind it. After the last stripe every
 address of the source extent goes to the new location until the move ends.
 
+The move ends at the edge E at which the slice takes END. At the source,
+every request to the source extent accepted at edge E+1 or earlier leaves
+for the new location, however long the channel port holds it and whether
+or not a new descriptor arrives meanwhile. A request accepted at edge E+2
+or later is steered by the state after END, so with no new move it leaves
+unchanged. While a request accepted by E+1 has not yet passed the steer
+stage, the source holds ``slice_ready`` low, from E+2 until the edge after
+the last of them passes it. ``host_req_ready`` does not change at END.
+
 Each host write takes one tracker entry when it passes the steer stage,
 whichever location it goes to, and frees it on its completion. With every
 entry in use, a write waits in the steer stage.
@@ -362,7 +371,8 @@ waits three cycles after its descriptor, and a pointer strobe alone never
 raises the lock head. Tracker entries hold the old-location stripe
 address of every host write, also of those sent to the new location. A
 completion for an entry or buffer with nothing outstanding is ignored.
-EXTENT_LOG2 must not change during a move.
+EXTENT_LOG2 must not change during a move, nor after END until the
+source's ``slice_ready`` has risen again.
 
 The destination issues one stripe write command with 128 beats on
 ``copy_wr_``, no earlier than the cycle after the command's transfer. A
@@ -480,7 +490,9 @@ Every DETECT_INTERVAL cycles the detector takes the spread, the highest
 TOTAL of the eight slices less the lowest. It proposes a move of the
 hottest extent of the highest channel to the spare of the lowest only when
 the spread is strictly greater than DETECT_THRESHOLD, the extent's count
-is below the spread and that spare is valid. A spread equal to
+is above 0 and below the spread, and that spare is valid. A hottest
+extent whose count COMPLETE has cleared is therefore not proposed until an
+access on its channel names a hottest extent with a count again. A spread equal to
 DETECT_THRESHOLD proposes no move. DETECT_INTERVAL 0 compares back to
 back.
 
