@@ -103,6 +103,9 @@ package rbl_ref_pkg;
         bit [7:0]     tag;
         bit [44:0]    address;
         longint       accept_cycle;
+        int           move_serial;
+        int           move_index;
+        bit           must_relocate;
     } host_request_t;
 
     typedef struct {
@@ -116,6 +119,13 @@ package rbl_ref_pkg;
         int           version;
         longint unsigned tag;
     } location_t;
+
+    typedef struct {
+        bit           known;
+        int           destination;
+        int           destination_extent;
+        int           stripes;
+    } move_record_t;
 
     function automatic bit [63:0] host_record(bit write, bit [2:0] host, bit [7:0] tag, bit [44:0] address);
         bit [63:0] record;
@@ -173,6 +183,12 @@ package rbl_ref_pkg;
         int              next_write;
         int              reads_issued;
         int              writes_done;
+
+        // Moves by number, for requests that leave after their move ended
+        int              move_serial = 0;
+        move_record_t    move_history[int];
+        longint          ack_written[int];
+        int              relocated_after_end = 0;
 
         // Source extent accesses that may follow the extent's clear
         longint          last_copy_cycle;
@@ -311,6 +327,7 @@ package rbl_ref_pkg;
         function void begin_move(int move_source, int move_destination, int move_source_extent,
                                  int move_destination_extent, bit destination_known);
             if (move_active) fail("a move began while another was active");
+            remember_move();
             move_active            = 1;
             move_known_destination = destination_known;
             source                 = move_source;
@@ -402,6 +419,38 @@ package rbl_ref_pkg;
                     fail($sformatf("stripe %0d: new location does not hold the last host write (lost write)", index));
                 end
             end
+        endfunction
+
+        function void remember_move();
+            move_record_t finished;
+            if (move_serial > 0) begin
+                finished.known              = move_known_destination;
+                finished.destination        = destination;
+                finished.destination_extent = destination_extent;
+                finished.stripes            = stripes;
+                move_history[move_serial]   = finished;
+            end
+            move_serial++;
+        endfunction
+
+        function move_record_t move_of(int serial);
+            move_record_t current;
+            if (serial != move_serial) begin
+                if (move_history.exists(serial)) return move_history[serial];
+                current.known = 0;
+                return current;
+            end
+            current.known              = move_known_destination;
+            current.destination        = destination;
+            current.destination_extent = destination_extent;
+            current.stripes            = stripes;
+            return current;
+        endfunction
+
+        // Taken when the MOVE_ACK packet is sent; the last one of a move is
+        // the one that ended it
+        function void acknowledge_written(longint when);
+            if (move_active) ack_written[move_serial] = when;
         endfunction
 
         function void end_move();
@@ -502,11 +551,25 @@ package rbl_ref_pkg;
         function void host_accepted(int channel, bit [63:0] record, longint when);
             host_request_t request;
             int            index;
+            int            move_index;
             request.write        = record[63];
             request.host         = record[62:60];
             request.tag          = record[59:52];
             request.address      = record[44:0];
             request.accept_cycle = when;
+
+            // A request to a stripe whose copy the source has certainly seen
+            // belongs to the move's new location, even if it leaves after END
+            request.move_serial   = -1;
+            request.move_index    = -1;
+            request.must_relocate = 0;
+            move_index = source_index(channel, stripe_of(request.address));
+            if (move_index >= 0) begin
+                request.move_serial   = move_serial;
+                request.move_index    = move_index;
+                request.must_relocate = copy_done[move_index] && pointer_must_advance(copy_done_cycle[move_index])
+                                        && when > copy_done_cycle[move_index] + POINTER_SLACK;
+            end
             pending[channel].push_back(request);
             accepted[channel]++;
             index = extent_of(stripe_of(request.address)) * HOSTS + request.host;
@@ -621,7 +684,10 @@ package rbl_ref_pkg;
             stripe   = stripe_of(request.address);
             index    = source_index(channel, stripe);
             went_new = 0;
-            if (index < 0) begin
+            if (request.move_serial >= 0 && !(move_active && request.move_serial == move_serial)) begin
+                index = -1;
+                ended_move_steering(channel, request, record[44:0], target);
+            end else if (index < 0) begin
                 if (target != channel || record[44:0] != request.address) begin
                     fail($sformatf("slice %0d: request to %h steered to channel %0d address %h, expected unchanged",
                                    channel, request.address, target, record[44:0]));
@@ -687,6 +753,38 @@ package rbl_ref_pkg;
             // Effect at the target location
             target_stripe = stripe_of(record[44:0]);
             location_access(target, target_stripe, request.write, channel);
+        endfunction
+
+        // A request taken during a move that has ended since. It may leave
+        // unchanged only if it was not bound to the new location, and the new
+        // address goes with the channel of its own move's destination.
+        function void ended_move_steering(int channel, host_request_t request, bit [44:0] address, int target);
+            move_record_t moved;
+            bit [44:0]    new_address;
+            longint       moved_stripe;
+            bit           before_ack;
+            moved        = move_of(request.move_serial);
+            moved_stripe = longint'(moved.destination_extent) * moved.stripes + request.move_index;
+            new_address  = {34'(moved_stripe), request.address[10:0]};
+            if (moved.known && address == new_address) begin
+                relocated_after_end++;
+                if (target != moved.destination) begin
+                    fail($sformatf("slice %0d: request to %h of the ended move to channel %0d left with its new address %h for channel %0d",
+                                   channel, request.address, moved.destination, address, target));
+                end
+                return;
+            end
+            if (target != channel || address != request.address) begin
+                fail($sformatf("slice %0d: request to %h of an ended move steered to channel %0d address %h",
+                               channel, request.address, target, address));
+                return;
+            end
+            before_ack = !ack_written.exists(request.move_serial) || request.accept_cycle < ack_written[request.move_serial];
+            if (request.must_relocate && before_ack) begin
+                fail($sformatf("slice %0d: %s of stripe %0d accepted at cycle %0d, after the copy and before MOVE_ACK, left for the old location after the move ended (%s)",
+                               channel, request.write ? "write" : "read", request.move_index, request.accept_cycle,
+                               request.write ? "lost write" : "stale read"));
+            end
         endfunction
 
         function void location_access(int target, longint target_stripe, bit write, int issuer);

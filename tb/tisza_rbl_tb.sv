@@ -404,6 +404,9 @@ module tisza_rbl_tb;
         end
     end
 
+    // Byte offset of an injected request, or -1 for a random one
+    int     inject_offset[CHANNELS] = '{default: -1};
+
     function automatic bit [63:0] next_request(int c);
         bit        write;
         int        host;
@@ -419,7 +422,8 @@ module tisza_rbl_tb;
             inject_pending[c] = 0;
             gen_tag[c]++;
             return host_record(inject_write[c], host[2:0], gen_tag[c],
-                               stripe_address(inject_extent[c], inject_stripe[c], offset));
+                               stripe_address(inject_extent[c], inject_stripe[c],
+                                              inject_offset[c] >= 0 ? inject_offset[c] : offset));
         end
         case (gen_mode[c])
             GEN_ALIGNED8: begin
@@ -988,6 +992,14 @@ module tisza_rbl_tb;
                 end
                 model.end_move();
             end
+        end
+    end
+
+    // MOVE_ACK packets, as management sends them
+    always @(posedge ring_clk) begin
+        if (started && ring_in_valid === 1'b1 && ring_in_data[47:44] == NODE_TOP && ring_in_data[43]
+            && !ring_in_data[42] && ring_in_data[39:32] == T_MOVE_ACK) begin
+            model.acknowledge_written(ring_sent_cycle);
         end
     end
 
@@ -3300,6 +3312,175 @@ module tisza_rbl_tb;
         all_generators(GEN_RANDOM, 50, 30);
     endtask
 
+    // One request offered at slice c and taken alone, with the generator
+    // limited to it
+    task automatic offer_request(input int c, input int extent, input int stripe, input bit write, input int offset,
+                                 input string what);
+        longint taken;
+        int     waited;
+        taken = model.accepted[c];
+        inject_request(c, extent, stripe, write);
+        inject_offset[c] = offset;
+        gen_rate[c]      = 100;
+        gen_count[c]     = 1;
+        if (gen_mode[c] == GEN_OFF) gen_mode[c] = GEN_RANDOM;
+        waited = 0;
+        while (model.accepted[c] == taken && waited < 40) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (model.accepted[c] == taken) model.fail($sformatf("%s: slice %0d took no request in 40 cycles", what, c));
+        inject_offset[c] = -1;
+    endtask
+
+    task automatic wait_slice_empty(input int c, input int limit, input string what);
+        int waited;
+        waited = 0;
+        while ((host_valid_q[c] || model.pending[c].size() != 0 || model.outstanding[c] != 0) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= limit) begin
+            model.fail($sformatf("%s: slice %0d still holds %0d requests and %0d writes after %0d cycles",
+                                 what, c, model.pending[c].size(), model.outstanding[c], limit));
+        end
+    endtask
+
+    // Stalls the source's channel port once the move is complete, until
+    // the given number of requests to its extent are inside the slice.
+    // One to six of them fill the slice's stages in turn, from the channel
+    // port back to the host port, where ingress then stops.
+    task automatic hold_source_requests(input int held, input int stripe_first, input int stripe_step, input int offset,
+                                        input string what);
+        int source;
+        source = model.source;
+        chan_ready_pct[source] = 0;
+        wait_cycles(2);
+        for (int k = 0; k < held; k++) begin
+            offer_request(source, model.source_extent, (stripe_first + stripe_step * k) % model.stripes, k % 2 == 0,
+                          offset >= 0 ? offset : 16 * rng.below(128), what);
+        end
+        wait_cycles(8);
+        if (model.pending[source].size() != held) begin
+            model.fail($sformatf("%s: %0d of %0d requests inside the source with its port held low",
+                                 what, model.pending[source].size(), held));
+        end
+        if (model.pending[source].size() != 0 && model.pending[source][0].accept_cycle <= model.last_copy_cycle + POINTER_SLACK) begin
+            model.fail($sformatf("%s: requests taken only %0d cycles after the last stripe write completion",
+                                 what, model.pending[source][0].accept_cycle - model.last_copy_cycle));
+        end
+    endtask
+
+    // Requests of a finished move held in the source over MOVE_ACK and the
+    // next MOVE_REQUEST. The port is released once the next move's first
+    // stripe read shows that its descriptor has reached the slices, and
+    // each held request must leave for its own move's destination channel.
+    task automatic review_stalled_next_move();
+        int          sources[7]      = '{1, 4, 6, 2, 5, 3, 0};
+        int          destinations[7] = '{0, 5, 3, 7, 1, 6, 4};
+        logic [31:0] value;
+        int          previous_log2;
+        int          source;
+        int          destination;
+        int          next_source;
+        int          reads_before;
+        int          relocated_before;
+        int          waited;
+        string       what;
+        previous_log2 = model.extent_log2;
+        drain(3000, "requests held over the next move");
+        set_extent_log2(1);
+        start_move(sources[0], destinations[0], 200, 700);
+        for (int held = 1; held <= 6; held++) begin
+            what        = $sformatf("requests held over the next move, %0d held", held);
+            source      = sources[held - 1];
+            destination = destinations[held - 1];
+            next_source = sources[held];
+            wait_copied(4000, what);
+            wait_top_status(3, 1, 20, what, value);
+            check_complete_total(what);
+            relocated_before = model.relocated_after_end;
+            hold_source_requests(held, 1, 1, -1, what);
+            model.check_move_complete();
+
+            reads_before = stripe_read_count[next_source];
+            acknowledge_move(what, 0);
+            gen_avoid[destination] = -1;
+            start_move(next_source, destinations[held], 200 + held, 700 + held, 0);
+            waited = 0;
+            while (stripe_read_count[next_source] == reads_before && waited < 2000) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (stripe_read_count[next_source] == reads_before) model.fail($sformatf("%s: the next move issued no stripe read", what));
+            wait_cycles(8);
+            chan_ready_pct[source] = 100;
+            wait_slice_empty(source, 400, what);
+            $display("%s: slice %0d released %0d cycles after the MOVE_ACK response, %0d requests left for the new location",
+                     what, source, cycle - ack_leave_cycle, model.relocated_after_end - relocated_before);
+        end
+        wait_copied(4000, "requests held over the next move, last move");
+        finish_move("requests held over the next move, last move");
+        for (int c = 0; c < CHANNELS; c++) begin
+            gen_mode[c]  = GEN_OFF;
+            gen_count[c] = -1;
+        end
+        set_extent_log2(previous_log2);
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
+    // Requests to one beat held in the source over MOVE_ACK, after a write
+    // to that beat went to the new location. The port is released 20
+    // cycles after the response, with the move ended, and every held
+    // request must still leave for the new location.
+    task automatic review_stalled_ack();
+        logic [31:0] value;
+        int          previous_log2;
+        int          source;
+        int          destination;
+        int          extent;
+        int          offset;
+        int          new_before;
+        int          relocated_before;
+        string       what;
+        source        = 5;
+        destination   = 2;
+        previous_log2 = model.extent_log2;
+        drain(3000, "requests held over MOVE_ACK");
+        set_extent_log2(1);
+        for (int held = 1; held <= 6; held++) begin
+            what   = $sformatf("requests held over MOVE_ACK, %0d held", held);
+            extent = 300 + held;
+            start_move(source, destination, extent, 340 + held);
+            wait_copied(4000, what);
+            wait_top_status(3, 1, 20, what, value);
+            check_complete_total(what);
+
+            // A write to stripe 1 reaches the new location and completes
+            offset     = 16 * rng.below(128);
+            new_before = model.new_requests;
+            offer_request(source, extent, 1, 1, offset, what);
+            wait_slice_empty(source, 400, what);
+            if (model.new_requests == new_before) model.fail($sformatf("%s: the write to stripe 1 did not reach the new location", what));
+
+            relocated_before = model.relocated_after_end;
+            hold_source_requests(held, 1, 0, offset, what);
+            model.check_move_complete();
+            acknowledge_move(what, 0);
+            wait_cycles(20);
+            chan_ready_pct[source] = 100;
+            wait_slice_empty(source, 400, what);
+            $display("%s: %0d requests left for the new location after the move ended", what,
+                     model.relocated_after_end - relocated_before);
+            wait_top_status(2, 0, 20, what, value);
+            gen_avoid[destination] = -1;
+        end
+        gen_mode[source]  = GEN_OFF;
+        gen_count[source] = -1;
+        set_extent_log2(previous_log2);
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
     task automatic run_review();
         int errors_before;
         if (!$value$plusargs("case=%s", review_only)) review_only = "";
@@ -3333,6 +3514,16 @@ module tisza_rbl_tb;
             errors_before = model.errors;
             review_stale_completions();
             review_verdict("completions from before a core reset", errors_before);
+        end
+        if (review_selected("stalled_next_move")) begin
+            errors_before = model.errors;
+            review_stalled_next_move();
+            review_verdict("requests held over the next move", errors_before);
+        end
+        if (review_selected("stalled_ack")) begin
+            errors_before = model.errors;
+            review_stalled_ack();
+            review_verdict("requests held over MOVE_ACK", errors_before);
         end
     endtask
 
