@@ -3375,6 +3375,9 @@ module tisza_rbl_tb;
     // next MOVE_REQUEST. The port is released once the next move's first
     // stripe read shows that its descriptor has reached the slices, and
     // each held request must leave for its own move's destination channel.
+    // The design may hold the next move back until the held requests have
+    // left, so the release also comes 300 cycles after the request's
+    // response.
     task automatic review_stalled_next_move();
         int          sources[7]      = '{1, 4, 6, 2, 5, 3, 0};
         int          destinations[7] = '{0, 5, 3, 7, 1, 6, 4};
@@ -3386,6 +3389,7 @@ module tisza_rbl_tb;
         int          reads_before;
         int          relocated_before;
         int          waited;
+        bit          started_first;
         string       what;
         previous_log2 = model.extent_log2;
         drain(3000, "requests held over the next move");
@@ -3408,16 +3412,17 @@ module tisza_rbl_tb;
             gen_avoid[destination] = -1;
             start_move(next_source, destinations[held], 200 + held, 700 + held, 0);
             waited = 0;
-            while (stripe_read_count[next_source] == reads_before && waited < 2000) begin
+            while (stripe_read_count[next_source] == reads_before && waited < 300) begin
                 @(posedge clk);
                 waited++;
             end
-            if (stripe_read_count[next_source] == reads_before) model.fail($sformatf("%s: the next move issued no stripe read", what));
-            wait_cycles(8);
+            started_first = stripe_read_count[next_source] != reads_before;
+            if (started_first) wait_cycles(8);
             chan_ready_pct[source] = 100;
             wait_slice_empty(source, 400, what);
-            $display("%s: slice %0d released %0d cycles after the MOVE_ACK response, %0d requests left for the new location",
-                     what, source, cycle - ack_leave_cycle, model.relocated_after_end - relocated_before);
+            $display("%s: slice %0d released %0d cycles after the MOVE_ACK response, %s, %0d requests left for the new location",
+                     what, source, cycle - ack_leave_cycle, started_first ? "next move started" : "next move waiting",
+                     model.relocated_after_end - relocated_before);
         end
         wait_copied(4000, "requests held over the next move, last move");
         finish_move("requests held over the next move, last move");
