@@ -100,7 +100,9 @@ targets of the Makefile.
      - moderate
      - A buffer draining without stalls takes the next read once its
        remaining beats are no more than the minimum read latency.
-     - ``+test=workload`` (stripe_cycles less stall cycles at most 136)
+     - ``+test=workload`` prints stripe_cycles less stall cycles, which
+       sign-off's goal holds to the specification's 128; missed at 134.2
+       and listed in signoff/pending
 
 2 Second review of the plan
 ===========================

@@ -639,6 +639,11 @@ own netlist were not read back.
 - The IR figures at 1.25 times peak are scaled from the peak workload
   (section 9). The top's VDD drop at the workload (1.741% in release
   2.0) leaves 0.06 points to its 1.8% share.
+- A stripe takes 134.2 cycles in the workload run with no hazard stall,
+  against the specification's 128 (a listed miss in signoff/pending). Each
+  destination buffer's loop of two stripes holds 13 idle cycles of credit
+  and command registers, so a move of 2^L stripes takes about 5% longer
+  than 128 cycles a stripe.
 - Only scan shift is constrained and simulated. No capture mode is
   timed, and no test pattern has been run.
 - Release 2.0's smallest margins (run 20): the top's setup at SS is

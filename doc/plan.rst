@@ -95,8 +95,11 @@ A stripe buffer is never read and written in the same cycle. Copy read
 data has no backpressure, so a stripe read is issued only into a buffer
 that will be empty when its first beat arrives. A buffer that drains to
 the copy bus without stalls may take the next read once its remaining
-beats are no more than the channel's minimum read latency, which keeps a
-stripe to 128 beats and 8 cycles of overhead.
+beats are no more than the channel's minimum read latency. The
+destination's two buffers and the sequencer's two credits still leave 13
+idle cycles in each buffer's loop of two stripes (128 fill and 128 drain
+beats), overhead that the specification's 128 cycles a stripe does not
+allow. A third buffer in each slice and a third credit would remove it.
 
 4 Top units
 ===========
