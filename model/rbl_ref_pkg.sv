@@ -210,6 +210,10 @@ package rbl_ref_pkg;
         bit              spare_valid[CHANNELS];
         bit              spare_valid_at_start[CHANNELS];
 
+        // Extent that COMPLETE cleared at each slice, while no request to it
+        // may have been counted since; -1 for none
+        int              empty_extent[CHANNELS];
+
         // Core resets seen; a completion carries the count of its request
         int              reset_epoch;
 
@@ -244,6 +248,7 @@ package rbl_ref_pkg;
                 spare_extent[c]         = 0;
                 spare_valid[c]          = 0;
                 spare_valid_at_start[c] = 0;
+                empty_extent[c]         = -1;
             end
             clear_counts();
         endfunction
@@ -359,6 +364,7 @@ package rbl_ref_pkg;
             // A descriptor naming a slice's spare clears its valid bit
             foreach (spare_valid[c]) spare_valid_at_start[c] = spare_valid[c];
             if (destination_known) spare_taken(move_destination, move_destination_extent);
+            else detector_source_seen(move_source, move_source_extent);
         endfunction
 
         // ----------------------------------------------------------------
@@ -383,6 +389,15 @@ package rbl_ref_pkg;
                                spare_valid_at_start[destination]));
             end
             spare_taken(destination, destination_extent);
+        endfunction
+
+        // An extent that COMPLETE emptied has a hottest count of 0 until a
+        // request names it again, so the detector must not propose it
+        function void detector_source_seen(int channel, int extent);
+            if (empty_extent[channel] == extent) begin
+                fail($sformatf("detector move of channel %0d extent %0d, which COMPLETE emptied and no request has named since",
+                               channel, extent));
+            end
         endfunction
 
         // After the last stripe the new location must hold the newest data
@@ -454,6 +469,7 @@ package rbl_ref_pkg;
                 spare_extent[c] = 0;
                 spare_valid[c]  = 0;
             end
+            foreach (empty_extent[c]) empty_extent[c] = -1;
             reset_epoch++;
         endfunction
 
@@ -511,6 +527,7 @@ package rbl_ref_pkg;
             accepted[channel]++;
             index = extent_of(stripe_of(request.address)) * HOSTS + request.host;
             if (counts[channel][index] < COUNTER_MAX) counts[channel][index]++;
+            if (extent_of(stripe_of(request.address)) == empty_extent[channel]) empty_extent[channel] = -1;
             if (move_active && channel == source && extent_of(stripe_of(request.address)) == source_extent
                 && last_copy_cycle >= 0) begin
                 late_host.push_back(request.host);
@@ -545,6 +562,7 @@ package rbl_ref_pkg;
             for (int i = late_host.size() - kept; i < late_host.size(); i++) begin
                 if (i >= 0) counts[source][source_extent * HOSTS + late_host[i]]++;
             end
+            empty_extent[source] = kept > 0 ? -1 : source_extent;
             late_host.delete();
             late_cycle.delete();
         endfunction
@@ -875,6 +893,7 @@ package rbl_ref_pkg;
                         late_cycle.push_back(pending[source][i].accept_cycle);
                     end
                 end
+                empty_extent[source] = late_host.size() == 0 ? source_extent : -1;
             end
         endfunction
 

@@ -2015,6 +2015,83 @@ module tisza_rbl_tb;
         end
     endtask
 
+    real         clk_rise_ns;
+    always @(posedge clk) clk_rise_ns = $realtime;
+
+    // rst_n alone falls a set time after the ring_clk edge that takes a
+    // read of a top register from ring_in, and is held five ring_clk
+    // cycles and 0.5 ns. The answer must be status 3, or status 0 with the
+    // value written before or the reset value.
+    task automatic top_reset_read(input int register, input real delay_ns, input logic [31:0] old_value,
+                                  input logic [31:0] reset_value, inout int in_reset);
+        int          status;
+        logic [31:0] value;
+        bit          answered;
+        fork
+            ring_access(NODE_TOP, 0, register, 0, status, value, answered);
+            begin
+                @(posedge ring_in_valid);
+                @(posedge ring_clk);
+                #(delay_ns);
+                // A fall in the time step of a rising clk edge races this
+                // bench's count of reset cycles against the design, so it
+                // is moved 0.1 ns later
+                if ($realtime - clk_rise_ns < 0.05 || $realtime - clk_rise_ns > clk_period - 0.05) #(0.1);
+                rst_n = 1'b0;
+                #(5.0 * ring_period + 0.5);
+                @(negedge clk);
+                rst_n = 1'b1;
+                core_reset_seen = 1;
+                @(posedge clk);
+                core_rise_cycle = cycle;
+            end
+        join
+        if (!answered) begin
+            model.fail($sformatf("top reset sweep: read of register %h lost with rst_n falling %0.3f ns after it",
+                                 register, delay_ns));
+        end else if (status == STATUS_IN_RESET) begin
+            in_reset++;
+        end else if (status != STATUS_DONE || (value !== old_value && value !== reset_value)) begin
+            model.fail($sformatf("top reset sweep: read of register %h with rst_n falling %0.3f ns after it answered status %0d data %h, expected status 3 or data %h%s",
+                                 register, delay_ns, status, value, old_value,
+                                 reset_value == old_value ? "" : $sformatf(" or %h", reset_value)));
+        end
+
+        // The ring side sees the release three ring_clk cycles late
+        repeat (4) @(posedge ring_clk);
+    endtask
+
+    // Reads of the top's ID and of DETECT_INTERVAL, with the core reset
+    // falling at every half clk cycle, and at every clk cycle, of their
+    // whole trip from ring_in to ring_out
+    task automatic top_reset_sweep();
+        logic [31:0] value;
+        longint      earlier;
+        real         span;
+        real         step;
+        int          steps;
+        int          id_in_reset;
+        int          interval_in_reset;
+        earlier = ring_cycles_total;
+        ring_read(NODE_TOP, T_ID, value);
+        span  = real'(ring_cycles_total - earlier) * ring_period;
+        step  = clk_period / 2.0;
+        steps = int'(span / step) + 1;
+        id_in_reset       = 0;
+        interval_in_reset = 0;
+        for (int k = 0; k < steps; k++) begin
+            top_reset_read(T_ID, k * step, 32'h5242_0008, 32'h5242_0008, id_in_reset);
+        end
+        for (int k = 0; k < steps; k += 2) begin
+            ring_write(NODE_TOP, T_DETECT_INTERVAL, 5000 + k);
+            top_reset_read(T_DETECT_INTERVAL, k * step, 5000 + k, 4096, interval_in_reset);
+        end
+        $display("resets: top reads with rst_n falling 0 to %0.1f ns after the request, %0d of %0d ID reads and %0d of %0d DETECT_INTERVAL reads answered status 3",
+                 (steps - 1) * step, id_in_reset, steps, interval_in_reset, (steps + 1) / 2);
+        if (id_in_reset == 0 || interval_in_reset == 0) model.fail("top reset sweep: no read was in flight at the core reset");
+        wait_ready(3000, "after the top reset sweep");
+    endtask
+
     task automatic run_resets();
         int          access_cycles;
         longint      earlier;
@@ -2089,6 +2166,9 @@ module tisza_rbl_tb;
             end
             wait_cycles(rng.below(200));
         end
+
+        // Core reset alone over reads of top registers
+        top_reset_sweep();
 
         // Both resets together
         mark_registers();
@@ -3027,6 +3107,132 @@ module tisza_rbl_tb;
         drain(3000, "spare reuse");
     endtask
 
+    // The detector moves the hottest extent of channel 5 to the spare of
+    // channel 2. COMPLETE empties it, and with no request at channel 5 it
+    // stays the hottest extent with a count of 0, so a new spare on
+    // channel 2 must bring no move. Once channel 5 takes requests again,
+    // a move of another extent must follow. Channel 5 is idle before the
+    // detector is enabled, because a write held on the stripe's lock
+    // stalls the requests behind it until the copy completes, and those
+    // would be counted after the clear.
+    task automatic review_empty_source();
+        logic [31:0] value;
+        int          source;
+        int          destination;
+        int          hot_extent;
+        int          spare;
+        int          interval;
+        int          waited;
+        int          reads_before;
+        source      = 5;
+        destination = 2;
+        hot_extent  = 903;
+        spare       = 1023;
+        interval    = 256;
+        fresh_counters("empty source");
+        set_extent_log2(0);
+
+        // Channel 5 far above the rest, with one extent hottest. Channel 2
+        // stays idle, so it is the coldest.
+        all_generators(GEN_RANDOM, 10, 20);
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 4;
+        gen_mode[destination]  = GEN_OFF;
+        gen_rate[source]       = 80;
+        gen_hot_pct[source]    = 40;
+        gen_hot_extent[source] = hot_extent;
+        ring_write(destination, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+        ring_write(NODE_TOP, T_DETECT_INTERVAL, interval);
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 200);
+        wait_cycles(1200);
+
+        // No request reaches channel 5 from here until the second part
+        gen_mode[source] = GEN_OFF;
+        waited = 0;
+        while ((host_valid_q[source] || model.pending[source].size() != 0) && waited < 1000) begin
+            @(posedge clk);
+            waited++;
+        end
+        wait_cycles(30);
+        auto_move = 1;
+        ring_write(NODE_TOP, T_CONTROL, 32'h1);
+        waited = 0;
+        while (!model.move_active && waited < 3 * interval + 600) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!model.move_active) begin
+            model.fail("empty source: the detector started no move");
+            auto_move = 0;
+            return;
+        end
+
+        if (model.source != source || model.source_extent != hot_extent) begin
+            model.fail($sformatf("empty source: move of channel %0d extent %0d, expected channel %0d extent %0d",
+                                 model.source, model.source_extent, source, hot_extent));
+        end
+        wait_copied(4000, "empty source");
+        if (model.destination != destination || model.destination_extent != spare) begin
+            model.fail($sformatf("empty source: move to channel %0d extent %0d, expected channel %0d extent %0d",
+                                 model.destination, model.destination_extent, destination, spare));
+        end
+        wait_top_status(3, 1, 20, "empty source", value);
+        check_complete_total("empty source");
+        ring_check(source, S_HOT, 32'h1FFF_FFFF, hot_extent, "empty source: HOT of the source after COMPLETE");
+
+        // Host map to the new location, MOVE_ACK and a new spare
+        gen_mode[destination]       = GEN_RANDOM;
+        gen_rate[destination]       = 5;
+        gen_hot_pct[destination]    = 100;
+        gen_hot_extent[destination] = spare;
+        wait_cycles(40);
+        model.check_move_complete();
+        acknowledge_move("empty source");
+        spare = spare - 1;
+        reads_before = stripe_reads_total();
+        ring_write(destination, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+        wait_cycles(2 * interval + 200);
+        if (stripe_reads_total() != reads_before || model.move_active) begin
+            model.fail("empty source: a move started after the new spare while channel 5 took no request");
+            if (model.move_active) begin
+                wait_copied(4000, "empty source, extra move");
+                quick_finish();
+            end
+            spare = spare - 1;
+            ring_write(destination, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+        end
+        ring_check(source, S_HOT, 32'h1FFF_FFFF, hot_extent, "empty source: HOT of the idle source");
+
+        // Requests at channel 5 name a new hottest extent, which may move
+        gen_mode[source]    = GEN_RANDOM;
+        gen_hot_pct[source] = 0;
+        waited = 0;
+        while (!model.move_active && waited < 3 * interval + 600) begin
+            @(posedge clk);
+            waited++;
+        end
+        auto_move = 0;
+        if (!model.move_active) begin
+            model.fail("empty source: no move once channel 5 took requests again");
+        end else begin
+            if (model.source != source || model.source_extent == hot_extent) begin
+                model.fail($sformatf("empty source: second move of channel %0d extent %0d, expected channel %0d and not extent %0d",
+                                     model.source, model.source_extent, source, hot_extent));
+            end
+            wait_copied(4000, "empty source, second move");
+            if (model.destination != destination || model.destination_extent != spare) begin
+                model.fail($sformatf("empty source: second move to channel %0d extent %0d, expected channel %0d extent %0d",
+                                     model.destination, model.destination_extent, destination, spare));
+            end
+            $display("empty source: channel %0d extent %0d moved once channel %0d took requests again",
+                     model.source, model.source_extent, source);
+            finish_move("empty source, second move");
+        end
+        ring_write(NODE_TOP, T_CONTROL, 32'h0);
+        gen_hot_pct[destination] = 0;
+        for (int c = 0; c < CHANNELS; c++) gen_span[c] = 0;
+        drain(3000, "empty source");
+    endtask
+
     // A held move request issues its first stripe read about 30 cycles
     // after pwr_good rises. With pwr_good rising 44 or 46 cycles after the
     // BIST packet, the move met the request inside the guard, so the sweep
@@ -3318,6 +3524,11 @@ module tisza_rbl_tb;
             errors_before = model.errors;
             review_spare_reuse();
             review_verdict("used spare never proposed again", errors_before);
+        end
+        if (review_selected("empty_source")) begin
+            errors_before = model.errors;
+            review_empty_source();
+            review_verdict("emptied source extent never proposed", errors_before);
         end
         if (review_selected("bist_race")) begin
             errors_before = model.errors;
