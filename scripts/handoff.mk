@@ -21,7 +21,8 @@ HANDOFF_STA       ?= sta
 HANDOFF_MODES := func_on func_off shift
 handoff_sdcs   = $(if $(filter shift,$(1)),constraints/top_shift.sdc,constraints/top_$(1).sdc constraints/top.sdc)
 
-.PHONY: handoff handoff-files handoff-lef handoff-sdc handoff-ir handoff-readback bist-netlist bist-netlist-fault
+.PHONY: handoff handoff-files handoff-lef handoff-sdc handoff-ir handoff-readback handoff-readback-upf \
+        bist-netlist bist-netlist-fault
 
 # ------------------------------------------------------------------
 # Hand-off folder
@@ -109,7 +110,7 @@ handoff-ir: handoff-files
 
 # Each view read once as the chip team would: the netlist with the
 # slice view, SPEF and an SDC, each top Liberty view linked into a chip,
-# and the LEF and GDS in KLayout
+# the LEF and GDS in KLayout, and the UPF's object names in the netlist
 # The band pattern is the floorplan's, read from the top's settings
 top_setting       = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' flow/top/settings.tcl)
 HANDOFF_M7_BANDS ?= $(call top_setting,m7_period):$(call top_setting,m7_reserved):$(call top_setting,m7_reserved_at)
@@ -138,7 +139,23 @@ handoff-readback:
 	done; \
 	$(HANDOFF_PYTHON) scripts/handoff_readback.py --lef $(HANDOFF_DIR)/lef/tisza_rbl.lef \
 	    --gds $(HANDOFF_DIR)/gds/tisza_rbl.gds --size 764:307 --m7-bands $(HANDOFF_M7_BANDS) || status=1; \
+	$(MAKE) --no-print-directory handoff-readback-upf || status=1; \
 	exit $$status
+
+# Every object that the UPF names must be one of the netlist beside it.
+# The inputs can be pointed at another netlist, such as a synthesized one.
+READBACK_UPF         ?= $(HANDOFF_DIR)/upf/tisza_rbl.upf
+READBACK_UPF_NETLIST ?= $(HANDOFF_DIR)/netlist/tisza_rbl.v
+READBACK_UPF_LIB     ?= $(HANDOFF_DIR)/lib/rbl_slice.lib
+READBACK_UPF_LOG     ?= $(HANDOFF_DIR)/.readback/upf.log
+
+handoff-readback-upf:
+	@mkdir -p $(dir $(READBACK_UPF_LOG))
+	@READBACK_VIEW=upf READBACK_CORNER=SS READBACK_UPF=$(READBACK_UPF) READBACK_TOP_NETLIST=$(READBACK_UPF_NETLIST) \
+	READBACK_SLICE_LIB=$(READBACK_UPF_LIB) \
+	    $(HANDOFF_STA) -no_init -no_splash -exit scripts/handoff_readback.tcl > $(READBACK_UPF_LOG) 2>&1; \
+	grep -E '^(READBACK|unresolved)' $(READBACK_UPF_LOG) || { tail -3 $(READBACK_UPF_LOG); exit 1; }; \
+	grep -q '^READBACK upf:' $(READBACK_UPF_LOG)
 
 # ------------------------------------------------------------------
 # Memory BIST on the final netlists

@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 
 # One session a view. READBACK_VIEW is "netlist" for the top netlist
-# with the slice's view, the SPEF and a mode's SDC, or the name of a top
-# Liberty view, which is linked into a small chip around the block.
+# with the slice's view, the SPEF and a mode's SDC, "upf" for the power
+# intent's object names in the top netlist, or the name of a top Liberty
+# view, which is linked into a small chip around the block.
 
 proc stop {message} {
     puts "READBACK FAIL: $message"
@@ -43,8 +44,9 @@ set top     tisza_rbl
 # Top netlist with the slice view, SPEF and SDC
 # ------------------------------------------------------------------
 
-if {$view eq "netlist"} {
-    set corner [setting READBACK_CORNER]
+# The cell libraries of one corner and the slice's view, then the netlist
+proc link_top {corner} {
+    global netlist top
     set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
     foreach vt {LVT RVT SLVT} {
         read_liberty [input_file $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz]
@@ -64,6 +66,11 @@ if {$view eq "netlist"} {
     if {[llength $slices] != 8} {
         stop "[llength $slices] slice instances linked, 8 expected"
     }
+}
+
+if {$view eq "netlist"} {
+    set corner [setting READBACK_CORNER]
+    link_top $corner
     read_spef [input_file [setting READBACK_SPEF]]
     read_sdc [input_file [setting READBACK_SDC]]
 
@@ -105,6 +112,143 @@ if {$view eq "netlist"} {
     }
     puts [format "READBACK netlist %s: 8 slices linked, %d unannotated drivers (all open outputs of spare cells), %d clocks, worst setup %s ps, worst hold %s ps" \
         $corner $unannotated [llength [all_clocks]] $setup $hold]
+    exit 0
+}
+
+# ------------------------------------------------------------------
+# Power intent names in the top netlist
+# ------------------------------------------------------------------
+
+# Every command of the UPF must be one of these, with these options. An
+# option's kind says what its value names: instances and signals must
+# be objects of the netlist, supply ports may also be declared by the UPF
+# itself, and plain values name nothing in the netlist.
+set upf_commands {
+    upf_version           {names 1}
+    create_power_domain   {names 1 -include_scope flag -elements instances}
+    create_supply_port    {names 1 -direction value}
+    create_supply_net     {names 1 -domain value -reuse flag}
+    connect_supply_net    {names 1 -ports supply_ports}
+    set_domain_supply_net {names 1 -primary_power_net value -primary_ground_net value}
+    add_port_state        {names 1 -state value}
+    create_pst            {names 1 -supplies value}
+    add_pst_state         {names 1 -pst value -state value}
+    set_isolation         {names 1 -domain value -applies_to value -clamp_value value
+                           -isolation_power_net value -isolation_ground_net value
+                           -isolation_signal signals -isolation_sense value -location value
+                           -elements signals}
+}
+
+# A name resolves to one object of exactly that full name. A signal may
+# be a net, a port or a pin.
+proc exact_object {kind name} {
+    switch -- $kind {
+        instances    { set queries {get_cells} }
+        signals      { set queries {get_nets get_ports get_pins} }
+        supply_ports { set queries {get_ports} }
+    }
+    foreach query $queries {
+        set exact [lmap object [$query -quiet $name] {
+            if {[get_full_name $object] ne $name} continue
+            set object
+        }]
+        if {[llength $exact] == 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Each command of the UPF records the names that its options give
+proc upf_command {name args} {
+    global upf_commands uses
+    set syntax [dict get $upf_commands $name]
+    set positional {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {[string index $word 0] ne "-"} {
+            lappend positional $word
+            continue
+        }
+        if {![dict exists $syntax $word]} {
+            stop "option $word of $name is not read by this check"
+        }
+        set kind [dict get $syntax $word]
+        if {$kind eq "flag"} {
+            continue
+        }
+        incr index
+        if {$index >= [llength $args]} {
+            stop "option $word of $name has no value"
+        }
+        if {$kind ne "value"} {
+            foreach object [lindex $args $index] {
+                lappend uses $kind $object "$name $word"
+            }
+        }
+    }
+    if {[llength $positional] != [dict get $syntax names]} {
+        stop "$name [lindex $positional 0] takes [dict get $syntax names] name, [llength $positional] given"
+    }
+    if {$name eq "create_supply_port"} {
+        lappend uses declared_port [lindex $positional 0] $name
+    }
+}
+
+if {$view eq "upf"} {
+    set upf [input_file [setting READBACK_UPF]]
+    set handle [open $upf]
+    set text [read $handle]
+    close $handle
+
+    # The UPF runs in a safe interpreter that knows only the commands
+    # above, so any other command or query stops the check
+    set uses {}
+    set reader [interp create -safe]
+    foreach name [dict keys $upf_commands] {
+        $reader alias $name upf_command $name
+    }
+    if {[catch {$reader eval $text} message]} {
+        stop "$upf not read: $message"
+    }
+    interp delete $reader
+    if {[llength $uses] == 0} {
+        stop "$upf names no object"
+    }
+
+    link_top [setting READBACK_CORNER]
+
+    set declared_ports [dict create]
+    foreach {kind object where} $uses {
+        if {$kind eq "declared_port"} {
+            dict set declared_ports $object 1
+        }
+    }
+    set resolved [dict create instances 0 signals 0 supply_ports 0]
+    set missing {}
+    foreach {kind object where} $uses {
+        if {$kind eq "declared_port"} {
+            continue
+        }
+        if {[string first * $object] >= 0 || [string first ? $object] >= 0} {
+            lappend missing "$where $object (a pattern, not a name)"
+        } elseif {$kind eq "supply_ports" && [dict exists $declared_ports $object]} {
+            dict incr resolved supply_ports
+        } elseif {[exact_object $kind $object]} {
+            dict incr resolved $kind
+        } else {
+            lappend missing "$where $object (no [string map {_ " "} [string trimright $kind s]] of that name)"
+        }
+    }
+    foreach entry $missing {
+        puts "unresolved: $entry"
+    }
+    if {[llength $missing] > 0} {
+        stop "[llength $missing] object names of [file tail $upf] do not resolve in $netlist"
+    }
+    puts [format "READBACK upf: %d instance and %d signal names of %s found in %s, %d supply ports declared in the UPF" \
+        [dict get $resolved instances] [dict get $resolved signals] [file tail $upf] $netlist \
+        [dict get $resolved supply_ports]]
     exit 0
 }
 

@@ -50,20 +50,25 @@ add_pst_state FUNC_OFF -pst PST_RBL -state {ON OFF GND}
 
 # The library has no isolation cells. Every PD_RB output is clamped to
 # 0 by an AND gate of rbl_clamp in the parent, on VDD, written in the
-# RTL. Each clamp group has its own enable net (u_clamp_*/pass, a copy of
-# rb_ready or test_mode). This strategy records that intent, so no
-# isolation cell is to be inserted.
+# RTL. Each clamp group has its own enable net, a copy of rb_ready or
+# test_mode. This strategy records that intent, so no isolation cell is
+# to be inserted.
+#
+# Synthesis flattens rbl_clamp, so each enable is the top's escaped net
+# u_clamp_<group>.pass, whose dot is no hierarchy separator. The net
+# keeps its name at its driver u_clamp_<group>.u_pass when the layout
+# buffers it.
 set_isolation ISO_RB_OUT \
     -domain               PD_RB \
     -applies_to           outputs \
     -clamp_value          0 \
     -isolation_power_net  VDD \
     -isolation_ground_net VSS \
-    -isolation_signal     {u_clamp_desc/pass u_clamp_ptr/pass u_clamp_cmd/pass
-                           u_clamp_status/pass u_clamp_cbus_north0/pass
-                           u_clamp_cbus_north1/pass u_clamp_cbus_north2/pass
-                           u_clamp_cbus_north3/pass u_clamp_cbus_south0/pass
-                           u_clamp_cbus_south1/pass u_clamp_cbus_south2/pass
-                           u_clamp_cbus_south3/pass} \
+    -isolation_signal     {u_clamp_desc.pass u_clamp_ptr.pass u_clamp_cmd.pass
+                           u_clamp_status.pass u_clamp_cbus_north0.pass
+                           u_clamp_cbus_north1.pass u_clamp_cbus_north2.pass
+                           u_clamp_cbus_north3.pass u_clamp_cbus_south0.pass
+                           u_clamp_cbus_south1.pass u_clamp_cbus_south2.pass
+                           u_clamp_cbus_south3.pass} \
     -isolation_sense      low \
     -location             parent
