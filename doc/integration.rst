@@ -279,6 +279,16 @@ intent with ``-location parent`` and clamp value 0, so that no isolation
 cell is to be inserted by a tool reading it. Inputs of PD_RB need no
 isolation, since they are driven from the powered side.
 
+The source UPF names objects of the synthesized netlist, in which
+``u_region`` is an instance and the clamp enables are the flat nets
+``u_clamp_desc.pass`` to ``u_clamp_cbus_south3.pass``. The routed
+netlist is flat, so the hand-off's UPF lists as PD_RB's elements every
+cell that the routed database powers from VDD_RB (the region's own
+cells, the buffers that the layout added on that rail and the region's
+spare cells). ``make handoff-readback`` fails when any instance, signal
+or supply port that the delivered UPF names is not an object of the
+delivered netlist.
+
 8 Layout
 ========
 
@@ -605,7 +615,9 @@ sdc/tisza_rbl_MODE.sdc    SS                   each mode's SDC resolved by the
                                                timer on the routed top
 ``sdc/source/*.sdc``      none                 the constraint sources
 ir/                       TT power             section 9
-scan/, upf/               none                 chain order files, power intent
+scan/                     none                 chain order files
+upf/tisza_rbl.upf         none                 power intent in the routed netlist's
+                                               names (section 7)
 ========================  ===================  =====================================
 
 The resolved SDC files name the register clock pin that each budget

@@ -21,16 +21,16 @@ HANDOFF_STA       ?= sta
 HANDOFF_MODES := func_on func_off shift
 handoff_sdcs   = $(if $(filter shift,$(1)),constraints/top_shift.sdc,constraints/top_$(1).sdc constraints/top.sdc)
 
-.PHONY: handoff handoff-files handoff-lef handoff-sdc handoff-ir handoff-readback handoff-readback-upf \
-        bist-netlist bist-netlist-fault
+.PHONY: handoff handoff-files handoff-lef handoff-sdc handoff-upf handoff-ir handoff-readback \
+        handoff-readback-upf bist-netlist bist-netlist-fault
 
 # ------------------------------------------------------------------
 # Hand-off folder
 # ------------------------------------------------------------------
 
-handoff: handoff-files handoff-lef handoff-sdc handoff-ir
+handoff: handoff-files handoff-lef handoff-sdc handoff-upf handoff-ir
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py manifest --folder $(HANDOFF_DIR) \
-	    --verdicts .verdicts $(foreach listing,.sources .sources_lef .sources_sdc .sources_ir,--sources $(listing))
+	    --verdicts .verdicts $(foreach listing,.sources .sources_lef .sources_sdc .sources_upf .sources_ir,--sources $(listing))
 	@echo "hand-off: $(HANDOFF_DIR) complete; read it back with make handoff-readback"
 
 # The layouts must be the ones that sign-off read, so the copies are
@@ -80,6 +80,25 @@ endef
 handoff-sdc: handoff-files
 	@: > $(HANDOFF_DIR)/.sources_sdc
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_mode,$(mode)))
+
+# ------------------------------------------------------------------
+# Power intent
+# ------------------------------------------------------------------
+
+# The routed netlist is flat, so the region's domain lists the cells
+# that the database powers from VDD_RB in place of u_region
+HANDOFF_REGION_CELLS := $(HANDOFF_LOGS)/region_cells.txt
+
+handoff-upf: handoff-files
+	@rm -f $(HANDOFF_REGION_CELLS)
+	REGION_DATABASE=$(HANDOFF_TOP_DIR)/final.odb REGION_SUPPLY=VDD_RB REGION_SLICE_LEF=$(HANDOFF_TOP_DIR)/slice/rbl_slice.lef \
+	REGION_CELLS=$(HANDOFF_REGION_CELLS) \
+	    $(call run_layout,tests/region_off_netlist/region_cells.tcl,$(HANDOFF_LOGS)/region_cells.log)
+	@mkdir -p $(HANDOFF_DIR)/upf
+	$(HANDOFF_PYTHON) scripts/handoff_upf.py --upf upf/tisza_rbl.upf --cells $(HANDOFF_REGION_CELLS) \
+	    --database $(HANDOFF_TOP_DIR)/final.odb --out $(HANDOFF_DIR)/upf/tisza_rbl.upf
+	@printf 'upf/tisza_rbl.upf\tscripts/handoff_upf.py from upf/tisza_rbl.upf and the VDD_RB cells of %s\n' \
+	    $(HANDOFF_TOP_DIR)/final.odb > $(HANDOFF_DIR)/.sources_upf
 
 # ------------------------------------------------------------------
 # IR results

@@ -90,13 +90,13 @@ take scan/tisza_rbl_chains.txt "$top/scan_chains.txt"
 take scan/rbl_slice_chains.txt "$slice/scan_chains.txt"
 
 # ------------------------------------------------------------------
-# Constraints and power intent
+# Constraints
 # ------------------------------------------------------------------
 
+# The power intent is written for the routed netlist by make handoff-upf
 for file in top.sdc top_func_on.sdc top_func_off.sdc top_shift.sdc; do
     take "sdc/source/$file" "constraints/$file"
 done
-take upf/tisza_rbl.upf upf/tisza_rbl.upf
 
 if ((status != 0)); then
     echo "FAIL hand-off: inputs missing or inconsistent, see above"
