@@ -276,7 +276,82 @@ made. Both are closed in release 2.0.
        checks mix, ties, open outputs, dont_touch, supply and reach on
        both final databases, and fails on release 1.0's
 
-5 Lesser findings
+5 Reading of release 2.0
+========================
+
+Five faults were found in release 2.0: four in the RTL and one in the
+UPF. Each has a case that fails on release 2.0 and passes on release
+2.1, which mends them in one change of the design and one layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 26 16
+
+   * - Item
+     - Case
+     - Release 2.0
+     - Fix
+     - Cover
+   * - RL-07
+     - With the source's channel port held low, a request to a copied
+       stripe passed the steer stage decided for the new location and
+       waited behind the output register. END and the next move's
+       descriptor arrived before it left.
+     - Failed: the new address went out with the next move's
+       destination channel (``slice 6: request to 0000000cadf0 of the
+       ended move to channel 3 left with its new address 0000002bedf0
+       for channel 7``)
+     - The steer stage registers the destination channel together with
+       the relocated address (rtl/slice/rbl_ingress.v)
+     - ``stalled_next_move``; the model's ended-move rule in every run
+   * - RL-08
+     - With the source's channel port held low after the move completed,
+       reads and writes to a moved stripe were still in the capture and
+       decode stages when END arrived.
+     - Failed: they left for the old location (``slice 2: read of stripe
+       0 accepted at cycle 6900, after the copy and before MOVE_ACK, left
+       for the old location after the move ended (stale read)``, and a
+       lost write)
+     - At END the source steers the requests it accepted up to the next
+       edge by a copy of the move's fields, and holds ``slice_ready``
+       low until they have passed the steer stage
+       (doc/interface.rst 5.1)
+     - ``stalled_ack``; the model's ended-move rule in every run
+   * - RL-09
+     - After a move, COMPLETE had cleared the source extent, which stayed
+       the hottest with count 0. Each new spare of the coldest channel
+       brought a move of that empty extent.
+     - Failed: ``detector move of channel 5 extent 903, which COMPLETE
+       emptied and no request has named since``
+     - A proposal needs a hottest count above 0 (rtl/top/rbl_detector.v)
+     - ``empty_source``; the model's rule on detector moves in every run
+   * - RL-10
+     - A ring read of a top register with ``rst_n`` falling in the two
+       ``ring_clk`` cycles after the top registers raised their
+       acknowledge.
+     - Failed: 37 of 127 ID reads and 18 of 64 DETECT_INTERVAL reads
+       answered status 0 with data 0 (``read of register 00000000 with
+       rst_n falling 17.221 ns after it answered status 0 data
+       00000000``)
+     - ``register_status`` and ``register_data`` have no reset
+       (rtl/top/rbl_top_regs.v), so they hold the answer that the ring
+       controller takes after the acknowledge
+     - The resets run's top reset sweep, in 0.555 ns steps over every
+       ``ring_clk`` cycle of the trip
+   * - RL-11
+     - The UPF named the clamp enables as hierarchical pins
+       (``u_clamp_desc/pass``) and PD_RB as the instance ``u_region``,
+       while synthesis flattens the clamps and the routed netlist is
+       flat.
+     - Failed: none of the twelve enables, nor ``u_region``, is an
+       object of the delivered netlist
+     - The UPF names the enables' flat nets, and the hand-off's UPF lists
+       the cells that the routed database powers from VDD_RB as PD_RB's
+       elements (doc/integration.rst, section 7)
+     - ``make handoff-readback`` resolves every object of the delivered
+       UPF in the delivered netlist; it fails on the source UPF there
+
+6 Lesser findings
 =================
 
 These findings were taken into the plan without a test of their own. The
