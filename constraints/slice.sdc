@@ -66,13 +66,13 @@ source /opt/signoff/sdc.tcl
 # clk: host ingress (north edge)
 # ------------------------------------------------------------------
 
-# Edge ports take the top's budget plus 72 ps of route to the far row
+# Edge ports take the top's budget plus 115 ps of route to the far row
 # and 30 ps for the clock arrival of the slice against the top
 set core [at_mean_arrival clk]
 
-set_input_delay  {*}$core -max 550 [get_ports {host_req_valid host_req_data}]
+set_input_delay  {*}$core -max 590 [get_ports {host_req_valid host_req_data}]
 set_input_delay  {*}$core -min 0   [get_ports {host_req_valid host_req_data}]
-set_output_delay {*}$core -max 660 [get_ports host_req_ready]
+set_output_delay {*}$core -max 700 [get_ports host_req_ready]
 set_output_delay {*}$core -min 0   [get_ports host_req_ready]
 
 # ------------------------------------------------------------------
@@ -88,9 +88,9 @@ set channel_out {
     copy_wr_valid copy_wr_data
 }
 
-set_input_delay  {*}$core -max 605 [get_ports $channel_in]
+set_input_delay  {*}$core -max 645 [get_ports $channel_in]
 set_input_delay  {*}$core -min 0   [get_ports $channel_in]
-set_output_delay {*}$core -max 660 [get_ports $channel_out]
+set_output_delay {*}$core -max 700 [get_ports $channel_out]
 set_output_delay {*}$core -min 0   [get_ports $channel_out]
 
 # ------------------------------------------------------------------

@@ -791,14 +791,18 @@ holds the registers at ports on ASAP7.
 -------------------------------
 
 The slice is placed eight times with the same pins, so each budget is set
-by the copy with the longest top route. The table gives these routes.
+by the copy with the longest top route. The table gives these routes. The
+channel interface's delay is the worst measured on the routed top,
+copy_wr_ready[0] into u_slice0 (run 21: the port buffer and one repeater
+over 178 um). The host ingress route is its mirror and takes the same
+figure, and the others follow section 9.3.
 
 =====================  ===========================================  ======  ======
 Interface              Route                                        Length  Delay
 =====================  ===========================================  ======  ======
-host ingress           north edge, over a north-row slice and the   166 um  72 ps
+host ingress           north edge, over a north-row slice and the   178 um  115 ps
                        spine, to a south-row slice
-channel and copy data  north-row slice, over the spine and a        166 um  72 ps
+channel and copy data  north-row slice, over the spine and a        178 um  115 ps
                        south-row slice, to the south edge
 spine                  clamps at the centre, along the spine to     405 um  174 ps
                        the end column, over a south-row slice to
@@ -823,11 +827,11 @@ to 5 ps, for func_on and func_off. The budgets are the slice's
 =====================================  =====  ==============================  ========
 Ports                                  Dir    Top part                        Budget
 =====================================  =====  ==============================  ========
-host_req_valid, host_req_data          in     445 + 72 + 30                   550 ps
-host_req_ready                         out    555 + 72 + 30                   660 ps
-chan_req_ready, chan_cpl_*,            in     500 + 72 + 30                   605 ps
+host_req_valid, host_req_data          in     445 + 115 + 30                  590 ps
+host_req_ready                         out    555 + 115 + 30                  700 ps
+chan_req_ready, chan_cpl_*,            in     500 + 115 + 30                  645 ps
 copy_rd_*, copy_wr_ready
-chan_req_valid, chan_req_data,         out    555 + 72 + 30                   660 ps
+chan_req_valid, chan_req_data,         out    555 + 115 + 30                  700 ps
 chan_req_side, copy_wr_valid,
 copy_wr_data
 move_*, cbus_in_*, slice_id            in     64 + 30 + 110 + 120 + 40 +      570 ps

@@ -88,15 +88,15 @@ load_ff = 6.0
 [[timing.port]]
 name      = ["host_req_*"]
 modes     = ["func_on", "func_off"]
-input_ns  = [0.0, 0.550]
-output_ns = [0.0, 0.660]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.700]
 
 # channel and copy data, 166 um from the top's south edge
 [[timing.port]]
 name      = ["chan_*", "copy_*"]
 modes     = ["func_on", "func_off"]
-input_ns  = [0.0, 0.605]
-output_ns = [0.0, 0.660]
+input_ns  = [0.0, 0.645]
+output_ns = [0.0, 0.700]
 
 # spine inputs from the region's registers through the clamps
 [[timing.port]]
