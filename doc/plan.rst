@@ -1021,29 +1021,26 @@ Spare cells are not part of the planned size. The README gives each
 level's cells with and without them, and none are added to come nearer
 the estimate. Their figures are in section 12.4.
 
-12.4 Figures of release 2.0
+12.4 Figures of release 2.1
 ---------------------------
 
-The table gives the islands of run 20 (the last clean rebuild of
-release 2.0; its slice islands are those of runs 16 to 19, and its top
-was placed anew in runs 19 and 20, with the same counts and a worst
-reach that moved by under 1 um). Cells are counted in the final
-layouts, fill and taps aside.
+The table gives the islands of run 21, the build of release 2.1. Cells
+are counted in the final layouts, fill and taps aside.
 
 =======  ==========  =======  ============  ======================  ===========
 Level    Side        Islands  Spare cells   Cells without spares    Worst reach
 =======  ==========  =======  ============  ======================  ===========
-slice    slice       15       270 (1.02%)   26,242                  36.0 um
-top      u_region    3        54            \-                      34.0 um
-top      always-on   10       180           \-                      33.4 um
-top      both        13       234 (0.98%)   23,635                  \-
+slice    slice       16       288 (1.03%)   27,661                  40.5 um
+top      u_region    3        54            \-                      32.7 um
+top      always-on   8        144           \-                      38.0 um
+top      both        11       198 (0.85%)   23,156                  \-
 =======  ==========  =======  ============  ======================  ===========
 
 One percent of the cells at global placement asked for 14 slice
-islands, 3 region islands and 2 always-on islands; the reach added one
-at the slice and eight on the always-on side, whose registers lie along
-363 um of the spine and the clamp band. The slice's SLVT share fell from
-4.2% to 1.9% and the top's from 6.3% to 3.7% (5.6% in run 16, 3.6% in
-run 17, 4.8% in run 19 after the last ECO stage's swaps, 6.6% in run 20
-with the slices' clock aim); the slice's IR drop (0.342%) and the top's
-(VDD 1.740%, 1.741% in runs 19 and 20) stayed where they were.
+islands, 3 region islands and 2 always-on islands; the reach added two
+at the slice and six on the always-on side, whose registers lie along
+the spine and the clamp band. The islands are placed until every
+register is within 40 um at global placement, with no margin for the
+later stages: the slice's reach was 40.0 um there and 40.5 um at two
+registers of the final layout, which the layout targets report as a
+miss.

@@ -7,8 +7,9 @@ slices, to chip integration, in ASAP7 for 900 MHz at SS. Release 1.0 is
 built from the frozen RTL of commit 1e20254. Release 1.1 is release 1.0
 with one functional fix, made as an ECO on release 1.0's databases.
 Release 2.0 is a base-layer respin with that fix in the RTL and spare
-cells at both levels. The Tisza-RBL Integration Notes describe how the
-views are used.
+cells at both levels. Release 2.1 is a base-layer respin of release 2.0
+with five repairs, four in the RTL and one in the UPF. The Tisza-RBL
+Integration Notes describe how the views are used.
 
 =======  ==========  =====================================================
 Release  Commit      Rebuilt from a clean checkout by
@@ -17,17 +18,95 @@ Release  Commit      Rebuilt from a clean checkout by
 1.1      8922966     ``make signoff`` (release 1.0), then ``make eco``,
                      ``make eco-signoff`` and ``make eco-handoff``
 2.0      e975b3b     ``make signoff``, then ``make handoff``
+2.1      e3d7ec9     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 keeps the boundary of release 2.0: ports, pin plan,
+outlines, channels, spine, M7 band pattern, clocks, modes and the locked
+limits. Its views are those of release 1.0 (section 4.1), built from the
+new layouts, and the hand-off's UPF is now written for the routed
+netlist.
+
+1.1 Changes
+-----------
+
+* RTL, slice (RL-07, RL-08): the steer stage registers the destination
+  channel with the relocated address, and at END the source steers the
+  requests that it accepted up to the next edge by a copy of the move's
+  fields, holding ``slice_ready`` low until they have passed the steer
+  stage (doc/interface.rst 5.1).
+* RTL, top (RL-09, RL-10): a detector proposal needs a hottest count
+  above 0, and the top registers' results keep no reset, so an access
+  over a core reset is answered status 3 or with the register's value.
+* UPF (RL-11): the isolation enables are the netlist's flat nets, and
+  ``make handoff`` writes the hand-off's UPF with the cells that the
+  routed database powers from VDD_RB as PD_RB's elements;
+  ``make handoff-readback`` resolves every object of it in the netlist.
+* The slice's host ingress and channel budgets take the measured 115 ps
+  of top route to the far row (inputs 590 and 645 ps, outputs 700 ps;
+  doc/plan.rst, section 9.5).
+* The bench has the five new cases, and the limit of
+  stripe_cycles_less_stalls is the specification's 128 cycles, which the
+  workload run misses (134.2).
+
+1.2 Building
+------------
+
+As release 2.0 (section 2.2).
+
+1.3 Closed and open
+-------------------
+
+Release 2.1 was built by one ``make signoff`` on a clean checkout of
+e3d7ec9 (run 21). It gave SIGNOFF PASS at the slice (28 checks) and
+SIGNOFF OPEN at the top (28 checks pass, the goals check open on the
+stripe rate alone) in func_on, func_off and shift, the lock compared.
+Every own check passed but the layout targets, which the slice misses.
+``signoff run --release`` gave SIGNOFF PASS at the slice (29 checks)
+and SIGNOFF FAIL at the top on the goals check alone (29 checks pass),
+since the release bar admits no open item. ``make handoff`` and its
+read-back passed.
+signoff/pending holds a row for each miss.
+
+=========================================  ========================================
+Closed                                     Missed, not done or not run
+=========================================  ========================================
+Requests of an ended move keep the new     Stripe rate: 134.2 cycles a stripe
+location and their own channel (RL-07,     against 128; needs a third stripe
+RL-08)                                     buffer and credit in locked files
+No proposal of an emptied extent (RL-09)   Slice utilization 56.4% against the
+                                           band of 50 to 56%, and 2 registers
+                                           40.5 um from a spare island against
+                                           40 um, from the edge budgets of
+                                           e3d7ec9
+Top register answers over a core reset     Capture mode, which no SDC times and
+(RL-10)                                    no testbench run simulates
+UPF objects found in the delivered         IR drop, timing and power with SRAM
+netlist (RL-11)                            models of more than the typical corner
+Slice setup +51.5 ps, hold +10.8 ps; top   Top setup +10.5 ps and flat setup
+hold +19.7 ps, worst slew 293.5 ps, VDD    +4.4 ps, below release 2.0's +26.9 ps
+1.747% (run 21)                            and +28.6 ps
+Memory BIST with its fault part on all     No metal-only change has yet been made
+64 SRAMs of the final netlists, and a      with the spare cells
+planted fault caught
+=========================================  ========================================
+
+The figures rest on the SRAMs' typical-only models, so every timing,
+power and IR figure that includes them is an estimate.
+
+
+2 Release 2.0
 =============
 
 Release 2.0 keeps the boundary of release 1.1: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
 constraints and the locked limits. Its views are those of release 1.0
-(section 3.1), built from the new layouts.
+(section 4.1), built from the new layouts.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * RTL: ``count_open`` closed while ``restart_clear`` is high (RL-01),
@@ -62,7 +141,7 @@ constraints and the locked limits. Its views are those of release 1.0
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
 
-1.2 Building
+2.2 Building
 ------------
 
 From a clean checkout of the release commit, ``make signoff`` builds and
@@ -71,7 +150,7 @@ build/handoff/ with its MANIFEST, and ``make handoff-readback`` reads
 each view once. ``signoff run --release`` at each level gives the
 release bar.
 
-1.3 Closed and open
+2.3 Closed and open
 -------------------
 
 Release 2.0 was first built on a clean checkout of af0a325 (run 16,
@@ -115,7 +194,7 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 closes counting in the BIST's release cycle, so that a host
@@ -125,11 +204,11 @@ slice layout and moves no cell; the top keeps its released netlist and
 layout. eco/README.rst at commit 8922966 describes the patch and its
 steps; the patch files left main with release 2.0.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release is the folder build/handoff-1.1/ that ``make eco-handoff``
-writes. It holds the same views as release 1.0 (section 3.1), taken from
+writes. It holds the same views as release 1.0 (section 4.1), taken from
 the patched slice and from the top with the patched slice's views: the
 slice's GDS, netlist, SPEF and Liberty views are new, the top's GDS holds
 the patched slices, and the top's Liberty views are written again with
@@ -137,7 +216,7 @@ them. The slice's LEF and the top's LEF, netlist, SPEF and SDC equal
 those of release 1.0. Its MANIFEST lists every file and the sign-off verdict of
 slice_eco.toml and top_eco.toml.
 
-2.2 Building
+3.2 Building
 ------------
 
 From a clean checkout of the release commit, 8922966, release 1.1 is
@@ -163,7 +242,7 @@ Target                         Result
                                KLayout
 =============================  ================================================
 
-2.3 Closed and open
+3.3 Closed and open
 -------------------
 
 Release 1.1 was built on one clean checkout, which first rebuilt and
@@ -195,10 +274,10 @@ patched slice (``make eco-bist-netlist``)
 The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release is the folder build/handoff/ that ``make handoff`` writes.
@@ -228,7 +307,7 @@ scan/                      scan chain order files of both levels
 None of it is committed. The folder is rebuilt from the signed-off
 layouts and sign-off's outputs whenever it is needed.
 
-3.2 Building
+4.2 Building
 ------------
 
 From a clean checkout of the release commit, with the tools named in
@@ -253,7 +332,7 @@ On the outputs of the whole sign-off of acad837, ``make handoff`` took
 1.5 minutes, ``make handoff-readback`` 1.3 minutes and
 ``make bist-netlist`` 19 seconds.
 
-3.3 Closed and open
+4.3 Closed and open
 -------------------
 
 The release was built from one ``make signoff`` on a clean checkout of

@@ -108,6 +108,15 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 20   top    release 2.0 fifth   +0.027     0         +0.020     5         0      234 spare cells,    20_release_2_0_slice_clock_aim.rst
             whole sign-off                                                       23,869 final
             (PASS)
+21   slice  trial a, sign-off   +0.057     0         +0.009     0         0      26,808 final        21_release_2_1_repairs.rst
+            (slack only)
+21   top    trial a, sign-off   +0.001     0         +0.020     4         0      22,829 final        21_release_2_1_repairs.rst
+            (slack, slew)
+21   slice  release 2.1 whole   +0.052     0         +0.011     0         0      27,949 final,       21_release_2_1_repairs.rst
+            sign-off (PASS)                                                      layout targets
+                                                                                 missed
+21   top    release 2.1 whole   +0.011     0         +0.020     4         0      198 spare cells,    21_release_2_1_repairs.rst
+            sign-off (OPEN)                                                      23,354 final
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
