@@ -73,6 +73,14 @@ and the UPF's read-back on the routed netlist of trial a with::
 
     unresolved: create_power_domain -elements u_region (no instance of that name)
 
+The copy of RL-08 holds one move. The sequencer can still send a new
+descriptor in the two edges before the lowered ``slice_ready`` reaches
+it, and if that move had the same source and ended while requests of
+the first still waited, those would be judged by the second copy. That
+move cannot end so soon: its stripe reads leave by the same stalled
+channel port, and once the port moves, the few requests ahead of the
+steer stage pass it within cycles. No run reaches the case.
+
 On release 2.1 every case passes, and sign-off's bench check passes its
 12 entries (16 items). The review run grew from 74,883 to 109,390
 cycles and the resets run from 59 to 94 us; sign-off's bench check took
