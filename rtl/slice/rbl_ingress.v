@@ -202,10 +202,14 @@ module rbl_ingress (
 
     wire        decode_write  = decode_record[63];
 
-    wire moving    = move_source & decode_in_extent & ~retiring;
+    // A request of the ended move's extent, counted at END, goes to that
+    // move's new location. Every other request follows the move then
+    // active, its pointer and its lock, also while requests retire.
+    wire retired   = retiring & decode_in_retired;
+    wire moving    = move_source & decode_in_extent & ~retired;
     wire below_ptr = ({1'b0, decode_index} < pointer);
     wire below_top = ({1'b0, decode_index} < head);
-    wire to_new    = (retiring & decode_in_retired) | (moving & below_ptr);
+    wire to_new    = retired | (moving & below_ptr);
     wire locked    = moving & ~below_ptr & below_top;
     wire blocked   = decode_write & (locked | tracker_full);
 
@@ -263,8 +267,8 @@ module rbl_ingress (
     always @(posedge steer_clk) begin
         steer_to_new      <= to_new;
         steer_record      <= decode_record;
-        steer_new_stripe  <= (retiring ? retired_base_dst : base_dst) | {10'd0, decode_index};
-        steer_new_channel <= retiring ? retired_channel : dst_channel;
+        steer_new_stripe  <= (retired ? retired_base_dst : base_dst) | {10'd0, decode_index};
+        steer_new_channel <= retired ? retired_channel : dst_channel;
         steer_entry       <= decode_write ? tracker_free_index : 6'd0;
     end
 
