@@ -162,6 +162,7 @@ module tisza_rbl_tb;
     int          write_latency[CHANNELS];
     int          stripe_latency[CHANNELS];
     int          chan_ready_pct[CHANNELS];
+    bit          chan_ready_pulse[CHANNELS];
     int          copy_ready_pct[CHANNELS];
     int          read_gap_pct[CHANNELS];
     int          stray_beats[CHANNELS];
@@ -200,6 +201,7 @@ module tisza_rbl_tb;
             write_latency[c]        = 48;
             stripe_latency[c]       = 48;
             chan_ready_pct[c]       = 100;
+            chan_ready_pulse[c]     = 0;
             copy_ready_pct[c]       = 100;
             read_gap_pct[c]         = 0;
             stray_beats[c]          = 0;
@@ -784,7 +786,8 @@ module tisza_rbl_tb;
 
         // Ready values of the fabric
         for (int c = 0; c < CHANNELS; c++) begin
-            chan_ready_q[c] = rng.percent(chan_ready_pct[c]);
+            chan_ready_q[c] = rng.percent(chan_ready_pct[c]) | chan_ready_pulse[c];
+            chan_ready_pulse[c] = 0;
             copy_ready_q[c] = rng.percent(copy_ready_pct[c]);
             chan_req_ready[c] <= chan_ready_q[c];
             copy_wr_ready[c]  <= copy_ready_q[c];
@@ -3687,6 +3690,138 @@ module tisza_rbl_tb;
         all_generators(GEN_RANDOM, 50, 30);
     endtask
 
+    // Requests to the next move's extent taken while the ended move's
+    // requests still retire. The detector scans about every 12 cycles, and
+    // only a proposal that is ready at END starts the next move before the
+    // source lowers slice_ready, so the MOVE_ACK delay steps across rounds.
+    localparam int RETIRE_ROUNDS = 12;
+    localparam int RETIRE_STEP   = 5;
+
+    task automatic retire_requests(input int source, input int extent, input string what);
+        int offsets[6] = '{-1, -1, -1, 'h660, 'h450, 'h030};
+        bit writes[6]  = '{0, 0, 0, 1, 0, 1};
+        for (int k = 0; k < 6; k++) begin
+            offer_request(source, extent, 0, writes[k], offsets[k] >= 0 ? offsets[k] : 16 * rng.below(128), what);
+        end
+        gen_mode[source] = GEN_OFF;
+        wait_cycles(8);
+        if (model.pending[source].size() != 6) begin
+            model.fail($sformatf("%s: %0d of 6 requests inside the source with its port held low",
+                                 what, model.pending[source].size()));
+        end
+    endtask
+
+    // Channel 5 alone takes requests, to extents 800 upwards with falling
+    // counts. Each round holds six requests to the hottest extent left in
+    // the source, acknowledges the complete move after a stepped delay and
+    // opens the port for single edges until the next move's stripe read
+    // has left. The port then stays low until the pointer has passed the
+    // stripe, so that a write decided while the stripe was locked shows
+    // where it went.
+    task automatic review_retire_next_lock();
+        logic [31:0] value;
+        int          source;
+        int          destination;
+        int          extent_base;
+        int          spare;
+        int          waited;
+        int          reads_before;
+        int          still_inside;
+        int          early_rounds;
+        longint      read_cycle;
+        string       what;
+        source       = 5;
+        destination  = 0;
+        extent_base  = 800;
+        spare        = 1023;
+        early_rounds = 0;
+        fresh_counters("retire next lock");
+        for (int c = 0; c < CHANNELS; c++) gen_mode[c] = GEN_OFF;
+        set_extent_log2(0);
+
+        // Falling counts, so that each clear leaves the next extent hottest
+        for (int k = 0; k < RETIRE_ROUNDS + 3; k++) counting_requests(source, 1, extent_base + k, 80 - 2 * k);
+        ring_write(NODE_TOP, T_DETECT_INTERVAL, 0);
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 10);
+        ring_write(destination, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+        auto_move = 1;
+        ring_write(NODE_TOP, T_CONTROL, 32'h1);
+        waited = 0;
+        while (!model.move_active && waited < 600) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!model.move_active) begin
+            model.fail("retire next lock: the detector started no move");
+            ring_write(NODE_TOP, T_CONTROL, 32'h0);
+            auto_move = 0;
+            return;
+        end
+
+        for (int round = 0; round < RETIRE_ROUNDS; round++) begin
+            what = $sformatf("retire next lock, round %0d", round);
+            if (model.source != source || model.source_extent != extent_base + round) begin
+                model.fail($sformatf("%s: move of channel %0d extent %0d, expected channel %0d extent %0d",
+                                     what, model.source, model.source_extent, source, extent_base + round));
+            end
+            wait_copied(4000, what);
+            wait_top_status(3, 1, 20, what, value);
+            check_complete_total(what);
+            model.check_move_complete();
+
+            // New spare, then six requests held in the source
+            spare = spare - 1;
+            ring_write(destination, S_SPARE, {15'd0, 1'b1, 6'd0, spare[9:0]});
+            chan_ready_pct[source] = 0;
+            wait_cycles(2);
+            retire_requests(source, extent_base + round + 1, what);
+            wait_cycles(RETIRE_STEP * round);
+            reads_before = stripe_read_count[source];
+            acknowledge_move(what, 0);
+
+            // Single edges until the next stripe read has left
+            waited = 0;
+            while (stripe_read_count[source] == reads_before && waited < 800) begin
+                chan_ready_pulse[source] = 1;
+                wait_cycles(8);
+                waited += 8;
+            end
+            if (stripe_read_count[source] == reads_before || !model.move_active) begin
+                model.fail($sformatf("%s: no stripe read of the next move", what));
+                break;
+            end
+            read_cycle   = model.read_cycle[0];
+            still_inside = model.pending[source].size();
+            if (still_inside >= 3) early_rounds++;
+            $display("%s: MOVE_ACK delay %0d, next stripe read %0d cycles after the response with %0d of 6 requests inside%s",
+                     what, RETIRE_STEP * round, read_cycle - ack_leave_cycle, still_inside,
+                     still_inside >= 3 ? ", both writes behind it" : "");
+
+            // Port low until the pointer has passed stripe 0
+            waited = 0;
+            while (!(model.copy_done[0] && cycle > model.copy_done_cycle[0] + POINTER_SLACK) && waited < 2000) begin
+                @(posedge clk);
+                waited++;
+            end
+            chan_ready_pct[source] = 100;
+            wait_slice_empty(source, 400, what);
+        end
+
+        if (early_rounds == 0) begin
+            model.fail($sformatf("retire next lock: in none of %0d rounds did the next move's stripe read pass the held writes",
+                                 RETIRE_ROUNDS));
+        end
+        ring_write(NODE_TOP, T_CONTROL, 32'h0);
+        auto_move = 0;
+        if (model.move_active) begin
+            wait_copied(4000, "retire next lock, last move");
+            finish_move("retire next lock, last move");
+        end
+        gen_count[source] = -1;
+        drain(3000, "retire next lock");
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
     task automatic run_review();
         int errors_before;
         if (!$value$plusargs("case=%s", review_only)) review_only = "";
@@ -3735,6 +3870,11 @@ module tisza_rbl_tb;
             errors_before = model.errors;
             review_stalled_ack();
             review_verdict("requests held over MOVE_ACK", errors_before);
+        end
+        if (review_selected("retire_next_lock")) begin
+            errors_before = model.errors;
+            review_retire_next_lock();
+            review_verdict("requests of the next move taken before END", errors_before);
         end
     endtask
 
