@@ -190,6 +190,19 @@ package rbl_ref_pkg;
         longint          ack_written[int];
         int              relocated_after_end = 0;
 
+        // Last move that ended, with its stripe reads
+        bit              ended_known = 0;
+        int              ended_serial;
+        longint          ended_cycle;
+        int              ended_source;
+        int              ended_extent;
+        bit              ended_destination_known;
+        int              ended_destination;
+        int              ended_destination_extent;
+        int              ended_log2;
+        longint          ended_loss_cycle;
+        longint          ended_read_cycle[];
+
         // Source extent accesses that may follow the extent's clear
         longint          last_copy_cycle;
         int              late_host[$];
@@ -469,6 +482,22 @@ package rbl_ref_pkg;
         endfunction
 
         function void end_move();
+            if (move_active) begin
+                ended_known              = 1;
+                ended_serial             = move_serial;
+                ended_cycle              = cycle;
+                ended_source             = source;
+                ended_extent             = source_extent;
+                ended_destination_known  = move_known_destination;
+                ended_destination        = destination;
+                ended_destination_extent = destination_extent;
+                ended_log2               = extent_log2;
+                ended_loss_cycle         = power_loss_cycle;
+                ended_read_cycle         = new[stripes];
+                for (int index = 0; index < stripes; index++) begin
+                    ended_read_cycle[index] = read_issued[index] ? read_cycle[index] : -1;
+                end
+            end
             move_active = 0;
             end_pending = 0;
             foreach (highest_new_stripe[c]) highest_new_stripe[c] = -1;
@@ -706,7 +735,9 @@ package rbl_ref_pkg;
                 index = -1;
                 ended_move_steering(channel, request, record[44:0], target);
             end else if (index < 0) begin
-                if (target != channel || record[44:0] != request.address) begin
+                if (ended_move_relocated(channel, request, record[44:0], target)) begin
+                    relocated_after_end++;
+                end else if (target != channel || record[44:0] != request.address) begin
                     fail($sformatf("slice %0d: request to %h steered to channel %0d address %h, expected unchanged",
                                    channel, request.address, target, record[44:0]));
                 end
@@ -770,6 +801,7 @@ package rbl_ref_pkg;
 
             // Effect at the target location
             target_stripe = stripe_of(record[44:0]);
+            if (request.write) ended_move_lost_write(channel, request, target, target_stripe);
             location_access(target, target_stripe, request.write, channel);
         endfunction
 
@@ -803,6 +835,35 @@ package rbl_ref_pkg;
                                channel, request.write ? "write" : "read", request.move_index, request.accept_cycle,
                                request.write ? "lost write" : "stale read"));
             end
+        endfunction
+
+        // A request to the last ended move's source extent, taken at its
+        // source before the move ended there, may leave for its new location
+        function bit ended_move_relocated(int channel, host_request_t request, bit [44:0] address, int target);
+            longint stripe;
+            longint moved_stripe;
+            stripe = stripe_of(request.address);
+            if (!ended_known || !ended_destination_known || channel != ended_source) return 0;
+            if ((stripe >> ended_log2) != longint'(ended_extent) || request.accept_cycle > ended_cycle) return 0;
+            moved_stripe = (longint'(ended_destination_extent) << ended_log2) | (stripe & ((longint'(1) << ended_log2) - 1));
+            return target == ended_destination && address == {34'(moved_stripe), request.address[10:0]};
+        endfunction
+
+        // A write taken before the last ended move's MOVE_ACK was sent, to a
+        // stripe of its source extent, must leave for the new location. A
+        // write that passed the steer stage before the stripe's lock would
+        // have held back the stripe read, so one that reaches the old
+        // location after that read was lost.
+        function void ended_move_lost_write(int channel, host_request_t request, int target, longint target_stripe);
+            int index;
+            if (!ended_known || target != ended_source || channel != ended_source) return;
+            if (move_active && source == ended_source && source_index(target, target_stripe) >= 0) return;
+            if ((target_stripe >> ended_log2) != longint'(ended_extent)) return;
+            if (!ack_written.exists(ended_serial) || request.accept_cycle >= ack_written[ended_serial]) return;
+            index = int'(target_stripe & ((longint'(1) << ended_log2) - 1));
+            if (index >= ended_read_cycle.size() || ended_read_cycle[index] <= ended_loss_cycle) return;
+            fail($sformatf("slice %0d: host write accepted at cycle %0d reached the old location of stripe %0d of the ended move after its stripe read (lost write)",
+                           channel, request.accept_cycle, index));
         endfunction
 
         function void location_access(int target, longint target_stripe, bit write, int issuer);

@@ -3718,7 +3718,12 @@ module tisza_rbl_tb;
     // has left. The port then stays low until the pointer has passed the
     // stripe, so that a write decided while the stripe was locked shows
     // where it went.
-    task automatic review_retire_next_lock();
+    //
+    // With second_end set, the first round whose stripe read passes the
+    // held writes keeps the port low over that move's own COMPLETE and
+    // MOVE_ACK as well, so that its END meets requests that still retire
+    // from the END before it.
+    task automatic review_retire_next_lock(input bit second_end = 0);
         logic [31:0] value;
         int          source;
         int          destination;
@@ -3728,14 +3733,18 @@ module tisza_rbl_tb;
         int          reads_before;
         int          still_inside;
         int          early_rounds;
+        int          errors_before;
+        int          relocated_before;
         longint      read_cycle;
         string       what;
+        string       name;
+        name         = second_end ? "retire second end" : "retire next lock";
         source       = 5;
         destination  = 0;
         extent_base  = 800;
         spare        = 1023;
         early_rounds = 0;
-        fresh_counters("retire next lock");
+        fresh_counters(name);
         for (int c = 0; c < CHANNELS; c++) gen_mode[c] = GEN_OFF;
         set_extent_log2(0);
 
@@ -3752,14 +3761,14 @@ module tisza_rbl_tb;
             waited++;
         end
         if (!model.move_active) begin
-            model.fail("retire next lock: the detector started no move");
+            model.fail({name, ": the detector started no move"});
             ring_write(NODE_TOP, T_CONTROL, 32'h0);
             auto_move = 0;
             return;
         end
 
         for (int round = 0; round < RETIRE_ROUNDS; round++) begin
-            what = $sformatf("retire next lock, round %0d", round);
+            what = $sformatf("%s, round %0d", name, round);
             if (model.source != source || model.source_extent != extent_base + round) begin
                 model.fail($sformatf("%s: move of channel %0d extent %0d, expected channel %0d extent %0d",
                                      what, model.source, model.source_extent, source, extent_base + round));
@@ -3797,6 +3806,23 @@ module tisza_rbl_tb;
                      what, RETIRE_STEP * round, read_cycle - ack_leave_cycle, still_inside,
                      still_inside >= 3 ? ", both writes behind it" : "");
 
+            // Second END while the first one's requests still retire
+            if (second_end && still_inside >= 3) begin
+                wait_copied(4000, what);
+                wait_top_status(3, 1, 20, what, value);
+                model.check_move_complete();
+                still_inside = model.pending[source].size();
+                acknowledge_move(what, 0);
+                wait_cycles(20);
+                errors_before    = model.errors;
+                relocated_before = model.relocated_after_end;
+                chan_ready_pct[source] = 100;
+                wait_slice_empty(source, 400, what);
+                $display("%s: %0d of 6 requests inside at the move's own MOVE_ACK, %0d left for its new location, %0d errors",
+                         what, still_inside, model.relocated_after_end - relocated_before, model.errors - errors_before);
+                break;
+            end
+
             // Port low until the pointer has passed stripe 0
             waited = 0;
             while (!(model.copy_done[0] && cycle > model.copy_done_cycle[0] + POINTER_SLACK) && waited < 2000) begin
@@ -3808,17 +3834,20 @@ module tisza_rbl_tb;
         end
 
         if (early_rounds == 0) begin
-            model.fail($sformatf("retire next lock: in none of %0d rounds did the next move's stripe read pass the held writes",
-                                 RETIRE_ROUNDS));
+            model.fail($sformatf("%s: in none of %0d rounds did the next move's stripe read pass the held writes",
+                                 name, RETIRE_ROUNDS));
         end
         ring_write(NODE_TOP, T_CONTROL, 32'h0);
         auto_move = 0;
         if (model.move_active) begin
-            wait_copied(4000, "retire next lock, last move");
-            finish_move("retire next lock, last move");
+            wait_copied(4000, {name, ", last move"});
+            finish_move({name, ", last move"});
         end
         gen_count[source] = -1;
-        drain(3000, "retire next lock");
+
+        // The source's counts are not checked after the second END
+        if (second_end) fresh_counters(name);
+        else drain(3000, name);
         all_generators(GEN_RANDOM, 50, 30);
     endtask
 
@@ -3875,6 +3904,13 @@ module tisza_rbl_tb;
             errors_before = model.errors;
             review_retire_next_lock();
             review_verdict("requests of the next move taken before END", errors_before);
+        end
+
+        // Probe of a known weakness, run only by name
+        if (review_only == "retire_second_end") begin
+            errors_before = model.errors;
+            review_retire_next_lock(1);
+            review_verdict("second END while requests of the first retire", errors_before);
         end
     endtask
 
