@@ -56,7 +56,7 @@ endef
 # Settings of the layout tool's own for the slice's clock tree and
 # routing stages; empty for none
 SLICE_CTS_HOOK   ?=
-SLICE_ROUTE_HOOK ?=
+SLICE_ROUTE_HOOK ?= tools/slice_route_hook.tcl
 
 # The extraction that the ECO stages time with, as a Tcl procedure
 TIMER_EXTRACT ?= tools/timer_extract.tcl
