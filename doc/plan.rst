@@ -216,6 +216,12 @@ above the slice's worst hold before the swaps; on the rebuilt slice one
 swap took ``scan_in[0]`` to ``u_ring_node.core_state[0]`` from +46.7 ps
 to +53.7 ps.
 
+Hold repair on global routes and the ECO stage's routed repair mend the
+ends below the 6 ps hold margin and pad no end that already meets it.
+In run 21 that padding of ends meeting the margin narrowly added 1,488
+buffers (689 at the route stage, 799 at the ECO stage) and took the
+slice to 56.4%, above the band of 50 to 56%.
+
 7.2 SRAM placement
 ------------------
 
@@ -994,7 +1000,9 @@ start:
 * Reach: 40 um, Manhattan, from a register's centre to the centre of an
   island on its own supply. 40 um on M2 to M4 adds about 7 fF and a few
   ps at SS, well inside the slice's setup margin, and a slice of
-  177 x 119 um with eight SRAMs is covered by 15 islands.
+  177 x 119 um with eight SRAMs is covered by 15 islands. The stage
+  places for 37 um, since legal placement and repair still move
+  registers and island cells by up to 0.9 um (run 21).
 * Place: each centre moves, by a query of the rows, the macros with
   their halos and the exclusive fences, to the nearest free two-row
   place for its 18 cells, clear of the islands already placed. A
@@ -1004,8 +1012,12 @@ start:
 At the top the region and the always-on logic are two sides. The
 region's islands stand inside PD_RB (they join its group and take
 VDD_RB, as the flow's supply count checks) and serve the registers of
-u_region; the always-on islands stand outside PD_RB and the south port
-fence, on VDD, and serve every other register of the top. A fix on
+u_region; the always-on islands stand on VDD, outside PD_RB, the south
+port fence, the clamp band and the west end, and serve every other
+register of the top. Legal placement keeps other cells out of the clamp
+band and the west end, and an island placed across the west end's edge
+was pushed 5 um east of its place, which left a register of the ring
+controller 41.7 um from it. A fix on
 either side of the clamps then needs no cell from the other side. The
 region-off runs count the region's spare cells among the cells on
 VDD_RB, since they read that set from the layout.

@@ -17,6 +17,7 @@ read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set hold_repair_args {}
 if {[info exists ::env(SLICE_ROUTE_HOOK)] && $::env(SLICE_ROUTE_HOOK) ne ""} {
     source $::env(SLICE_ROUTE_HOOK)
 }
@@ -35,7 +36,7 @@ global_route -guide_file $build_dir/route.guide \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

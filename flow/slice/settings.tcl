@@ -89,9 +89,10 @@ set max_fanout      32
 
 # Spare cells: islands of 18 cells, one percent of the slice's cells at
 # least, and every register within 40 um (Manhattan) of an island
-# (doc/plan.rst, spare cells)
+# (doc/plan.rst, spare cells). Islands are placed for 37 um, because
+# legalization and repair move registers after global placement.
 set spare_share     0.01
-set spare_reach_um  40.0
+set spare_reach_um  37.0
 
 set input_port_buffer  BUFx2_ASAP7_75t_L
 set output_port_buffer BUFx8_ASAP7_75t_L

@@ -69,7 +69,9 @@ foreach island [spare_islands ${region_module}/spare_rb $spare_region_members \
                     $spare_forbidden $spare_share $spare_reach_um [$block findGroup $region_name]] {
     lappend spare_rows [concat $island VDD_RB]
 }
-foreach name [list $region_name PORT_SOUTH] {
+# Legal placement keeps other cells out of every group's box, so the
+# always-on islands keep clear of the clamp band and the west end too
+foreach name [list $region_name PORT_SOUTH CLAMP_BAND WEST_END] {
     foreach box [[[$block findGroup $name] getRegion] getBoundaries] {
         lappend spare_forbidden [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

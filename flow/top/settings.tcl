@@ -165,9 +165,10 @@ set place_density    0.30
 # Spare cells: islands of 18 cells, one percent of each side's cells at
 # least, every register within 40 um (Manhattan) of an island of its own
 # supply, and islands 1.08 um clear of the slices (doc/plan.rst, spare
-# cells)
+# cells). Islands are placed for 37 um, because legalization and repair
+# move registers after global placement.
 set spare_share        0.01
-set spare_reach_um     40.0
+set spare_reach_um     37.0
 set spare_macro_margin 1.08
 set max_wire_length  600
 set slew_margin      0
