@@ -351,7 +351,52 @@ UPF. Each has a case that fails on release 2.0 and passes on release
      - ``make handoff-readback`` resolves every object of the delivered
        UPF in the delivered netlist; it fails on the source UPF there
 
-6 Lesser findings
+6 Reading of release 2.1
+========================
+
+One fault was found in release 2.1, in the RL-08 mend. It has a case
+that fails on release 2.1 and passes on release 2.2. A probe of the
+same mend found a second fault, which release 2.2 still has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 26 16
+
+   * - Item
+     - Case
+     - Release 2.1
+     - Fix
+     - Cover
+   * - RL-12
+     - With the source's channel port held low after a detector move
+       completed, three reads, a write, a read and a write to stripe 0 of
+       the source's next hottest extent were accepted, and MOVE_ACK was
+       written. The next move of that extent reached the source at E+2 or
+       E+3, while the last three requests still waited to be steered.
+     - Failed: the writes left for the old location after the stripe's
+       read (``slice 5: host write reached the old location of stripe 0
+       after its stripe read (lost write)``)
+     - The steer stage follows the live move's pointer and lock also
+       while requests of the ended move retire, and takes the ended
+       move's copy only for a counted request in that move's extent
+       (rtl/slice/rbl_ingress.v, doc/interface.rst 5.1)
+     - ``retire_next_lock``; the model's lost write rule in every run
+   * - RL-13
+     - As RL-12, and the port stays low over the next move's own COMPLETE
+       and MOVE_ACK, so that its END arrives while a request counted at
+       the first END still waits ahead of the steer stage.
+     - Failed, and fails on release 2.2 too: the source keeps one copy of
+       an ended move's fields, frozen while the counted requests wait, so
+       a write to the second move's extent taken before its END leaves
+       for the old location (``host write accepted at cycle 9962 reached
+       the old location of stripe 0 of the ended move after its stripe
+       read (lost write)``)
+     - None yet. A mend tags each request in capture and decode at END
+       with the move it belongs to, instead of one count and one copy
+     - ``retire_second_end``, a probe run only by name; listed as a miss
+       in tb/README.rst and the README
+
+7 Lesser findings
 =================
 
 These findings were taken into the plan without a test of their own. The

@@ -270,9 +270,9 @@ address of the source extent goes to the new location until the move ends.
 The move ends at the edge E at which the slice takes END. At the source,
 every request to the source extent accepted at edge E+1 or earlier leaves
 for the new location, however long the channel port holds it and whether
-or not a new descriptor arrives meanwhile. A request accepted at edge E+2
-or later is steered by the state after END, so with no new move it leaves
-unchanged. While a request accepted by E+1 has not yet passed the steer
+or not a new descriptor arrives meanwhile. Other requests follow the table
+of the move then active. A request accepted at edge E+2 or later is steered
+by the state after END, so with no new move it leaves unchanged. While a request accepted by E+1 has not yet passed the steer
 stage, the source holds ``slice_ready`` low, from E+2 until the edge after
 the last of them passes it. ``host_req_ready`` does not change at END.
 
