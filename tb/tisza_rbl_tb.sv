@@ -3711,6 +3711,48 @@ module tisza_rbl_tb;
         end
     endtask
 
+    // Management's rule before a MOVE_ACK: read the source's STATUS until
+    // slice_ready is 1. The port is released a fixed time after COMPLETE
+    // rather than after the response, because the poll waits on the port.
+    // A poll that never reads 0 proves nothing and fails.
+    localparam int READY_RELEASE   = 300;
+    localparam int READY_TRIES_MAX = 100;
+
+    task automatic poll_source_ready(input int source, input string what);
+        logic [31:0] value;
+        int          low_reads;
+        int          tries;
+        longint      complete_cycle;
+        longint      release_cycle;
+        longint      ready_cycle;
+        low_reads      = 0;
+        tries          = 0;
+        complete_cycle = cycle;
+        fork
+            begin
+                wait_cycles(READY_RELEASE);
+                chan_ready_pct[source] = 100;
+                release_cycle = cycle;
+            end
+            begin
+                do begin
+                    ring_read(source, S_STATUS, value);
+                    tries++;
+                    if (value[0] !== 1'b1) low_reads++;
+                end while (value[0] !== 1'b1 && tries < READY_TRIES_MAX);
+                ready_cycle = cycle;
+            end
+        join
+        if (value[0] !== 1'b1) begin
+            model.fail($sformatf("%s: source STATUS %h, slice_ready not 1 in %0d reads", what, value, tries));
+        end
+        if (low_reads == 0) begin
+            model.fail($sformatf("%s: slice_ready read 1 at once, so the poll was not exercised", what));
+        end
+        $display("%s: slice_ready read 0 %0d times, 1 at %0d cycles after COMPLETE, port released at %0d",
+                 what, low_reads, ready_cycle - complete_cycle, release_cycle - complete_cycle);
+    endtask
+
     // Channel 5 alone takes requests, to extents 800 upwards with falling
     // counts. Each round holds six requests to the hottest extent left in
     // the source, acknowledges the complete move after a stepped delay and
@@ -3722,8 +3764,9 @@ module tisza_rbl_tb;
     // With second_end set, the first round whose stripe read passes the
     // held writes keeps the port low over that move's own COMPLETE and
     // MOVE_ACK as well, so that its END meets requests that still retire
-    // from the END before it.
-    task automatic review_retire_next_lock(input bit second_end = 0);
+    // from the END before it. With poll_ready also set, management reads
+    // the source's slice_ready as 1 before that MOVE_ACK.
+    task automatic review_retire_next_lock(input bit second_end = 0, input bit poll_ready = 0);
         logic [31:0] value;
         int          source;
         int          destination;
@@ -3738,7 +3781,7 @@ module tisza_rbl_tb;
         longint      read_cycle;
         string       what;
         string       name;
-        name         = second_end ? "retire second end" : "retire next lock";
+        name         = poll_ready ? "retire second end ready" : second_end ? "retire second end" : "retire next lock";
         source       = 5;
         destination  = 0;
         extent_base  = 800;
@@ -3811,12 +3854,20 @@ module tisza_rbl_tb;
                 wait_copied(4000, what);
                 wait_top_status(3, 1, 20, what, value);
                 model.check_move_complete();
-                still_inside = model.pending[source].size();
-                acknowledge_move(what, 0);
-                wait_cycles(20);
-                errors_before    = model.errors;
-                relocated_before = model.relocated_after_end;
-                chan_ready_pct[source] = 100;
+                if (poll_ready) begin
+                    errors_before    = model.errors;
+                    relocated_before = model.relocated_after_end;
+                    poll_source_ready(source, what);
+                    still_inside = model.pending[source].size();
+                    acknowledge_move(what, 0);
+                end else begin
+                    still_inside = model.pending[source].size();
+                    acknowledge_move(what, 0);
+                    wait_cycles(20);
+                    errors_before    = model.errors;
+                    relocated_before = model.relocated_after_end;
+                    chan_ready_pct[source] = 100;
+                end
                 wait_slice_empty(source, 400, what);
                 $display("%s: %0d of 6 requests inside at the move's own MOVE_ACK, %0d left for its new location, %0d errors",
                          what, still_inside, model.relocated_after_end - relocated_before, model.errors - errors_before);
@@ -3906,11 +3957,16 @@ module tisza_rbl_tb;
             review_verdict("requests of the next move taken before END", errors_before);
         end
 
-        // Probe of a known weakness, run only by name
+        // Probes of a known weakness and of its workaround, run only by name
         if (review_only == "retire_second_end") begin
             errors_before = model.errors;
             review_retire_next_lock(1);
             review_verdict("second END while requests of the first retire", errors_before);
+        end
+        if (review_only == "retire_second_end_ready") begin
+            errors_before = model.errors;
+            review_retire_next_lock(1, 1);
+            review_verdict("second END with slice_ready polled before MOVE_ACK", errors_before);
         end
     endtask
 
