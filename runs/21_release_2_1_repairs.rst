@@ -81,6 +81,13 @@ move cannot end so soon: its stripe reads leave by the same stalled
 channel port, and once the port moves, the few requests ahead of the
 steer stage pass it within cycles. No run reaches the case.
 
+Correction (run 22): this reasoning was wrong. The requests ahead of the
+steer stage can wait behind a full output queue and steer stage once the
+second move's last stripe read has left, so that move can end first. The
+probe ``retire_second_end`` reaches it through the ports (doc/design_review.rst,
+RL-13). The live move's lock was also not followed while requests
+retired (RL-12), which run 22 mends.
+
 On release 2.1 every case passes, and sign-off's bench check passes its
 12 entries (16 items). The review run grew from 74,883 to 109,390
 cycles and the resets run from 59 to 94 us; sign-off's bench check took
