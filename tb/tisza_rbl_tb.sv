@@ -3641,26 +3641,42 @@ module tisza_rbl_tb;
     // Requests to one beat held in the source over MOVE_ACK, after a write
     // to that beat went to the new location. The port is released 20
     // cycles after the response, with the move ended, and every held
-    // request must still leave for the new location.
+    // request must still leave for the new location. Six rounds from slice
+    // 5 hold one to six requests, then eight rounds hold four at each slice
+    // in turn, because only four or more keep a counted request waiting in
+    // decode over END.
+    localparam int STALLED_ACK_HELD_ROUNDS = 6;
+    localparam int STALLED_ACK_ROUNDS      = STALLED_ACK_HELD_ROUNDS + CHANNELS;
+
     task automatic review_stalled_ack();
         logic [31:0] value;
         int          previous_log2;
         int          source;
         int          destination;
+        int          held;
         int          extent;
         int          offset;
         int          new_before;
         int          relocated_before;
+        int          errors_before;
         string       what;
-        source        = 5;
-        destination   = 2;
         previous_log2 = model.extent_log2;
         drain(3000, "requests held over MOVE_ACK");
         set_extent_log2(1);
-        for (int held = 1; held <= 6; held++) begin
-            what   = $sformatf("requests held over MOVE_ACK, %0d held", held);
-            extent = 300 + held;
-            start_move(source, destination, extent, 340 + held);
+        for (int round = 0; round < STALLED_ACK_ROUNDS; round++) begin
+            if (round < STALLED_ACK_HELD_ROUNDS) begin
+                source = 5;
+                held   = round + 1;
+                extent = 300 + held;
+            end else begin
+                source = round - STALLED_ACK_HELD_ROUNDS;
+                held   = 4;
+                extent = 310 + source;
+            end
+            destination   = (source + 5) % CHANNELS;
+            what          = $sformatf("requests held over MOVE_ACK, slice %0d, %0d held", source, held);
+            errors_before = model.errors;
+            start_move(source, destination, extent, extent + 40);
             wait_copied(4000, what);
             wait_top_status(3, 1, 20, what, value);
             check_complete_total(what);
@@ -3679,13 +3695,15 @@ module tisza_rbl_tb;
             wait_cycles(20);
             chan_ready_pct[source] = 100;
             wait_slice_empty(source, 400, what);
-            $display("%s: %0d requests left for the new location after the move ended", what,
-                     model.relocated_after_end - relocated_before);
+            $display("%s: %0d requests left for the new location after the move ended, %0d errors", what,
+                     model.relocated_after_end - relocated_before, model.errors - errors_before);
             wait_top_status(2, 0, 20, what, value);
             gen_avoid[destination] = -1;
         end
-        gen_mode[source]  = GEN_OFF;
-        gen_count[source] = -1;
+        for (int c = 0; c < CHANNELS; c++) begin
+            gen_mode[c]  = GEN_OFF;
+            gen_count[c] = -1;
+        end
         set_extent_log2(previous_log2);
         all_generators(GEN_RANDOM, 50, 30);
     endtask
