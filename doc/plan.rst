@@ -220,7 +220,9 @@ Hold repair on global routes and the ECO stage's routed repair mend the
 ends below the 6 ps hold margin and pad no end that already meets it.
 In run 21 that padding of ends meeting the margin narrowly added 1,488
 buffers (689 at the route stage, 799 at the ECO stage) and took the
-slice to 56.4%, above the band of 50 to 56%.
+slice to 56.4%, above the band of 50 to 56%. Without it the slice of
+release 2.2 fills 55.8% with 45 hold buffers from those two stages, and
+its worst hold at sign-off is +6.6 ps (run 22).
 
 7.2 SRAM placement
 ------------------
@@ -1033,26 +1035,24 @@ Spare cells are not part of the planned size. The README gives each
 level's cells with and without them, and none are added to come nearer
 the estimate. Their figures are in section 12.4.
 
-12.4 Figures of release 2.1
+12.4 Figures of release 2.2
 ---------------------------
 
-The table gives the islands of run 21, the build of release 2.1. Cells
+The table gives the islands of run 22, the build of release 2.2. Cells
 are counted in the final layouts, fill and taps aside.
 
 =======  ==========  =======  ============  ======================  ===========
 Level    Side        Islands  Spare cells   Cells without spares    Worst reach
 =======  ==========  =======  ============  ======================  ===========
-slice    slice       16       288 (1.03%)   27,661                  40.5 um
-top      u_region    3        54            \-                      32.7 um
-top      always-on   8        144           \-                      38.0 um
-top      both        11       198 (0.85%)   23,156                  \-
+slice    slice       17       306 (1.15%)   26,399                  36.2 um
+top      u_region    3        54            \-                      34.4 um
+top      always-on   8        144           \-                      37.7 um
+top      both        11       198 (0.84%)   23,279                  \-
 =======  ==========  =======  ============  ======================  ===========
 
 One percent of the cells at global placement asked for 14 slice
-islands, 3 region islands and 2 always-on islands; the reach added two
-at the slice and six on the always-on side, whose registers lie along
-the spine and the clamp band. The islands are placed until every
-register is within 40 um at global placement, with no margin for the
-later stages: the slice's reach was 40.0 um there and 40.5 um at two
-registers of the final layout, which the layout targets report as a
-miss.
+islands, 3 region islands and 2 always-on islands; the reach of 37 um
+added three at the slice and six on the always-on side, whose registers
+lie along the spine and the clamp band. At global placement the worst
+reach was 36.5 um at the slice, 34.5 um in the region and 36.2 um on
+the always-on side.

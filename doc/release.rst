@@ -8,8 +8,9 @@ built from the frozen RTL of commit 1e20254. Release 1.1 is release 1.0
 with one functional fix, made as an ECO on release 1.0's databases.
 Release 2.0 is a base-layer respin with that fix in the RTL and spare
 cells at both levels. Release 2.1 is a base-layer respin of release 2.0
-with five repairs, four in the RTL and one in the UPF. The Tisza-RBL
-Integration Notes describe how the views are used.
+with five repairs, four in the RTL and one in the UPF. Release 2.2 is a
+base-layer respin of release 2.1 with one repair in the RTL. The
+Tisza-RBL Integration Notes describe how the views are used.
 
 =======  ==========  =====================================================
 Release  Commit      Rebuilt from a clean checkout by
@@ -19,18 +20,90 @@ Release  Commit      Rebuilt from a clean checkout by
                      ``make eco-signoff`` and ``make eco-handoff``
 2.0      e975b3b     ``make signoff``, then ``make handoff``
 2.1      e3d7ec9     ``make signoff``, then ``make handoff``
+2.2      1d053e1     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
-1 Release 2.1
+1 Release 2.2
+=============
+
+Release 2.2 keeps the boundary of release 2.1: ports, pin plan,
+outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
+constraints and the locked limits. Its views are those of release 1.0
+(section 5.1), built from the new layouts, with the hand-off UPF of
+release 2.1.
+
+1.1 Changes
+-----------
+
+* RTL, slice (RL-12): the steer stage follows the live move's pointer
+  and lock also while requests of an ended move retire, and takes the
+  ended move's copy only for a counted request in that move's extent
+  (doc/interface.rst 5.1).
+* Integration notes (RL-13): management writes MOVE_ACK only once the
+  source slice's STATUS bit 0 (``slice_ready``) reads 1.
+* Layout: the slice's hold repair on global routes and in the ECO stage
+  pads no end that meets the 6 ps margin, and the spare islands are
+  placed for 37 um at both levels, at the top clear of the clamp band
+  and the west end (doc/plan.rst, sections 7.1 and 12.3).
+* Bench: review case ``retire_next_lock``, the probes
+  ``retire_second_end`` and ``retire_second_end_ready``, run by name,
+  and ``stalled_ack`` with four requests held at every slice as source.
+* eco/release_1_1 holds the patch set of release 1.1 again, for a
+  checkout of 8922966.
+
+1.2 Building
+------------
+
+As release 2.0 (section 3.2).
+
+1.3 Closed and open
+-------------------
+
+Release 2.2 was built by one ``make signoff`` on a clean checkout of
+1d053e1 (run 22). It gave SIGNOFF PASS at the slice (28 checks) and
+SIGNOFF OPEN at the top (28 checks pass, the goals check open on the
+stripe rate alone) in func_on, func_off and shift, the lock compared.
+Every own check passed, the slice's layout targets among them.
+``signoff run --release`` gave SIGNOFF PASS at the slice (29 checks);
+the top's release run did not reach its end. ``make handoff`` and its
+read-back passed.
+signoff/pending holds a row for each miss.
+
+=========================================  ========================================
+Closed                                     Missed, not done or not run
+=========================================  ========================================
+Requests taken before END follow the       A second END at the same source while
+next move's lock and pointer (RL-12)       requests of the first retire (RL-13);
+                                           avoided by the MOVE_ACK rule
+Slice utilization 55.8% and spare reach    Stripe rate: 134.2 cycles a stripe
+36.2 um within the layout targets          against 128; needs a third stripe
+                                           buffer and credit in locked files
+Slice setup +53.8 ps, hold +6.6 ps; top    Top setup +5.2 ps at a scan input into
+hold +19.8 ps, worst slew 279.6 ps, VDD    u_slice4, below release 2.1's +10.5 ps
+1.744% (run 22)
+Memory BIST with its fault part on all     Capture mode, which no SDC times and
+64 SRAMs of the final netlists, and a      no testbench run simulates
+planted fault caught
+Release 2.1's repairs (RL-07 to RL-11)     IR drop, timing and power with SRAM
+                                           models of more than the typical corner
+\-                                         No metal-only change has yet been made
+                                           with the spare cells
+=========================================  ========================================
+
+The figures rest on the SRAMs' typical-only models, so every timing,
+power and IR figure that includes them is an estimate.
+
+
+2 Release 2.1
 =============
 
 Release 2.1 keeps the boundary of release 2.0: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes and the locked
-limits. Its views are those of release 1.0 (section 4.1), built from the
+limits. Its views are those of release 1.0 (section 5.1), built from the
 new layouts, and the hand-off's UPF is now written for the routed
 netlist.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * RTL, slice (RL-07, RL-08): the steer stage registers the destination
@@ -52,12 +125,12 @@ netlist.
   stripe_cycles_less_stalls is the specification's 128 cycles, which the
   workload run misses (134.2).
 
-1.2 Building
+2.2 Building
 ------------
 
-As release 2.0 (section 2.2).
+As release 2.0 (section 3.2).
 
-1.3 Closed and open
+2.3 Closed and open
 -------------------
 
 Release 2.1 was built by one ``make signoff`` on a clean checkout of
@@ -98,15 +171,15 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 keeps the boundary of release 1.1: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
 constraints and the locked limits. Its views are those of release 1.0
-(section 4.1), built from the new layouts.
+(section 5.1), built from the new layouts.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * RTL: ``count_open`` closed while ``restart_clear`` is high (RL-01),
@@ -141,7 +214,7 @@ constraints and the locked limits. Its views are those of release 1.0
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
 
-2.2 Building
+3.2 Building
 ------------
 
 From a clean checkout of the release commit, ``make signoff`` builds and
@@ -150,7 +223,7 @@ build/handoff/ with its MANIFEST, and ``make handoff-readback`` reads
 each view once. ``signoff run --release`` at each level gives the
 release bar.
 
-2.3 Closed and open
+3.3 Closed and open
 -------------------
 
 Release 2.0 was first built on a clean checkout of af0a325 (run 16,
@@ -194,7 +267,7 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 closes counting in the BIST's release cycle, so that a host
@@ -204,11 +277,11 @@ slice layout and moves no cell; the top keeps its released netlist and
 layout. eco/README.rst at commit 8922966 describes the patch and its
 steps; the patch files left main with release 2.0.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release is the folder build/handoff-1.1/ that ``make eco-handoff``
-writes. It holds the same views as release 1.0 (section 4.1), taken from
+writes. It holds the same views as release 1.0 (section 5.1), taken from
 the patched slice and from the top with the patched slice's views: the
 slice's GDS, netlist, SPEF and Liberty views are new, the top's GDS holds
 the patched slices, and the top's Liberty views are written again with
@@ -216,7 +289,7 @@ them. The slice's LEF and the top's LEF, netlist, SPEF and SDC equal
 those of release 1.0. Its MANIFEST lists every file and the sign-off verdict of
 slice_eco.toml and top_eco.toml.
 
-3.2 Building
+4.2 Building
 ------------
 
 From a clean checkout of the release commit, 8922966, release 1.1 is
@@ -242,7 +315,7 @@ Target                         Result
                                KLayout
 =============================  ================================================
 
-3.3 Closed and open
+4.3 Closed and open
 -------------------
 
 Release 1.1 was built on one clean checkout, which first rebuilt and
@@ -274,10 +347,10 @@ patched slice (``make eco-bist-netlist``)
 The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release is the folder build/handoff/ that ``make handoff`` writes.
@@ -307,7 +380,7 @@ scan/                      scan chain order files of both levels
 None of it is committed. The folder is rebuilt from the signed-off
 layouts and sign-off's outputs whenever it is needed.
 
-4.2 Building
+5.2 Building
 ------------
 
 From a clean checkout of the release commit, with the tools named in
@@ -332,7 +405,7 @@ On the outputs of the whole sign-off of acad837, ``make handoff`` took
 1.5 minutes, ``make handoff-readback`` 1.3 minutes and
 ``make bist-netlist`` 19 seconds.
 
-4.3 Closed and open
+5.3 Closed and open
 -------------------
 
 The release was built from one ``make signoff`` on a clean checkout of

@@ -117,14 +117,21 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
                                                                                  missed
 21   top    release 2.1 whole   +0.011     0         +0.020     4         0      198 spare cells,    21_release_2_1_repairs.rst
             sign-off (OPEN)                                                      23,354 final
+22   slice  trial 1, sign-off   +0.054     0         +0.007     0         0      26,705 final,       22_release_2_2_retire.rst
+            (slack only)                                                         55.8% utilization
+22   top    trial 1, sign-off   +0.015     0         +0.020     8         0      one slew miss,      22_release_2_2_retire.rst
+            (slack, slew)                                                        reach 41.7 um
+22   top    trial 2, sign-off   +0.005     0         +0.020     8         0      23,477 final,       22_release_2_2_retire.rst
+            (slack, slew)                                                        reach 37.7 um
+22   slice  release 2.2 whole   +0.054     0         +0.007     0         0      26,705 final, as    22_release_2_2_retire.rst
+            sign-off (PASS)                                                      trial 1
+22   top    release 2.2 whole   +0.005     0         +0.020     8         0      198 spare cells,    22_release_2_2_retire.rst
+            sign-off (OPEN)                                                      as trial 2
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
 ==========
 
 slice_place.png and slice_route.png are the placed and routed slice,
-and top_route.png the routed top, each drawn by OpenROAD from a DEF.
-slice_route.png comes from the final DEF of run 19 and top_route.png
-from that of run 20 (release 2.0, with spare cells; the slice's picture
-came out byte for byte as that of run 16); slice_place.png was not drawn again there and
-shows an earlier placement without them.
+and top_route.png the routed top, each drawn by OpenROAD from a DEF of
+run 22 (release 2.2).
