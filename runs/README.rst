@@ -127,6 +127,10 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
             sign-off (PASS)                                                      trial 1
 22   top    release 2.2 whole   +0.005     0         +0.020     8         0      198 spare cells,    22_release_2_2_retire.rst
             sign-off (OPEN)                                                      as trial 2
+23   slice  release 2.2 whole   +0.054     0         +0.007     0         0      26,705 final, as    23_release_2_2_repeat.rst
+            sign-off (PASS)                                                      run 22
+23   top    release 2.2 whole   +0.005     0         +0.020     8         0      23,477 final, as    23_release_2_2_repeat.rst
+            sign-off (OPEN)                                                      run 22
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
