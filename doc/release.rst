@@ -64,8 +64,10 @@ Release 2.2 was built by one ``make signoff`` on a clean checkout of
 SIGNOFF OPEN at the top (28 checks pass, the goals check open on the
 stripe rate alone) in func_on, func_off and shift, the lock compared.
 Every own check passed, the slice's layout targets among them.
-``signoff run --release`` gave SIGNOFF PASS at the slice (29 checks);
-the top's release run did not reach its end. ``make handoff`` and its
+``signoff run --release`` gave SIGNOFF PASS at the slice (29 checks)
+and, on the rebuild of run 23, SIGNOFF FAIL at the top on the goals
+check alone (29 checks pass), since the release bar admits no open
+item. ``make handoff`` and its
 read-back passed.
 signoff/pending holds a row for each miss.
 

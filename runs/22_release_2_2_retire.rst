@@ -169,8 +169,8 @@ grew to 141,631 cycles.
 ``signoff run --release`` ran at af2aba6, which adds that case, the
 patch set of release 1.1 in eco/release_1_1 and documents to 1d053e1,
 on the same build: SIGNOFF PASS at the slice (29 checks, record equal,
-mutants 90% and 80%) and the top's release run did not reach its end: the machine stopped
-during it, so no top figure of it stands. ``make handoff`` (41 files), ``make
+mutants 90% and 80%). The top's release run there did not reach its
+end, since the machine stopped during it; run 23 gives its result. ``make handoff`` (41 files), ``make
 handoff-readback`` (worst setup +6.5 ps and hold +49.7 ps in func_on at
 SS, 176 unannotated drivers, all spare outputs; 4,980 instances and 12
 signals of the UPF found) and the pictures were made on the build of

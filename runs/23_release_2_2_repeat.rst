@@ -46,8 +46,24 @@ The run took 143 min 39 s and ended with no error.
 Release bar
 ===========
 
-``signoff run signoff/top.toml --release`` was started on this build;
-no result of it is recorded here.
+``signoff run signoff/top.toml --release`` on this build, with its own
+output folder, took 52 min 48 s: ``SIGNOFF FAIL top (not signed off):
+29 passed; failed: goals; not applicable: frozen, antenna, rebuilt,
+faults``. The goals check fails on the stripe rate alone (134.2 against
+128), since the release bar admits no open item; the record check
+passed (20 of 20). Mutants: ``all`` 100% (30 of 30 caught, 1 proved
+equivalent, 1 set aside), ``control`` 90% (18 of 20 caught). The two
+survivors are in control:
+
+* 96, rtl/slice/rbl_ingress.v:188, the match of a held request to the
+  ended move's extent stuck at 0, in u_slice6.u_ingress.held_in_retired;
+* 98, rtl/slice/rbl_counter_banks.v:254, ``entry_ready[pointer]`` stuck
+  at 0, in u_slice1.u_counter_banks.pointer_held.
+
+Survivor 96 stands although the ``stalled_ack`` rounds that hold
+requests at slice 6 as source failed with that fault forced by hand
+(run 22); why the mutant run still passes was not traced. Neither
+survivor has a better test yet (tb/README.rst, section 7).
 
 Not run
 =======
