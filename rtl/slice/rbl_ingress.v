@@ -153,48 +153,154 @@ module rbl_ingress (
     end
 
     // ------------------------------------------------------------------
-    // Retiring move: requests accepted before END
+    // Ended moves: requests accepted before END
     // ------------------------------------------------------------------
 
     // END clears the move state while requests taken before it can still
-    // wait in capture and decode, and the next descriptor can arrive before
-    // they leave. The source counts those requests and steers exactly that
-    // many by a copy of the move's fields. The move was complete, so each of
-    // them in the source extent goes to the new location.
-    reg  [1:0]  retire_count;
-    wire        retire_start = move_end & move_source;
-    assign      retiring     = (retire_count != 2'd0);
-
-    wire        retired_clk;
-    reg  [33:0] retired_base_src;
-    reg  [33:0] retired_base_dst;
-    reg  [2:0]  retired_channel;
-
-    // Copy of the steering fields, frozen while requests retire
-    rbl_clock_gate u_retired_gate (
-        .clk       (clk),
-        .enable    (move_source & ~retiring),
-        .scan_en   (scan_en),
-        .gated_clk (retired_clk)
-    );
-
-    always @(posedge retired_clk) begin
-        retired_base_src <= base_src;
-        retired_base_dst <= base_dst;
-        retired_channel  <= dst_channel;
-    end
-
-    wire        head_in_retired = ~|((head_stripe ^ retired_base_src) & ~{10'd0, stripe_mask});
-    wire        held_in_retired = ~|((decode_stripe ^ retired_base_src) & ~{10'd0, stripe_mask});
-    reg         decode_in_retired;
+    // wait in capture and decode, and further moves can start and end
+    // before they leave. In the cycle after each END the source marks
+    // every request then waiting as ended, and gives each one of the
+    // ended move's extent that move's new location, which it keeps until
+    // it is steered. A later END no longer changes a request so marked.
+    wire        end_start = move_end & move_source;
+    reg         end_next;
 
     always @(posedge clk) begin
         if (reset) begin
-            decode_in_retired <= 1'b0;
+            end_next <= 1'b0;
         end else begin
-            decode_in_retired <= pop ? head_in_retired : held_in_retired;
+            end_next <= end_start;
         end
     end
+
+    // Copy of the ended move's fields, for the cycle after END
+    wire        ended_clk;
+    reg  [33:0] ended_base_src;
+    reg  [33:0] ended_base_dst;
+    reg  [2:0]  ended_channel;
+
+    rbl_clock_gate u_ended_gate (
+        .clk       (clk),
+        .enable    (end_start),
+        .scan_en   (scan_en),
+        .gated_clk (ended_clk)
+    );
+
+    always @(posedge ended_clk) begin
+        ended_base_src <= base_src;
+        ended_base_dst <= base_dst;
+        ended_channel  <= dst_channel;
+    end
+
+    // Tags of the two capture slots: taken at an END, to the new location,
+    // and that location. A request taken into a slot starts untagged.
+    reg         slot0_ended;
+    reg         slot1_ended;
+    reg         slot0_moved;
+    reg         slot1_moved;
+    reg  [33:0] slot0_new_base;
+    reg  [33:0] slot1_new_base;
+    reg  [2:0]  slot0_new_channel;
+    reg  [2:0]  slot1_new_channel;
+
+    wire        slot0_in_ended = ~|((slot0[44:11] ^ ended_base_src) & ~{10'd0, stripe_mask});
+    wire        slot1_in_ended = ~|((slot1[44:11] ^ ended_base_src) & ~{10'd0, stripe_mask});
+    wire        slot0_take     = push & ~write_slot;
+    wire        slot1_take     = push & write_slot;
+    wire        slot0_moves    = end_next & ~slot0_moved & slot0_in_ended;
+    wire        slot1_moves    = end_next & ~slot1_moved & slot1_in_ended;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            slot0_ended <= 1'b0;
+            slot1_ended <= 1'b0;
+            slot0_moved <= 1'b0;
+            slot1_moved <= 1'b0;
+        end else begin
+            slot0_ended <= ~slot0_take & (slot0_ended | end_next);
+            slot1_ended <= ~slot1_take & (slot1_ended | end_next);
+            slot0_moved <= ~slot0_take & (slot0_moved | slot0_moves);
+            slot1_moved <= ~slot1_take & (slot1_moved | slot1_moves);
+        end
+    end
+
+    wire        slot0_base_clk;
+    wire        slot1_base_clk;
+
+    rbl_clock_gate u_slot0_base_gate (
+        .clk       (clk),
+        .enable    (slot0_moves),
+        .scan_en   (scan_en),
+        .gated_clk (slot0_base_clk)
+    );
+
+    rbl_clock_gate u_slot1_base_gate (
+        .clk       (clk),
+        .enable    (slot1_moves),
+        .scan_en   (scan_en),
+        .gated_clk (slot1_base_clk)
+    );
+
+    always @(posedge slot0_base_clk) begin
+        slot0_new_base    <= ended_base_dst;
+        slot0_new_channel <= ended_channel;
+    end
+
+    always @(posedge slot1_base_clk) begin
+        slot1_new_base    <= ended_base_dst;
+        slot1_new_channel <= ended_channel;
+    end
+
+    // The head slot's tags as they stand after this cycle's END marking
+    wire        head_ended       = end_next | (read_slot ? slot1_ended : slot0_ended);
+    wire        head_moved       = read_slot ? (slot1_moved | slot1_moves) : (slot0_moved | slot0_moves);
+    wire        head_had_base    = read_slot ? slot1_moved : slot0_moved;
+    wire [33:0] head_new_base    = read_slot ? slot1_new_base : slot0_new_base;
+    wire [2:0]  head_new_channel = read_slot ? slot1_new_channel : slot0_new_channel;
+
+    // Tags of the request in decode. In the cycle after END the request's
+    // extent match was taken against the ended move.
+    reg         decode_ended;
+    reg         decode_moved;
+    reg  [33:0] decode_new_base;
+    reg  [2:0]  decode_new_channel;
+
+    wire        decode_moves = end_next & ~decode_moved & decode_in_extent;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            decode_ended <= 1'b0;
+            decode_moved <= 1'b0;
+        end else if (pop) begin
+            decode_ended <= head_ended;
+            decode_moved <= head_moved;
+        end else begin
+            decode_ended <= decode_ended | end_next;
+            decode_moved <= decode_moved | decode_moves;
+        end
+    end
+
+    wire        decode_base_clk;
+
+    rbl_clock_gate u_decode_base_gate (
+        .clk       (clk),
+        .enable    (pop | decode_moves),
+        .scan_en   (scan_en),
+        .gated_clk (decode_base_clk)
+    );
+
+    always @(posedge decode_base_clk) begin
+        decode_new_base    <= (pop & head_had_base) ? head_new_base : ended_base_dst;
+        decode_new_channel <= (pop & head_had_base) ? head_new_channel : ended_channel;
+    end
+
+    // Requests taken at an END and not yet steered
+    wire        slot0_full = (queue_count == 2'd2) | ((queue_count == 2'd1) & ~read_slot);
+    wire        slot1_full = (queue_count == 2'd2) | ((queue_count == 2'd1) & read_slot);
+
+    assign retiring = (end_next & ((queue_count != 2'd0) | decode_valid))
+                    | (slot0_full & slot0_ended) | (slot1_full & slot1_ended)
+                    | (decode_valid & decode_ended);
 
     // ------------------------------------------------------------------
     // Steer: decided again in every cycle from the current pointer and head
@@ -202,16 +308,19 @@ module rbl_ingress (
 
     wire        decode_write  = decode_record[63];
 
-    // A request of the ended move's extent, counted at END, goes to that
-    // move's new location. Every other request follows the move then
-    // active, its pointer and its lock, also while requests retire.
-    wire retired   = retiring & decode_in_retired;
+    // A request of an ended move's extent, taken before its END, goes to
+    // that move's new location. Every other request follows the move then
+    // active, its pointer and its lock.
+    wire retired   = decode_moved | (end_next & decode_in_extent);
     wire moving    = move_source & decode_in_extent & ~retired;
     wire below_ptr = ({1'b0, decode_index} < pointer);
     wire below_top = ({1'b0, decode_index} < head);
     wire to_new    = retired | (moving & below_ptr);
     wire locked    = moving & ~below_ptr & below_top;
     wire blocked   = decode_write & (locked | tracker_full);
+
+    wire [33:0] retired_base    = decode_moved ? decode_new_base : ended_base_dst;
+    wire [2:0]  retired_channel = decode_moved ? decode_new_channel : ended_channel;
 
     wire steer_free;
     wire counted_now = decode_counted | count_ready;
@@ -231,19 +340,6 @@ module rbl_ingress (
         end else begin
             decode_valid   <= pop | (decode_valid & ~decode_go);
             decode_counted <= ~pop & decode_valid & ~decode_go & counted_now;
-        end
-    end
-
-    // Requests in capture and decode at END, with the one taken in that cycle
-    wire [1:0] pending_now = queue_count + {1'b0, decode_valid} + {1'b0, push};
-    wire [1:0] retire_base = retire_start ? pending_now : retire_count;
-    wire       retire_step = decode_go & (retire_start | retiring);
-
-    always @(posedge clk) begin
-        if (reset) begin
-            retire_count <= 2'd0;
-        end else begin
-            retire_count <= retire_base - {1'b0, retire_step};
         end
     end
 
@@ -267,7 +363,7 @@ module rbl_ingress (
     always @(posedge steer_clk) begin
         steer_to_new      <= to_new;
         steer_record      <= decode_record;
-        steer_new_stripe  <= (retired ? retired_base_dst : base_dst) | {10'd0, decode_index};
+        steer_new_stripe  <= (retired ? retired_base : base_dst) | {10'd0, decode_index};
         steer_new_channel <= retired ? retired_channel : dst_channel;
         steer_entry       <= decode_write ? tracker_free_index : 6'd0;
     end
