@@ -3729,10 +3729,11 @@ module tisza_rbl_tb;
         end
     endtask
 
-    // Management's rule before a MOVE_ACK: read the source's STATUS until
-    // slice_ready is 1. The port is released a fixed time after COMPLETE
-    // rather than after the response, because the poll waits on the port.
-    // A poll that never reads 0 proves nothing and fails.
+    // Read the source's STATUS until slice_ready is 1: the source holds it
+    // low while requests taken by E+1 of an END still wait (interface 5.1).
+    // The port is released a fixed time after COMPLETE rather than after
+    // the response, because the poll waits on the port. A poll that never
+    // reads 0 proves nothing and fails.
     localparam int READY_RELEASE   = 300;
     localparam int READY_TRIES_MAX = 100;
 
@@ -3782,8 +3783,9 @@ module tisza_rbl_tb;
     // With second_end set, the first round whose stripe read passes the
     // held writes keeps the port low over that move's own COMPLETE and
     // MOVE_ACK as well, so that its END meets requests that still retire
-    // from the END before it. With poll_ready also set, management reads
-    // the source's slice_ready as 1 before that MOVE_ACK.
+    // from the END before it; that MOVE_ACK is written as soon as the move
+    // is complete. With poll_ready also set, the source's slice_ready is
+    // read until it is 1 before that MOVE_ACK instead.
     task automatic review_retire_next_lock(input bit second_end = 0, input bit poll_ready = 0);
         logic [31:0] value;
         int          source;
@@ -3914,9 +3916,7 @@ module tisza_rbl_tb;
         end
         gen_count[source] = -1;
 
-        // The source's counts are not checked after the second END
-        if (second_end) fresh_counters(name);
-        else drain(3000, name);
+        drain(3000, name);
         all_generators(GEN_RANDOM, 50, 30);
     endtask
 
@@ -3974,17 +3974,15 @@ module tisza_rbl_tb;
             review_retire_next_lock();
             review_verdict("requests of the next move taken before END", errors_before);
         end
-
-        // Probes of a known weakness and of its workaround, run only by name
-        if (review_only == "retire_second_end") begin
+        if (review_selected("retire_second_end")) begin
             errors_before = model.errors;
             review_retire_next_lock(1);
             review_verdict("second END while requests of the first retire", errors_before);
         end
-        if (review_only == "retire_second_end_ready") begin
+        if (review_selected("retire_second_end_ready")) begin
             errors_before = model.errors;
             review_retire_next_lock(1, 1);
-            review_verdict("second END with slice_ready polled before MOVE_ACK", errors_before);
+            review_verdict("slice_ready low while requests of an ended move wait", errors_before);
         end
     endtask
 
