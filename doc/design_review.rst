@@ -377,24 +377,30 @@ same mend found a second fault, which release 2.2 still has.
        read (``slice 5: host write reached the old location of stripe 0
        after its stripe read (lost write)``)
      - The steer stage follows the live move's pointer and lock also
-       while requests of the ended move retire, and takes the ended
-       move's copy only for a counted request in that move's extent
+       while requests of an ended move wait, and sends only a request
+       tagged at END with that move's new location there
        (rtl/slice/rbl_ingress.v, doc/interface.rst 5.1)
      - ``retire_next_lock``; the model's lost write rule in every run
    * - RL-13
      - As RL-12, and the port stays low over the next move's own COMPLETE
        and MOVE_ACK, so that its END arrives while a request counted at
        the first END still waits ahead of the steer stage.
-     - Failed, and fails on release 2.2 too: the source keeps one copy of
-       an ended move's fields, frozen while the counted requests wait, so
-       a write to the second move's extent taken before its END leaves
-       for the old location (``host write accepted at cycle 9962 reached
+     - Failed on releases 2.1 and 2.2: the source kept one copy of an
+       ended move's fields, frozen while the counted requests waited, so
+       a write to the second move's extent taken before its END left for
+       the old location (``host write accepted at cycle 150474 reached
        the old location of stripe 0 of the ended move after its stripe
-       read (lost write)``)
-     - None yet. A mend tags each request in capture and decode at END
-       with the move it belongs to, instead of one count and one copy
-     - ``retire_second_end``, a probe run only by name; listed as a miss
-       in tb/README.rst and the README
+       read (lost write)``, review run, seed 1, release 2.2 RTL). Passes
+       in release 2.3.
+     - In the cycle after each END the source tags every request in
+       capture and decode as ended and gives each one in the ended
+       move's extent that move's new location, which the request keeps
+       until it is steered; a later END does not change a tagged request
+       (rtl/slice/rbl_ingress.v). Management may write MOVE_ACK as soon
+       as the move is complete.
+     - ``retire_second_end`` (second MOVE_ACK written at once) and
+       ``retire_second_end_ready`` (``slice_ready`` read 0 while the
+       tagged requests wait, then 1), both in every review run
 
 7 Lesser findings
 =================

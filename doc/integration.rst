@@ -171,24 +171,21 @@ steps instead:
 2. If a move is active, wait for STATUS bit 3 (move complete) and update
    the host map. Write MOVE_ACK only after every host request sent under
    the old host map has been accepted by the source slice, since a
-   request accepted after END leaves unchanged, and only once the source
-   slice's STATUS bit 0 (``slice_ready``) reads 1. MOVE_ACK answers
-   status 0 once the slices have dropped the move.
+   request accepted after END leaves unchanged. MOVE_ACK answers status
+   0 once the slices have dropped the move.
 3. Wait until STATUS bits 2 (move active) and 13 (move request waiting)
    read 0, then reset the core.
 
 With the detector disabled no new move can start, and a move that is
 acknowledged has every stripe at the new location.
 
-The wait for the source's ``slice_ready`` matters for every MOVE_ACK,
-not only before a reset. The source keeps the fields of one ended move
-for the requests it accepted up to END, and holds ``slice_ready`` low
-until they have been steered. If a second move at the same source ends
-in that time, a write to its extent taken before its END can leave for
-the old location (doc/design_review.rst, RL-13). The review probes
-``retire_second_end`` and ``retire_second_end_ready`` show the fault and
-show that this wait avoids it. The configuration lock should be set once the detector's
-interval and threshold are programmed. EXTENT_LOG2 must hold the same
+MOVE_ACK may be written as soon as the move is complete. Requests that
+the source accepted up to END keep the ended move's new location, also
+when the next move at the same source ends before they leave, and the
+source holds ``slice_ready`` low until they have been steered.
+
+The configuration lock should be set once the detector's interval and
+threshold are programmed. EXTENT_LOG2 must hold the same
 value in the top and in every slice.
 
 5 Board power and bumps
@@ -681,7 +678,3 @@ own netlist were not read back.
   320 ps (293.5 ps). A chip whose port signals arrive later than their
   budgets, or change earlier than their minimums, has these few ps in
   hand and no more.
-- A second END at the same source while requests counted at the first
-  still wait can send a write to the old location (RL-13). Management
-  must write MOVE_ACK only once the source's ``slice_ready`` reads 1
-  (section 4).

@@ -39,15 +39,12 @@ release 2.1.
   and lock also while requests of an ended move retire, and takes the
   ended move's copy only for a counted request in that move's extent
   (doc/interface.rst 5.1).
-* Integration notes (RL-13): management writes MOVE_ACK only once the
-  source slice's STATUS bit 0 (``slice_ready``) reads 1.
 * Layout: the slice's hold repair on global routes and in the ECO stage
   pads no end that meets the 6 ps margin, and the spare islands are
   placed for 37 um at both levels, at the top clear of the clamp band
   and the west end (doc/plan.rst, sections 7.1 and 12.3).
-* Bench: review case ``retire_next_lock``, the probes
-  ``retire_second_end`` and ``retire_second_end_ready``, run by name,
-  and ``stalled_ack`` with four requests held at every slice as source.
+* Bench: review case ``retire_next_lock`` and ``stalled_ack`` with four
+  requests held at every slice as source.
 * eco/release_1_1 holds the patch set of release 1.1 again, for a
   checkout of 8922966.
 
@@ -75,8 +72,8 @@ signoff/pending holds a row for each miss.
 Closed                                     Missed, not done or not run
 =========================================  ========================================
 Requests taken before END follow the       A second END at the same source while
-next move's lock and pointer (RL-12)       requests of the first retire (RL-13);
-                                           avoided by the MOVE_ACK rule
+next move's lock and pointer (RL-12)       requests of the first retire (RL-13),
+                                           mended in release 2.3
 Slice utilization 55.8% and spare reach    Stripe rate: 134.2 cycles a stripe
 36.2 um within the layout targets          against 128; needs a third stripe
                                            buffer and credit in locked files
