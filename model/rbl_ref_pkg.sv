@@ -389,6 +389,15 @@ package rbl_ref_pkg;
             last_copy_cycle = -1;
             late_host.delete();
             late_cycle.delete();
+
+            // A request to the extent that is still inside the source counts
+            // when it reaches decode, which can be after COMPLETE's clear
+            foreach (pending[move_source][i]) begin
+                if (extent_of(stripe_of(pending[move_source][i].address)) == move_source_extent) begin
+                    late_host.push_back(pending[move_source][i].host);
+                    late_cycle.push_back(pending[move_source][i].accept_cycle);
+                end
+            end
             foreach (highest_new_stripe[c]) highest_new_stripe[c] = -1;
 
             // A descriptor naming a slice's spare clears its valid bit

@@ -170,6 +170,7 @@ module tisza_rbl_tb;
     int          slow_stripe;
     int          slow_stripe_delay;
     bit          hold_completions;
+    bit          host_cpl_held[CHANNELS];
 
     initial begin
         for (int c = 0; c < CHANNELS; c++) begin
@@ -206,6 +207,7 @@ module tisza_rbl_tb;
             read_gap_pct[c]         = 0;
             stray_beats[c]          = 0;
             even_stripe_delay[c]    = 0;
+            host_cpl_held[c]        = 0;
         end
         hold_completions  = 0;
         slow_stripe       = -1;
@@ -726,7 +728,7 @@ module tisza_rbl_tb;
         for (int c = 0; c < CHANNELS; c++) begin
             cpl_seen_valid[c] = 0;
             if (cpl_due[c].size() != 0 && cpl_due[c][0] <= cycle
-                && (!hold_completions || cycle - cpl_issue[c][0] >= CPL_DUE_MAX)) begin
+                && (!(hold_completions || host_cpl_held[c]) || cycle - cpl_issue[c][0] >= CPL_DUE_MAX)) begin
                 if (loss_offset >= 0 && c == model.destination && cpl_byte[c][0][7:6] == 2'd3) begin
                     loss_cycle  = cycle + loss_offset;
                     loss_stripe = cpl_stripe[c][0];
@@ -819,6 +821,8 @@ module tisza_rbl_tb;
 
     logic [47:0] ring_response;
     longint      ring_sent_cycle;
+    longint      ring_sent_edge;
+    longint      ring_edges = 0;
     bit          ring_response_seen;
     bit          ring_waiting;
     bit          ring_tolerant;
@@ -837,6 +841,7 @@ module tisza_rbl_tb;
     initial ring_trace = $test$plusargs("ring_trace");
 
     always @(posedge ring_clk) begin
+        ring_edges++;
         if (ring_trace && (ring_in_valid === 1'b1 || ring_out_valid === 1'b1 || ring_rst_n !== 1'b1)) begin
             $display("ring trace %0.3f ns: ring_rst_n %b in %b %h out %b %h", $realtime, ring_rst_n, ring_in_valid, ring_in_data,
                      ring_out_valid, ring_out_data);
@@ -866,6 +871,7 @@ module tisza_rbl_tb;
         ring_in_valid   = 1'b1;
         ring_in_data    = packet;
         ring_sent_cycle = cycle;
+        ring_sent_edge  = ring_edges;
         @(posedge ring_clk);
         #(1.0);
         ring_in_valid = 1'b0;
@@ -3920,6 +3926,203 @@ module tisza_rbl_tb;
         all_generators(GEN_RANDOM, 50, 30);
     endtask
 
+    // Requests of two moves held in the source over the second END, with
+    // every slice as source in turn. A full tracker keeps them waiting
+    // ahead of the steer stage while the port stays open for the second
+    // move's stripe read. MOVE_REQUEST is refused until END, so the second
+    // move comes from the detector, which must propose it before the
+    // source lowers slice_ready. Its scans restart at the enabling write,
+    // so the first MOVE_ACK is sent a set number of ring cycles after that
+    // write, one more after each miss.
+    localparam int TWO_ENDS_TRACKER  = 48;
+    localparam int TWO_ENDS_TRIES    = 4;
+    localparam int TWO_ENDS_GAP      = 20;
+    localparam int TWO_ENDS_PRELOAD  = 160;
+    localparam int TWO_ENDS_HELD     = 3;
+
+    task automatic fill_tracker_and_hold(input int source, input int first_extent, input int second_extent,
+                                         input int filler_extent, input string what);
+        int waited;
+
+        // Writes to a third extent take every entry
+        host_cpl_held[source]        = 1;
+        gen_target_extent[source]    = filler_extent;
+        gen_target_stripe[source]    = 0;
+        gen_target_span[source]      = 1;
+        gen_target_write_pct[source] = 100;
+        gen_target_pct[source]       = 100;
+        gen_rate[source]             = 100;
+        gen_count[source]            = TWO_ENDS_TRACKER;
+        gen_mode[source]             = GEN_RANDOM;
+        waited = 0;
+        while ((gen_count[source] != 0 || host_valid_q[source] || model.pending[source].size() != 0) && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        gen_target_pct[source] = 0;
+
+        // Held set: decode, then both capture slots
+        offer_request(source, first_extent, 0, 1, 16 * rng.below(128), what);
+        offer_request(source, second_extent, 0, 1, 16 * rng.below(128), what);
+        offer_request(source, first_extent, 0, 0, 16 * rng.below(128), what);
+        gen_mode[source]  = GEN_OFF;
+        gen_count[source] = -1;
+        wait_cycles(8);
+        if (model.pending[source].size() != TWO_ENDS_HELD || model.outstanding[source] != TWO_ENDS_TRACKER) begin
+            model.fail($sformatf("%s: %0d requests inside and %0d writes in flight, expected %0d and %0d",
+                                 what, model.pending[source].size(), model.outstanding[source], TWO_ENDS_HELD,
+                                 TWO_ENDS_TRACKER));
+        end
+    endtask
+
+    task automatic review_held_two_ends();
+        logic [31:0] value;
+        int          previous_log2;
+        int          gap;
+        int          attempt;
+        int          first_extent;
+        int          second_extent;
+        int          first_destination;
+        int          cold;
+        longint      lowest;
+        longint      highest;
+        longint      extra;
+        int          reads_before;
+        int          relocated_before;
+        int          waited;
+        int          misses;
+        int          margin;
+        bit          reached;
+        longint      enable_edge;
+        string       what;
+        previous_log2 = model.extent_log2;
+        fresh_counters("requests held over two ENDs");
+        for (int c = 0; c < CHANNELS; c++) gen_mode[c] = GEN_OFF;
+        set_extent_log2(0);
+        ring_write(NODE_TOP, T_DETECT_INTERVAL, 0);
+        ring_write(NODE_TOP, T_DETECT_THRESHOLD, 10);
+        auto_move = 1;
+        gap       = TWO_ENDS_GAP;
+        attempt   = 0;
+
+        for (int source = 0; source < CHANNELS; source++) begin
+            second_extent = 400 + source;
+
+            // The detector's destination is the coldest channel, lower
+            // channel on a tie. Reads to a fourth extent, then the preload
+            // of the second extent, make the source the hottest channel with
+            // a spread above the preload, which stays the hottest count.
+            cold    = -1;
+            lowest  = 0;
+            highest = 0;
+            for (int c = 0; c < CHANNELS; c++) begin
+                if (c != source && (cold < 0 || model.total(c) < lowest)) begin
+                    cold   = c;
+                    lowest = model.total(c);
+                end
+                if (c != source && model.total(c) > highest) highest = model.total(c);
+            end
+            first_destination = (source + 4) % CHANNELS;
+            if (first_destination == cold) first_destination = (source + 5) % CHANNELS;
+            extra = lowest;
+            if (highest - TWO_ENDS_PRELOAD - TWO_ENDS_TRACKER + 8 > extra) extra = highest - TWO_ENDS_PRELOAD - TWO_ENDS_TRACKER + 8;
+            if (extra >= TWO_ENDS_PRELOAD) begin
+                model.fail($sformatf("requests held over two ENDs, slice %0d: %0d reads needed to make it the hottest channel",
+                                     source, extra));
+            end
+            if (extra > 0) counting_requests(source, 2, 450 + source, int'(extra));
+            counting_requests(source, 1, second_extent, TWO_ENDS_PRELOAD);
+            ring_write(cold, S_SPARE, {15'd0, 1'b1, 6'd0, 10'(1020 - source)});
+
+            reached = 0;
+            misses  = 0;
+            while (!reached && misses < TWO_ENDS_TRIES) begin
+                what          = $sformatf("requests held over two ENDs, slice %0d, gap %0d", source, gap);
+                first_extent  = 500 + attempt;
+                start_move(source, first_destination, first_extent, 700 + attempt);
+                wait_copied(4000, what);
+                wait_top_status(3, 1, 20, what, value);
+                check_complete_total(what);
+                model.check_move_complete();
+
+                fork
+                    ring_write(NODE_TOP, T_CONTROL, 32'h1);
+                    fill_tracker_and_hold(source, first_extent, second_extent, 600 + attempt, what);
+                join
+                attempt++;
+
+                // First MOVE_ACK a set number of ring cycles after the enable.
+                // The port is low until the response, so that the second
+                // move's stripe read leaves after the model has ended the first.
+                enable_edge = ring_sent_edge;
+                if (ring_edges >= enable_edge + gap - 1) begin
+                    model.fail($sformatf("%s: the held requests were in place only %0d ring cycles after the enable",
+                                         what, ring_edges - enable_edge));
+                end
+                wait (ring_edges >= enable_edge + gap - 1);
+                chan_ready_pct[source] = 0;
+                reads_before = stripe_read_count[source];
+                acknowledge_move(what, 0);
+                chan_ready_pct[source] = 100;
+                gen_avoid[first_destination] = -1;
+                waited = 0;
+                while (stripe_read_count[source] == reads_before && waited < 64) begin
+                    @(posedge clk);
+                    waited++;
+                end
+                reached = stripe_read_count[source] != reads_before && model.move_active
+                          && model.source == source && model.source_extent == second_extent;
+
+                if (!reached) begin
+                    ring_write(NODE_TOP, T_CONTROL, 32'h0);
+                    host_cpl_held[source] = 0;
+                    wait_slice_empty(source, 1200, what);
+                    if (model.move_active) begin
+                        model.fail($sformatf("%s: a move of slice %0d extent %0d started after the miss", what,
+                                             model.source, model.source_extent));
+                        break;
+                    end
+                    $display("%s: no descriptor before slice_ready fell", what);
+                    misses++;
+                    gap++;
+                    continue;
+                end
+
+                // Second move, acknowledged as soon as it is complete
+                wait_copied(4000, what);
+                wait_cycles(8);
+                model.check_move_complete();
+                relocated_before = model.relocated_after_end;
+                acknowledge_move(what, 0);
+                margin = cpl_due[source].size() != 0 ? CPL_DUE_MAX - (cycle - cpl_issue[source][0]) : 0;
+                if (model.pending[source].size() != TWO_ENDS_HELD || model.outstanding[source] != TWO_ENDS_TRACKER) begin
+                    model.fail($sformatf("%s: %0d requests inside and %0d writes in flight at the second MOVE_ACK response",
+                                         what, model.pending[source].size(), model.outstanding[source]));
+                end
+                ring_write(NODE_TOP, T_CONTROL, 32'h0);
+                host_cpl_held[source] = 0;
+                wait_slice_empty(source, 1200, what);
+                if (model.relocated_after_end - relocated_before != TWO_ENDS_HELD) begin
+                    model.fail($sformatf("%s: %0d of %0d held requests left for the new location of their own move",
+                                         what, model.relocated_after_end - relocated_before, TWO_ENDS_HELD));
+                end
+                check_complete_total(what);
+                $display("%s: second move to channel %0d after %0d misses, response %0d cycles before the first completion was due, %0d held requests relocated",
+                         what, model.destination, misses, margin, model.relocated_after_end - relocated_before);
+            end
+            if (!reached) begin
+                model.fail($sformatf("requests held over two ENDs, slice %0d: no second move reached the source in %0d tries",
+                                     source, TWO_ENDS_TRIES));
+            end
+        end
+
+        auto_move = 0;
+        for (int c = 0; c < CHANNELS; c++) host_cpl_held[c] = 0;
+        drain(3000, "requests held over two ENDs");
+        set_extent_log2(previous_log2);
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
     task automatic run_review();
         int errors_before;
         if (!$value$plusargs("case=%s", review_only)) review_only = "";
@@ -3983,6 +4186,11 @@ module tisza_rbl_tb;
             errors_before = model.errors;
             review_retire_next_lock(1, 1);
             review_verdict("slice_ready low while requests of an ended move wait", errors_before);
+        end
+        if (review_selected("held_two_ends")) begin
+            errors_before = model.errors;
+            review_held_two_ends();
+            review_verdict("requests of two moves held over the second END", errors_before);
         end
     endtask
 
