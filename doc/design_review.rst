@@ -398,9 +398,11 @@ same mend found a second fault, which release 2.2 still has.
        until it is steered; a later END does not change a tagged request
        (rtl/slice/rbl_ingress.v). Management may write MOVE_ACK as soon
        as the move is complete.
-     - ``retire_second_end`` (second MOVE_ACK written at once) and
+     - ``retire_second_end`` (second MOVE_ACK written at once),
        ``retire_second_end_ready`` (``slice_ready`` read 0 while the
-       tagged requests wait, then 1), both in every review run
+       tagged requests wait, then 1) and ``held_two_ends`` (requests of
+       both moves' extents held over the second END at every slice as
+       source), all in every review run
 
 7 Lesser findings
 =================
