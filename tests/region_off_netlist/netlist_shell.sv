@@ -78,10 +78,11 @@ module tisza_rbl (
     // Names the testbench reads
     // ------------------------------------------------------------------
 
-    // Synchronized resets at the library cells that the RTL instantiates,
-    // which keep their names through synthesis
-    wire core_reset = u_netlist.\u_core_reset_sync.u_reset_inv .Y;
-    wire ring_reset = u_netlist.\u_ring_reset_sync.u_reset_inv .Y;
+    // Synchronized resets, read at the bypass select that the RTL
+    // instantiates. The output inverter after it is a cell that the
+    // layout's timing repair may merge away, and the select is not.
+    wire core_reset = ~u_netlist.\u_core_reset_sync.u_bypass .Y;
+    wire ring_reset = ~u_netlist.\u_ring_reset_sync.u_bypass .Y;
 
     wire [7:0] slice_ready;
     wire       rb_ready;
