@@ -173,23 +173,16 @@ module rbl_ingress (
         end
     end
 
-    // Copy of the ended move's fields, for the cycle after END
-    wire        ended_clk;
-    reg  [33:0] ended_base_src;
-    reg  [33:0] ended_base_dst;
+    // The move state's base registers follow the descriptor one cycle
+    // late, and no descriptor is taken before END, so in the cycle after
+    // END they still hold the ended move's bases. The destination channel
+    // is read from the descriptor itself and is kept here.
     reg  [2:0]  ended_channel;
 
-    rbl_clock_gate u_ended_gate (
-        .clk       (clk),
-        .enable    (end_start),
-        .scan_en   (scan_en),
-        .gated_clk (ended_clk)
-    );
-
-    always @(posedge ended_clk) begin
-        ended_base_src <= base_src;
-        ended_base_dst <= base_dst;
-        ended_channel  <= dst_channel;
+    always @(posedge clk) begin
+        if (end_start) begin
+            ended_channel <= dst_channel;
+        end
     end
 
     // Tags of the two capture slots: taken at an END, to the new location,
@@ -203,8 +196,8 @@ module rbl_ingress (
     reg  [2:0]  slot0_new_channel;
     reg  [2:0]  slot1_new_channel;
 
-    wire        slot0_in_ended = ~|((slot0[44:11] ^ ended_base_src) & ~{10'd0, stripe_mask});
-    wire        slot1_in_ended = ~|((slot1[44:11] ^ ended_base_src) & ~{10'd0, stripe_mask});
+    wire        slot0_in_ended = ~|((slot0[44:11] ^ base_src) & ~{10'd0, stripe_mask});
+    wire        slot1_in_ended = ~|((slot1[44:11] ^ base_src) & ~{10'd0, stripe_mask});
     wire        slot0_take     = push & ~write_slot;
     wire        slot1_take     = push & write_slot;
     wire        slot0_moves    = end_next & ~slot0_moved & slot0_in_ended;
@@ -242,12 +235,12 @@ module rbl_ingress (
     );
 
     always @(posedge slot0_base_clk) begin
-        slot0_new_base    <= ended_base_dst;
+        slot0_new_base    <= base_dst;
         slot0_new_channel <= ended_channel;
     end
 
     always @(posedge slot1_base_clk) begin
-        slot1_new_base    <= ended_base_dst;
+        slot1_new_base    <= base_dst;
         slot1_new_channel <= ended_channel;
     end
 
@@ -290,7 +283,7 @@ module rbl_ingress (
     );
 
     always @(posedge decode_base_clk) begin
-        decode_new_base    <= (pop & head_had_base) ? head_new_base : ended_base_dst;
+        decode_new_base    <= (pop & head_had_base) ? head_new_base : base_dst;
         decode_new_channel <= (pop & head_had_base) ? head_new_channel : ended_channel;
     end
 
@@ -319,7 +312,7 @@ module rbl_ingress (
     wire locked    = moving & ~below_ptr & below_top;
     wire blocked   = decode_write & (locked | tracker_full);
 
-    wire [33:0] retired_base    = decode_moved ? decode_new_base : ended_base_dst;
+    wire [33:0] retired_base    = decode_moved ? decode_new_base : base_dst;
     wire [2:0]  retired_channel = decode_moved ? decode_new_channel : ended_channel;
 
     wire steer_free;
