@@ -337,20 +337,21 @@ cells, every output is open, the gates and ties are dont_touch, and the
 flip-flop has its clock tied low and is on no scan chain. Cell names are
 ``spare_<n>_<role>`` in the slice, ``u_region/spare_rb<n>_<role>`` and
 ``spare_aon<n>_<role>`` at the top (role as in doc/plan.rst, section
-12.2). The table gives the islands of release 2.2 (run 22).
+12.2). The table gives the islands of release 2.3 (build 24b of run
+24).
 
 =======  ===========  =======  =====  ========  ===========================
 Level    Side         Islands  Cells  Supply    Serves
 =======  ===========  =======  =====  ========  ===========================
-slice    whole slice  17       306    VDD       every register of the slice
-top      u_region     3        54     VDD_RB    the registers of u_region
-top      always-on    8        144    VDD       the other registers of the
+slice    whole slice  16       288    VDD       every register of the slice
+top      u_region     4        72     VDD_RB    the registers of u_region
+top      always-on    10       180    VDD       the other registers of the
                                                 top
 =======  ===========  =======  =====  ========  ===========================
 
-The eight slices hold 2,448 spare cells and the top 198, 2,646 in all.
+The eight slices hold 2,304 spare cells and the top 252, 2,556 in all.
 Every register lies within 40 um (Manhattan) of an island on its own
-supply (36.2 um at worst in the slice, 37.7 um at the top); ``make
+supply (36.4 um at worst in the slice, 37.3 um at the top); ``make
 layout-targets`` checks that and the rest of the table on the final
 databases.
 
@@ -383,27 +384,27 @@ slice's drop is measured from its M6 pins and the top's drop reaches
 those pins, so the drops of a rail add.
 
 The table gives the worst drop of each rail at 1.25 times peak, from the
-sign-off of release 2.2 in run 22 (the region-on cases) and the own
-region-off analysis of the same run. All are estimates, since the SRAM
-power comes from typical-only models.
+sign-off of release 2.3 in build 24b of run 24 (the region-on cases) and
+the own region-off analysis of the same build. All are estimates, since
+the SRAM power comes from typical-only models.
 
 ==================  ==========  ==========  ==========  =========
 Rail and case       Slice       Top         Total       Budget
 ==================  ==========  ==========  ==========  =========
-VDD, region on      0.478%      2.180%      2.659%      within
-VSS, region on      0.431%      2.093%      2.524%      within
-VDD_RB, region on   none        0.284%      0.284%      within
-VDD, region off     0.478%      1.236%      1.715%      within
+VDD, region on      0.428%      2.189%      2.616%      within
+VSS, region on      0.428%      2.101%      2.529%      within
+VDD_RB, region on   none        0.288%      0.288%      within
+VDD, region off     0.428%      1.217%      1.644%      within
 ==================  ==========  ==========  ==========  =========
 
-At the peak workload the same cases read 0.383% (slice, worst rail),
-1.744% (top VDD, 12.21 mV), 1.674% (top VSS), 0.228% (top VDD_RB) and
-0.989% (top VDD with the region off, 6.92 mV); release 2.1 read 0.342%,
-1.747%, 1.677%, 0.232% and 0.968%. Every case is a share of
-the nominal 0.70 V, at which both sign-off's ir check and the own
-region-off analysis run. The region-on cases take the typical power of
-the workload (424.0 mW on the top's VDD), the region-off case the power
-of the func_off mode (264.0 mW). The region-off total takes the slice's
+At the peak workload the same cases read 0.342% (slice, worst rail),
+1.751% (top VDD, 12.26 mV), 1.681% (top VSS), 0.230% (top VDD_RB) and
+0.974% (top VDD with the region off, 6.81 mV); release 2.2 read 0.383%,
+1.744%, 1.674%, 0.228% and 0.989%. Every case is a share of the nominal
+0.70 V, at which both sign-off's ir check and the own region-off
+analysis run. The region-on cases take the typical power of the
+workload (426.0 mW on the top's VDD), the region-off case the power of
+the func_off mode (267.0 mW). The region-off total takes the slice's
 region-on drop, which no region-off analysis of the slice replaces.
 Release 1.0's figure for the region-off case, 1.210%, was a share of
 0.63 V at currents drawn at 0.63 V, and is not comparable.
@@ -633,17 +634,17 @@ counts from and need nothing else. The source files read a procedure
 file of the sign-off command and are given for their reasons.
 
 ``make handoff-readback`` reads each view once as the chip team would.
-On the hand-off of release 2.2 (run 22) the top netlist linked with the
-slice views, the SS SPEF and each mode's resolved SDC, with a worst
-setup slack of +6.5 ps and hold of +49.7 ps in func_on and func_off at
-SS. The 176 drivers without parasitics are the open outputs of the top's
-spare cells, and the read-back fails on any other. Each top Liberty view linked
-into a chip around the block, with all 3,469 netlist pins found in the
-view. KLayout read the LEF (764 x 307 um, 3,469 signal pins, VDD, VSS
-and VDD_RB, no M7 obstruction in a band) and the GDS (one top cell, 8
-slice instances of 8 SRAMs each, no M7 shape in a band). The read-back
-timed one corner with the netlist; the TT and FF SPEF and the slices'
-own netlist were not read back.
+On the hand-off of release 2.3 (build 24b of run 24) the top netlist
+linked with the slice views, the SS SPEF and each mode's resolved SDC,
+with a worst setup slack of +24.1 ps and hold of +53.5 ps in func_on and
+func_off at SS. The 224 drivers without parasitics are the open outputs
+of the top's spare cells, and the read-back fails on any other. Each top
+Liberty view linked into a chip around the block, with all 3,469 netlist
+pins found in the view. KLayout read the LEF (764 x 307 um, 3,469 signal
+pins, VDD, VSS and VDD_RB, no M7 obstruction in a band) and the GDS (one
+top cell, 8 slice instances of 8 SRAMs each, no M7 shape in a band). The
+read-back timed one corner with the netlist; the TT and FF SPEF and the
+slices' own netlist were not read back.
 
 13 Known limitations
 ====================
@@ -658,23 +659,23 @@ own netlist were not read back.
   without the SDC's driving cells. Timing of func_off and shift at the
   chip must use the netlist with its SPEF and the resolved SDC.
 - The IR figures at 1.25 times peak are scaled from the peak workload
-  (section 9). The top's VDD drop at the workload (1.744% in release
-  2.2) leaves 0.06 points to its 1.8% share.
+  (section 9). The top's VDD drop at the workload (1.751% in release
+  2.3) leaves 0.05 points to its 1.8% share.
 - A stripe takes 134.2 cycles in the workload run with no hazard stall
-  (run 22), against the specification's 128 (a listed miss in
+  (run 24), against the specification's 128 (a listed miss in
   signoff/pending). Each
   destination buffer's loop of two stripes holds 13 idle cycles of credit
   and command registers, so a move of 2^L stripes takes about 5% longer
   than 128 cycles a stripe.
 - Only scan shift is constrained and simulated. No capture mode is
   timed, and no test pattern has been run.
-- Release 2.2's smallest margins (run 22): the top's setup at SS is
-  +5.2 ps (+10.5 ps in release 2.1), at ``scan_in[8]`` into u_slice4,
-  a scan input whose setup check the slice's timing view keeps in the
-  functional modes too; the top's hold at FF is +19.8 ps (+19.7 ps);
-  flat timing reads setup +14.0 ps and hold +6.6 ps (+4.4 ps and
-  +12.2 ps), its worst hold on a scan input inside a slice, where the
-  slice's own hold is +6.6 ps; the top's worst slew is 279.6 ps against
-  320 ps (293.5 ps). A chip whose port signals arrive later than their
-  budgets, or change earlier than their minimums, has these few ps in
-  hand and no more.
+- Release 2.3's smallest margins (build 24b of run 24): the slice's
+  hold at FF is +5.3 ps, just below the 6 ps that its hold repair aims
+  at, and
+  flat timing reads the same +5.3 ps on a scan input inside a slice; the
+  top's setup at SS is +21.8 ps at ``scan_in[8]`` into u_slice4, a scan
+  input whose setup check the slice's timing view keeps in the
+  functional modes too; the top's hold at FF is +18.9 ps; flat setup is
+  +24.7 ps; the top's worst slew is 267.1 ps against 320 ps. A chip
+  whose port signals arrive later than their budgets, or change earlier
+  than their minimums, has these few ps in hand and no more.

@@ -9,8 +9,9 @@ with one functional fix, made as an ECO on release 1.0's databases.
 Release 2.0 is a base-layer respin with that fix in the RTL and spare
 cells at both levels. Release 2.1 is a base-layer respin of release 2.0
 with five repairs, four in the RTL and one in the UPF. Release 2.2 is a
-base-layer respin of release 2.1 with one repair in the RTL. The
-Tisza-RBL Integration Notes describe how the views are used.
+base-layer respin of release 2.1 with one repair in the RTL, and
+release 2.3 one of release 2.2 with another. The Tisza-RBL Integration
+Notes describe how the views are used.
 
 =======  ==========  =====================================================
 Release  Commit      Rebuilt from a clean checkout by
@@ -21,18 +22,85 @@ Release  Commit      Rebuilt from a clean checkout by
 2.0      e975b3b     ``make signoff``, then ``make handoff``
 2.1      e3d7ec9     ``make signoff``, then ``make handoff``
 2.2      1d053e1     ``make signoff``, then ``make handoff``
+2.3      e2c6031     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
-1 Release 2.2
+1 Release 2.3
+=============
+
+Release 2.3 keeps the boundary of release 2.2: ports, pin plan,
+outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
+constraints and the locked limits. Its views are those of release 1.0
+(section 6.1), built from the new layouts.
+
+1.1 Changes
+-----------
+
+* RTL, slice (RL-13): in the cycle after each END the source tags every
+  request in capture and decode as ended and gives each one in the
+  ended move's extent that move's new location, which the request keeps
+  until it is steered. A second END at the same source no longer
+  changes where an earlier request goes (doc/interface.rst 5.1). The
+  single copy of the ended move's fields and the count of retiring
+  requests are gone.
+* Integration notes: MOVE_ACK may be written as soon as a move is
+  complete; management no longer waits for the source's ``slice_ready``.
+* Bench: review cases ``retire_second_end`` and
+  ``retire_second_end_ready`` run in every review run, and the new case
+  ``held_two_ends`` holds requests of both moves' extents over the
+  second END at every slice as source.
+* The region-off netlist check reads the synchronized resets at the
+  reset synchronizers' bypass select, which the layout keeps.
+
+1.2 Building
+------------
+
+As release 2.0 (section 4.2).
+
+1.3 Closed and open
+-------------------
+
+Release 2.3 was built by one ``make signoff`` on a clean checkout of
+e2c6031 (run 24, build 24b). It gave SIGNOFF PASS at the slice (28
+checks) and SIGNOFF OPEN at the top (28 checks pass, the goals check
+open on the stripe rate alone) in func_on, func_off and shift, the lock
+compared. Every own check passed, the layout targets among them. ``signoff run --release`` gave SIGNOFF PASS at the
+slice (29 checks, record equal, mutants 90% and 80%).
+signoff/pending holds a row for each miss.
+
+=========================================  ========================================
+Closed                                     Missed, not done or not run
+=========================================  ========================================
+A second END at the same source while      Stripe rate: 134.2 cycles a stripe
+requests of the first wait (RL-13); no     against 128; needs a third stripe
+rule for MOVE_ACK remains                  buffer and credit in locked files
+Slice utilization 55.98% and spare reach   Slice utilization within its band by
+36.4 um within the layout targets          0.02 points; slice hold +5.3 ps
+Slice setup +50.2 ps, hold +5.3 ps; top    Top mutant ``pointer_held`` in u_slice1
+setup +21.8 ps, hold +18.9 ps, worst       survives; no better test yet
+slew 267.1 ps, VDD 1.751% (build 24b)
+Memory BIST with its fault part on all     Capture mode, which no SDC times and
+64 SRAMs of the final netlists, and a      no testbench run simulates
+planted fault caught
+Steering latency 4 cycles and stripe       IR drop, timing and power with SRAM
+rate 134.2 as in release 2.2               models of more than the typical corner
+\-                                         No metal-only change has yet been made
+                                           with the spare cells
+=========================================  ========================================
+
+The figures rest on the SRAMs' typical-only models, so every timing,
+power and IR figure that includes them is an estimate.
+
+2 Release 2.2
 =============
 
 Release 2.2 keeps the boundary of release 2.1: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
 constraints and the locked limits. Its views are those of release 1.0
-(section 5.1), built from the new layouts, with the hand-off UPF of
+(section 6.1), built from the new layouts, with the hand-off UPF of
 release 2.1.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * RTL, slice (RL-12): the steer stage follows the live move's pointer
@@ -48,12 +116,12 @@ release 2.1.
 * eco/release_1_1 holds the patch set of release 1.1 again, for a
   checkout of 8922966.
 
-1.2 Building
+2.2 Building
 ------------
 
-As release 2.0 (section 3.2).
+As release 2.0 (section 4.2).
 
-1.3 Closed and open
+2.3 Closed and open
 -------------------
 
 Release 2.2 was built by one ``make signoff`` on a clean checkout of
@@ -93,16 +161,16 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 keeps the boundary of release 2.0: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes and the locked
-limits. Its views are those of release 1.0 (section 5.1), built from the
+limits. Its views are those of release 1.0 (section 6.1), built from the
 new layouts, and the hand-off's UPF is now written for the routed
 netlist.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * RTL, slice (RL-07, RL-08): the steer stage registers the destination
@@ -124,12 +192,12 @@ netlist.
   stripe_cycles_less_stalls is the specification's 128 cycles, which the
   workload run misses (134.2).
 
-2.2 Building
+3.2 Building
 ------------
 
-As release 2.0 (section 3.2).
+As release 2.0 (section 4.2).
 
-2.3 Closed and open
+3.3 Closed and open
 -------------------
 
 Release 2.1 was built by one ``make signoff`` on a clean checkout of
@@ -170,15 +238,15 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 keeps the boundary of release 1.1: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
 constraints and the locked limits. Its views are those of release 1.0
-(section 5.1), built from the new layouts.
+(section 6.1), built from the new layouts.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 * RTL: ``count_open`` closed while ``restart_clear`` is high (RL-01),
@@ -213,7 +281,7 @@ constraints and the locked limits. Its views are those of release 1.0
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
 
-3.2 Building
+4.2 Building
 ------------
 
 From a clean checkout of the release commit, ``make signoff`` builds and
@@ -222,7 +290,7 @@ build/handoff/ with its MANIFEST, and ``make handoff-readback`` reads
 each view once. ``signoff run --release`` at each level gives the
 release bar.
 
-3.3 Closed and open
+4.3 Closed and open
 -------------------
 
 Release 2.0 was first built on a clean checkout of af0a325 (run 16,
@@ -266,7 +334,7 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 closes counting in the BIST's release cycle, so that a host
@@ -276,11 +344,11 @@ slice layout and moves no cell; the top keeps its released netlist and
 layout. eco/README.rst at commit 8922966 describes the patch and its
 steps; the patch files left main with release 2.0.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release is the folder build/handoff-1.1/ that ``make eco-handoff``
-writes. It holds the same views as release 1.0 (section 5.1), taken from
+writes. It holds the same views as release 1.0 (section 6.1), taken from
 the patched slice and from the top with the patched slice's views: the
 slice's GDS, netlist, SPEF and Liberty views are new, the top's GDS holds
 the patched slices, and the top's Liberty views are written again with
@@ -288,7 +356,7 @@ them. The slice's LEF and the top's LEF, netlist, SPEF and SDC equal
 those of release 1.0. Its MANIFEST lists every file and the sign-off verdict of
 slice_eco.toml and top_eco.toml.
 
-4.2 Building
+5.2 Building
 ------------
 
 From a clean checkout of the release commit, 8922966, release 1.1 is
@@ -314,7 +382,7 @@ Target                         Result
                                KLayout
 =============================  ================================================
 
-4.3 Closed and open
+5.3 Closed and open
 -------------------
 
 Release 1.1 was built on one clean checkout, which first rebuilt and
@@ -346,10 +414,10 @@ patched slice (``make eco-bist-netlist``)
 The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release is the folder build/handoff/ that ``make handoff`` writes.
@@ -379,7 +447,7 @@ scan/                      scan chain order files of both levels
 None of it is committed. The folder is rebuilt from the signed-off
 layouts and sign-off's outputs whenever it is needed.
 
-5.2 Building
+6.2 Building
 ------------
 
 From a clean checkout of the release commit, with the tools named in
@@ -404,7 +472,7 @@ On the outputs of the whole sign-off of acad837, ``make handoff`` took
 1.5 minutes, ``make handoff-readback`` 1.3 minutes and
 ``make bist-netlist`` 19 seconds.
 
-5.3 Closed and open
+6.3 Closed and open
 -------------------
 
 The release was built from one ``make signoff`` on a clean checkout of

@@ -131,6 +131,18 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
             sign-off (PASS)                                                      run 22
 23   top    release 2.2 whole   +0.005     0         +0.020     8         0      23,477 final, as    23_release_2_2_repeat.rst
             sign-off (OPEN)                                                      run 22
+24   slice  release 2.3 first   +0.050     0         +0.006     0         0      26,889 final,       24_release_2_3_second_end.rst
+            build 24a, whole                                                     56.04%, layout
+            sign-off (PASS)                                                      targets missed
+24   top    release 2.3 first   +0.022     0         +0.020     4         0      24,788 final        24_release_2_3_second_end.rst
+            build 24a, whole
+            sign-off (OPEN)
+24   slice  release 2.3 build   +0.050     0         +0.005     0         0      26,452 final,       24_release_2_3_second_end.rst
+            24b, whole                                                           55.98%
+            sign-off (PASS)
+24   top    release 2.3 build   +0.022     0         +0.019     1         0      252 spare cells,    24_release_2_3_second_end.rst
+            24b, whole                                                           23,650 final
+            sign-off (OPEN)
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
@@ -138,4 +150,4 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 
 slice_place.png and slice_route.png are the placed and routed slice,
 and top_route.png the routed top, each drawn by OpenROAD from a DEF of
-run 22 (release 2.2).
+build 24b (release 2.3).
