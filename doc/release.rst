@@ -65,8 +65,10 @@ e2c6031 (run 24, build 24b). It gave SIGNOFF PASS at the slice (28
 checks) and SIGNOFF OPEN at the top (28 checks pass, the goals check
 open on the stripe rate alone) in func_on, func_off and shift, the lock
 compared. Every own check passed, the layout targets among them. ``signoff run --release`` gave SIGNOFF PASS at the
-slice (29 checks, record equal, mutants 90% and 80%).
-signoff/pending holds a row for each miss.
+slice (29 checks, record equal, mutants 90% and 80%) and SIGNOFF FAIL
+at the top on the goals check alone (29 checks pass, record equal,
+mutants 100% and 95%), since the release bar admits no open item.
+``make handoff`` and its read-back passed. signoff/pending holds a row for each miss.
 
 =========================================  ========================================
 Closed                                     Missed, not done or not run

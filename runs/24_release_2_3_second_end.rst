@@ -182,7 +182,15 @@ u_slice7 at +5.3 ps.
 ``signoff run --release`` at the slice on build 24b (17 min) gave
 ``SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults``, with the record check equal (19 of 19) and
-mutants 90% of all (27 of 30) and 80% in control (16 of 20). ``make
+mutants 90% of all (27 of 30) and 80% in control (16 of 20). At the
+top (58 min 47 s) it gave ``SIGNOFF FAIL top (not signed off): 29
+passed; failed: goals; not applicable: frozen, antenna, rebuilt,
+faults``: the goals check fails on the stripe rate alone, since the
+release bar admits no open item, the record check passed (20 of 20),
+and the mutants were 100% of all (30 of 30) and 95% in control (19 of
+20), the one survivor ``pointer_held`` in u_slice1. Its bench runs took
+45 s in all, over the 40 s that the sign-off configuration states, which
+the command notes as slowing gate simulation and mutants. ``make
 handoff`` wrote 41 files, and ``make handoff-readback`` passed (worst
 setup +24.1 ps and hold +53.5 ps in func_on at SS, 224 unannotated
 drivers, all open outputs of spare cells; 4,745 instances and 12
@@ -198,6 +206,7 @@ the region off, all estimates.
 * The slice's utilization meets its band by 0.02 points, and its hold
   by 5.3 ps.
 * The top mutant ``pointer_held`` in u_slice1, with no better test yet.
+* CI passed on dc56849 (19 min 12 s, clean clone, empty HOME).
 * Capture mode unconstrained; SRAM models typical-only, so every figure
   with them is an estimate; no metal-only change has been made with the
   spare cells.
