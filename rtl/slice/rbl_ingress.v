@@ -23,6 +23,7 @@ module rbl_ingress (
     input  wire [33:0] base_src,
     input  wire [33:0] base_dst,
     input  wire [2:0]  dst_channel,
+    input  wire [9:0]  dst_extent,
     input  wire [24:0] pointer,
     input  wire [24:0] head,
     output wire        count_valid,
@@ -33,6 +34,7 @@ module rbl_ingress (
     input  wire [5:0]  tracker_free_index,
     output wire        alloc_valid,
     output wire [33:0] alloc_stripe,
+    output wire        alloc_new,
     input  wire        cmd_valid,
     input  wire [63:0] cmd_data,
     input  wire [10:0] cmd_side,
@@ -176,12 +178,14 @@ module rbl_ingress (
     // The move state's base registers follow the descriptor one cycle
     // late, and no descriptor is taken before END, so in the cycle after
     // END they still hold the ended move's bases. The destination channel
-    // is read from the descriptor itself and is kept here.
+    // and extent are read from the descriptor itself and are kept here.
     reg  [2:0]  ended_channel;
+    reg  [9:0]  ended_extent;
 
     always @(posedge clk) begin
         if (end_start) begin
             ended_channel <= dst_channel;
+            ended_extent  <= dst_extent;
         end
     end
 
@@ -191,8 +195,8 @@ module rbl_ingress (
     reg         slot1_ended;
     reg         slot0_moved;
     reg         slot1_moved;
-    reg  [33:0] slot0_new_base;
-    reg  [33:0] slot1_new_base;
+    reg  [9:0]  slot0_new_extent;
+    reg  [9:0]  slot1_new_extent;
     reg  [2:0]  slot0_new_channel;
     reg  [2:0]  slot1_new_channel;
 
@@ -235,12 +239,12 @@ module rbl_ingress (
     );
 
     always @(posedge slot0_base_clk) begin
-        slot0_new_base    <= base_dst;
+        slot0_new_extent  <= ended_extent;
         slot0_new_channel <= ended_channel;
     end
 
     always @(posedge slot1_base_clk) begin
-        slot1_new_base    <= base_dst;
+        slot1_new_extent  <= ended_extent;
         slot1_new_channel <= ended_channel;
     end
 
@@ -248,14 +252,14 @@ module rbl_ingress (
     wire        head_ended       = end_next | (read_slot ? slot1_ended : slot0_ended);
     wire        head_moved       = read_slot ? (slot1_moved | slot1_moves) : (slot0_moved | slot0_moves);
     wire        head_had_base    = read_slot ? slot1_moved : slot0_moved;
-    wire [33:0] head_new_base    = read_slot ? slot1_new_base : slot0_new_base;
+    wire [9:0]  head_new_extent  = read_slot ? slot1_new_extent : slot0_new_extent;
     wire [2:0]  head_new_channel = read_slot ? slot1_new_channel : slot0_new_channel;
 
     // Tags of the request in decode. In the cycle after END the request's
     // extent match was taken against the ended move.
     reg         decode_ended;
     reg         decode_moved;
-    reg  [33:0] decode_new_base;
+    reg  [9:0]  decode_new_extent;
     reg  [2:0]  decode_new_channel;
 
     wire        decode_moves = end_next & ~decode_moved & decode_in_extent;
@@ -283,7 +287,7 @@ module rbl_ingress (
     );
 
     always @(posedge decode_base_clk) begin
-        decode_new_base    <= (pop & head_had_base) ? head_new_base : base_dst;
+        decode_new_extent  <= (pop & head_had_base) ? head_new_extent : ended_extent;
         decode_new_channel <= (pop & head_had_base) ? head_new_channel : ended_channel;
     end
 
@@ -312,7 +316,9 @@ module rbl_ingress (
     wire locked    = moving & ~below_ptr & below_top;
     wire blocked   = decode_write & (locked | tracker_full);
 
-    wire [33:0] retired_base    = decode_moved ? decode_new_base : base_dst;
+    // Tags keep the extent alone, and the base is shifted out here
+    wire [9:0]  retired_extent  = decode_moved ? decode_new_extent : ended_extent;
+    wire [33:0] retired_base    = {24'd0, retired_extent} << shift;
     wire [2:0]  retired_channel = decode_moved ? decode_new_channel : ended_channel;
 
     wire steer_free;
@@ -325,6 +331,7 @@ module rbl_ingress (
     assign count_extent = decode_extent;
     assign alloc_valid  = decode_go & decode_write;
     assign alloc_stripe = decode_stripe;
+    assign alloc_new    = to_new;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -336,14 +343,10 @@ module rbl_ingress (
         end
     end
 
-    // Both locations are registered and the output register picks one, to
-    // keep the wide select off the compare with the pointer
     wire        steer_clk;
     reg         steer_valid;
-    reg         steer_to_new;
     reg  [63:0] steer_record;
-    reg  [33:0] steer_new_stripe;
-    reg  [2:0]  steer_new_channel;
+    reg  [2:0]  steer_channel;
     reg  [5:0]  steer_entry;
 
     rbl_clock_gate u_steer_gate (
@@ -353,17 +356,17 @@ module rbl_ingress (
         .gated_clk (steer_clk)
     );
 
+    wire [33:0] new_stripe  = (retired ? retired_base : base_dst) | {10'd0, decode_index};
+    wire [2:0]  new_channel = retired ? retired_channel : dst_channel;
+
     always @(posedge steer_clk) begin
-        steer_to_new      <= to_new;
-        steer_record      <= decode_record;
-        steer_new_stripe  <= (retired ? retired_base : base_dst) | {10'd0, decode_index};
-        steer_new_channel <= retired ? retired_channel : dst_channel;
-        steer_entry       <= decode_write ? tracker_free_index : 6'd0;
+        steer_record  <= to_new ? {decode_record[63:45], new_stripe, decode_record[10:0]} : decode_record;
+        steer_channel <= to_new ? new_channel : slice_id;
+        steer_entry   <= decode_write ? tracker_free_index : 6'd0;
     end
 
-    wire [63:0] steer_out_record = steer_to_new ? {steer_record[63:45], steer_new_stripe, steer_record[10:0]}
-                                                : steer_record;
-    wire [10:0] steer_out_side   = {steer_entry, 1'b0, steer_record[63], (steer_to_new ? steer_new_channel : slice_id)};
+    wire [63:0] steer_out_record = steer_record;
+    wire [10:0] steer_out_side   = {steer_entry, 1'b0, steer_record[63], steer_channel};
 
     // ------------------------------------------------------------------
     // Output register and skid entry: stripe commands ahead of host requests

@@ -336,6 +336,7 @@ module rbl_slice #(
     wire [5:0]  tracker_free_index;
     wire        alloc_valid;
     wire [33:0] alloc_stripe;
+    wire        alloc_new;
     wire        cmd_valid;
     wire [63:0] cmd_data;
     wire [10:0] cmd_side;
@@ -366,6 +367,7 @@ module rbl_slice #(
         .base_src           (base_src),
         .base_dst           (base_dst),
         .dst_channel        (dst_channel),
+        .dst_extent         (dst_extent),
         .pointer            (pointer),
         .head               (head),
         .count_valid        (count_valid),
@@ -376,6 +378,7 @@ module rbl_slice #(
         .tracker_free_index (tracker_free_index),
         .alloc_valid        (alloc_valid),
         .alloc_stripe       (alloc_stripe),
+        .alloc_new          (alloc_new),
         .cmd_valid          (cmd_valid),
         .cmd_data           (cmd_data),
         .cmd_side           (cmd_side),
@@ -390,7 +393,9 @@ module rbl_slice #(
     // Hazard tracker
     // ------------------------------------------------------------------
 
-    wire match;
+    wire       match;
+    wire       free_valid = cpl_valid & (cpl_data[7:6] == 2'b01);
+    wire [5:0] free_entry = cpl_data[5:0];
 
     rbl_tracker #(
         .ENTRIES (TRACKER_ENTRIES)
@@ -402,13 +407,63 @@ module rbl_slice #(
         .alloc_stripe (alloc_stripe),
         .full         (tracker_full),
         .free_index   (tracker_free_index),
-        .free_valid   (cpl_valid & (cpl_data[7:6] == 2'b01)),
-        .free_entry   (cpl_data[5:0]),
+        .free_valid   (free_valid),
+        .free_entry   (free_entry),
         .check_stripe (check_stripe),
         .match        (match),
         .empty        (tracker_empty),
         .in_use       (tracker_count)
     );
+
+    // ------------------------------------------------------------------
+    // Writes sent to a new location
+    // ------------------------------------------------------------------
+
+    // The next move that copies a stripe checks only its own source's
+    // tracker, which never sees a write that this slice sent there. Each
+    // entry of such a write is marked here until its completion, and
+    // slice_ready stays low while one is marked and no move of this
+    // slice's source is under way, so that the next move starts only once
+    // the write has landed.
+    reg [TRACKER_ENTRIES-1:0] new_writes;
+
+    genvar e;
+    generate
+        for (e = 0; e < TRACKER_ENTRIES; e = e + 1) begin : g_new_write
+            wire marked = alloc_valid & alloc_new & (tracker_free_index == e);
+            wire landed = free_valid & (free_entry == e);
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    new_writes[e] <= 1'b0;
+                end else begin
+                    new_writes[e] <= marked | (new_writes[e] & ~landed);
+                end
+            end
+        end
+    endgenerate
+
+    // From the READ of its last stripe the source holds slice_ready low
+    // until END, so that a move started on an older slice_ready cannot
+    // follow END. A power loss drops the locks and this hold with them,
+    // because a resume needs every slice ready. COMPLETE sets it again for
+    // a move resumed with every stripe written.
+    wire head_last    = |(head & ~{1'b0, stripe_mask});
+    wire pointer_last = |(pointer & ~{1'b0, stripe_mask});
+    reg  last_read;
+    reg  source_complete;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            last_read       <= 1'b0;
+            source_complete <= 1'b0;
+        end else begin
+            last_read       <= is_source & ~move_end & ~drop & (last_read | (head_last & ~pointer_last));
+            source_complete <= is_source & ~move_end & (source_complete | complete_pulse);
+        end
+    end
+
+    wire new_hold = is_source ? (last_read | source_complete | complete_pulse) : (|new_writes);
 
     // ------------------------------------------------------------------
     // Copy engine
@@ -548,8 +603,8 @@ module rbl_slice #(
     // Status outputs
     // ------------------------------------------------------------------
 
-    // slice_ready falls while requests taken before END wait to be steered,
-    // so that only a descriptor already under way can reach the slice then
+    // slice_ready falls while requests taken before END wait to be steered
+    // and while writes sent to a new location are outstanding
     always @(posedge clk) begin
         if (reset) begin
             slice_ready       <= 1'b0;
@@ -559,7 +614,7 @@ module rbl_slice #(
             stat_spare_extent <= 10'd0;
             stat_spare_valid  <= 1'b0;
         end else begin
-            slice_ready       <= ~clearing & ~quiet_window & ~bist_busy & ~lost & ~retiring;
+            slice_ready       <= ~clearing & ~quiet_window & ~bist_busy & ~lost & ~retiring & ~new_hold;
             stat_total        <= total;
             stat_hot_extent   <= hot_extent;
             stat_hot_count    <= hot_count;
