@@ -404,7 +404,45 @@ same mend found a second fault, which release 2.2 still has.
        both moves' extents held over the second END at every slice as
        source), all in every review run
 
-7 Lesser findings
+7 Reading of release 2.3
+========================
+
+One fault was found in release 2.3, which release 2.2 already had. It
+has two cases that fail on release 2.3 and pass on release 2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 26 16
+
+   * - Item
+     - Case
+     - Release 2.3
+     - Fix
+     - Cover
+   * - RL-14
+     - With the source's channel port held low after a move completed,
+       two reads and two writes to the moved extent were accepted and
+       MOVE_ACK was written. Once the reads had left, with the writes
+       still in the output register (or, with a short hold, already in
+       the fabric), the slice reported ``slice_ready`` and a MOVE_REQUEST
+       that copies the same data onward was taken. The write's tracker
+       entry stays in the slice that sent it, and the onward move's copy
+       checks only its own source's tracker.
+     - Failed: the onward move read the stripes first and the writes
+       then landed at the old location (``slice 6: host write to
+       0000001306c8 landed at channel 5 address 00000018f6c8, the old
+       location of stripe 0, 662 cycles after its stripe read (lost
+       write)``, review run, seed 1; with the short hold 39 cycles after
+       the read)
+     - A slice marks the tracker entry of every write it sends to a new
+       location until its completion, and holds ``slice_ready`` low
+       while one is marked and it is not the source of a move under
+       way. The source holds ``slice_ready`` low from its last stripe's
+       READ until END (rtl/slice/rbl_slice.v, doc/interface.rst 5.1)
+     - ``onward_held_writes``, ``onward_short_hold``; the model's
+       landing rule in every run
+
+8 Lesser findings
 =================
 
 These findings were taken into the plan without a test of their own. The

@@ -179,10 +179,14 @@ steps instead:
 With the detector disabled no new move can start, and a move that is
 acknowledged has every stripe at the new location.
 
-MOVE_ACK may be written as soon as the move is complete. Requests that
-the source accepted up to END keep the ended move's new location, also
-when the next move at the same source ends before they leave, and the
-source holds ``slice_ready`` low until they have been steered.
+MOVE_ACK may be written as soon as the move is complete, and the next
+MOVE_REQUEST as soon as MOVE_ACK is answered. Requests that the source
+accepted up to END keep the ended move's new location. The source holds
+``slice_ready`` low from its last stripe's READ until END, and after END
+until those requests have been steered and every write that it sent to
+the new location has completed, so the next move, requested or proposed
+by the detector, starts only once those writes have landed. A channel
+port that holds such a write therefore holds back the next move.
 
 The configuration lock should be set once the detector's interval and
 threshold are programmed. EXTENT_LOG2 must hold the same

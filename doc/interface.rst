@@ -272,13 +272,42 @@ every request to the source extent accepted at edge E+1 or earlier leaves
 for the new location, however long the channel port holds it and whether
 or not a new descriptor arrives meanwhile. Other requests follow the table
 of the move then active. A request accepted at edge E+2 or later is steered
-by the state after END, so with no new move it leaves unchanged. While a request accepted by E+1 has not yet passed the steer
-stage, the source holds ``slice_ready`` low, from E+2 until the edge after
-the last of them passes it. ``host_req_ready`` does not change at END.
+by the state after END, so with no new move it leaves unchanged.
+``host_req_ready`` does not change at END.
 
 Each host write takes one tracker entry when it passes the steer stage,
 whichever location it goes to, and frees it on its completion. With every
 entry in use, a write waits in the steer stage.
+
+The next move that copies a location checks only its own source's
+tracker, so ``slice_ready`` holds a move back until every write sent to a
+new location has landed. The table gives the conditions under which a
+slice holds ``slice_ready`` low on account of a move. Each condition
+starts in the cycle after its event, and ``slice_ready`` rises in the
+cycle after the last condition ends.
+
+==========================================  ================================
+Condition                                   Held low
+==========================================  ================================
+Source of an active move that has taken     Until END. A power loss
+the READ of its last stripe, or COMPLETE    (``rb_ready`` low) ends the hold
+                                            that the READ started, so that
+                                            the move can resume
+Request accepted by E+1 not yet past the    From E+2 until the edge after
+steer stage (source)                        the last of them passes it
+Host write sent to a new location, during   Until its completion, except
+the move or after END, not yet completed    while the slice is the source of
+                                            a move that has not read its
+                                            last stripe
+==========================================  ================================
+
+Since the source's hold starts with the READ of its last stripe, a move
+that the sequencer starts on an older ``slice_ready`` cannot follow END.
+A move resumed with every stripe written is held from COMPLETE, at least
+two cycles before END, which covers the top, where the sequencer reads
+``slice_ready`` with no register between. A resume is not held by the
+writes of the move being resumed, since they go to that move's own
+destination.
 
 On the channel port, stripe commands take priority over host requests.
 
@@ -396,7 +425,7 @@ Address  Name              Type  Reset        Fields
 =======  ================  ====  ===========  =================================
 0x00     ID                RO    0x52420000   [2:0] slice_id, added to the reset value
 0x01     CONTROL           RW    0            [0] ingress hold
-0x02     STATUS            RO    --           [0] slice_ready, [1] move active,
+0x02     STATUS            RO    --           [0] slice_ready (5.1), [1] move active,
                                               [2] source, [3] destination,
                                               [4] tracker empty, [5] clearing,
                                               [6] BIST busy, [15:8] entries in use
@@ -532,6 +561,10 @@ passes its stripe                                pointer passes, never on the ol
 Request compared in the cycle the pointer        It uses the pointer before the advance; the
 advances                                         lock still holds that stripe in that cycle
 Host read of a locked stripe                     Old location, no wait
+Host write sent to a move's new location and     The next move starts only after the
+the next move's stripe read there                write's completion, since the slice that
+                                                 sent it holds ``slice_ready`` low until
+                                                 then (section 5.1)
 Two accesses to one counter word                 Both counted; the merge table adds them
 Host request accepted after ingress is released  Waits in the decode stage through the
 during a BIST                                    release cycle and the bank clear, then
@@ -605,7 +638,10 @@ region output passes a clamp that forces 0 unless the region is ready or
 reset, and the configuration and last move state have been reloaded. A
 move starts, or resumes from the held pointer, only when the region is
 ready and every slice reports ``slice_ready``, and before that no
-descriptor, pointer or command strobe reaches a slice. On resume an active move that is not
+descriptor, pointer or command strobe reaches a slice. A slice that has
+sent a host write to a move's new location reports ``slice_ready`` only
+once that write has completed (section 5.1), so a move never copies a
+stripe before such a write has landed there. On resume an active move that is not
 complete is broadcast again with the held pointer. A move that was
 complete only waits for MOVE_ACK. A stripe whose write finished while the
 region was off is copied again, because the pointer moves only on DONE.
