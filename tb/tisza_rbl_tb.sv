@@ -2845,9 +2845,26 @@ module tisza_rbl_tb;
         return review_only == "" || review_only == name;
     endfunction
 
+    // Sequencer's view of slice_ready
+    //
+    // A slice keeps slice_ready low until the requests of an ended move
+    // have passed its steer stage, so at the top a move can no longer start
+    // on a stale slice_ready. A case that needs such a start to reach the
+    // slice's own handling forces the sequencer's input high. The slices'
+    // STATUS bit 0 is left alone.
+    bit          sequencer_ready_forced = 0;
+
+    task automatic force_sequencer_ready(input bit on);
+        if (on) force dut.u_region.u_sequencer.slice_ready = 8'hFF;
+        else release dut.u_region.u_sequencer.slice_ready;
+        sequencer_ready_forced = on;
+    endtask
+
     // A case that fails leaves the design in an unknown state, so the core
-    // is reset before the next one
+    // is reset before the next one. Every case ends with the sequencer's
+    // slice_ready released, whichever way it returned.
     task automatic review_verdict(input string name, input int errors_before);
+        if (sequencer_ready_forced) force_sequencer_ready(0);
         if (model.errors == errors_before) begin
             $display("review %s: PASS", name);
             return;
@@ -3715,9 +3732,11 @@ module tisza_rbl_tb;
     endtask
 
     // Requests to the next move's extent taken while the ended move's
-    // requests still retire. The detector scans about every 12 cycles, and
-    // only a proposal that is ready at END starts the next move before the
-    // source lowers slice_ready, so the MOVE_ACK delay steps across rounds.
+    // requests still retire. The source keeps slice_ready low over them, so
+    // the sequencer's input is forced high from MOVE_ACK until the next
+    // stripe read, as a sequencer that started on a stale slice_ready would
+    // see it. The detector scans about every 12 cycles, so the MOVE_ACK
+    // delay steps across rounds.
     localparam int RETIRE_ROUNDS = 12;
     localparam int RETIRE_STEP   = 5;
 
@@ -3735,47 +3754,73 @@ module tisza_rbl_tb;
         end
     endtask
 
-    // Read the source's STATUS until slice_ready is 1: the source holds it
-    // low while requests taken by E+1 of an END still wait (interface 5.1).
-    // The port is released a fixed time after COMPLETE rather than after
-    // the response, because the poll waits on the port. A poll that never
-    // reads 0 proves nothing and fails.
-    localparam int READY_RELEASE   = 300;
+    // The source's slice_ready after END
+    //
+    // STATUS is read until bit 0 is 1. A 1 is wrong while the bench still
+    // counts a request inside the source or a write of it in flight at the
+    // response, and a 0 is wrong in a read sent READY_SETTLE cycles after the
+    // last of them left and landed. The settle time covers the completion's
+    // input register and the registered slice_ready.
+    localparam int READY_SETTLE    = 8;
     localparam int READY_TRIES_MAX = 100;
+    localparam int READY_LATENCY   = 400;
 
-    task automatic poll_source_ready(input int source, input string what);
+    task automatic ready_until_landed(input int source, input string what, output int low_waiting,
+                                      output int low_landing, output int low_partial);
         logic [31:0] value;
-        int          low_reads;
         int          tries;
-        longint      complete_cycle;
-        longint      release_cycle;
-        longint      ready_cycle;
-        low_reads      = 0;
-        tries          = 0;
-        complete_cycle = cycle;
+        int          in_flight;
+        int          peak;
+        bit          polled;
+        bit          late;
+        longint      clear_cycle;
+        low_waiting = 0;
+        low_landing = 0;
+        low_partial = 0;
+        peak        = 0;
+        polled      = 0;
+        late        = 0;
+        clear_cycle = -1;
         fork
             begin
-                wait_cycles(READY_RELEASE);
-                chan_ready_pct[source] = 100;
-                release_cycle = cycle;
+                while ((model.pending[source].size() != 0 || model.outstanding[source] != 0) && !polled) begin
+                    @(posedge clk);
+                end
+                if (!polled) clear_cycle = cycle;
             end
             begin
+                tries = 0;
                 do begin
+                    in_flight = model.outstanding[source];
+                    if (in_flight > peak) peak = in_flight;
                     ring_read(source, S_STATUS, value);
                     tries++;
-                    if (value[0] !== 1'b1) low_reads++;
-                end while (value[0] !== 1'b1 && tries < READY_TRIES_MAX);
-                ready_cycle = cycle;
+                    if (value[0] === 1'b1) begin
+                        if (model.pending[source].size() != 0 || model.outstanding[source] != 0) begin
+                            model.fail($sformatf("%s: source STATUS %h, slice_ready 1 with %0d requests inside and %0d writes in flight",
+                                                 what, value, model.pending[source].size(), model.outstanding[source]));
+                        end
+                    end else if (clear_cycle >= 0 && ring_sent_cycle > clear_cycle + READY_SETTLE) begin
+                        model.fail($sformatf("%s: source STATUS %h, slice_ready still 0 in a read sent %0d cycles after its last request left and its last write landed",
+                                             what, value, ring_sent_cycle - clear_cycle));
+                        late = 1;
+                    end else if (model.pending[source].size() != 0) begin
+                        low_waiting++;
+                    end else if (model.outstanding[source] != 0) begin
+                        low_landing++;
+                        if (in_flight < peak) low_partial++;
+                    end
+                end while (value[0] !== 1'b1 && !late && tries < READY_TRIES_MAX);
+                polled = 1;
+                if (value[0] !== 1'b1 && !late) begin
+                    model.fail($sformatf("%s: source STATUS %h, slice_ready not 1 in %0d reads", what, value, tries));
+                end
             end
         join
-        if (value[0] !== 1'b1) begin
-            model.fail($sformatf("%s: source STATUS %h, slice_ready not 1 in %0d reads", what, value, tries));
-        end
-        if (low_reads == 0) begin
-            model.fail($sformatf("%s: slice_ready read 1 at once, so the poll was not exercised", what));
-        end
-        $display("%s: slice_ready read 0 %0d times, 1 at %0d cycles after COMPLETE, port released at %0d",
-                 what, low_reads, ready_cycle - complete_cycle, release_cycle - complete_cycle);
+        $display("%s: slice_ready read 0 %0d times with requests inside and %0d with only writes in flight (%0d after a write landed), then %b in a read sent %s",
+                 what, low_waiting, low_landing, low_partial, value[0],
+                 clear_cycle >= 0 ? $sformatf("%0d cycles after the last write landed", ring_sent_cycle - clear_cycle)
+                                  : "with requests or writes outstanding");
     endtask
 
     // Channel 5 alone takes requests, to extents 800 upwards with falling
@@ -3790,8 +3835,10 @@ module tisza_rbl_tb;
     // held writes keeps the port low over that move's own COMPLETE and
     // MOVE_ACK as well, so that its END meets requests that still retire
     // from the END before it; that MOVE_ACK is written as soon as the move
-    // is complete. With poll_ready also set, the source's slice_ready is
-    // read until it is 1 before that MOVE_ACK instead.
+    // is complete. With poll_ready also set, the source's STATUS is read
+    // before that MOVE_ACK and after its response with the port still low,
+    // and then, with the port open and the writes given a long completion
+    // latency, until slice_ready rises.
     task automatic review_retire_next_lock(input bit second_end = 0, input bit poll_ready = 0);
         logic [31:0] value;
         int          source;
@@ -3804,6 +3851,10 @@ module tisza_rbl_tb;
         int          early_rounds;
         int          errors_before;
         int          relocated_before;
+        int          latency_before;
+        int          low_waiting;
+        int          low_landing;
+        int          low_partial;
         longint      read_cycle;
         string       what;
         string       name;
@@ -3855,6 +3906,7 @@ module tisza_rbl_tb;
             retire_requests(source, extent_base + round + 1, what);
             wait_cycles(RETIRE_STEP * round);
             reads_before = stripe_read_count[source];
+            force_sequencer_ready(1);
             acknowledge_move(what, 0);
 
             // Single edges until the next stripe read has left
@@ -3864,6 +3916,7 @@ module tisza_rbl_tb;
                 wait_cycles(8);
                 waited += 8;
             end
+            force_sequencer_ready(0);
             if (stripe_read_count[source] == reads_before || !model.move_active) begin
                 model.fail($sformatf("%s: no stripe read of the next move", what));
                 break;
@@ -3883,9 +3936,29 @@ module tisza_rbl_tb;
                 if (poll_ready) begin
                     errors_before    = model.errors;
                     relocated_before = model.relocated_after_end;
-                    poll_source_ready(source, what);
+                    ring_read(source, S_STATUS, value);
+                    if (value[0] !== 1'b0) begin
+                        model.fail($sformatf("%s: source STATUS %h after COMPLETE, slice_ready not 0 before MOVE_ACK", what, value));
+                    end
                     still_inside = model.pending[source].size();
                     acknowledge_move(what, 0);
+
+                    // Held requests first, then their writes in flight
+                    ring_read(source, S_STATUS, value);
+                    if (model.pending[source].size() == 0) begin
+                        model.fail($sformatf("%s: the held requests left before the STATUS read after the MOVE_ACK response", what));
+                    end else if (value[0] !== 1'b0) begin
+                        model.fail($sformatf("%s: source STATUS %h with %0d requests inside after the MOVE_ACK response, slice_ready not 0",
+                                             what, value, model.pending[source].size()));
+                    end
+                    latency_before         = write_latency[source];
+                    write_latency[source]  = READY_LATENCY;
+                    chan_ready_pct[source] = 100;
+                    ready_until_landed(source, what, low_waiting, low_landing, low_partial);
+                    write_latency[source] = latency_before;
+                    if (low_landing == 0) begin
+                        model.fail($sformatf("%s: no STATUS read fell while only the held writes were in flight", what));
+                    end
                 end else begin
                     still_inside = model.pending[source].size();
                     acknowledge_move(what, 0);
@@ -3926,14 +3999,112 @@ module tisza_rbl_tb;
         all_generators(GEN_RANDOM, 50, 30);
     endtask
 
+    // Writes sent to the new location still in the fabric at END. After
+    // COMPLETE the source's port is held while two writes and a read to the
+    // source extent are taken. The writes then leave one at a time, with
+    // completions due LANDING_FIRST and LANDING_LAST cycles later, so that
+    // the source's slice_ready after the MOVE_ACK response must wait for
+    // the second completion.
+    localparam int LANDING_SOURCE      = 2;
+    localparam int LANDING_DESTINATION = 7;
+    localparam int LANDING_EXTENT      = 330;
+    localparam int LANDING_FIRST       = 400;
+    localparam int LANDING_LAST        = 800;
+
+    task automatic release_one_request(input int source, input string what);
+        int held;
+        int waited;
+        held   = model.pending[source].size();
+        waited = 0;
+        while (model.pending[source].size() == held && waited < 200) begin
+            chan_ready_pulse[source] = 1;
+            wait_cycles(4);
+            waited += 4;
+        end
+        if (model.pending[source].size() == held) model.fail($sformatf("%s: no request left slice %0d on a single edge", what, source));
+    endtask
+
+    task automatic review_ready_after_landing();
+        logic [31:0] value;
+        int          previous_log2;
+        int          source;
+        int          destination;
+        int          extent;
+        int          new_before;
+        int          latency_before;
+        int          low_waiting;
+        int          low_landing;
+        int          low_partial;
+        int          waited;
+        string       what;
+        what          = "slice_ready after landing";
+        previous_log2 = model.extent_log2;
+        source        = LANDING_SOURCE;
+        destination   = LANDING_DESTINATION;
+        extent        = LANDING_EXTENT;
+        drain(3000, what);
+        set_extent_log2(1);
+        start_move(source, destination, extent, extent + 40);
+        wait_copied(4000, what);
+        wait_top_status(3, 1, 20, what, value);
+        check_complete_total(what);
+        model.check_move_complete();
+
+        // Two writes and a read held at the port
+        chan_ready_pct[source] = 0;
+        wait_cycles(2);
+        offer_request(source, extent, 0, 1, 16 * rng.below(128), what);
+        offer_request(source, extent, 1, 1, 16 * rng.below(128), what);
+        offer_request(source, extent, 0, 0, 16 * rng.below(128), what);
+        gen_mode[source]  = GEN_OFF;
+        gen_count[source] = -1;
+        wait_cycles(8);
+        if (model.pending[source].size() != 3) begin
+            model.fail($sformatf("%s: %0d of 3 requests inside the source with its port held low", what,
+                                 model.pending[source].size()));
+        end
+
+        // Writes out one at a time, the second landing last
+        new_before     = model.new_requests;
+        latency_before = write_latency[source];
+        write_latency[source] = LANDING_FIRST;
+        release_one_request(source, what);
+        write_latency[source] = LANDING_LAST;
+        release_one_request(source, what);
+        write_latency[source]  = latency_before;
+        chan_ready_pct[source] = 100;
+        waited = 0;
+        while (model.pending[source].size() != 0 && waited < 100) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (model.new_requests - new_before != 3 || model.outstanding[source] != 2) begin
+            model.fail($sformatf("%s: %0d of 3 requests reached the new location, %0d writes in flight", what,
+                                 model.new_requests - new_before, model.outstanding[source]));
+        end
+
+        // Source STATUS after END
+        acknowledge_move(what, 0);
+        ready_until_landed(source, what, low_waiting, low_landing, low_partial);
+        if (low_partial == 0) begin
+            model.fail($sformatf("%s: no STATUS read fell between the two completions", what));
+        end
+        wait_top_status(2, 0, 20, what, value);
+        gen_avoid[destination] = -1;
+        drain(3000, what);
+        set_extent_log2(previous_log2);
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
     // Requests of two moves held in the source over the second END, with
     // every slice as source in turn. A full tracker keeps them waiting
     // ahead of the steer stage while the port stays open for the second
     // move's stripe read. MOVE_REQUEST is refused until END, so the second
-    // move comes from the detector, which must propose it before the
-    // source lowers slice_ready. Its scans restart at the enabling write,
-    // so the first MOVE_ACK is sent a set number of ring cycles after that
-    // write, one more after each miss.
+    // move comes from the detector. The source keeps slice_ready low while
+    // the requests wait, so the sequencer's input is forced high from the
+    // first MOVE_ACK until the second move's stripe read. The detector's
+    // scans restart at the enabling write, so the first MOVE_ACK is sent a
+    // set number of ring cycles after that write, one more after each miss.
     localparam int TWO_ENDS_TRACKER  = 48;
     localparam int TWO_ENDS_TRIES    = 4;
     localparam int TWO_ENDS_GAP      = 20;
@@ -4062,6 +4233,7 @@ module tisza_rbl_tb;
                 wait (ring_edges >= enable_edge + gap - 1);
                 chan_ready_pct[source] = 0;
                 reads_before = stripe_read_count[source];
+                force_sequencer_ready(1);
                 acknowledge_move(what, 0);
                 chan_ready_pct[source] = 100;
                 gen_avoid[first_destination] = -1;
@@ -4072,6 +4244,7 @@ module tisza_rbl_tb;
                 end
                 reached = stripe_read_count[source] != reads_before && model.move_active
                           && model.source == source && model.source_extent == second_extent;
+                force_sequencer_ready(0);
 
                 if (!reached) begin
                     ring_write(NODE_TOP, T_CONTROL, 32'h0);
@@ -4082,7 +4255,7 @@ module tisza_rbl_tb;
                                              model.source, model.source_extent));
                         break;
                     end
-                    $display("%s: no descriptor before slice_ready fell", what);
+                    $display("%s: no second move within 64 cycles of the MOVE_ACK response", what);
                     misses++;
                     gap++;
                     continue;
@@ -4186,6 +4359,11 @@ module tisza_rbl_tb;
             errors_before = model.errors;
             review_retire_next_lock(1, 1);
             review_verdict("slice_ready low while requests of an ended move wait", errors_before);
+        end
+        if (review_selected("ready_after_landing")) begin
+            errors_before = model.errors;
+            review_ready_after_landing();
+            review_verdict("slice_ready held until writes to the new location land", errors_before);
         end
         if (review_selected("held_two_ends")) begin
             errors_before = model.errors;
