@@ -113,7 +113,17 @@ package rbl_ref_pkg;
         int           channel;
         longint       stripe;
         longint       issue_cycle;
+        bit           landing;
+        bit [44:0]    request_address;
     } tracked_write_t;
+
+    typedef struct {
+        int              channel;
+        longint          stripe;
+        longint          issue_cycle;
+        longint          cycle;
+        longint unsigned tag;
+    } landing_t;
 
     typedef struct {
         int           version;
@@ -122,6 +132,8 @@ package rbl_ref_pkg;
 
     typedef struct {
         bit           known;
+        int           source;
+        int           source_extent;
         int           destination;
         int           destination_extent;
         int           stripes;
@@ -202,6 +214,11 @@ package rbl_ref_pkg;
         int              ended_log2;
         longint          ended_loss_cycle;
         longint          ended_read_cycle[];
+
+        // Host writes that land only at their completion, and where each
+        // landed, by the address taken at the host port
+        bit              land_at_completion = 0;
+        landing_t        landed[longint];
 
         // Source extent accesses that may follow the extent's clear
         longint          last_copy_cycle;
@@ -462,6 +479,8 @@ package rbl_ref_pkg;
             move_record_t finished;
             if (move_serial > 0) begin
                 finished.known              = move_known_destination;
+                finished.source             = source;
+                finished.source_extent      = source_extent;
                 finished.destination        = destination;
                 finished.destination_extent = destination_extent;
                 finished.stripes            = stripes;
@@ -478,6 +497,8 @@ package rbl_ref_pkg;
                 return current;
             end
             current.known              = move_known_destination;
+            current.source             = source;
+            current.source_extent      = source_extent;
             current.destination        = destination;
             current.destination_extent = destination_extent;
             current.stripes            = stripes;
@@ -695,6 +716,7 @@ package rbl_ref_pkg;
             int            kind;
             int            target;
             int            entry;
+            bit            landing;
             longint        stripe;
             longint        target_stripe;
             int            index;
@@ -791,16 +813,20 @@ package rbl_ref_pkg;
             end
 
             // Tracker entry
+            landing = 0;
             if (request.write) begin
                 if (entry >= ENTRY_LIMIT) begin
                     fail($sformatf("slice %0d: tracker entry %0d out of range", channel, entry));
                 end else if (tracked[channel][entry].used) begin
                     fail($sformatf("slice %0d: tracker entry %0d reused before its completion", channel, entry));
                 end else begin
-                    tracked[channel][entry].used        = 1;
-                    tracked[channel][entry].channel     = target;
-                    tracked[channel][entry].stripe      = stripe_of(record[44:0]);
-                    tracked[channel][entry].issue_cycle = cycle;
+                    tracked[channel][entry].used            = 1;
+                    tracked[channel][entry].channel         = target;
+                    tracked[channel][entry].stripe          = stripe_of(record[44:0]);
+                    tracked[channel][entry].issue_cycle     = cycle;
+                    tracked[channel][entry].landing         = land_at_completion;
+                    tracked[channel][entry].request_address = request.address;
+                    landing = land_at_completion;
                     outstanding[channel]++;
                     if (outstanding[channel] > max_outstanding[channel]) max_outstanding[channel] = outstanding[channel];
                 end
@@ -811,7 +837,7 @@ package rbl_ref_pkg;
             // Effect at the target location
             target_stripe = stripe_of(record[44:0]);
             if (request.write) ended_move_lost_write(channel, request, target, target_stripe);
-            location_access(target, target_stripe, request.write, channel);
+            location_access(target, target_stripe, request.write, channel, landing);
         endfunction
 
         // A request taken during a move that has ended since. It may leave
@@ -833,6 +859,10 @@ package rbl_ref_pkg;
                 end
                 return;
             end
+            if (onward_location(request, address, target)) begin
+                relocated_after_end++;
+                return;
+            end
             if (target != channel || address != request.address) begin
                 fail($sformatf("slice %0d: request to %h of an ended move steered to channel %0d address %h",
                                channel, request.address, target, address));
@@ -844,6 +874,32 @@ package rbl_ref_pkg;
                                channel, request.write ? "write" : "read", request.move_index, request.accept_cycle,
                                request.write ? "lost write" : "stale read"));
             end
+        endfunction
+
+        // A later move that copied the new location onward owns the stripe,
+        // so a request of the ended move may follow it there. Reaching it
+        // before that copy completed fails the new location check.
+        function bit onward_location(host_request_t request, bit [44:0] address, int target);
+            move_record_t moved;
+            move_record_t later;
+            int           channel;
+            int           extent;
+            moved = move_of(request.move_serial);
+            if (!moved.known) return 0;
+            channel = moved.destination;
+            extent  = moved.destination_extent;
+            for (int serial = request.move_serial + 1; serial <= move_serial; serial++) begin
+                later = move_of(serial);
+                if (!later.known || later.source != channel || later.source_extent != extent
+                    || later.stripes != moved.stripes) continue;
+                channel = later.destination;
+                extent  = later.destination_extent;
+                if (target == channel
+                    && address == {34'(longint'(extent) * moved.stripes + request.move_index), request.address[10:0]}) begin
+                    return 1;
+                end
+            end
+            return 0;
         endfunction
 
         // A request to the last ended move's source extent, taken at its
@@ -875,7 +931,9 @@ package rbl_ref_pkg;
                            channel, request.accept_cycle, index));
         endfunction
 
-        function void location_access(int target, longint target_stripe, bit write, int issuer);
+        // A write that lands at its completion is judged against the new
+        // location here and against the old one when it lands
+        function void location_access(int target, longint target_stripe, bit write, int issuer, bit landing = 0);
             location_t place;
             int        old_index;
             int        new_index;
@@ -886,6 +944,7 @@ package rbl_ref_pkg;
                 fail($sformatf("slice %0d: host %s reached the new location of stripe %0d before its copy completed",
                                issuer, write ? "write" : "read", new_index));
             end
+            if (write && landing) return;
             if (write) begin
                 if (old_index >= 0 && read_issued[old_index] && read_cycle[old_index] > power_loss_cycle) begin
                     fail($sformatf("slice %0d: host write reached the old location of stripe %0d after its stripe read (lost write)",
@@ -904,6 +963,34 @@ package rbl_ref_pkg;
                     fail($sformatf("slice %0d: host read of stripe %0d at the new location returns stale data", issuer, new_index));
                 end
             end
+        endfunction
+
+        function void write_landed(int issuer, int entry);
+            tracked_write_t write;
+            location_t      place;
+            landing_t       mark;
+            int             old_index;
+            int             new_index;
+            write     = tracked[issuer][entry];
+            old_index = source_index(write.channel, write.stripe);
+            new_index = destination_index(write.channel, write.stripe);
+            place     = location(write.channel, write.stripe);
+            if (old_index >= 0 && read_issued[old_index] && read_cycle[old_index] > power_loss_cycle) begin
+                fail($sformatf("slice %0d: host write to %h landed at channel %0d address %h, the old location of stripe %0d, %0d cycles after its stripe read (lost write)",
+                               issuer, write.request_address, write.channel, {34'(write.stripe), write.request_address[10:0]},
+                               old_index, cycle - read_cycle[old_index]));
+            end
+            place.version++;
+            place.tag = content_tag(write.channel, write.stripe, place.version);
+            store(write.channel, write.stripe, place);
+            if (old_index >= 0) latest_tag[old_index] = place.tag;
+            if (new_index >= 0) latest_tag[new_index] = place.tag;
+            mark.channel     = write.channel;
+            mark.stripe      = write.stripe;
+            mark.issue_cycle = write.issue_cycle;
+            mark.cycle       = cycle;
+            mark.tag         = place.tag;
+            landed[longint'(write.request_address)] = mark;
         endfunction
 
         function longint unsigned stripe_read(int channel, bit [63:0] record, bit [15:0] side);
@@ -1030,6 +1117,7 @@ package rbl_ref_pkg;
         function void host_write_completed(int channel, int entry);
             int index;
             if (tracked[channel][entry].used) begin
+                if (tracked[channel][entry].landing) write_landed(channel, entry);
                 index = source_index(tracked[channel][entry].channel, tracked[channel][entry].stripe);
                 if (index >= 0) last_old_completion[index] = cycle;
                 tracked[channel][entry].used = 0;

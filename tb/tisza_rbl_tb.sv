@@ -4296,6 +4296,181 @@ module tisza_rbl_tb;
         all_generators(GEN_RANDOM, 50, 30);
     endtask
 
+    // Host writes of an ended move held at its source while the next move
+    // copies their new location onward. The writes land only when their
+    // completions return, which is the latest that the fabric allows, so
+    // a stripe read of the next move must wait for them, or they must
+    // follow the stripe to its new owner.
+    localparam int ONWARD_HELD    = 4;
+    localparam int ONWARD_RELEASE = 300;
+    localparam int ONWARD_LIMIT   = 3000;
+
+    task automatic onward_first_move(input int source, input int destination, input int source_extent,
+                                     input int destination_extent, input string what);
+        logic [31:0] value;
+        start_move(source, destination, source_extent, destination_extent);
+        wait_copied(4000, what);
+        wait_top_status(3, 1, 20, what, value);
+        check_complete_total(what);
+        model.check_move_complete();
+    endtask
+
+    // Reads first, so that single ready edges can let them out ahead of
+    // the writes
+    task automatic onward_hold(input int source, input bit [44:0] reads[2], input bit [44:0] writes[2],
+                               input string what);
+        longint mask;
+        mask = (longint'(1) << model.extent_log2) - 1;
+        chan_ready_pct[source] = 0;
+        wait_cycles(2);
+        for (int k = 0; k < 4; k++) begin
+            bit [44:0] address;
+            address = k < 2 ? reads[k] : writes[k - 2];
+            offer_request(source, int'(longint'(address[44:11]) >> model.extent_log2), int'(longint'(address[44:11]) & mask),
+                          k >= 2, int'(address[10:0]), what);
+        end
+        wait_cycles(8);
+        if (model.pending[source].size() != ONWARD_HELD) begin
+            model.fail($sformatf("%s: %0d of %0d requests inside slice %0d with its port held low",
+                                 what, model.pending[source].size(), ONWARD_HELD, source));
+        end
+        if (model.pending[source].size() != 0 && model.pending[source][0].accept_cycle <= model.last_copy_cycle + POINTER_SLACK) begin
+            model.fail($sformatf("%s: requests taken only %0d cycles after the last stripe write completion",
+                                 what, model.pending[source][0].accept_cycle - model.last_copy_cycle));
+        end
+    endtask
+
+    // Each held write must be found at the stripe's last owner
+    task automatic onward_check_writes(input int source, input bit [44:0] writes[2], input string what);
+        location_t last;
+        landing_t  mark;
+        longint    index;
+        longint    owner_stripe;
+        foreach (writes[k]) begin
+            index        = longint'(writes[k][44:11]) & ((longint'(1) << model.extent_log2) - 1);
+            owner_stripe = (longint'(model.destination_extent) << model.extent_log2) | index;
+            if (!model.landed.exists(longint'(writes[k]))) begin
+                model.fail($sformatf("%s: write to %h taken at slice %0d never landed", what, writes[k], source));
+                continue;
+            end
+            mark = model.landed[longint'(writes[k])];
+            last = model.location(model.destination, owner_stripe);
+            $display("%s: write to %h left at cycle %0d, landed at channel %0d address %h at cycle %0d, stripe %0d read at cycle %0d",
+                     what, writes[k], mark.issue_cycle, mark.channel, {34'(mark.stripe), writes[k][10:0]}, mark.cycle,
+                     index, model.read_cycle[index]);
+            if (last.tag != mark.tag) begin
+                model.fail($sformatf("%s: write to %h taken at slice %0d is missing at channel %0d address %h, which holds the data from before it (lost write)",
+                                     what, writes[k], source, model.destination, {34'(owner_stripe), writes[k][10:0]}));
+            end
+        end
+    endtask
+
+    // Move 6/304 to 5/399, then 5/399 to 1/0 with two writes of the first
+    // move still held at slice 6. Single ready edges let the two reads
+    // out first. The port opens once the onward move is copied, or when
+    // it has read no stripe 300 cycles after the request's response.
+    task automatic review_onward_held_writes();
+        bit [44:0]   reads[2]  = '{45'h1304df, 45'h130a20};
+        bit [44:0]   writes[2] = '{45'h1306c8, 45'h130df7};
+        logic [31:0] value;
+        int          previous_log2;
+        int          reads_before;
+        int          waited;
+        longint      response_cycle;
+        string       what;
+        what          = "onward held writes";
+        previous_log2 = model.extent_log2;
+        fresh_counters(what);
+        for (int c = 0; c < CHANNELS; c++) gen_mode[c] = GEN_OFF;
+        set_extent_log2(1);
+        model.land_at_completion = 1;
+
+        onward_first_move(6, 5, 304, 399, what);
+        onward_hold(6, reads, writes, what);
+        model.check_move_complete();
+        acknowledge_move(what, 0);
+        gen_avoid[5] = -1;
+
+        // Reads out on single edges
+        waited = 0;
+        while (model.pending[6].size() > 2 && waited < 400) begin
+            chan_ready_pulse[6] = 1;
+            wait_cycles(8);
+            waited += 8;
+        end
+        if (model.pending[6].size() != 2) begin
+            model.fail($sformatf("%s: %0d requests inside slice 6 after the single edges, expected the 2 writes",
+                                 what, model.pending[6].size()));
+        end
+        ring_read(6, S_STATUS, value);
+        $display("%s: slice 6 STATUS %h with the writes held", what, value);
+
+        // Onward move
+        reads_before = stripe_read_count[5];
+        start_move(5, 1, 399, 0, 0);
+        response_cycle = cycle;
+        waited = 0;
+        while (!model.move_copied() && waited < ONWARD_LIMIT
+               && !(waited >= ONWARD_RELEASE && stripe_read_count[5] == reads_before)) begin
+            @(posedge clk);
+            waited++;
+        end
+        chan_ready_pct[6] = 100;
+        $display("%s: slice 6 released %0d cycles after the MOVE_REQUEST response, %0d stripes of the onward move copied",
+                 what, cycle - response_cycle, model.writes_done);
+
+        wait_slice_empty(6, 1200, what);
+        wait_copied(ONWARD_LIMIT, what);
+        if (model.move_copied()) onward_check_writes(6, writes, what);
+        model.land_at_completion = 0;
+        finish_move(what);
+        counting_check(what);
+        set_extent_log2(previous_log2);
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
+    // Move 3/471 to 0/382, two reads and two writes held at slice 3 over
+    // MOVE_ACK and the request of 0/382 to 6/421, and the port opened 20
+    // cycles after that response. A write that has left its slice may
+    // still be in the fabric when the onward stripe read leaves.
+    task automatic review_onward_short_hold();
+        bit [44:0]   reads[2];
+        bit [44:0]   writes[2];
+        int          previous_log2;
+        longint      response_cycle;
+        string       what;
+        what          = "onward short hold";
+        previous_log2 = model.extent_log2;
+        fresh_counters(what);
+        for (int c = 0; c < CHANNELS; c++) gen_mode[c] = GEN_OFF;
+        set_extent_log2(1);
+        model.land_at_completion = 1;
+        for (int k = 0; k < 2; k++) begin
+            reads[k]  = stripe_address(471, k, 16 * rng.below(128));
+            writes[k] = stripe_address(471, k, 16 * rng.below(128));
+        end
+
+        onward_first_move(3, 0, 471, 382, what);
+        onward_hold(3, reads, writes, what);
+        model.check_move_complete();
+        acknowledge_move(what, 0);
+        gen_avoid[0] = -1;
+        start_move(0, 6, 382, 421, 0);
+        response_cycle = cycle;
+        wait_cycles(20);
+        chan_ready_pct[3] = 100;
+
+        wait_slice_empty(3, 1200, what);
+        wait_copied(ONWARD_LIMIT, what);
+        $display("%s: onward move copied %0d cycles after the MOVE_REQUEST response", what, cycle - response_cycle);
+        if (model.move_copied()) onward_check_writes(3, writes, what);
+        model.land_at_completion = 0;
+        finish_move(what);
+        counting_check(what);
+        set_extent_log2(previous_log2);
+        all_generators(GEN_RANDOM, 50, 30);
+    endtask
+
     task automatic run_review();
         int errors_before;
         if (!$value$plusargs("case=%s", review_only)) review_only = "";
@@ -4369,6 +4544,16 @@ module tisza_rbl_tb;
             errors_before = model.errors;
             review_held_two_ends();
             review_verdict("requests of two moves held over the second END", errors_before);
+        end
+        if (review_selected("onward_held_writes")) begin
+            errors_before = model.errors;
+            review_onward_held_writes();
+            review_verdict("writes held over the onward move", errors_before);
+        end
+        if (review_selected("onward_short_hold")) begin
+            errors_before = model.errors;
+            review_onward_short_hold();
+            review_verdict("writes in the fabric at the onward move", errors_before);
         end
     endtask
 
