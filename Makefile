@@ -311,7 +311,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/eco.mk
 
-OWN_CHECKS ?= region-off region-off-netlist scan-shift-slice scan-shift-top floorplan-slice floorplan-top \
+OWN_CHECKS ?= review-slice-inputs region-off region-off-netlist scan-shift-slice scan-shift-top floorplan-slice floorplan-top \
               flat-timing ir-region-off layout-targets bist-netlist bist-netlist-fault
 
 floorplan-slice floorplan-top: floorplan-%:

@@ -8,6 +8,7 @@ CHECKS_DIR         ?= $(BUILD)/own-sims
 SCAN_SLICE_NETLIST ?= $(SLICE_DIR)/final.v
 SCAN_TOP_NETLIST   ?= $(TOP_DIR)/final.v
 REGION_OFF_SEEDS   ?= 1 2 3
+REVIEW_SLICE_INPUTS_SEEDS ?= 1 2 3
 REGION_OFF_RTL     ?= rtl
 
 # The routed top, its database (ODB or DEF) and the slice netlist
@@ -18,7 +19,15 @@ REGION_OFF_SLICE_LEF     ?= $(TOP_SLICE_LEF)
 REGION_OFF_NETLIST_SEEDS ?= 1 2 3
 REGION_OFF_NETLIST_DIR   ?= $(CHECKS_DIR)/region_off_netlist
 
-.PHONY: region-off region-off-netlist region-off-netlist-faults scan-shift scan-shift-slice scan-shift-top scan-shift-top-placed
+.PHONY: review-slice-inputs region-off region-off-netlist region-off-netlist-faults scan-shift scan-shift-slice scan-shift-top scan-shift-top-placed
+
+# ------------------------------------------------------------------
+# Review cases that drive the slices' move inputs
+# ------------------------------------------------------------------
+
+review-slice-inputs:
+	SIM_COMMAND='$(SIM_RTL_COMMAND)' scripts/review_slice_inputs.sh --seeds '$(REVIEW_SLICE_INPUTS_SEEDS)' \
+	    --out $(CHECKS_DIR)/review_slice_inputs
 
 # ------------------------------------------------------------------
 # Four-state runs with the region unpowered and powered

@@ -64,6 +64,7 @@ start top-bench   signoff run signoff/top.toml   --only lock,design,bench,covera
 # Slice flow through placement, equivalence and floorplan targets
 # ------------------------------------------------------------------
 
+step review-slice-inputs make review-slice-inputs
 step slice-place make slice-place
 step slice-equiv make slice-equiv
 step slice-floorplan env CHECK_LEVEL=slice openroad -exit -no_init scripts/check_floorplan.tcl

@@ -2850,15 +2850,29 @@ module tisza_rbl_tb;
     // A slice keeps slice_ready low until the requests of an ended move
     // have passed its steer stage, so at the top a move can no longer start
     // on a stale slice_ready. A case that needs such a start to reach the
-    // slice's own handling forces the sequencer's input high. The slices'
-    // STATUS bit 0 is left alone.
+    // slice's own handling asks for the sequencer's input to be forced
+    // high. The force lives in tb/slice_inputs.sv, which the own check
+    // review-slice-inputs adds, because the sign-off's bench may not reach
+    // inside the design; without it these cases are reported as not run.
+    // The slices' STATUS bit 0 is left alone.
     bit          sequencer_ready_forced = 0;
+    bit          slice_inputs_driver    = 0;
 
     task automatic force_sequencer_ready(input bit on);
-        if (on) force dut.u_region.u_sequencer.slice_ready = 8'hFF;
-        else release dut.u_region.u_sequencer.slice_ready;
         sequencer_ready_forced = on;
+        #0;
     endtask
+
+    function automatic bit slice_inputs_selected(input string name);
+        if (!review_selected(name)) return 0;
+        if (slice_inputs_driver) return 1;
+        if (review_only == name) begin
+            model.fail($sformatf("review %s: needs the slice input driver (tb/slice_inputs.sv)", name));
+        end else begin
+            $display("review %s: not run, needs the slice input driver (tb/slice_inputs.sv)", name);
+        end
+        return 0;
+    endfunction
 
     // A case that fails leaves the design in an unknown state, so the core
     // is reset before the next one. Every case ends with the sequencer's
@@ -4520,17 +4534,17 @@ module tisza_rbl_tb;
             review_stalled_ack();
             review_verdict("requests held over MOVE_ACK", errors_before);
         end
-        if (review_selected("retire_next_lock")) begin
+        if (slice_inputs_selected("retire_next_lock")) begin
             errors_before = model.errors;
             review_retire_next_lock();
             review_verdict("requests of the next move taken before END", errors_before);
         end
-        if (review_selected("retire_second_end")) begin
+        if (slice_inputs_selected("retire_second_end")) begin
             errors_before = model.errors;
             review_retire_next_lock(1);
             review_verdict("second END while requests of the first retire", errors_before);
         end
-        if (review_selected("retire_second_end_ready")) begin
+        if (slice_inputs_selected("retire_second_end_ready")) begin
             errors_before = model.errors;
             review_retire_next_lock(1, 1);
             review_verdict("slice_ready low while requests of an ended move wait", errors_before);
@@ -4540,7 +4554,7 @@ module tisza_rbl_tb;
             review_ready_after_landing();
             review_verdict("slice_ready held until writes to the new location land", errors_before);
         end
-        if (review_selected("held_two_ends")) begin
+        if (slice_inputs_selected("held_two_ends")) begin
             errors_before = model.errors;
             review_held_two_ends();
             review_verdict("requests of two moves held over the second END", errors_before);
