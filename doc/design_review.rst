@@ -380,7 +380,8 @@ same mend found a second fault, which release 2.2 still has.
        while requests of an ended move wait, and sends only a request
        tagged at END with that move's new location there
        (rtl/slice/rbl_ingress.v, doc/interface.rst 5.1)
-     - ``retire_next_lock``; the model's lost write rule in every run
+     - ``retire_next_lock`` (own check ``review-slice-inputs`` from
+       release 2.4); the model's lost write rule in every run
    * - RL-13
      - As RL-12, and the port stays low over the next move's own COMPLETE
        and MOVE_ACK, so that its END arrives while a request counted at
@@ -402,7 +403,9 @@ same mend found a second fault, which release 2.2 still has.
        ``retire_second_end_ready`` (``slice_ready`` read 0 while the
        tagged requests wait, then 1) and ``held_two_ends`` (requests of
        both moves' extents held over the second END at every slice as
-       source), all in every review run
+       source), in every review run until release 2.3 and in the own
+       check ``review-slice-inputs`` from release 2.4, since the top
+       no longer starts a move while such requests wait
 
 7 Reading of release 2.3
 ========================
