@@ -81,6 +81,8 @@ def main():
     slice_path     = module_file(rtl_root, 'rbl_slice')
     slice_inputs   = ports(slice_path, 'input')
     slice_strobes  = [name for name in slice_inputs if re.fullmatch(r'move_\w+_valid', name)]
+    if 'move_desc_valid' not in slice_strobes:
+        sys.exit('region_hooks: the slice has no move_desc_valid input')
     if not region_outputs or not region_flops or not slice_inputs or not slice_strobes:
         sys.exit('region_hooks: a port or register list came out empty')
 
@@ -126,6 +128,10 @@ def main():
     for index, scope in enumerate(slice_scopes):
         joined = ', '.join(f'{scope}.{name}' for name in slice_strobes)
         lines.append(f'assign slice_strobes[{index}] = {{{joined}}};')
+    lines.append('')
+    lines.append('wire slice_starts [0:SLICES-1];')
+    for index, scope in enumerate(slice_scopes):
+        lines.append(f'assign slice_starts[{index}] = {scope}.move_desc_valid;')
     lines.append('')
 
     lines.append(f'localparam int REGION_OUTPUTS = {len(region_outputs)};')

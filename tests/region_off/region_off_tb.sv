@@ -152,16 +152,42 @@ module region_off_tb;
         end
     end
 
-    // Move strobes only reach the slices with the region and every slice ready
+    // A move starts or resumes only with the region and every slice ready,
+    // as the sequencer saw them in the cycle before the descriptor, and no
+    // other strobe reaches a slice before that start, but the END of a move
+    // that was complete before the loss. A source holds its
+    // slice_ready low from its last stripe's READ, so pointer and command
+    // strobes of a started move are checked against rb_ready alone.
+    bit   ready_seen;
+    bit   move_started;
+    logic [SLICES-1:0] ready_seen_vector;
+
+    function automatic bit end_alone(input int slice);
+        return $countones(slice_strobes[slice]) == 1 && dut.move_cmd_valid === 1'b1 && dut.move_cmd_code === 3'd4;
+    endfunction
+
     always @(negedge clk) begin
         if (checking) begin
             for (int slice = 0; slice < SLICES; slice++) begin
-                if (slice_strobes[slice] !== '0 && !(dut.rb_ready === 1'b1 && all_slices_ready === 1'b1)) begin
-                    fail($sformatf("move strobe %b at slice %0d with rb_ready %b and slice_ready %b",
-                                   slice_strobes[slice], slice, dut.rb_ready, dut.slice_ready));
+                if (slice_starts[slice] !== 1'b0 && !(dut.rb_ready === 1'b1 && ready_seen)) begin
+                    fail($sformatf("descriptor strobe at slice %0d with rb_ready %b and slice_ready %b in the cycle before",
+                                   slice, dut.rb_ready, ready_seen_vector));
+                end else if (slice_strobes[slice] !== '0 && slice_starts[slice] !== 1'b1
+                             && !(dut.rb_ready === 1'b1 && (move_started || end_alone(slice)))) begin
+                    fail($sformatf("move strobe %b at slice %0d with rb_ready %b before a move started",
+                                   slice_strobes[slice], slice, dut.rb_ready));
                 end
             end
+            if (dut.rb_ready !== 1'b1) begin
+                move_started = 1'b0;
+            end else if (dut.move_desc_valid === 1'b1) begin
+                move_started = 1'b1;
+            end
+        end else begin
+            move_started = 1'b0;
         end
+        ready_seen        = dut.rb_ready === 1'b1 && all_slices_ready === 1'b1;
+        ready_seen_vector = dut.slice_ready;
     end
 
     always @(posedge clk) begin

@@ -195,6 +195,8 @@ def main():
     for name in ('slice_ready', 'rb_ready', 'move_desc_valid', 'move_cmd_valid', 'move_cmd_code'):
         if not re.search(rf'^\s*(input|output)\s+(\[[^\]]*\]\s*)?{name}\s*;', pathlib.Path(arguments.slice_netlist).read_text(), re.M):
             fail(f'{slice_module} has no port {name}')
+    if 'move_desc_valid' not in slice_strobes:
+        fail(f'{slice_module} has no move_desc_valid input')
     if not slice_inputs or not slice_strobes:
         fail(f'{slice_module} has no inputs or no move strobes')
 
@@ -244,6 +246,10 @@ def main():
     for index, name in enumerate(slices):
         joined = ', '.join(f'{scope}.{escape(name)}.{port}' for port in slice_strobes)
         lines.append(f'assign slice_strobes[{index}] = {{{joined}}};')
+    lines.append('')
+    lines.append('wire slice_starts [0:SLICES-1];')
+    for index, name in enumerate(slices):
+        lines.append(f'assign slice_starts[{index}] = {scope}.{escape(name)}.move_desc_valid;')
     lines.append('')
 
     lines.append(f'localparam int REGION_OUTPUTS = {len(forced)};')
