@@ -10,7 +10,7 @@ Release 2.0 is a base-layer respin with that fix in the RTL and spare
 cells at both levels. Release 2.1 is a base-layer respin of release 2.0
 with five repairs, four in the RTL and one in the UPF. Release 2.2 is a
 base-layer respin of release 2.1 with one repair in the RTL, and
-release 2.3 one of release 2.2 with another. The Tisza-RBL Integration
+releases 2.3 and 2.4 each one of the release before with another. The Tisza-RBL Integration
 Notes describe how the views are used.
 
 =======  ==========  =====================================================
@@ -23,17 +23,83 @@ Release  Commit      Rebuilt from a clean checkout by
 2.1      e3d7ec9     ``make signoff``, then ``make handoff``
 2.2      1d053e1     ``make signoff``, then ``make handoff``
 2.3      e2c6031     ``make signoff``, then ``make handoff``
+2.4      a727cb5     ``make signoff``, then ``make handoff``
 =======  ==========  =====================================================
 
-1 Release 2.3
+1 Release 2.4
+=============
+
+Release 2.4 keeps the boundary of release 2.3: ports, pin plan,
+outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
+constraints and the locked limits. Its views are those of release 1.0
+(section 7.1), built from the new layouts.
+
+1.1 Changes
+-----------
+
+* RTL, slice (RL-14): a slice marks the tracker entry of every host
+  write that it sends to a move's new location until the write's
+  completion, and holds ``slice_ready`` low while one is marked and it
+  is not the source of a move under way. The source holds
+  ``slice_ready`` low from the READ of its last stripe until END
+  (doc/interface.rst 5.1). The next move, requested or proposed by the
+  detector, therefore starts only once such writes have landed. To pay
+  for the 48 marks, the request tags keep the ended move's destination
+  extent in place of its base, and the steer stage registers the chosen
+  location alone.
+* Integration notes (section 4): a channel port that holds a write sent
+  to a new location holds back the next move.
+* Bench: review cases ``onward_held_writes``, ``onward_short_hold`` and
+  ``ready_after_landing``, and a model in which the onward cases' writes
+  land at their completion. ``retire_next_lock``,
+  ``retire_second_end``, ``retire_second_end_ready`` and
+  ``held_two_ends`` force the sequencer's view of ``slice_ready`` and
+  run in the new own check ``make review-slice-inputs``, outside the
+  sign-off's review run, which may not reach inside the design.
+
+1.2 Building
+------------
+
+As release 2.0 (section 5.2). ``make own-checks`` also runs
+``review-slice-inputs``.
+
+1.3 Closed and open
+-------------------
+
+Release 2.4 was built by one ``make signoff`` on a clean checkout of
+a727cb5 (run 25). It gave SIGNOFF PASS at the slice (28 checks) and SIGNOFF OPEN at the top (28 checks pass, the goals check open on the stripe rate alone) in func_on, func_off and shift, the lock compared. Two own checks, region-off and region-off-netlist, failed on their move strobe rule, which demanded every ``slice_ready`` for the commands of a running move; with that rule set to section 9 of the interface (944d3d5, no stage redone) both passed on the same build, and every other own check passed in it, the layout targets among them. ``make handoff`` and its read-back passed. ``signoff run --release`` was not run. signoff/pending holds a row for each miss.
+
+=========================================  ========================================
+Closed                                     Missed, not done or not run
+=========================================  ========================================
+A host write sent to a move's new          Stripe rate: 134.2 cycles a stripe
+location is no longer lost when the next   against 128; needs a third stripe
+move copies from there (RL-14)             buffer and credit in locked files
+Slice utilization 55.82% (release 2.3:     ``signoff run --release`` was not run
+55.98%), spare reach 37.4 um               on release 2.4
+Slice setup +59.3 ps, hold +6.6 ps; top    The descriptor-while-waiting cases run
+setup +29.7 ps, hold +19.4 ps, worst       only in an own check, with a force;
+slew 259.2 ps, VDD 1.746% (run 25)         two top control mutants survive
+Memory BIST with its fault part on all     Capture mode, which no SDC times and
+64 SRAMs of the final netlists             no testbench run simulates
+Steering latency 4 cycles and stripe       IR drop, timing and power with SRAM
+rate 134.2 as in release 2.3               models of more than the typical corner
+\-                                         No metal-only change has yet been made
+                                           with the spare cells
+=========================================  ========================================
+
+The figures rest on the SRAMs' typical-only models, so every timing,
+power and IR figure that includes them is an estimate.
+
+2 Release 2.3
 =============
 
 Release 2.3 keeps the boundary of release 2.2: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
 constraints and the locked limits. Its views are those of release 1.0
-(section 6.1), built from the new layouts.
+(section 7.1), built from the new layouts.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 * RTL, slice (RL-13): in the cycle after each END the source tags every
@@ -52,12 +118,12 @@ constraints and the locked limits. Its views are those of release 1.0
 * The region-off netlist check reads the synchronized resets at the
   reset synchronizers' bypass select, which the layout keeps.
 
-1.2 Building
+2.2 Building
 ------------
 
-As release 2.0 (section 4.2).
+As release 2.0 (section 5.2).
 
-1.3 Closed and open
+2.3 Closed and open
 -------------------
 
 Release 2.3 was built by one ``make signoff`` on a clean checkout of
@@ -93,16 +159,16 @@ rate 134.2 as in release 2.2               models of more than the typical corne
 The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
-2 Release 2.2
+3 Release 2.2
 =============
 
 Release 2.2 keeps the boundary of release 2.1: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
 constraints and the locked limits. Its views are those of release 1.0
-(section 6.1), built from the new layouts, with the hand-off UPF of
+(section 7.1), built from the new layouts, with the hand-off UPF of
 release 2.1.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * RTL, slice (RL-12): the steer stage follows the live move's pointer
@@ -118,12 +184,12 @@ release 2.1.
 * eco/release_1_1 holds the patch set of release 1.1 again, for a
   checkout of 8922966.
 
-2.2 Building
+3.2 Building
 ------------
 
-As release 2.0 (section 4.2).
+As release 2.0 (section 5.2).
 
-2.3 Closed and open
+3.3 Closed and open
 -------------------
 
 Release 2.2 was built by one ``make signoff`` on a clean checkout of
@@ -163,16 +229,16 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 keeps the boundary of release 2.0: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes and the locked
-limits. Its views are those of release 1.0 (section 6.1), built from the
+limits. Its views are those of release 1.0 (section 7.1), built from the
 new layouts, and the hand-off's UPF is now written for the routed
 netlist.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 * RTL, slice (RL-07, RL-08): the steer stage registers the destination
@@ -194,12 +260,12 @@ netlist.
   stripe_cycles_less_stalls is the specification's 128 cycles, which the
   workload run misses (134.2).
 
-3.2 Building
+4.2 Building
 ------------
 
-As release 2.0 (section 4.2).
+As release 2.0 (section 5.2).
 
-3.3 Closed and open
+4.3 Closed and open
 -------------------
 
 Release 2.1 was built by one ``make signoff`` on a clean checkout of
@@ -240,15 +306,15 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 keeps the boundary of release 1.1: ports, pin plan,
 outlines, channels, spine, M7 band pattern, clocks, modes, UPF,
 constraints and the locked limits. Its views are those of release 1.0
-(section 6.1), built from the new layouts.
+(section 7.1), built from the new layouts.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 * RTL: ``count_open`` closed while ``restart_clear`` is high (RL-01),
@@ -283,7 +349,7 @@ constraints and the locked limits. Its views are those of release 1.0
   and ``make bist-netlist`` runs the bist entry with its fault part;
   ``make bist-netlist-fault`` must fail at the slice of a planted fault.
 
-4.2 Building
+5.2 Building
 ------------
 
 From a clean checkout of the release commit, ``make signoff`` builds and
@@ -292,7 +358,7 @@ build/handoff/ with its MANIFEST, and ``make handoff-readback`` reads
 each view once. ``signoff run --release`` at each level gives the
 release bar.
 
-4.3 Closed and open
+5.3 Closed and open
 -------------------
 
 Release 2.0 was first built on a clean checkout of af0a325 (run 16,
@@ -336,7 +402,7 @@ The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 closes counting in the BIST's release cycle, so that a host
@@ -346,11 +412,11 @@ slice layout and moves no cell; the top keeps its released netlist and
 layout. eco/README.rst at commit 8922966 describes the patch and its
 steps; the patch files left main with release 2.0.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release is the folder build/handoff-1.1/ that ``make eco-handoff``
-writes. It holds the same views as release 1.0 (section 6.1), taken from
+writes. It holds the same views as release 1.0 (section 7.1), taken from
 the patched slice and from the top with the patched slice's views: the
 slice's GDS, netlist, SPEF and Liberty views are new, the top's GDS holds
 the patched slices, and the top's Liberty views are written again with
@@ -358,7 +424,7 @@ them. The slice's LEF and the top's LEF, netlist, SPEF and SDC equal
 those of release 1.0. Its MANIFEST lists every file and the sign-off verdict of
 slice_eco.toml and top_eco.toml.
 
-5.2 Building
+6.2 Building
 ------------
 
 From a clean checkout of the release commit, 8922966, release 1.1 is
@@ -384,7 +450,7 @@ Target                         Result
                                KLayout
 =============================  ================================================
 
-5.3 Closed and open
+6.3 Closed and open
 -------------------
 
 Release 1.1 was built on one clean checkout, which first rebuilt and
@@ -416,10 +482,10 @@ patched slice (``make eco-bist-netlist``)
 The figures rest on the SRAMs' typical-only models, so every timing,
 power and IR figure that includes them is an estimate.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release is the folder build/handoff/ that ``make handoff`` writes.
@@ -449,7 +515,7 @@ scan/                      scan chain order files of both levels
 None of it is committed. The folder is rebuilt from the signed-off
 layouts and sign-off's outputs whenever it is needed.
 
-6.2 Building
+7.2 Building
 ------------
 
 From a clean checkout of the release commit, with the tools named in
@@ -474,7 +540,7 @@ On the outputs of the whole sign-off of acad837, ``make handoff`` took
 1.5 minutes, ``make handoff-readback`` 1.3 minutes and
 ``make bist-netlist`` 19 seconds.
 
-6.3 Closed and open
+7.3 Closed and open
 -------------------
 
 The release was built from one ``make signoff`` on a clean checkout of

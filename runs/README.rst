@@ -143,6 +143,10 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 24   top    release 2.3 build   +0.022     0         +0.019     1         0      252 spare cells,    24_release_2_3_second_end.rst
             24b, whole                                                           23,650 final
             sign-off (OPEN)
+25   slice  release 2.4 whole   +0.059     0         +0.007     0         0      26,571 final,       25_release_2_4_onward_copy.rst
+            sign-off (PASS)                                                      55.82% utilization
+25   top    release 2.4 whole   +0.030     0         +0.019     0         0      24,789 final        25_release_2_4_onward_copy.rst
+            sign-off (OPEN)
 ===  =====  ==================  =========  ========  =========  ========  =====  ==================  ==================================
 
 2 Pictures
@@ -150,4 +154,4 @@ Run  Level  Stage reached       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC   
 
 slice_place.png and slice_route.png are the placed and routed slice,
 and top_route.png the routed top, each drawn by OpenROAD from a DEF of
-build 24b (release 2.3).
+run 25 (release 2.4).
